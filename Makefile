@@ -4,12 +4,13 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_CONFIG := signoff/l1c_pair.toml
 
-.PHONY: all ci ci-function ci-early check-floorplan model signoff views clean
+.PHONY: all ci ci-function ci-early check-floorplan model signoff scan-shift xcheck views clean
 
 all: ci
 
 include flow/flow.mk
 include flow/own_checks.mk
+include flow/views.mk
 
 # CI
 ci: ci-function ci-place ci-early check-floorplan
@@ -28,8 +29,31 @@ model:
 	$(MAKE) -C model
 
 # SIGN-OFF
-signoff: final
-	signoff run $(SIGNOFF_CONFIG)
+# The base variant is built from the checkout to its routed database, and the ECO stage repairs that into variant
+# eco, which sign-off and the own checks judge. Every step after the build runs, and the target fails at the end if
+# any of them failed.
+SIGNOFF_VARIANT = eco
+SIGNOFF_CHAINS = build/flow/reports/asap7/l1c_pair/base/scan_chains.txt
+
+signoff:
+	$(MAKE) final FLOW_VARIANT=base
+	$(MAKE) eco ECO_SOURCE=base FLOW_VARIANT=$(SIGNOFF_VARIANT)
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(SIGNOFF_VARIANT) -j $(FLOW_CORES) || failed="$$failed signoff"; \
+	$(MAKE) own-checks FLOW_VARIANT=$(SIGNOFF_VARIANT) || failed="$$failed own-checks"; \
+	$(MAKE) scan-shift FLOW_VARIANT=$(SIGNOFF_VARIANT) || failed="$$failed scan-shift"; \
+	$(MAKE) xcheck || failed="$$failed xcheck"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
+	echo "make signoff passed"
+
+# Shift through every chain of the final netlist
+scan-shift:
+	$(PYTHON_EXE) scripts/scan_shift_sim $(FLOW_RESULTS)/6_final.odb --chains $(SIGNOFF_CHAINS) \
+	  --work build/own_checks/scan_shift
+
+# No control output unknown after reset, in Icarus on the RTL
+xcheck:
+	$(PYTHON_EXE) scripts/xcheck --work build/own_checks/xcheck
 
 clean:
 	rm -rf build/flow build/signoff build/model

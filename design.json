@@ -1,6 +1,7 @@
 {
   "top": "l1c_pair",
   "files": [
+    "rtl/l1c_secded_pkg.sv",
     "rtl/l1c_clock_gate.sv",
     "rtl/l1c_sync.sv",
     "rtl/l1c_reset_sync.sv",

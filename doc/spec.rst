@@ -413,6 +413,11 @@ taken as 30 ps.
 The T stage is the one that the floorplan must protect, because the tag macro, the compare and the data macro enable
 share one cycle. The tag macros therefore sit between the data macros and the T logic.
 
+The state read selects its set by a one-hot copy of the set index, decoded in Q and registered beside the T-stage
+address, so that each select bit drives only the 11 flops of its own set. Selected by the six index bits, the read
+multiplexers of cache A's state flops, which the placer spreads along the strip below the data macros, took about
+400 ps of buffers and wire at SS in placement (run ci-dry-2).
+
 Port budgets
 ------------
 
@@ -486,7 +491,7 @@ period gives more at every setting of ``LINE_BUFFERS``:
 =================== ========== ========== ==========
 ``LINE_BUFFERS``    2          4          6
 =================== ========== ========== ==========
-cells               58,800     72,200     82,300
+cells               58,978     72,200     82,300
 =================== ========== ========== ==========
 
 Following the plan's sizing rule, the block is built with the setting nearest the estimate, two entries per cache.
@@ -514,26 +519,24 @@ is as follows.
   falls on a row boundary.
 * The size is the smallest that meets these rules.
 
-The recorded outline comes from an early synthesis with four entries per cache:
+The outline was derived by this rule from the synthesis at RTL freeze (two entries per cache, 58,978 cells of which
+10,963 are flops):
 
 ========================= ======================================== ===========
 Item                      Box (um)                                 Area (um2)
 ========================= ======================================== ===========
-cells at scan size                                                 9,839.4
+cells at scan size                                                 8,768.2
 macros                                                             13,810.7
-rows needed at 54%                                                 43,796
-die, bounding box         253.80 x 245.70                          62,359
-notch                     x 114.21-253.80, y 122.85-245.70         17,149
-die L                                                              45,210
-rows (core L)             1.08 inside the die L                    44,136
-utilization               23,650 / 44,136                          53.6%
+rows needed at 54%                                                 41,813
+die, bounding box         247.32 x 239.22                          59,164
+notch                     x 111.294-247.32, y 119.61-239.22        16,270
+die L                                                              42,894
+rows (core L)             1.08 inside the die L                    41,848
+utilization               22,579 / 41,848                          54.0%
 ========================= ======================================== ===========
 
-Rounding up to the grid leaves the utilization just under 54%. The lower arm is 122.85 um high and the left arm
-114.21 um wide. The outline is derived again by the same rule from the synthesis at RTL freeze and is fixed from then on,
-so that later growth of the netlist shows as utilization, not as a new outline. Later netlists with four entries filled
-the same outline to 54.2% and 55.1% at floorplan. With two entries the netlist is smaller and fills it well below 54%,
-so the outline must be derived again from a synthesis with two entries before RTL freeze.
+The lower arm is 119.61 um high and the left arm 111.294 um wide. The outline is fixed from RTL freeze on, so that
+later growth of the netlist shows as utilization, not as a new outline.
 
 Regions
 -------
@@ -541,10 +544,10 @@ Regions
 ============= ========================= ==========================================================================
 Region        Box (um)                  Content
 ============= ========================= ==========================================================================
-A, lower arm  x 114-254, y 0-123        cache A, its macros against the notch edge, its pipeline toward the core A
+A, lower arm  x 111-247, y 0-120        cache A, its macros against the notch edge, its pipeline toward the core A
                                         pins, its line buffers toward its AXI pins
-B, left arm   x 0-114, y 123-246        cache B's macros against the notch edge, its pipeline under the core B pins
-joint         x 0-114, y 0-123          comparator, delay-line landing, mode sequencer, ring node, B's line buffers
+B, left arm   x 0-111, y 120-239        cache B's macros against the notch edge, its pipeline under the core B pins
+joint         x 0-111, y 0-120          comparator, delay-line landing, mode sequencer, ring node, B's line buffers
                                         and AXI interface
 ============= ========================= ==========================================================================
 
@@ -565,22 +568,22 @@ Pins
 
 Each cache has 429 AXI pins and 179 ACE pins, and each core port has 179. The pins are spread evenly over the spans
 below, alternating between two layers and kept on the tracks. Each core port takes the outer half of its edge, next to
-the free corner of its arm where its port registers and pipeline sit. The inner corner is at x = 114.21 um,
-y = 122.85 um.
+the free corner of its arm where its port registers and pipeline sit. The inner corner is at x = 111.29 um,
+y = 119.61 um.
 
 =================================== ======= ====================== =========== ==========
 Span                                Pins    Position (um)          Mean pitch  Layers
 =================================== ======= ====================== =========== ==========
-bottom, B's AXI and ACE             608     x 2.0 to 112.2         0.181 um    M5, M7
-bottom, ``clk`` and ``rst_n``       2       x 113.7 to 115.7                   M5
-bottom, A's AXI and ACE             608     x 117.2 to 251.8       0.221 um    M5, M7
-right edge of the lower arm, core A 179     y 3.0 to 61.4          0.326 um    M4, M6
-top edge of the left arm, core B    179     x 3.0 to 57.1          0.302 um    M5, M7
-left, ring, mismatch, scan          56      y 10.0 to 112.9        1.84 um     M4, M6
+bottom, B's AXI and ACE             608     x 2.1 to 109.2         0.176 um    M5, M7
+bottom, ``clk`` and ``rst_n``       2       x 111.3 to 112.3                   M5
+bottom, A's AXI and ACE             608     x 114.4 to 245.2       0.215 um    M5, M7
+right edge of the lower arm, core A 179     y 3.2 to 59.6          0.317 um    M4, M6
+top edge of the left arm, core B    179     x 3.1 to 55.5          0.294 um    M5, M7
+left, ring, mismatch, scan          56      y 10.9 to 108.8        1.78 um     M4, M6
 notch edges                         0
 =================================== ======= ====================== =========== ==========
 
-The B side of the bottom edge is the densest, at 0.363 um per pin on each of its two layers, which is about 7 tracks of
+The B side of the bottom edge is the densest, at 0.352 um per pin on each of its two layers, which is about 7 tracks of
 M5 (0.048 um) or 5 tracks of M7 (0.064 um) per pin.
 
 Layers and power

@@ -203,6 +203,7 @@ module l1c_cache #(
   // UNITS
   // ========================================================================
   logic [5:0]       state_read_set;
+  logic [63:0]      state_read_select;
   logic [7:0]       state_read;
   logic [2:0]       plru_read;
   logic [3:0]       blocked_read;
@@ -348,6 +349,7 @@ module l1c_cache #(
     .tag_wdata            (tag_wdata),
     .tag_rdata            (tag_rdata),
     .state_read_set       (state_read_set),
+    .state_read_select    (state_read_select),
     .state_read           (state_read),
     .plru_read            (plru_read),
     .blocked_read         (blocked_read),
@@ -453,6 +455,7 @@ module l1c_cache #(
     .clk              (clk),
     .rst              (control_rst),
     .read_set         (state_read_set),
+    .read_select      (state_read_select),
     .read_state       (state_read),
     .read_plru        (plru_read),
     .read_blocked     (blocked_read),

@@ -44,6 +44,7 @@ module l1c_pipe #(
 
   // STATE ARRAY
   output logic [5:0]                   state_read_set,
+  output logic [63:0]                  state_read_select,   // state_read_set decoded, one bit per set
   input  logic [7:0]                   state_read,
   input  logic [2:0]                   plru_read,
   input  logic [3:0]                   blocked_read,
@@ -446,6 +447,7 @@ module l1c_pipe #(
   logic [2:0]  t_kind;
   logic [2:0]  t_id;
   logic [28:0] t_address;
+  logic [63:0] t_set_select;              // t_address[8:3] decoded in Q, for the state read
   logic        t_write;
   logic [63:0] t_wdata;
   logic [7:0]  t_strb;
@@ -466,6 +468,7 @@ module l1c_pipe #(
     t_kind <= q_kind;
     t_id <= q_id;
     t_address <= q_address;
+    t_set_select <= 64'(1) << q_address[8:3];
     t_write <= q_write;
     t_wdata <= q_wdata;
     t_strb <= q_strb;
@@ -530,6 +533,7 @@ module l1c_pipe #(
   assign t_reads_row = t_valid && ((t_kind == OP_VICTIM_READ) || (t_kind == OP_WALK) || (t_kind == OP_SNOOP_READ));
 
   assign state_read_set = t_set;
+  assign state_read_select = t_set_select;
 
   // Tag compare
   logic [27:0] tag_stored [4];

@@ -1,17 +1,13 @@
 // Syndrome and single-bit correction of a stored 28-bit tag word.
-module l1c_secded28_dec (
+module l1c_secded28_dec
+  import l1c_secded_pkg::*;
+(
   input  logic [27:0] word_in,        // check bits in [27:22]
   output logic [27:0] word_out,
   output logic        error,
   output logic        correctable,
   output logic        uncorrectable
 );
-
-  localparam logic [131:0] COLUMN = {
-    6'h2f, 6'h1f, 6'h23, 6'h1c, 6'h25, 6'h1a, 6'h26, 6'h19,
-    6'h29, 6'h16, 6'h2a, 6'h15, 6'h2c, 6'h13, 6'h31, 6'h0e,
-    6'h32, 6'h0d, 6'h34, 6'h0b, 6'h38, 6'h07
-  };
 
   logic [5:0]  expected;
   logic [5:0]  syndrome;
@@ -27,7 +23,7 @@ module l1c_secded28_dec (
   // SYNDROME MATCH
   always_comb begin
     for (int i = 0; i < 22; i++) begin
-      flip[i] = (syndrome == COLUMN[i*6 +: 6]);
+      flip[i] = (syndrome == COLUMN28[i*6 +: 6]);
     end
     for (int j = 0; j < 6; j++) begin
       flip[22 + j] = (syndrome == (6'h01 << j));

@@ -7,6 +7,7 @@ module l1c_state #(
 
   // READ PORT
   input  logic [5:0]                  read_set,
+  input  logic [63:0]                 read_select,    // read_set decoded, registered beside it
   output logic [7:0]                  read_state,     // two bits per way, way 0 in [1:0]
   output logic [2:0]                  read_plru,
   output logic [3:0]                  read_blocked,   // ways of read_set that no miss may take
@@ -93,12 +94,31 @@ module l1c_state #(
 
   assign pending_hit = (pending_set == read_set);
 
+  // The read port selects its set by the one-hot read_select, an AND-OR tree in which each select bit drives only
+  // the flops of its own set. Selecting by read_set drove every flop's multiplexer from the six index bits, and that
+  // fanout across the placed state flops cost about 400 ps at the slow corner.
+  logic [1:0] selected_state [4];
+  logic [2:0] selected_plru;
+
+  always_comb begin
+    for (int way = 0; way < 4; way++) begin
+      selected_state[way] = '0;
+      for (int s = 0; s < 64; s++) begin
+        selected_state[way] = selected_state[way] | ({2{read_select[s]}} & way_state[way][s]);
+      end
+    end
+    selected_plru = '0;
+    for (int s = 0; s < 64; s++) begin
+      selected_plru = selected_plru | ({3{read_select[s]}} & set_plru[s]);
+    end
+  end
+
   for (genvar way = 0; way < 4; way++) begin : g_read
-    assign read_state[way*2 +: 2] = (pending_state && pending_hit && (pending_way == way)) ? pending_value : way_state[way][read_set];
+    assign read_state[way*2 +: 2] = (pending_state && pending_hit && (pending_way == way)) ? pending_value : selected_state[way];
     assign walk_state[way*2 +: 2] = way_state[way][walk_set];
   end
 
-  assign read_plru = (pending_plru && pending_hit) ? pending_plru_value : set_plru[read_set];
+  assign read_plru = (pending_plru && pending_hit) ? pending_plru_value : selected_plru;
 
   // BLOCKED WAYS
   always_comb begin
