@@ -867,10 +867,9 @@ Known gaps
 * The mode-change bound is not met with more misses outstanding than one round of the line buffers (see Mode-change
   bound).
 * ``bresp`` is not checked, so a failed WriteBack is not reported.
-* Cache A's T-stage set index drives the read multiplexers of the state flops, which the placer spreads along the strip
-  below cache A's data macros. Its fanout costs about 400 ps of buffers and wire, and placed setup at SS misses by up to
-  126 ps on the paths behind it. A register copy of the set index for each half of the strip, or a state read started
-  in Q, is the planned fix.
+* The mode walk's state read (``walk_pointer`` through the walk-set logic to the 64-set read multiplexers and
+  ``walk_set_state``) is the worst placed path at SS, 64.5 ps short of the ideal-clock bound with TNS of 0.17 ns
+  (run place-3). It is left to the timing repair after the tree.
 * The cell count exceeds the requirements' estimate at every setting of ``LINE_BUFFERS`` (see Size).
 * The RTL's forms of three pipeline rules are covered by directed cases only (see Pipeline model), and the mode change is
   not model-checked.

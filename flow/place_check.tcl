@@ -156,7 +156,11 @@ foreach {unit entry} [lsort -stride 2 -index {1 0} -real $units] {
 foreach {unit entry} [lrange [lsort -stride 2 -index {1 0} -real $units] 0 19] {
   puts $output "\nWORST PATH IN $unit"
   sta::redirect_string_begin
-  report_checks -path_delay max -to [get_pins [lindex $entry 1]] -fields {fanout cap slew} -digits 1
+  set endpoint [get_pins -quiet [lindex $entry 1]]
+  if {$endpoint eq ""} {
+    set endpoint [get_ports [lindex $entry 1]]
+  }
+  report_checks -path_delay max -to $endpoint -fields {fanout cap slew} -digits 1
   puts $output [sta::redirect_string_end]
 }
 puts $output "\nFAILURES"
