@@ -58,12 +58,16 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
 # obstruction-aware tree sent branches from the joint to clusters up to 200 um away, which cost 30 to 60 ps of insertion,
 # so it is left off and detailed placement legalizes the tree's buffers instead.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -no_obstruction_aware
+# BUFx16f at the root, along the tree and at the leaves took 30 to 70 ps off the arrivals of the BUFx12 tree, whose
+# upper levels drive long branches across both arms.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_obstruction_aware -root_buf BUFx16f_ASAP7_75t_L \
+	-tree_buf BUFx16f_ASAP7_75t_L -buf_list BUFx16f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
