@@ -366,6 +366,9 @@ written. The ring master has at most one request outstanding on the whole ring, 
 frame. A request to this node that arrives while the node is still busy with another is consumed and dropped without a
 response.
 
+The request crosses to the core domain by a four-phase handshake, which works at any ratio of the two clocks. A request
+that reaches the core domain while ``clk`` is stopped is performed and answered when ``clk`` runs again.
+
 Registers
 ---------
 

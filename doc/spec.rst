@@ -308,6 +308,11 @@ eight misses, dirty victims                    about     about     about
                                                1,192     1,136     1,122
 ============================================== ========= ========= =========
 
+The pipeline takes requests only while one entry is free and nothing waits for replay, so with two entries and every
+line dirty the mode run could not get more than five store misses with dirty victims per cache outstanding at the hold.
+With five, and the fabric at the slowest that an idle fabric allows, the change into lockstep took 1,135 cycles at the
+ports (mode run of the bench at commit 7522606), 35 over the limit.
+
 The bound is therefore met only when the cores have no more misses outstanding than one round of the line buffers, which
 at two entries is two misses with clean victims or one with a dirty victim. This is open. Two changes would close it:
 overlap the walk with the drain, taking sets with a busy entry last, as the plan first intended, or accept a miss only
@@ -343,18 +348,36 @@ handshake.
 Clock tree
 ----------
 
-The tree builder builds the core tree from the ``clk`` pin on the bottom edge below the inner corner (x = 114.2 um), with
+The tree builder builds the core tree from the ``clk`` pin on the bottom edge below the inner corner (x = 111.3 um), with
 LVT buffers and the wires estimated on M5. The macros' clock pins are taken off before the tree is built and then hung on
 the register tree, never on a tree of their own. Gating is coarse, one ``l1c_clock_gate`` per line-buffer entry,
 store-buffer row, delay-line stage, comparator stage and pipeline bank, so the tree builder can balance the gated
 branches. Every gate's test enable is ``scan_en``.
 
-The farthest sinks are at the top of the left arm, about 360 um from the clock pin along the routes, and at the right end
-of the lower arm, about 265 um away. We estimate the insertion delay at SS at about 250 ps (trunk with repeaters about
-150 ps, clock gate about 35 ps, local levels about 60 ps), against the specification's limit of 350 ps. This is an
-estimate until the project's tree is built. A stock tree of the flow on the placed design, with the macro pins left on
-the tree, gave 679 ps of insertion and 236 ps of skew at SS (409 ps and 135 ps at FF), with the macros latest, so the
-planned structure is needed.
+The flow adds three things to the builder's own tree, each measured on the place-3 database with the tree alone (no
+repair), at SS, with the clock wires estimated on M5.
+
+* A BUFx12 beside the ``clk`` pin takes the port's load, so the port's driver sees one short wire. Driving the wire to
+  the root of the tree, the port and the root's slow input had cost 63 to 67 ps and 53 ps.
+* Every clock gate is swapped from the wrapper's ICGx1 to ICGx4 before the tree is built. An ICGx1 took 33 to 98 ps to
+  drive its subtree, and the builder padded the ungated branches to match, up to 14 buffers deep. With ICGx4 the gates
+  take 24 to 41 ps and the ungated branches are 10 buffers deep.
+* The root, the branches and the leaves use BUFx16f in place of BUFx12, because the upper branches cross both arms.
+
+================================= ===================== ===========
+Tree                              Arrivals at SS (ps)   Spread (ps)
+================================= ===================== ===========
+builder, BUFx12                   409 to 517            108
+with the port buffer              390 to 501            111
+and BUFx16f root and branches     379 to 464            86
+and ICGx4 clock gates             317 to 415            98
+and BUFx16f leaves (the flow's)   286 to 393            107
+================================= ===================== ===========
+
+Even the last tree misses the insertion limit of 350 ps by about 40 ps and the skew limit of 80 ps by about 25 ps in
+this estimate. The builder branches two ways at each level, so the ungated flops sit 10 buffers from the port. A tree
+that meets both limits needs wider branching near the root, which the builder does not offer, or a trunk of our own,
+whose gated branches the design review found unbalanced.
 
 Skew and macro offset
 ---------------------
@@ -657,14 +680,16 @@ Run                Content
 workload           sustained load hits on both caches, then mixed traffic that gives the activity for power
 random, seed 1, 2  split-mode traffic on both cores with shared lines, snoops from the fabric and the other
                    cache, every permitted ACE response and some error responses, random back-pressure
-lockstep           lockstep with INJECT_FILL and INJECT_ARRAY, mismatch latency
+lockstep           lockstep with INJECT_FILL and INJECT_ARRAY, mismatch latency, MISMATCH_COUNT saturation
 mode               mode changes both ways with every line dirty on an idle fabric, six store misses accepted
-                   just before each request
+                   just before each request, and a change into lockstep with five store misses with dirty
+                   victims per cache outstanding at the hold, on an idle fabric at its slowest
 ecc                single and double errors through INJECT_ARRAY, counters, ``rsp_error``, poison, correction
 reset_core         core reset alone in mid-traffic, then an access in the first cycle after it ends
 reset_ring         ring reset alone in mid-traffic, then a frame in the first cycle after it ends
 backpressure       every channel stalled at random
-ring               every register, frames for other nodes passing through
+ring               every register, frames for other nodes passing through, a request that meets the last
+                   acknowledge while the core clock is stopped
 cases              directed cases, ``tests/cases/review.txt`` for the design review's findings and
                    ``tests/cases/models.txt`` with one case for each counterexample of the models
 ================== ==========================================================================================
@@ -677,15 +702,26 @@ these rules (filled with PassDirty, or stored to since its fill) and only once, 
 has written back every dirty line of each walking cache.
 
 CI also runs the sign-off command's coverage and mutant checks on these runs. The bars are 90% of lines and branches,
-26 of 30 mutants over all modules and 14 of 20 in control logic. The run of commit dbc0699 reached 26 of 30 and 19 of
-20, and the coverage run before it 98.9% of lines and 98.4% of branches. The uncovered lines are default arms of step
-registers, the snoop intake queue shifting while full (``acready`` is low then), the I arm of the snoop state function
-(only a hit way reaches it), three ring-node lines behind an acknowledge that always drops first, and the saturation of
-MISMATCH_COUNT, which needs 65,535 separate faults. Of the four mutants that survive, one is a negative part-select
-index that the simulator folds back into range, two change registers whose values no output reads (a clock-gate
-enable and an entry's kind while it is free), and one is the uncorrectable tag decoder of the walk, which no port can
-reach because a fill or scrub lookup always corrects or drops the tag first. The walk's rule for an uncorrectable tag
-is therefore not tested.
+26 of 30 mutants over all modules and 14 of 20 in control logic. The run of the bench at commit 7522606 with the
+tests of MISMATCH_COUNT saturation, the stopped core clock and the mode-change worst case reached 99.4% of lines,
+99.3% of branches, 26 of 30 mutants and 20 of 20. The lines that no test reaches are these:
+
+* The default arms of the sequencer's and the snoop's step registers. Each register uses fewer codes than it has and
+  is reset to IDLE.
+* The I arm of the downgrading snoops' next state. The next state is computed only for the hit way, which is never I.
+* The snoop intake queue accepting while it pops full. ``acready`` is registered from the next queue count and is low
+  while both entries are valid.
+
+Four mutants survive, and none changes what the ports see:
+
+* A negative part-select index (2 x way - 8) in the victim's dirty test. The simulator folds it back into range, so
+  the simulated design is the original.
+* The request-copy clock gate's enable stuck at 1. The first copy stage then loads in every lockstep cycle, but the
+  second takes it only after a cycle with ``port_a_req_valid``, when both hold the same fields.
+* The reset value of an entry's kind. Every read of ``kind`` is qualified by ``busy``, and every allocation writes it.
+* The walk's uncorrectable-tag decoder. A tag is written only by a fill or a scrub, and each write is followed by a
+  lookup of its set before the core domain is idle, so the walk never reads an uncorrectable tag. The walk's rule for
+  an uncorrectable tag is therefore not tested.
 
 Model checking
 --------------
@@ -864,8 +900,8 @@ has a bad input in ``tests/cases`` on which it must fail.
 Known gaps
 ----------
 
-* The mode-change bound is not met with more misses outstanding than one round of the line buffers (see Mode-change
-  bound).
+* The mode-change bound is not met with more misses outstanding than one round of the line buffers. The mode run
+  measures 1,135 cycles with five store misses with dirty victims per cache (see Mode-change bound).
 * ``bresp`` is not checked, so a failed WriteBack is not reported.
 * The mode walk's state read (``walk_pointer`` through the walk-set logic to the 64-set read multiplexers and
   ``walk_set_state``) is the worst placed path at SS, 64.5 ps short of the ideal-clock bound with TNS of 0.17 ns

@@ -263,6 +263,7 @@ module l1c_pair_tb;
   int     mismatch_latency_max;
   int     mode_change_max;
   real    hits_per_cycle;
+  bit     clk_stopped;
 
   function automatic int random_below(int limit);
     if (limit <= 1)
@@ -346,7 +347,13 @@ module l1c_pair_tb;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.25;
     clk = 1'b0;
-    forever #(period_ns / 2.0) clk = ~clk;
+
+    // a test may stop the core clock low
+    forever begin
+      #(period_ns / 2.0);
+      if (clk || !clk_stopped)
+        clk = ~clk;
+    end
   end
 
   // The ring clock starts at an odd offset so that its edges wander against the core clock.

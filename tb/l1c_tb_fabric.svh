@@ -116,6 +116,8 @@
   int           fabric_snoop_permille;
   int           fabric_external_write_permille;
   bit           fabric_idle;
+  bit           fabric_idle_worst;
+  bit           fabric_snoop_filter;
   bit           fabric_hold_reads;
   bit           fabric_hold_b;
   bit           fabric_hold_cr [2];
@@ -211,6 +213,8 @@
     fabric_snoop_permille = 0;
     fabric_external_write_permille = 0;
     fabric_idle = 1'b0;
+    fabric_idle_worst = 1'b0;
+    fabric_snoop_filter = 1'b0;
     fabric_hold_reads = 1'b0;
     fabric_hold_b = 1'b0;
     fabric_hold_cr[0] = 1'b0;
@@ -873,10 +877,23 @@
       memory[{line, 2'(beat)}] = beats[beat];
   endfunction
 
+  // With the snoop filter on, the other cache is snooped only when it may hold the line or has a
+  // transaction of it open.
+  function automatic bit peer_may_hold(int port, logic [25:0] line);
+    logic [26:0] key;
+    key = {1'(1 - port), line};
+    if (may_hold.exists(key) && may_hold[key])
+      return 1'b1;
+    foreach (txn_list[index])
+      if (txn_list[index].port == 1 - port && !txn_list[index].no_line && txn_list[index].line == line)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   task automatic start_txn(fabric_txn txn);
     case (txn.kind)
       TXN_READ: begin
-        if (!lockstep_mode) begin
+        if (!lockstep_mode && !(fabric_snoop_filter && !peer_may_hold(txn.port, txn.line))) begin
           if (txn.request == READ_UNIQUE)
             txn.code = chance(70) ? 4'b0111 : 4'b1001;
           else
@@ -892,7 +909,14 @@
           check_line_values(txn.line, txn.data, $sformatf("write-back from port %s", txn.port ? "B" : "A"));
           memory_write_line(txn.line, txn.data);
           fabric_write_backs_done[txn.port]++;
-          txn.due = fabric_idle ? txn.last_beat + 1 + random_below(3) : cycle + random_below(fabric_b_delay_max + 1);
+          // At its worst the idle fabric answers the walk 4 cycles after the last beat, but a victim at
+          // once, because an entry that frees early lets the cache take more misses before the hold.
+          if (fabric_idle && fabric_idle_worst)
+            txn.due = txn.id == 4'hF ? txn.last_beat + 3 : txn.last_beat;
+          else if (fabric_idle)
+            txn.due = txn.last_beat + 1 + random_below(3);
+          else
+            txn.due = cycle + random_below(fabric_b_delay_max + 1);
           txn.step = STEP_DATA;
         end
       end
@@ -952,7 +976,10 @@
 
     for (int beat = 0; beat < 4; beat++)
       txn.data[beat] = beats[beat];
-    if (fabric_idle)
+    // first beat 8 cycles after the address at the worst
+    if (fabric_idle && fabric_idle_worst)
+      txn.due = txn.born + 7 > cycle ? txn.born + 7 : cycle + 1;
+    else if (fabric_idle)
       txn.due = cycle + 1 + random_below(4);
     else
       txn.due = cycle + fabric_read_delay_min + random_below(fabric_read_delay_max - fabric_read_delay_min + 1);

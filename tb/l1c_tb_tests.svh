@@ -183,6 +183,7 @@
   longint mode_watch_start;
   longint mode_watch_end;
   bit     mode_figure;
+  int     mode_outstanding [2];
   string  mode_deferred [$];
   int     mode_deferred_delay [$];
 
@@ -203,10 +204,15 @@
     case (mode_watch_state)
       1: if (ctrl_frame_ended && $realtime > ctrl_frame_end) begin
            mode_watch_start = cycle;
+           mode_outstanding[0] = core_in_flight[0];
+           mode_outstanding[1] = core_in_flight[1];
            mode_watch_low = 0;
            mode_watch_state = 2;
          end
       2: begin
+           for (int core = 0; core < 2; core++)
+             if (core_in_flight[core] > mode_outstanding[core])
+               mode_outstanding[core] = core_in_flight[core];
            mode_watch_low = core_req_ready[0] === 1'b0 ? mode_watch_low + 1 : 0;
            if (mode_watch_low >= 16)
              mode_watch_state = 3;
@@ -580,7 +586,7 @@
     logic [31:0] value;
     int          pulses_after_a;
     start_up();
-    cycle_limit = 80000;
+    cycle_limit = 160000;
     build_pool(16, 4, 3);
     traffic_store_percent = 50;
     run_traffic(1500);
@@ -647,11 +653,39 @@
     wait_quiet(2000);
     if (mismatch_pulses == pulses_after_a)
       fail("no mismatch after a tag error in cache B in lockstep");
+    mismatch_count_saturates();
     change_mode(1'b0);
     mismatch_allowed = 1'b0;
     run_traffic(1000);
     wait_quiet(5000);
     read_back(16);
+  endtask
+
+  // A line that only cache B has lost to an uncorrectable tag is requested by B alone. With arready held
+  // low, B's arvalid has no twin in any cycle, so MISMATCH_COUNT must stop at 65,535.
+  task automatic mismatch_count_saturates();
+    logic [31:0] value;
+    int          pulses_before;
+    ring_write(REG_MISMATCH_COUNT, 32'd0);
+    ring_write(REG_INJECT_ARRAY, {21'd0, 1'b1, 1'b1, 1'b1, 1'b0, 7'h44});
+    core_load(CORE_A, make_address(0, 14, 30, 0));
+    wait_quiet(2000);
+    ring_read(REG_ECC_B, value);
+    if (value[31:24] == 8'd0)
+      fail($sformatf("ECC_B %h: the double tag error in cache B was not counted as uncorrectable", value));
+    fabric_ready_percent = 0;
+    pulses_before = mismatch_pulses;
+    core_load(CORE_A, make_address(0, 14, 30, 1));
+    wait_quiet(2000);
+    repeat (65600) @(posedge clk);
+    if (mismatch_pulses - pulses_before < 65536)
+      fail($sformatf("%0d mismatch pulses while cache B alone requested a line", mismatch_pulses - pulses_before));
+    ring_expect(REG_MISMATCH_COUNT, 32'hFFFF, 32'hFFFFFFFF, "MISMATCH_COUNT after more than 65,535 mismatches");
+    ring_expect(REG_STATUS, 32'h5, 32'h7, "STATUS with the saturated count");
+    fabric_ready_percent = 100;
+    wait_quiet(2000);
+    ring_write(REG_MISMATCH_COUNT, 32'd0);
+    ring_expect(REG_MISMATCH_COUNT, 32'd0, 32'hFFFF, "MISMATCH_COUNT after the clear");
   endtask
 
   task automatic dirty_every_line(int region, int tag_base);
@@ -713,6 +747,57 @@
     hit_phase_both();
     read_back(8);
     mode_held_by_a_read();
+    mode_bound_worst_case();
+  endtask
+
+  // The bound's worst case, every line dirty and store misses with dirty victims outstanding at the hold,
+  // on an idle fabric at its worst. Two entries take only four such misses in a burst, so the first miss
+  // goes ahead alone and the next ones are taken in the cycles between its victim's write response and
+  // its fill's tag write. The CTRL frame is started so that the hold comes just after those cycles.
+  task automatic mode_bound_worst_case();
+    longint walked [2];
+    longint accepted [2];
+    int     waited;
+    mode_figure = 1'b1;
+    fabric_idle = 1'b1;
+    fabric_idle_worst = 1'b1;
+    fabric_snoop_filter = 1'b1;
+    dirty_every_line(0, 12);
+    wait_quiet(10000);
+    walked[0] = fabric_walk_write_backs[0];
+    walked[1] = fabric_walk_write_backs[1];
+    accepted[0] = core_accepted[0];
+    accepted[1] = core_accepted[1];
+    fork
+      change_mode(1'b1);
+      begin
+        repeat (4) @(posedge clk);
+        core_store(CORE_A, make_address(0, 10, 3, 2), random_dword(), 8'hFF);
+        core_store(CORE_B, make_address(1, 10, 3, 5), random_dword(), 8'hFF);
+        waited = 0;
+        while ((core_accepted[0] == accepted[0] || core_accepted[1] == accepted[1]) && waited < 50) begin
+          @(posedge clk);
+          waited++;
+        end
+        repeat (6) @(posedge clk);
+        for (int index = 1; index < 8; index++) begin
+          core_store(CORE_A, make_address(0, 10, index * 8 + 3, 2), random_dword(), 8'hFF);
+          core_store(CORE_B, make_address(1, 10, index * 8 + 3, 5), random_dword(), 8'hFF);
+        end
+      end
+    join
+    $display("store misses outstanding before the hold: at most %0d on A and %0d on B", mode_outstanding[0],
+             mode_outstanding[1]);
+    wait_quiet(2000);
+    if (fabric_walk_write_backs[0] - walked[0] != 256 || fabric_walk_write_backs[1] - walked[1] != 256)
+      fail($sformatf("walk into lockstep wrote back %0d and %0d lines, expected 256 each",
+                     fabric_walk_write_backs[0] - walked[0], fabric_walk_write_backs[1] - walked[1]));
+    fabric_idle_worst = 1'b0;
+    fabric_snoop_filter = 1'b0;
+    mode_figure = 1'b0;
+    change_mode(1'b0);
+    fabric_idle = 1'b0;
+    verify_memory("after the worst-case mode changes");
   endtask
 
   // A read that the fabric holds back keeps a change into lockstep in its first step for longer than
@@ -1123,5 +1208,42 @@
     wait_quiet(5000);
     if (ring_passed == 0)
       fail("no frame passed through the node");
+    ring_with_core_clock_stopped();
     $display("ring: %0d responses, %0d frames passed through", ring_responses, ring_passed);
+  endtask
+
+  // The core clock stops low after the core domain has acknowledged a read, so the acknowledge stays high.
+  // The next request then arrives while it is still high, and must be performed and answered once the
+  // clock runs again.
+  task automatic ring_with_core_clock_stopped();
+    logic [31:0] value;
+    bit          restarted;
+    ring_wait_sent();
+    ctrl_frame_ended = 1'b0;
+    restarted = 1'b0;
+    fork
+      begin
+        wait (ctrl_frame_ended);
+        #(ctrl_frame_end + 5.5 - $realtime);
+        clk_stopped = 1'b1;
+      end
+    join_none
+    ring_access(1'b0, REG_ID, 32'd0, 1'b1, value);
+    if (value !== 32'h4C314301)
+      fail($sformatf("ID reads %h in the request before the core clock stopped", value));
+    if (!clk_stopped)
+      fail("the core clock did not stop while the core domain held its acknowledge");
+    fork
+      begin
+        repeat (20) @(posedge ring_clk);
+        restarted = 1'b1;
+        clk_stopped = 1'b0;
+      end
+    join_none
+    ring_access(1'b1, REG_INJECT_FILL, 32'h0000_0023, 1'b0, value);
+    if (!restarted)
+      fail("a ring write was answered while the core clock was stopped");
+    wait (restarted);
+    ring_expect(REG_INJECT_FILL, 32'h0000_0023, 32'h0000_01FF, "INJECT_FILL written while the core clock was stopped");
+    ring_write(REG_INJECT_FILL, 32'd0);
   endtask
