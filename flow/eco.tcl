@@ -45,6 +45,30 @@ remove_fillers
 global_route -start_incremental
 repair_timing_helper -setup
 repair_timing_helper -hold
+
+# LEFTOVER HOLD
+# repair_timing can leave a few hold endpoints that it cannot mend (RSZ-0064). Each such pin whose setup slack has room
+# gets a buffer of its own in front of it, so that the other loads of its net keep their timing.
+set hold_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set hold_fixes 0
+foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin is_port] || [get_property $pin slack_max] < 100} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set buffer [odb::dbInst_create $block $hold_buffer eco_hold_$hold_fixes]
+  set net [odb::dbNet_create $block eco_hold_net_$hold_fixes]
+  $buffer setLocation {*}[[$iterm getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  set driven_net [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  [$buffer findITerm A] connect $driven_net
+  [$buffer findITerm Y] connect $net
+  incr hold_fixes
+}
+puts "eco: $hold_fixes hold endpoints buffered at their pins"
 detailed_placement
 check_placement -verbose
 

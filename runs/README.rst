@@ -69,6 +69,27 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
      - 9,893
      - 56.6%
 
+   * - place-3
+     - 7522606 (``LINE_BUFFERS`` 2)
+     - placement
+     - -64.5
+     - -0.17
+     - -
+     - -
+     - -
+     - 8,768 (synthesis at scan size)
+     - 54.0% at floorplan
+   * - route-3
+     - 7522606, clock settings of c8e1ae0
+     - clock tree; global route stopped after 108 extra iterations without clearing its overflow
+     - +0.4 after the tree's repair
+     - -
+     - -60.9 (SI pins, left by repair)
+     - stopped
+     - -
+     - 9,582
+     - -
+
 Records
 =======
 
