@@ -91,8 +91,8 @@ in the run records.
      - The idle fabric gives the first read beat within 8 cycles of its address, and the bound is derived with all
        entries busy (1,086 cycles at six entries). Misses parked beyond one round of entries still exceed it, which
        stays open.
-     - ``+test=mode`` (every line dirty, six store misses accepted before the request). The open case, eight
-       misses at the request, has no run.
+     - ``+test=mode`` (every line dirty, six store misses accepted before the request, and five store misses with
+       dirty victims per cache outstanding at the hold). The last case takes 1,135 cycles, so the bound stays open.
    * - 11
      - A clock trunk of our own with the builder below each tap left 128 gated branches unbalanced, and with the macros
        aimed 20 to 40 ps early the skew reaches about 104 ps against 80.

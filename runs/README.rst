@@ -90,6 +90,17 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
      - 9,582
      - -
 
+   * - route-4
+     - 7522606, flow of 2a94ec8 (8baab7c with the ECO stage)
+     - global route with 0 overflow; detailed route running at the commit
+     - -16.4 at global route
+     - -0.08
+     - -3.2 (one scan input)
+     - GR 0
+     - -
+     - 9,942
+     - -
+
 Records
 =======
 
@@ -98,4 +109,6 @@ Records
 * ``ci_dry_run_2.rst``: the CI run that passed, and the set-index paths that its placement missed.
 * ``grid_fix.rst``: the power grid change that connects every macro wherever it stands.
 * ``route_r1.rst``: the first run past placement, why the stock clock tree was dropped, and timing at global route.
+* ``place_3.rst``: the one-hot state read and its placement.
+* ``route_r4.rst``: the clock tree study, route-3's stop and route-4 through global route.
 * ``own_checks_bad_inputs.rst``: the own sign-off scripts on a test tree and on bad inputs.

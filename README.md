@@ -7,10 +7,11 @@ cache B runs two cycles behind cache A on copies of its inputs, and a comparator
 eviction beats on `mismatch`. A mode change writes back every dirty line and is bounded by the line count. The block is
 `l1c_pair`, one flat level with 24 SRAM macros, implemented in ASAP7 at 800 MHz with OpenROAD-flow-scripts.
 
-![Placement of l1c_pair](runs/placement.png)
+![Placement of l1c_pair after the clock tree and global route (route-4); macros hatched, cells coloured by unit](runs/placement.png)
 
-The design is **not signed off**. The RTL, the testbench, the models and the flow through placement are in place; the
-clock tree, routing and the whole sign-off run are the open work (see Status).
+The design is **not signed off**. The RTL is frozen at commit 7522606. The flow builds the full design through clock
+tree and global routing with no overflow and timing nearly met; the clock tree misses its insertion and skew limits,
+and the mode change misses its bound with store misses outstanding (see Status).
 
 ## Targets and results
 
@@ -18,46 +19,50 @@ Figures name the run that gave them. Runs are listed in `runs/README.rst`.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Load hit latency | 5 cycles | 4 | ci-dry-2 (`signoff --only bench`), commit e430a1e | met |
+| Load hit latency | 5 cycles | 4 | bench at 3c6a321 (CI dry run) | met |
 | Hits per cycle (workload) | 1.0 | 1.0 | same | met |
 | Mismatch latency | 6 cycles | 5 | same | met |
-| Mode change, idle fabric | 1,100 cycles | 1,093 | same | met, 7 cycles of margin |
-| Setup at SS, 5% OCV | 0 ps | -125.5 ps after placement, ideal clocks (-26.5 ps at e7d5f15) | ci-dry-2, commit e430a1e | open: cache A's set-index fanout, see `runs/ci_dry_run_2.rst` |
-| Hold at SS and FF | 0 ps | no hold miss at global route (flow's estimate, both corners) | route-1, flow variant r1 | open (not routed and extracted yet) |
-| Clock skew, flops and macro clock pins | 80 ps | about 140 ps at SS before the macro taps (tree hooks' estimate) | route-1 | open |
-| Insertion delay | 350 ps | up to about 515 ps at SS (same estimate) | route-1 | open |
-| Hold buffers | 10% of cell area | 5.9% at global route | route-1 | open (not final) |
-| SLVT cells | 28% | 9.4% after placement | ci-dry-2, commit e430a1e | met at placement |
+| Mode change, idle fabric | 1,100 cycles | 1,135 with five store misses with dirty victims per cache outstanding; 1,093 with six store misses accepted before the request | same | **missed** |
+| Setup at SS, 5% OCV | 0 ps | -16.4 ps at global route (flow's estimate) | route-4 | open |
+| Hold at SS and FF | 0 ps | -3.2 ps on one scan input at global route (flow's estimate) | route-4 | open |
+| Clock skew, flops and macro clock pins | 80 ps | 125.9 ps at SS, 119.9 ps at FF (clock table, wires estimated from placement); about 86 ps at SS with clock wires estimated on M5 | route-4, global route | **missed** in the estimates |
+| Insertion delay | 350 ps | 464.7 ps at SS, 339.2 ps at FF (clock table, same estimate); about 372 ps at SS on M5 | route-4, global route | **missed** in the estimates |
+| Hold buffers | 10% of cell area | 6.22% (8,486 buffers, 618.6 um2) after global route | route-4 (`scripts/cell_shares.py`) | met at global route |
+| SLVT cells | 28% | 8.20% after global route | route-4 (`scripts/cell_shares.py`) | met at global route |
 | Static IR drop per rail | 2.5% | not measured | | open |
-| Starting utilization over the L | 54% | 53.8% at floorplan, 53.9% placed | ci-dry-2, commit e430a1e | met |
+| Starting utilization over the L | 54% | 54.0% at floorplan (outline 247.32 x 239.22 um) | synthesis at 7522606 | met |
 
 ## Status
 
 Done:
 
 - The specification, interface, integration notes and design review table are in `doc/`.
-- The RTL is complete at full size, with `LINE_BUFFERS` = 2 set by the sizing rule of the specification (about 59,500
-  cells at synthesis, 60,100 placed).
-- The testbench passes its eleven runs in 3.6 s of simulation. Coverage is 98.9% of lines and 98.4% of branches, and
-  the mutant check catches 26 of 30 over all modules (bar 26) and 19 of 20 in control logic (bar 14). Both run in CI.
+- The RTL is complete at full size, with `LINE_BUFFERS` = 2 set by the sizing rule of the specification (58,978
+  cells at synthesis). **RTL freeze: commit 7522606.** The outline was derived from that synthesis at 54% over the L
+  and is fixed from then on (247.32 x 239.22 um, notch 136.03 x 119.61 um). Later RTL changes need a reason from a
+  report, a review row or a failing test.
+- The testbench passes its eleven runs. Coverage is 99.4% of lines and 99.3% of branches, and the mutant check catches
+  26 of 30 over all modules (bar 26) and 20 of 20 in control logic (bar 14). Both run in CI.
 - The two Murphi models pass (`make model`, about 5 minutes). Their findings are in the specification.
-- The flow reaches placement on the designed L floorplan with scan inserted and stitched (16 core chains and one ring
-  chain). Placed WNS at SS was -26.5 ps with ideal clocks at e7d5f15 and is -125.5 ps at e430a1e, where cache A's
-  T-stage set index misses through its fanout (`runs/ci_dry_run_2.rst`).
+- The flow reaches placement with scan inserted and stitched (16 core chains and one ring chain), placed WNS -64.5 ps
+  with ideal clocks (place-3), then clock tree and global route with no overflow (route-4, `runs/route_r4.rst`).
+- On route-4's global-route database the sign-off command's placement, macros, gatesim (both netlists), structure,
+  equiv and crossings checks pass (`runs/route_r4.rst`). Its timing, routing and deck checks need the routed database.
+- `make views` writes the hand-off views (GDS, abstract LEF, netlists, SPEF, Liberty per corner, SDC per mode).
+- `make signoff` builds the base variant, runs the ECO stage into variant `eco`, the whole sign-off and the own checks
+  (clock-arrival table at SS and FF, hold-buffer and SLVT shares, utilization over the L, scan shift simulation on the
+  final netlist, four-state simulation in Icarus).
 
 Open:
 
-- The clock tree to the plan. The first trees miss the insertion limit (about 460 to 580 ps at SS against 350) and
-  the skew limit (about 100 to 160 ps against 80), and the stock tree needs heavy hold repair on the SRAM paths.
-- Routing, GDS, the whole sign-off run in both modes, the clock-arrival table, hold-buffer share and IR drop. The first
-  run past placement (route-1, `runs/route_r1.rst`) reached global route with no overflow and -91.5 ps of setup slack
-  after repair, and its detailed routing was still running when this state was committed.
-- The mode change meets its limit with 7 cycles to spare in the bench's worst case. With more core misses outstanding
-  than the line buffers hold at the request, the specification's estimate exceeds the limit (Mode-change bound).
-- RTL freeze.
-- The timing ECO stage (`flow/eco.tcl`, `make eco`) is written but has not run, since no routed database existed yet.
-- The mutant draw meets its bar with no margin. One survivor (a negative part-select index) cannot be caught because
-  the simulator folds the index; three others change no port behaviour that a test can reach.
+- Detailed routing, GDS and the whole sign-off run in both modes on the routed database.
+- The clock tree. The builder's tree branches two ways per level, so ungated flops sit ten buffers from the port. With a
+  port buffer, ICGx4 gates and BUFx16f the estimate is about 372 ps of insertion and 86 ps of skew at SS, over the
+  limits of 350 and 80 ps. Meeting them needs wider branching near the root than the builder gives.
+- The mode change takes 1,135 cycles with five store misses with dirty victims per cache outstanding at the request.
+  Overlapping the walk with the drain would close it and is not made.
+- The mutant draw meets its bar with no margin. Four survivors change nothing that the ports see (see the
+  specification's Verification section).
 
 ## Use
 
@@ -67,7 +72,9 @@ Open:
 | `make model` | The Murphi models (outside CI; needs Debian's `rumur`) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | Flow stages, from `flow/flow.mk` (`FLOW_CORES`, `FLOW_VARIANT`) |
 | `make own-checks` | Clock-arrival table at SS and FF, cell shares and utilization on the final database |
-| `make signoff` | The flow to the final database and the whole sign-off run |
+| `make signoff` | The flow to the final database, the ECO stage, the whole sign-off run and the own checks |
+| `make views` | Hand-off views from the final database of `FLOW_VARIANT` into `build/views` |
+| `make eco` | The scripted timing ECO on a routed database (`ECO_SOURCE`, `FLOW_VARIANT`) |
 
 Tools: the machine's `signoff` command (the project's sign-off, used as installed), OpenROAD-flow-scripts with
 OpenROAD and Yosys, Verilator, Icarus Verilog, Python 3 with the `klayout` module (`$PYTHON_EXE`) and, for `make model`,
