@@ -906,6 +906,12 @@ Known gaps
 * The mode walk's state read (``walk_pointer`` through the walk-set logic to the 64-set read multiplexers and
   ``walk_set_state``) is the worst placed path at SS, 64.5 ps short of the ideal-clock bound with TNS of 0.17 ns
   (run place-3). It is left to the timing repair after the tree.
+* The clock tree misses the insertion limit of 350 ps and the skew limit of 80 ps in every estimate so far (see Clock
+  tree). The clock table on route-4's global-route database reads 464.7 ps and 125.9 ps at SS with wires estimated
+  from placement.
+* The sign-off command's rtl check pairs registers wrongly on the flow's netlist, because synthesis names some flops
+  after an alias of their output net (``t_set_select`` appears as ``state_read_select``). The equivalence of the final
+  and the synthesized netlist is proved, but the final netlist is not yet proved against the RTL.
 * The cell count exceeds the requirements' estimate at every setting of ``LINE_BUFFERS`` (see Size).
 * The RTL's forms of three pipeline rules are covered by directed cases only (see Pipeline model), and the mode change is
   not model-checked.
