@@ -90,3 +90,17 @@ The clock table on the same database, with wires estimated from placement at the
 
 These are estimates. The post hook, with clock wires estimated on M5, read 310 to 372 ps at the flops and 286 to
 322 ps at the macro clock pins. Both miss the limits, and both stand in ``signoff/pending``.
+
+Detailed route
+--------------
+
+Detailed routing ran on eight threads and was still running when this record was committed. Each pass
+over the die took about 35 minutes at 28 GB:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 29009.      (pass 0)
+   [INFO DRT-0199]   Number of violations = 5661.       (pass 1)
+
+No routed database, GDS or whole sign-off run exists yet. The next run should start detailed routing from this global
+route with more threads, and the ECO stage and the whole sign-off follow it.
