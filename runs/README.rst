@@ -101,6 +101,17 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
      - 9,942
      - -
 
+   * - ci-dry-3
+     - 282ff51 (``LINE_BUFFERS`` 2)
+     - placement, CI passed in 24 minutes (exit 0)
+     - -64.5
+     - -0.17
+     - -
+     - GP 0.10
+     - -
+     - 8,768 (synthesis at scan size)
+     - 54.0%
+
 Records
 =======
 

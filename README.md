@@ -19,7 +19,7 @@ Figures name the run that gave them. Runs are listed in `runs/README.rst`.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Load hit latency | 5 cycles | 4 | bench at 3c6a321 (CI dry run) | met |
+| Load hit latency | 5 cycles | 4 | ci-dry-3 (bench in CI, commit 282ff51) | met |
 | Hits per cycle (workload) | 1.0 | 1.0 | same | met |
 | Mismatch latency | 6 cycles | 5 | same | met |
 | Mode change, idle fabric | 1,100 cycles | 1,135 with five store misses with dirty victims per cache outstanding; 1,093 with six store misses accepted before the request | same | **missed** |
@@ -42,7 +42,8 @@ Done:
   and is fixed from then on (247.32 x 239.22 um, notch 136.03 x 119.61 um). Later RTL changes need a reason from a
   report, a review row or a failing test.
 - The testbench passes its eleven runs. Coverage is 99.4% of lines and 99.3% of branches, and the mutant check catches
-  26 of 30 over all modules (bar 26) and 20 of 20 in control logic (bar 14). Both run in CI.
+  26 of 30 over all modules (bar 26) and 20 of 20 in control logic (bar 14), in the sign-off run of the bench of
+  3c6a321 and again in ci-dry-3. Both run in CI.
 - The two Murphi models pass (`make model`, about 5 minutes). Their findings are in the specification.
 - The flow reaches placement with scan inserted and stitched (16 core chains and one ring chain), placed WNS -64.5 ps
   with ideal clocks (place-3), then clock tree and global route with no overflow (route-4, `runs/route_r4.rst`).
