@@ -35,6 +35,10 @@ A study of the tree on the same database (tree only, no repair) found where the 
 The flow now puts a BUFx12 beside the ``clk`` pin, swaps every clock gate to ICGx4 before the tree, and builds the tree
 of BUFx16f. With all three the study read 286 to 393 ps at SS, where the old tree read 409 to 517.
 
+Two later trials on the same database, each on top of the flow's settings, did not change the picture: the builder's
+``-balance_levels`` gave the same tree (286 to 393 ps), and leaf clusters of 40 sinks within 50 um took one level off the
+ungated branches (277 to 383 ps, spread 106 ps). Neither is in the flow.
+
 A short global route of route-4's clock-tree database with the horizontal layers at 15% in reserve (the platform's
 25% for the others) left two overflowing edges, both in horizontal congestion beside the M5 supply strap at
 x = 164.0 um, at y = 24.5 and 34.8 um. Route-1's overflow had stood beside the straps at x = 142.4 and 153.2 um. The
