@@ -105,6 +105,9 @@ over the die took about 35 minutes at 28 GB:
 
    [INFO DRT-0199]   Number of violations = 29009.      (pass 0)
    [INFO DRT-0199]   Number of violations = 5661.       (pass 1)
+   [INFO DRT-0199]   Number of violations = 4281.       (pass 2)
 
-No routed database, GDS or whole sign-off run exists yet. The next run should start detailed routing from this global
-route with more threads, and the ECO stage and the whole sign-off follow it.
+The second pass removed only a quarter of the violations, so the router is working on a few crowded regions. Its
+report of the places (every fifth pass) was not reached. No routed database, GDS or whole sign-off run exists yet. The
+next run should first read where the violations stand, then route from this global route with more threads, and the
+ECO stage and the whole sign-off follow it.

@@ -57,7 +57,7 @@ Done:
 Open:
 
 - Detailed routing, GDS and the whole sign-off run in both modes on the routed database. Route-4's detailed routing
-  was at 5,661 violations after its second pass, about 35 minutes a pass, when the session's runs stopped.
+  was at 4,281 violations after its third pass, about 35 minutes a pass, when the runs stopped.
 - The sign-off command's rtl check pairs registers wrongly, because synthesis names some flops after an alias of their
   output net. The final netlist is proved equal to the synthesized one, not yet to the RTL.
 - The clock tree. The builder's tree branches two ways per level, so ungated flops sit ten buffers from the port. With a
