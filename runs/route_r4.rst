@@ -107,7 +107,7 @@ over the die took about 35 minutes at 28 GB:
    [INFO DRT-0199]   Number of violations = 5661.       (pass 1)
    [INFO DRT-0199]   Number of violations = 4281.       (pass 2)
 
-The second pass removed only a quarter of the violations, so the router is working on a few crowded regions. Its
-report of the places (every fifth pass) was not reached. No routed database, GDS or whole sign-off run exists yet. The
+The third pass removed only a quarter of the violations left by the second. Where they stand was not read, because the
+router writes its report of them every fifth pass, and that was not reached. No routed database, GDS or whole sign-off run exists yet. The
 next run should first read where the violations stand, then route from this global route with more threads, and the
 ECO stage and the whole sign-off follow it.
