@@ -33,13 +33,15 @@ model:
 # eco, which sign-off and the own checks judge. Every step after the build runs, and the target fails at the end if
 # any of them failed.
 SIGNOFF_VARIANT = eco
+# Thread counts of the recorded runs, since the router's result depends on them
+SIGNOFF_CORES = FLOW_CORES=8 ROUTE_CORES=12
 SIGNOFF_CHAINS = build/flow/reports/asap7/l1c_pair/base/scan_chains.txt
 
 signoff:
-	$(MAKE) final FLOW_VARIANT=base
-	$(MAKE) eco ECO_SOURCE=base FLOW_VARIANT=$(SIGNOFF_VARIANT)
+	$(MAKE) final FLOW_VARIANT=base $(SIGNOFF_CORES)
+	$(MAKE) eco ECO_SOURCE=base FLOW_VARIANT=$(SIGNOFF_VARIANT) $(SIGNOFF_CORES)
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(SIGNOFF_VARIANT) -j $(FLOW_CORES) || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(SIGNOFF_VARIANT) -j 12 || failed="$$failed signoff"; \
 	$(MAKE) own-checks FLOW_VARIANT=$(SIGNOFF_VARIANT) || failed="$$failed own-checks"; \
 	$(MAKE) scan-shift FLOW_VARIANT=$(SIGNOFF_VARIANT) || failed="$$failed scan-shift"; \
 	$(MAKE) xcheck || failed="$$failed xcheck"; \

@@ -1,6 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 FLOW_CORES ?= 4
+ROUTE_CORES ?= $(FLOW_CORES)
 FLOW_VARIANT ?= base
 LINE_BUFFERS ?= 2
 
@@ -38,7 +39,10 @@ cts:
 route:
 	$(ORFS) route
 
+# Detailed routing depends on its thread count, so it has a count of its own.
 final:
+	$(ORFS) grt
+	$(ORFS) route NUM_CORES=$(ROUTE_CORES)
 	$(ORFS) finish
 
 # Fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply.
@@ -51,7 +55,7 @@ placement-image:
 	$(PYTHON_EXE) scripts/layout_image.py --odb $(PLACED_ODB) --output $(FLOW_REPORTS)/placement.png
 
 # One ORFS stage on the saved database of the stage before, without rebuilding earlier stages from newer sources
-# (for example do-cts, do-route, do-finish, do-gds).
+# (for example do-cts, do-route, do-finish).
 do-%:
 	$(ORFS) do-$*
 
@@ -66,6 +70,6 @@ eco:
 	mkdir -p $(FLOW_RESULTS)
 	cp $(ECO_SOURCE_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_0_eco_in.odb
 	cp $(ECO_SOURCE_RESULTS)/6_final.sdc $(FLOW_RESULTS)/6_0_eco_in.sdc
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco NUM_CORES=$(ROUTE_CORES)
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_RESULTS)/6_final.sdc
-	$(ORFS) do-6_report do-gds
+	$(ORFS) do-6_report gds
