@@ -60,8 +60,9 @@ do-%:
 	$(ORFS) do-$*
 
 # TIMING ECO
-# Repairs the routed database of variant ECO_SOURCE into variant FLOW_VARIANT, then runs the final report and the GDS
-# there, for example make -f flow/flow.mk eco ECO_SOURCE=base FLOW_VARIANT=eco1.
+# Repairs the routed database of variant ECO_SOURCE into variant FLOW_VARIANT, for example make -f flow/flow.mk eco
+# ECO_SOURCE=base FLOW_VARIANT=eco1. The final report and the GDS follow by the stock steps alone, since the variant
+# has no earlier stages and make would otherwise rebuild it from synthesis.
 ECO_SOURCE ?= base
 ECO_SOURCE_RESULTS = $(FLOW_WORK)/results/asap7/l1c_pair/$(ECO_SOURCE)
 
@@ -72,4 +73,7 @@ eco:
 	cp $(ECO_SOURCE_RESULTS)/6_final.sdc $(FLOW_RESULTS)/6_0_eco_in.sdc
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco NUM_CORES=$(ROUTE_CORES)
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_RESULTS)/6_final.sdc
-	$(ORFS) do-6_report gds
+	$(ORFS) do-6_report
+	$(ORFS) $(CURDIR)/$(FLOW_WORK)/objects/asap7/l1c_pair/$(FLOW_VARIANT)/klayout.lyt
+	$(ORFS) do-gds-merged
+	cp $(FLOW_RESULTS)/6_1_merged.gds $(FLOW_RESULTS)/6_final.gds
