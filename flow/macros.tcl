@@ -77,18 +77,22 @@ place_pairs $tag_b [expr {$core_notch_x - $tag_row}] [expr {$band_top - $check_h
 
 # KEEP-OUTS
 # A hard ring keeps cells off the macro pins. The data channels are left to the wires: global placement keeps out of
-# them, while the legalizer and repair may still use them for buffers.
+# them, while the legalizer and repair may still use them for buffers. Only the ring is blocked, because the flow's
+# macro placer adds blockages to the macros' own area when it checks that the cells fit.
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
-  set x0 [expr {[$box xMin] / double($dbu) - $keepout}]
-  set y0 [expr {[$box yMin] / double($dbu) - $keepout}]
-  set x1 [expr {[$box xMax] / double($dbu) + $keepout}]
-  set y1 [expr {[$box yMax] / double($dbu) + $keepout}]
-  create_blockage -region [list $x0 $y0 $x1 $y1]
+  set left [expr {[$box xMin] / double($dbu)}]
+  set bottom [expr {[$box yMin] / double($dbu)}]
+  set right [expr {[$box xMax] / double($dbu)}]
+  set top [expr {[$box yMax] / double($dbu)}]
+  create_blockage -region [list [expr {$left - $keepout}] [expr {$bottom - $keepout}] $left [expr {$top + $keepout}]]
+  create_blockage -region [list $right [expr {$bottom - $keepout}] [expr {$right + $keepout}] [expr {$top + $keepout}]]
+  create_blockage -region [list $left [expr {$bottom - $keepout}] $right $bottom]
+  create_blockage -region [list $left $top $right [expr {$top + $keepout}]]
 }
 foreach {left right} [concat $data_a $data_b] {
   set x0 [expr {[[$left getBBox] xMax] / double($dbu) + $keepout}]

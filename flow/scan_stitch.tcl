@@ -201,12 +201,76 @@ proc ::scan_port_point { block name } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
+# CLOCK GATE GROUPS
+
+# Flops behind different clock gates sit on different branches of the tree, and a
+# shift path between two of them needs hold buffers for the skew between the
+# branches. Each chain therefore runs through one gate's flops at a time: the
+# flops are grouped by the clock gate that feeds them, the groups follow each other
+# along the curve by their centroids, and each group is turned so that it starts
+# near the end of the one before it.
+proc ::scan_clock_gate { net } {
+  for { set step 0 } { $step < 64 && $net != "NULL" } { incr step } {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "NULL" } {
+      return ""
+    }
+    if { [string match ICG* [[$driver getMaster] getName]] } {
+      return [$driver getName]
+    }
+    set net "NULL"
+    foreach iterm [$driver getITerms] {
+      if { [$iterm isInputSignal] } {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return ""
+}
+
+set groups [dict create]
+foreach inst $core_flops {
+  dict lappend groups [::scan_clock_gate [[$inst findITerm CLK] getNet]] $inst
+}
+
+set keyed_groups {}
+dict for {gate flops} $groups {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set column [expr { min($grid - 1, ($sum_x / [llength $flops] - $die_x) * $grid / $die_span) }]
+  set row [expr { min($grid - 1, ($sum_y / [llength $flops] - $die_y) * $grid / $die_span) }]
+  lappend keyed_groups [list [::scan_hilbert_index $grid $column $row] $gate]
+}
+
+set ordered {}
+foreach entry [lsort -integer -index 0 $keyed_groups] {
+  set group [::scan_placement_order [dict get $groups [lindex $entry 1]] $grid $die_x $die_y $die_span]
+  if { [llength $ordered] > 0 } {
+    set tail [[lindex $ordered end] getLocation]
+    if { [::scan_distance $tail [[lindex $group end] getLocation]] <
+         [::scan_distance $tail [[lindex $group 0] getLocation]] } {
+      set group [lreverse $group]
+    }
+  }
+  lappend ordered {*}$group
+}
+puts "scan stitch: [dict size $groups] clock gate groups of core flops, ungated ones included"
+
 # CORE SEGMENTS
 
-# The sorted core flops are cut into 16 runs of equal length (within one flop).
+# The ordered core flops are cut into 16 runs of equal length (within one flop).
 # Runs are given to the port pairs in order of height, and each run is turned so
 # that its ends sit nearer their own ports.
-set ordered [::scan_placement_order $core_flops $grid $die_x $die_y $die_span]
 set total [llength $ordered]
 set segments {}
 for { set index 0 } { $index < $core_chains } { incr index } {
@@ -251,6 +315,24 @@ lappend chains [list ring ring_clk scan_ring_in scan_ring_out $ring_order]
 
 # STITCH
 
+# A long shift hop would load the flop's functional output with the wire to the
+# next flop, so a buffer beside the flop drives it instead.
+set ::scan_long_hop [expr { 10 * [$block getDbUnitsPerMicron] }]
+set ::scan_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set ::scan_buffers 0
+
+proc ::scan_isolate { block net point } {
+  set name "scan_buffer_$::scan_buffers"
+  incr ::scan_buffers
+  set buffer [odb::dbInst_create $block $::scan_buffer_master $name]
+  set output [odb::dbNet_create $block "${name}_net"]
+  $buffer setLocation {*}$point
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  return $output
+}
+
 proc ::scan_stitch_chain { block in_port out_port flops } {
   set in_bterm [$block findBTerm $in_port]
   set source [$in_bterm getNet]
@@ -260,7 +342,12 @@ proc ::scan_stitch_chain { block in_port out_port flops } {
   }
   set previous_point [::scan_port_point $block $in_port]
   set wire 0
+  set first 1
   foreach inst $flops {
+    set point [$inst getLocation]
+    if { !$first && [::scan_distance $previous_point $point] > $::scan_long_hop } {
+      set source [::scan_isolate $block $source $previous_point]
+    }
     set si [$inst findITerm SI]
     set placeholder [$si getNet]
     $si disconnect
@@ -269,11 +356,15 @@ proc ::scan_stitch_chain { block in_port out_port flops } {
       ::scan_remove_if_unloaded $placeholder
     }
     set source [::scan_output_net $block $inst]
-    set point [$inst getLocation]
     incr wire [::scan_distance $previous_point $point]
     set previous_point $point
+    set first 0
   }
-  incr wire [::scan_distance $previous_point [::scan_port_point $block $out_port]]
+  set out_point [::scan_port_point $block $out_port]
+  if { [::scan_distance $previous_point $out_point] > $::scan_long_hop } {
+    set source [::scan_isolate $block $source $previous_point]
+  }
+  incr wire [::scan_distance $previous_point $out_point]
 
   # The RTL ties the scan output low. A port buffer, if the flow added one, is
   # kept and fed from the chain, and the tie goes once nothing else uses it.
@@ -336,4 +427,5 @@ close $summary
 close $order
 
 puts "scan stitch: [llength $core_flops] core flops in $core_chains chains, [llength $ring_flops] ring flops in one chain"
+puts "scan stitch: $::scan_buffers buffers on shift hops longer than 10 um"
 puts "scan stitch: chain report $reports/scan_chains.txt"

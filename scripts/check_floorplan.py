@@ -118,8 +118,12 @@ def check_keepouts(check, block, config):
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     for macro in macros:
         box = macro.getBBox()
-        covered = any(b.xMin() <= box.xMin() - keepout and b.yMin() <= box.yMin() - keepout and
-                      b.xMax() >= box.xMax() + keepout and b.yMax() >= box.yMax() + keepout for b in blockages)
+        ring = [(box.xMin() - keepout, box.yMin() - keepout, box.xMin(), box.yMax() + keepout),
+                (box.xMax(), box.yMin() - keepout, box.xMax() + keepout, box.yMax() + keepout),
+                (box.xMin(), box.yMin() - keepout, box.xMax(), box.yMin()),
+                (box.xMin(), box.yMax(), box.xMax(), box.yMax() + keepout)]
+        covered = all(any(b.xMin() <= x0 and b.yMin() <= y0 and b.xMax() >= x1 and b.yMax() >= y1 for b in blockages)
+                      for x0, y0, x1, y1 in ring)
         check.expect(covered, "macro %s has no keep-out of %.1f um" % (macro.getName(), keepout / dbu))
     tolerance = dbu // 10
     for inst in block.getInsts():
