@@ -30,6 +30,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # at the slow corner, so it is left out with yosys's own ABC pass, and the flow's ABC run maps for delay at the core period.
 export ASAP7_USE_VT = LVT RVT SLVT
 export SYNTH_HDL_FRONTEND = slang
+# The stock synthesis script runs unchanged, and our own then names the flops of widened register arrays after
+# the RTL's word and bit.
+export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 1250
