@@ -88,11 +88,11 @@ in the run records.
      - Mode-change bound with six store misses and dirty victims outstanding fails once the read latency passes about
        39 cycles, and the plan did not bound it.
      - serious
-     - The idle fabric gives the first read beat within 8 cycles of its address, and the bound is derived with all
-       entries busy (1,086 cycles at six entries). Misses parked beyond one round of entries still exceed it, which
-       stays open.
-     - ``+test=mode`` (every line dirty, six store misses accepted before the request, and five store misses with
-       dirty victims per cache outstanding at the hold). The last case takes 1,135 cycles, so the bound stays open.
+     - The idle fabric gives the first read beat within 8 cycles of its address. The walk starts beside the drain,
+       in a four-row buffer of its own, and takes the sets of busy entries last.
+     - ``+test=mode`` (every line dirty, six store misses accepted before the request, five store misses with dirty
+       victims per cache outstanding at the hold, and the walk beside slow misses and a peer's snoop), ``+test=reset_core``
+       (a core reset while the walk runs). The worst case takes 1,090 cycles.
    * - 11
      - A clock trunk of our own with the builder below each tap left 128 gated branches unbalanced, and with the macros
        aimed 20 to 40 ps early the skew reaches about 104 ps against 80.

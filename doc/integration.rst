@@ -47,12 +47,14 @@ Mode change
 A mode change holds the core ports, drains the reads, holds the snoops, writes back every dirty line and swaps cache B's
 inputs. The fabric sees this sequence:
 
-1. Snoops are answered as usual until both caches have no read outstanding.
-2. Then ``acready`` stays low on both ports until the new mode is in force. Snoops accepted before are answered.
-3. The walk issues up to 256 WriteBacks on port A, and on port B too when lockstep is entered.
+1. The walk starts in the fourth cycle and issues up to 256 WriteBacks on port A, and on port B too when lockstep is
+   entered, beside the reads that are still draining.
+2. Snoops are answered until both caches have no read outstanding. A snoop accepted while the walk runs is answered
+   only after every WriteBack that the walk has issued has its write response.
+3. Then ``acready`` stays low on both ports until the new mode is in force.
 
-During the write-back phase the fabric must complete this block's WriteBacks without snooping this block, since those
-snoops are not taken until the change ends.
+The fabric must therefore return this block's write responses without waiting for a snoop answer from this block, and
+must complete its WriteBacks without snooping this block, since those snoops are not taken until the change ends.
 
 The specification's bound of 1,100 cycles holds for an idle fabric with no snoop pending. An idle fabric keeps every
 ready high, returns the first read beat within 8 cycles of its address, sends the beats one per cycle and returns each

@@ -482,9 +482,11 @@ Core request against a mode change
    first, misses included.
 
 Snoops against a mode change
-   Snoops are answered as usual until both caches have no read outstanding. From then on ``acready`` stays low until the
-   new mode is in force. Snoops accepted before that are answered. The fabric must not snoop this block while the change
-   writes back its lines (Madikeri-L1C integration, section Mode change).
+   Snoops are answered until both caches have no read outstanding. From then on ``acready`` stays low until the new
+   mode is in force. Snoops accepted before that are answered. The walk starts in the fourth cycle of the change, so
+   its WriteBacks run beside the reads that drain. A snoop accepted meanwhile is answered only after every WriteBack
+   that the walk has issued has its write response, so the fabric must return those responses without waiting for a
+   snoop answer from this block (Madikeri-L1C integration, section Mode change).
 
 Ring write during a mode change
    The response frame is sent and CTRL takes the new value, but the sequencer ignores the mode request. Software reads

@@ -235,29 +235,54 @@ Mode change
 A mode change is requested by a write to CTRL, synchronized into the core domain. A request for the mode already in force
 completes at once, a request during a change is ignored, and a core reset aborts a change and returns to split mode.
 
-1. Both caches get ``hold_core`` and stop accepting core requests. The sequencer waits until both report ``reads_idle``
-   (no fill entry busy, no read outstanding) and ``core_idle``, so that no miss still in a pipeline can issue its read
-   after snoops are held. Snoops are still answered meanwhile, so a fabric that needs a snoop answer before it completes
-   one of our reads cannot deadlock.
-2. Both caches get ``hold_snoop``. The sequencer waits for ``snoops_idle`` and ``core_idle`` on both.
-3. The walk writes back every UD line. Entering lockstep, both caches walk, each to its own port. Leaving lockstep, only
-   cache A walks, and cache B gets ``flush`` instead, because its outputs never reached the fabric and its lines copy
-   A's. This way a cache B that diverged after a real mismatch cannot hold up the change.
+1. Both caches get ``hold_core`` and stop accepting core requests. In the fourth cycle of the change, when no request
+   can still enter a pipeline, both caches start the walk of step 3, which runs beside the drain. The sequencer waits
+   until both report ``reads_idle`` (no fill entry busy, no read outstanding) and ``core_idle``, so that no miss still
+   in a pipeline can issue its read after snoops are held. Snoops are still answered meanwhile, so a fabric that needs
+   a snoop answer before it completes one of our reads cannot deadlock.
+2. Both caches get ``hold_snoop``. The sequencer waits for ``snoops_idle`` and ``core_idle`` on both, and then lets the
+   walks take the sets that they deferred (``walk_revisit``).
+3. The walk writes back every UD line. Entering lockstep, both caches walk, each to its own port. Leaving lockstep,
+   cache B walks two cycles behind A on its copies of A's inputs, and its write-backs stay inside the block.
 4. ``clear_valid`` sets every line of both caches to I in one cycle.
 5. Cache B's inputs are swapped, the delay line's valid bits are cleared and the holds are released in the same cycle. The
    new mode is in force from the next cycle.
 
-In lockstep, cache B's ``hold_core`` and ``hold_snoop`` come through the same two-cycle delay as its other inputs.
-Leaving lockstep, steps 1 and 2 wait only for cache A's idle flags and for port B's snoop answer, and cache B is ignored
-until its flush. Each drain step trusts the idle flags from its fourth cycle on, because a cache may take one more
-transfer after a hold rises and cache B reports two cycles late. The comparator compares while lockstep is in force and
-stops at step 3 of a change out of lockstep.
+In lockstep, cache B's ``hold_core``, ``hold_snoop``, ``walk_start`` and ``walk_revisit`` come through the same
+two-cycle delay as its other inputs. Leaving lockstep, steps 1 and 2 wait only for cache A's idle flags and for port
+B's snoop answer, because a cache B that diverged after a real mismatch may wait for ever on a transfer that only it
+issued. For the same reason the clear waits at most three cycles after A's ``walk_done`` for B's, and cache B gets
+``flush`` in the clear. Each drain step trusts the idle flags from its fourth cycle on, because a cache may take one
+more transfer after a hold rises and cache B reports two cycles late. The comparator compares while lockstep is in
+force, through the whole of a change out of lockstep, and stops in the clear.
 
-The walk visits one line per cycle and reads the four rows of each dirty line into a free line-buffer entry, which it
-uses as a four-row queue to the W channel. It takes the corrected tag of every line it writes back. Row reads and W beats
-overlap, so the W channel carries one beat per cycle across line boundaries. The walk counts outstanding write
-responses, so its rate does not depend on ``LINE_BUFFERS``. ``walk_done`` rises when the last line has been sent and
-every write response is back. Lines stay UD after the walk until ``clear_valid``.
+Walk
+----
+
+The walk visits one line per cycle and reads the four rows of each dirty line into a four-row buffer of its own, which
+feeds the W channel. It takes the corrected tag of every line it writes back. Row reads and W beats overlap, so the W
+channel carries one beat per cycle across line boundaries. The walk counts outstanding write responses, so its rate
+does not depend on ``LINE_BUFFERS``. ``walk_done`` rises when the last line has been sent and every write response is
+back, those of the victims included, so that no write-back of cache B is left open on its port when lockstep is entered.
+Lines stay UD after the walk until ``clear_valid``. The walk does not use a line-buffer entry, because with two
+entries a store miss with a dirty victim needs both, and the drain would then wait for the walk. Its buffer adds 512
+flops to each cache.
+
+Because the walk runs beside the drain, it meets sets that the drain still changes. These rules keep it exact.
+
+* A set is busy while a replay slot, a line-buffer entry, a scrub or an operation in the port, T or D stage is on it.
+  The walk reads a set's busy flag with its state one cycle ahead. In its first pass it defers a busy set whole and goes
+  on with the next. A set that is not busy keeps its state until the clear, because the core is held, the drain only
+  touches the sets of its own requests, and a snoop stops the walk (below).
+* After step 2 nothing is busy, and the walk visits the deferred sets, lowest first.
+* The drain goes first in the pipeline. Victim reads and tag writes rank above the walk's reads as before, and while a
+  parked request waits to replay the walk starts no new line. A dirty victim whose rows are in its entry takes the
+  write queue ahead of the walk, and the walk starts no line while one waits. Victim and walk lines then follow each
+  other on AW and W in queue order.
+* While a snoop is in the snoop unit, the walk starts no new line. The snoop's lookup waits until every line that the
+  walk has read has its write response, so no WriteBack of the walk is in flight when the snoop moves the line's
+  ownership. The snoop then sees the line's state as it is, and the walk goes on from where it stopped, reading the
+  state again.
 
 Mode-change bound
 -----------------
@@ -267,57 +292,40 @@ high, gives the first read beat within 8 cycles of its address, sends the beats 
 response within 4 cycles of the last W beat. The count runs from the first core cycle in which the sequencer sees the
 synchronized request to the first cycle in which the new mode is in force.
 
-The worst case has every line dirty and all ``N = LINE_BUFFERS`` entries holding fills whose reads were issued just
-before the request. Fills with dirty victims need two entries each, so they give fewer read beats and are not worse. The
-victims' write-backs run on AW and W while the reads drain, and are complete before the walk starts.
+With the walk beside the drain, the drain adds to the change only through the pipeline cycles and W beats that it takes
+from the walk, and through deferred sets that remain when the first pass ends. The pipeline takes
+requests only while one entry is free, and with two entries and every line dirty at most five store misses with dirty
+victims per cache are outstanding at the hold (a first miss that takes both entries and those accepted in the cycles
+before ``req_ready`` falls).
 
-The walk and the fixed steps were measured in a simulation of the RTL with every line of cache A dirty and no access
-outstanding, with each write response two cycles after the last beat: the walk took 1,035 cycles and MODE_CYCLES read
-1,046. The table adds two cycles for an idle fabric that answers after four.
+The mode run measures the worst case with every line dirty and five store misses with dirty victims per cache
+outstanding at the hold, on an idle fabric at its slowest. These are the phases of the change into lockstep, before
+the change (mode run at commit 7522606) and after it.
 
-.. table:: Mode-change cycles
+.. table:: Mode-change cycles, worst case of the mode run
 
-   ========================================================= ============= ======= ======= =======
-   Phase                                                     Cycles        N = 2   N = 4   N = 6
-   ========================================================= ============= ======= ======= =======
-   hold raised, idle flags settled                           3             3       3       3
-   last read beat (first beat within 8, 4N beats in a row)   8 + 4N        16      24      32
-   last fill written, its access replayed through Q, T, D    6             6       6       6
-   snoop hold settled, ``snoops_idle`` and ``core_idle``     3             3       3       3
-   walk start, 1,024 beats, last write response, done flag   1,037         1,037   1,037   1,037
-   done flag seen, valid clear, swap and release             5             5       5       5
-   total                                                     1,062 + 4N    1,070   1,078   1,086
-   ========================================================= ============= ======= ======= =======
+   ======================================================= ======== ========
+   Phase                                                   Before   After
+   ======================================================= ======== ========
+   hold raised, five store misses drained                  90       0
+   snoop hold settled, walk started                        5        3
+   walk beats                                              1,024    1,024
+   victims' beats in the walk                              0        16
+   W idle in the walk (first beat, drain, last response)   12       43
+   done flag seen, valid clear, swap and release           2        2
+   MODE_CYCLES                                             1,133    1,088
+   at the ports                                            1,135    1,090
+   ======================================================= ======== ========
 
-With the two entries per cache that the block is built with, the change takes about 1,070 cycles, 30 below the limit.
+The phases add up to MODE_CYCLES, and the ports see two cycles more because ``req_ready`` is registered. Before, the
+five misses took about 18 cycles each in a row. After the change the drain ends 105 cycles into the change, and the walk takes 1,083 cycles from its start. Its W channel is idle
+in 43 of them, mostly in the pipeline cycles that the drain takes from it (four victim reads, a tag write and a replay
+or two for each miss). With every line dirty the change therefore costs about 1,041 cycles plus 10 for each store miss
+with a dirty victim outstanding at the hold, which gives 1,091 for the five that two entries allow, 9 below the limit.
 The walk's one beat per cycle is the part that matters, since a single bubble per line would add 256 cycles.
 
-The table assumes that the misses outstanding at the request fit in the line buffers at once. The pipeline accepts
-requests while one entry is free and parks further misses in their replay slots, so up to eight misses per cache can be
-outstanding. Parked misses issue their reads only as entries free, and each further round of f fills costs about
-8 + 4f + 6 cycles. The worst case is eight store misses per cache (one per core id), each with a dirty victim, so that
-one miss takes two entries.
-
-============================================== ========= ========= =========
-Outstanding at the request                     N = 2     N = 4     N = 6
-============================================== ========= ========= =========
-N fills, clean victims (table above)           1,070     1,078     1,086
-eight misses, clean victims                    about     about     about
-                                               1,136     1,108     1,108
-eight misses, dirty victims                    about     about     about
-                                               1,192     1,136     1,122
-============================================== ========= ========= =========
-
-The pipeline takes requests only while one entry is free and nothing waits for replay, so with two entries and every
-line dirty the mode run could not get more than five store misses with dirty victims per cache outstanding at the hold.
-With five, and the fabric at the slowest that an idle fabric allows, the change into lockstep took 1,135 cycles at the
-ports (mode run of the bench at commit 7522606), 35 over the limit.
-
-The bound is therefore met only when the cores have no more misses outstanding than one round of the line buffers, which
-at two entries is two misses with clean victims or one with a dirty victim. This is open. Two changes would close it:
-overlap the walk with the drain, taking sets with a busy entry last, as the plan first intended, or accept a miss only
-when an entry is free for it. Until one of them is made, software must let the cores drain their outstanding accesses
-before it requests a mode change.
+With more entries the misses no longer wait for each other, but each still costs the walk about 10 cycles, so six such
+misses would come to about 1,101. The margin therefore holds at ``LINE_BUFFERS`` = 2 only.
 
 Resets
 ======
@@ -378,6 +386,26 @@ Even the last tree misses the insertion limit of 350 ps by about 40 ps and the s
 this estimate. The builder branches two ways at each level, so the ungated flops sit 10 buffers from the port. A tree
 that meets both limits needs wider branching near the root, which the builder does not offer, or a trunk of our own,
 whose gated branches the design review found unbalanced.
+
+Four changes were then tried on route-4's placement, each with the tree and the macro taps alone, at SS with M5
+wire estimates. The latest flop there is an ungated one at the joint, ten buffers from the port. The builder pads the
+register tree to the five cache-B pipeline gates, whose flops stand in two groups, at the joint and in the top band of
+region B with B's data macros between them, so each of their subtrees spans about 300 um.
+
+=============================================================== ============== ========== ===========
+Tree                                                            Insertion (ps) Skew (ps)  FF skew (ps)
+=============================================================== ============== ========== ===========
+the flow's, with the macro taps                                 393.2          107.3      78.5
+own trunk of BUFx24, the builder below each tap (``-clk_nets``) 434.4          276.9      -
+two-level trunk, one BUFx24 for each arm                        391.1          183.5      -
+macro tap buffers beside the tap's driver                       380.7          100.8      67.4
+clock gates moved to their flops' centroid before the tree      441.7          127.1      82.7
+=============================================================== ============== ========== ===========
+
+With ``-clk_nets`` the gated nets become roots of their own, and the builder no longer balances them. Moved to their
+centroids, the B gates land between their two groups and the gate tree covers four times the area. None of these is in
+the flow. The floor is set by the B pipeline banks, so the next step is in the design: a gate for each group of a bank,
+which keeps every gated subtree local.
 
 Skew and macro offset
 ---------------------
@@ -628,6 +656,14 @@ placement into 16 balanced core-domain chains (``scan_in[i]`` to ``scan_out[i]``
 
 * A chain stays in one clock domain and never ends on a synchronizer's first stage. Flops behind a clock gate belong to
   the core domain, since ``scan_en`` opens every gate.
+* Within the core domain a chain takes the flops of one clock gate at a time, in placement order, and the gates'
+  groups follow each other by their centroids. Flops of different gates sit on different branches of the clock tree,
+  and route-4's chains, ordered by placement alone, crossed between gates at 4,063 of 10,942 shift hops, which carried
+  6,809 of its 8,486 hold buffers. Ordered by gate, the same placement has 32 such crossings, for 51% more shift wire
+  (31,700 against 21,000 um).
+* A shift hop longer than 10 um gets a BUFx2 beside the flop that drives it, so that the shift wire does not load the
+  flop's functional output. Without it, placement timing fell from -64.5 to -96.5 ps on a set-index flop whose next
+  chain stage lay 93 um away. The placement of run place-5 has 301 such buffers.
 * SDFH has only a QN output, so the chain inverts at each flop. A pattern leaves a chain of n flops inverted when n is
   odd.
 * The core chains differ by at most one flop, about 690 flops each at two entries (830 or 831 in a build with four),
@@ -683,9 +719,12 @@ random, seed 1, 2  split-mode traffic on both cores with shared lines, snoops fr
 lockstep           lockstep with INJECT_FILL and INJECT_ARRAY, mismatch latency, MISMATCH_COUNT saturation
 mode               mode changes both ways with every line dirty on an idle fabric, six store misses accepted
                    just before each request, and a change into lockstep with five store misses with dirty
-                   victims per cache outstanding at the hold, on an idle fabric at its slowest
+                   victims per cache outstanding at the hold, on an idle fabric at its slowest; then slow
+                   store misses in the first sets, which the walk meets while their fills land, and a read
+                   let go in the fabric during the change, whose snoop of cache B meets B's walk
 ecc                single and double errors through INJECT_ARRAY, counters, ``rsp_error``, poison, correction
-reset_core         core reset alone in mid-traffic, then an access in the first cycle after it ends
+reset_core         core reset alone in mid-traffic, then an access in the first cycle after it ends, and core
+                   resets in a mode change, one while the walk runs beside slow store misses
 reset_ring         ring reset alone in mid-traffic, then a frame in the first cycle after it ends
 backpressure       every channel stalled at random
 ring               every register, frames for other nodes passing through, a request that meets the last
@@ -702,9 +741,8 @@ these rules (filled with PassDirty, or stored to since its fill) and only once, 
 has written back every dirty line of each walking cache.
 
 CI also runs the sign-off command's coverage and mutant checks on these runs. The bars are 90% of lines and branches,
-26 of 30 mutants over all modules and 14 of 20 in control logic. The run of the bench at commit 7522606 with the
-tests of MISMATCH_COUNT saturation, the stopped core clock and the mode-change worst case reached 99.4% of lines,
-99.3% of branches, 26 of 30 mutants and 20 of 20. The lines that no test reaches are these:
+26 of 30 mutants over all modules and 14 of 20 in control logic. The run of the bench with the walk beside the drain
+reached 99.4% of lines, 99.3% of branches, 27 of 30 mutants and 19 of 20. The lines that no test reaches are these:
 
 * The default arms of the sequencer's and the snoop's step registers. Each register uses fewer codes than it has and
   is reset to IDLE.
@@ -712,16 +750,21 @@ tests of MISMATCH_COUNT saturation, the stopped core clock and the mode-change w
 * The snoop intake queue accepting while it pops full. ``acready`` is registered from the next queue count and is low
   while both entries are valid.
 
-Four mutants survive, and none changes what the ports see:
+Four mutants survive. Two of them change nothing that the ports see:
 
 * A negative part-select index (2 x way - 8) in the victim's dirty test. The simulator folds it back into range, so
   the simulated design is the original.
-* The request-copy clock gate's enable stuck at 1. The first copy stage then loads in every lockstep cycle, but the
-  second takes it only after a cycle with ``port_a_req_valid``, when both hold the same fields.
-* The reset value of an entry's kind. Every read of ``kind`` is qualified by ``busy``, and every allocation writes it.
 * The walk's uncorrectable-tag decoder. A tag is written only by a fill or a scrub, and each write is followed by a
   lookup of its set before the core domain is idle, so the walk never reads an uncorrectable tag. The walk's rule for
   an uncorrectable tag is therefore not tested.
+
+The other two are gaps of the bench, and each needs a test:
+
+* The clear of cache A's state skipping set 0. No run looks at a line of set 0 after a clear, for example with a load
+  in lockstep, where B's read would have no twin.
+* One bit of the walk's choice of the next deferred set stuck at 0, which sends it to the even set below an odd one.
+  The runs defer only sets for which this bit does not matter. A test that leaves several odd sets busy at the start
+  of the walk would show it.
 
 Model checking
 --------------
@@ -900,12 +943,14 @@ has a bad input in ``tests/cases`` on which it must fail.
 Known gaps
 ----------
 
-* The mode-change bound is not met with more misses outstanding than one round of the line buffers. The mode run
-  measures 1,135 cycles with five store misses with dirty victims per cache (see Mode-change bound).
+* The mode-change bound holds with about 10 cycles to spare at two line-buffer entries (1,090 cycles at the ports in
+  the mode run), and would be missed by about one cycle with six entries and six store misses with dirty victims (see
+  Mode-change bound).
 * ``bresp`` is not checked, so a failed WriteBack is not reported.
 * The mode walk's state read (``walk_pointer`` through the walk-set logic to the 64-set read multiplexers and
   ``walk_set_state``) is the worst placed path at SS, 64.5 ps short of the ideal-clock bound with TNS of 0.17 ns
-  (run place-3). It is left to the timing repair after the tree.
+  (run place-3). It is left to the timing repair after the tree. The walk beside the drain adds a fourth choice to
+  ``walk_pointer_next`` and a busy compare of the next set beside the state read, and has not been placed yet.
 * The clock tree misses the insertion limit of 350 ps and the skew limit of 80 ps in every estimate so far (see Clock
   tree). The clock table on route-4's global-route database reads 464.7 ps and 125.9 ps at SS with wires estimated
   from placement.

@@ -88,6 +88,7 @@ module l1c_cache #(
   output logic         snoops_idle,
   output logic         core_idle,
   input  logic         walk_start,
+  input  logic         walk_revisit,
   output logic         walk_done,
   input  logic         clear_valid,
   input  logic         flush,
@@ -218,7 +219,6 @@ module l1c_cache #(
   logic [1:0]       lock_way;
   logic [LB-1:0]    entry_busy;
   logic [LB-1:0]    entry_fill;
-  logic [LB-1:0]    entry_walk;
   logic [LB*26-1:0] entry_line;
   logic [LB-1:0]    entry_data_started;
   logic [LB-1:0]    entry_rows_ready;
@@ -261,7 +261,9 @@ module l1c_cache #(
   logic [5:0]       walk_scan_set;
   logic [7:0]       walk_state;
   logic             walk_read_valid;
-  logic [IB-1:0]       walk_read_index;
+  logic             walk_quiet;
+  logic             replay_waiting;
+  logic             walk_set_busy;
   logic [5:0]       walk_read_set;
   logic [1:0]       walk_read_way;
   logic [1:0]       walk_read_beat;
@@ -364,7 +366,6 @@ module l1c_cache #(
     .lock_way             (lock_way),
     .entry_busy           (entry_busy),
     .entry_fill           (entry_fill),
-    .entry_walk           (entry_walk),
     .entry_line           (entry_line),
     .entry_data_started   (entry_data_started),
     .entry_rows_ready     (entry_rows_ready),
@@ -400,11 +401,14 @@ module l1c_cache #(
     .victim_read_beat     (victim_read_beat),
     .victim_read_grant    (victim_read_grant),
     .walk_read_valid      (walk_read_valid),
-    .walk_read_index      (walk_read_index),
     .walk_read_set        (walk_read_set),
     .walk_read_way        (walk_read_way),
     .walk_read_beat       (walk_read_beat),
     .walk_read_grant      (walk_read_grant),
+    .walk_quiet           (walk_quiet),
+    .replay_waiting       (replay_waiting),
+    .walk_scan_set        (walk_scan_set),
+    .walk_set_busy        (walk_set_busy),
     .row_valid            (row_valid),
     .row_walk             (row_walk),
     .row_index            (row_index),
@@ -506,7 +510,6 @@ module l1c_cache #(
     .wack               (wack),
     .entry_busy         (entry_busy),
     .entry_fill         (entry_fill),
-    .entry_walk         (entry_walk),
     .entry_line         (entry_line),
     .entry_data_started (entry_data_started),
     .entry_rows_ready   (entry_rows_ready),
@@ -553,11 +556,14 @@ module l1c_cache #(
     .victim_read_beat   (victim_read_beat),
     .victim_read_grant  (victim_read_grant),
     .walk_start         (walk_start),
+    .walk_revisit       (walk_revisit),
+    .walk_pause         (!snoops_idle || replay_waiting),
     .walk_done          (walk_done),
+    .walk_quiet         (walk_quiet),
     .walk_scan_set      (walk_scan_set),
     .walk_state         (walk_state),
+    .walk_set_busy      (walk_set_busy),
     .walk_read_valid    (walk_read_valid),
-    .walk_read_index    (walk_read_index),
     .walk_read_set      (walk_read_set),
     .walk_read_way      (walk_read_way),
     .walk_read_beat     (walk_read_beat),

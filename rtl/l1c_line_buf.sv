@@ -36,7 +36,6 @@ module l1c_line_buf #(
   // ENTRIES
   output logic [LINE_BUFFERS-1:0]      entry_busy,
   output logic [LINE_BUFFERS-1:0]      entry_fill,
-  output logic [LINE_BUFFERS-1:0]      entry_walk,
   output logic [LINE_BUFFERS*26-1:0]   entry_line,
   output logic [LINE_BUFFERS-1:0]      entry_data_started,
   output logic [LINE_BUFFERS-1:0]      entry_rows_ready,
@@ -87,11 +86,14 @@ module l1c_line_buf #(
   output logic [1:0]                   victim_read_beat,
   input  logic                         victim_read_grant,
   input  logic                         walk_start,
+  input  logic                         walk_revisit,         // deferred sets may be walked
+  input  logic                         walk_pause,           // a snoop is in progress or a request waits to replay
   output logic                         walk_done,
+  output logic                         walk_quiet,           // no walk line between its read and its write response
   output logic [5:0]                   walk_scan_set,
   input  logic [7:0]                   walk_state,
+  input  logic                         walk_set_busy,        // a request of the pipeline is on walk_scan_set
   output logic                         walk_read_valid,
-  output logic [INDEX_BITS-1:0]                   walk_read_index,
   output logic [5:0]                   walk_read_set,
   output logic [1:0]                   walk_read_way,
   output logic [1:0]                   walk_read_beat,
@@ -131,7 +133,6 @@ module l1c_line_buf #(
 
   localparam logic [1:0] KIND_FILL   = 2'd0;
   localparam logic [1:0] KIND_VICTIM = 2'd1;
-  localparam logic [1:0] KIND_WALK   = 2'd2;
 
   localparam logic [1:0] ST_SC = 2'b01;
   localparam logic [1:0] ST_UC = 2'b10;
@@ -186,12 +187,6 @@ module l1c_line_buf #(
   assign entry_busy = busy;
   assign entry_fill = is_fill;
   assign entry_poisoned = poisoned;
-
-  always_comb begin
-    for (int k = 0; k < LB; k++) begin
-      entry_walk[k] = busy[k] && (kind[k] == KIND_WALK);
-    end
-  end
 
   // Free entries
   always_comb begin
@@ -412,82 +407,122 @@ module l1c_line_buf #(
   // ========================================================================
   // MODE WALK
   // ========================================================================
-  logic       walk_active;
-  logic       walk_entry_valid;
-  logic [INDEX_BITS-1:0] walk_entry;
-  logic [8:0] walk_pointer;
-  logic [1:0] walk_beat;
-  logic [2:0] walk_inflight;
-  logic [2:0] walk_ring;
-  logic [1:0] walk_address_pending;
-  logic [8:0] walk_outstanding;
-  logic       walk_scanned;
-  logic       walk_line_dirty;
-  logic       walk_take_entry;
-  logic       walk_skip;
-  logic       walk_credit;
-  logic       walk_finished;
-  logic       walk_pop;
-  logic       walk_push;
-  logic       walk_queue_push;
-  logic       walk_address_sent;
-  logic       walk_response;
-  logic [1:0] queue_count;
-  logic       queue_has_walk;
+  logic        walk_active;
+  logic [8:0]  walk_pointer;
+  logic [1:0]  walk_beat;
+  logic [2:0]  walk_inflight;
+  logic [2:0]  walk_ring;
+  logic [1:0]  walk_address_pending;
+  logic [8:0]  walk_outstanding;
+  logic        walk_scanned;
+  logic        walk_line_dirty;
+  logic        walk_defer;
+  logic        walk_skip;
+  logic        walk_credit;
+  logic        walk_finished;
+  logic        walk_pop;
+  logic        walk_push;
+  logic        walk_queue_push;
+  logic        walk_address_sent;
+  logic        walk_response;
+  logic [1:0]  queue_count;
+  logic        queue_has_walk;
+  logic        victim_candidate;
 
-  // The state of the set under the pointer is read a cycle ahead, because no state changes while the walk runs
-  logic [8:0] walk_pointer_next;
-  logic [7:0] walk_set_state;
+  // Deferred sets, walked once the sequencer allows it
+  logic [63:0] walk_deferred;
+  logic        walk_revisiting;
+  logic        walk_load;
+  logic [5:0]  walk_first_deferred;
+
+  always_comb begin
+    walk_first_deferred = '0;
+    for (int s = 63; s >= 0; s--) begin
+      if (walk_deferred[s]) begin
+        walk_first_deferred = 6'(s);
+      end
+    end
+  end
+
+  // The state and the busy flag of the set under the pointer are read a cycle ahead. A set that is not busy
+  // keeps its state until the clear, because the core is held and a snoop stops the walk.
+  logic [8:0]  walk_pointer_next;
+  logic [7:0]  walk_set_state;
+  logic        walk_set_held;
+  logic        entry_set_busy;
+
+  assign walk_load = walk_active && walk_scanned && walk_revisit && (walk_deferred != '0);
 
   always_comb begin
     walk_pointer_next = walk_pointer;
     if (walk_start) begin
       walk_pointer_next = '0;
     end
-    else if (walk_finished) begin
-      walk_pointer_next = walk_pointer;
+    else if (walk_load) begin
+      walk_pointer_next = {1'b0, walk_first_deferred, 2'b00};
+    end
+    else if (walk_defer) begin
+      walk_pointer_next = {walk_pointer[8:2] + 7'd1, 2'b00};
     end
     else if (walk_skip || (walk_read_grant && (walk_beat == 2'd3))) begin
-      walk_pointer_next = walk_pointer + 9'd1;
+      walk_pointer_next = (walk_revisiting && (walk_pointer[1:0] == 2'd3)) ? 9'h100 : walk_pointer + 9'd1;
     end
   end
 
   assign walk_scan_set = walk_pointer_next[7:2];
 
-  always_ff @(posedge clk) begin
-    walk_set_state <= walk_state;
+  always_comb begin
+    entry_set_busy = 1'b0;
+    for (int k = 0; k < LB; k++) begin
+      if (busy[k] && (line[k][5:0] == walk_scan_set)) begin
+        entry_set_busy = 1'b1;
+      end
+    end
   end
 
+  always_ff @(posedge clk) begin
+    walk_set_state <= walk_state;
+    walk_set_held <= walk_set_busy || entry_set_busy;
+  end
+
+  // A set with a request, a fill or a write-back still on it is deferred in the first pass
   assign walk_scanned = walk_pointer[8];
   assign walk_line_dirty = (walk_set_state[walk_pointer[1:0]*2 +: 2] == ST_UD);
-  assign walk_take_entry = walk_active && !walk_entry_valid && free_one && !alloc_fill && !alloc_victim;
-  assign walk_skip = walk_active && walk_entry_valid && !walk_scanned && (walk_beat == 2'd0) && !walk_line_dirty;
+  assign walk_defer = walk_active && !walk_scanned && !walk_revisiting && (walk_pointer[1:0] == 2'd0)
+                      && (walk_beat == 2'd0) && walk_set_held;
+  assign walk_skip = walk_active && !walk_scanned && (walk_beat == 2'd0) && !walk_defer && !walk_line_dirty;
+
+  // A line starts only while no snoop is in progress, no request waits to replay and no victim waits for the queue
   assign walk_credit = ({1'b0, walk_ring} + {1'b0, walk_inflight} < 4'd4)
-                       && ((walk_beat != 2'd0) || ({1'b0, queue_count} + {1'b0, walk_address_pending} < 3'd2));
-  assign walk_read_valid = walk_active && walk_entry_valid && !walk_scanned && !walk_skip && walk_credit;
-  assign walk_read_index = walk_entry;
+                       && ((walk_beat != 2'd0)
+                           || (!walk_pause && !victim_candidate
+                               && ({1'b0, queue_count} + {1'b0, walk_address_pending} < 3'd2)));
+  assign walk_read_valid = walk_active && !walk_scanned && !walk_defer && !walk_skip && walk_credit;
   assign walk_read_set = walk_pointer[7:2];
   assign walk_read_way = walk_pointer[1:0];
   assign walk_read_beat = walk_beat;
   assign walk_push = row_valid && row_walk && !row_discard;
   assign walk_queue_push = row_valid && row_walk && !row_discard && (row_beat == 2'd0);
-  assign walk_finished = walk_active && walk_entry_valid && walk_scanned && (walk_inflight == 3'd0)
-                         && (walk_ring == 3'd0) && (walk_address_pending == 2'd0) && !queue_has_walk
-                         && (walk_outstanding == 9'd0) && !wvalid;
+  assign walk_quiet = (walk_inflight == 3'd0) && (walk_ring == 3'd0) && (walk_address_pending == 2'd0)
+                      && !queue_has_walk && (walk_outstanding == 9'd0);
+  // The walk also waits for every victim's write response, so that no write-back of cache B is left open on its
+  // port when lockstep is entered
+  assign walk_finished = walk_active && walk_scanned && walk_revisit && (walk_deferred == '0) && walk_quiet
+                         && (busy == '0);
   assign walk_response = b_valid && (b_id == 4'hF);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       walk_active <= 1'b0;
       walk_done <= 1'b0;
-      walk_entry_valid <= 1'b0;
-      walk_entry <= '0;
       walk_pointer <= '0;
       walk_beat <= '0;
       walk_inflight <= '0;
       walk_ring <= '0;
       walk_address_pending <= '0;
       walk_outstanding <= '0;
+      walk_deferred <= '0;
+      walk_revisiting <= 1'b0;
     end
     else begin
       walk_pointer <= walk_pointer_next;
@@ -495,18 +530,27 @@ module l1c_line_buf #(
         walk_active <= 1'b1;
         walk_done <= 1'b0;
         walk_beat <= '0;
+        walk_deferred <= '0;
+        walk_revisiting <= 1'b0;
       end
       else if (walk_finished) begin
         walk_active <= 1'b0;
         walk_done <= 1'b1;
-        walk_entry_valid <= 1'b0;
       end
-      else if (walk_read_grant && !walk_skip) begin
-        walk_beat <= walk_beat + 2'd1;
-      end
-      if (walk_take_entry) begin
-        walk_entry_valid <= 1'b1;
-        walk_entry <= free_first;
+      else begin
+        if (walk_read_grant) begin
+          walk_beat <= walk_beat + 2'd1;
+        end
+        if (walk_defer) begin
+          walk_deferred[walk_pointer[7:2]] <= 1'b1;
+        end
+        if (walk_load) begin
+          walk_deferred[walk_first_deferred] <= 1'b0;
+          walk_revisiting <= 1'b1;
+        end
+        else if (walk_pointer_next[8]) begin
+          walk_revisiting <= 1'b0;
+        end
       end
       walk_inflight <= walk_inflight + 3'(walk_read_grant) - 3'(row_valid && row_walk);
       walk_ring <= walk_ring + 3'(walk_push) - 3'(walk_pop);
@@ -514,6 +558,24 @@ module l1c_line_buf #(
                               - 2'(row_valid && row_walk && (row_beat == 2'd0));
       walk_outstanding <= walk_outstanding + 9'(walk_address_sent) - 9'(walk_response);
     end
+  end
+
+  // Walk rows shift in at row 3 like an entry's, and the oldest is sent first
+  logic         walk_clk;
+  logic [127:0] walk_rows [4];
+
+  l1c_clock_gate u_gate_walk (
+    .clk         (clk),
+    .enable      (walk_push),
+    .test_enable (scan_en),
+    .gated_clk   (walk_clk)
+  );
+
+  always_ff @(posedge walk_clk) begin
+    walk_rows[0] <= walk_rows[1];
+    walk_rows[1] <= walk_rows[2];
+    walk_rows[2] <= walk_rows[3];
+    walk_rows[3] <= row_data;
   end
 
   // ========================================================================
@@ -531,7 +593,6 @@ module l1c_line_buf #(
   logic [INDEX_BITS-1:0]  queue_push_index;
   logic [25:0] queue_push_line;
   logic        queue_pop;
-  logic        victim_candidate;
   logic [INDEX_BITS-1:0]  victim_index;
   logic        aw_slot;
   logic        aw_handshake;
@@ -555,7 +616,7 @@ module l1c_line_buf #(
   always_comb begin
     queue_push = walk_queue_push;
     queue_push_walk = 1'b1;
-    queue_push_index = walk_entry;
+    queue_push_index = '0;
     queue_push_line = row_line;
     if (!walk_queue_push) begin
       queue_push = victim_candidate && ({1'b0, queue_count} + {1'b0, walk_address_pending} < 3'd2);
@@ -634,8 +695,8 @@ module l1c_line_buf #(
   logic         w_available;
   logic         w_load;
   logic         w_walk;
-  logic [INDEX_BITS-1:0]   w_source;
-  logic [1:0]   w_row;
+  logic         w_entry_read;
+  logic [127:0] w_data;
   logic [25:0]  w_line;
   logic [1:0]   w_index;
   logic         w_clk;
@@ -644,12 +705,12 @@ module l1c_line_buf #(
   logic [127:0] read_port_data;
 
   assign w_walk = queue_walk[queue_head];
-  assign w_source = w_walk ? walk_entry : queue_index[queue_head];
-  assign w_row = w_walk ? 2'(3'd4 - walk_ring) : w_beat;
   assign w_available = w_walk ? (walk_ring != 3'd0) : 1'b1;
   assign w_claim = queue_valid[queue_head] && (w_started || (!snoop_data_busy && !snoop_data_want));
   assign w_address_ready = queue_address_done[queue_head] || (aw_handshake && (aw_slot == queue_head));
   assign w_load = w_claim && w_address_ready && w_available && (!wvalid || wready);
+  assign w_entry_read = w_claim && !w_walk;
+  assign w_data = w_walk ? walk_rows[2'(3'd4 - walk_ring)] : read_port_data;
   assign walk_pop = w_load && w_walk;
   assign queue_pop = w_load && (w_beat == 2'd3);
   assign write_data_busy = w_started || wvalid;
@@ -680,7 +741,7 @@ module l1c_line_buf #(
   );
 
   always_ff @(posedge w_clk) begin
-    wdata <= read_port_data;
+    wdata <= w_data;
     wlast <= (w_beat == 2'd3);
     w_line <= queue_line[queue_head];
     w_index <= w_beat;
@@ -694,9 +755,9 @@ module l1c_line_buf #(
   // ENTRY READ PORT
   // ========================================================================
   always_comb begin
-    if (w_claim) begin
-      read_port_entry = w_source;
-      read_port_row = w_row;
+    if (w_entry_read) begin
+      read_port_entry = queue_index[queue_head];
+      read_port_row = w_beat;
     end
     else if (entry_read_active) begin
       read_port_entry = entry_read_index;
@@ -709,7 +770,7 @@ module l1c_line_buf #(
   end
 
   assign read_port_data = rows[read_port_entry][read_port_row];
-  assign port_for_fill = !w_claim && !entry_read_active;
+  assign port_for_fill = !w_entry_read && !entry_read_active;
   assign fill_write_data = read_port_data;
   assign fill_write_check = row_checks[fill_index][written[fill_index][1:0]];
   assign entry_read_data = read_port_data;
@@ -719,14 +780,12 @@ module l1c_line_buf #(
   // ========================================================================
   logic [LB-1:0] row_push;
   logic [LB-1:0] fill_release;
-  logic [LB-1:0] walk_release;
 
   always_comb begin
     for (int k = 0; k < LB; k++) begin
-      row_push[k] = row_valid && !row_discard && (row_index == INDEX_BITS'(k)) && busy[k] && (kind[k] != KIND_FILL);
+      row_push[k] = row_valid && !row_walk && !row_discard && (row_index == INDEX_BITS'(k)) && is_victim[k];
       fill_release[k] = fill_done && (fill_done_index == INDEX_BITS'(k)) && is_fill[k];
-      walk_release[k] = walk_finished && (walk_entry == INDEX_BITS'(k));
-      entry_release[k] = fill_release[k] || b_release[k] || walk_release[k];
+      entry_release[k] = fill_release[k] || b_release[k];
     end
   end
 
@@ -772,12 +831,6 @@ module l1c_line_buf #(
         poisoned[k] <= 1'b0;
         write_done[k] <= 1'b0;
       end
-      else if (walk_take_entry && (free_first == INDEX_BITS'(k))) begin
-        busy[k] <= 1'b1;
-        kind[k] <= KIND_WALK;
-        beats[k] <= '0;
-        rows_in[k] <= '0;
-      end
       else begin
         if (entry_release[k]) begin
           busy[k] <= 1'b0;
@@ -803,7 +856,7 @@ module l1c_line_buf #(
         if (victim_read_grant && (victim_read_index == INDEX_BITS'(k))) begin
           reads_issued[k] <= reads_issued[k] + 3'd1;
         end
-        if (row_push[k] && (kind[k] == KIND_VICTIM)) begin
+        if (row_push[k]) begin
           rows_in[k] <= rows_in[k] + 3'd1;
           poisoned[k] <= poisoned[k] | row_poison;
         end

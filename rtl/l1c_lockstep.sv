@@ -8,6 +8,8 @@ module l1c_lockstep (
   input  logic         copy_enable,          // copies and compares run
   input  logic         hold_core,
   input  logic         hold_snoop,
+  input  logic         walk_start,
+  input  logic         walk_revisit,
 
   // PORT A INPUTS
   input  logic         port_a_req_valid,
@@ -46,6 +48,8 @@ module l1c_lockstep (
   output logic [4:0]   cache_b_readies,
   output logic         cache_b_hold_core,
   output logic         cache_b_hold_snoop,
+  output logic         cache_b_walk_start,
+  output logic         cache_b_revisit,
 
   // PORT B SNOOP ANSWER
   output logic         answer_acready,
@@ -117,22 +121,31 @@ module l1c_lockstep (
     end
   end
 
-  // INPUT COPY, READIES AND HOLDS
-  // These follow cache A at all times, because cache B must see A's held state in the two cycles after the swap.
+  // INPUT COPY, READIES AND MODE CONTROL
+  // These follow cache A at all times, because cache B must see A's held state in the two cycles after the swap,
+  // and must start and finish its walk two cycles after A's when lockstep is left.
   logic [4:0] stage1_readies;
   logic [4:0] stage2_readies;
   logic       stage1_hold_core;
   logic       stage1_hold_snoop;
+  logic       stage1_walk_start;
+  logic       stage1_revisit;
   logic       stage2_hold_core;
   logic       stage2_hold_snoop;
+  logic       stage2_walk_start;
+  logic       stage2_revisit;
 
   always_ff @(posedge clk) begin
     stage1_readies <= port_a_readies;
     stage2_readies <= stage1_readies;
     stage1_hold_core <= hold_core;
     stage1_hold_snoop <= hold_snoop;
+    stage1_walk_start <= walk_start;
+    stage1_revisit <= walk_revisit;
     stage2_hold_core <= stage1_hold_core;
     stage2_hold_snoop <= stage1_hold_snoop;
+    stage2_walk_start <= stage1_walk_start;
+    stage2_revisit <= stage1_revisit;
   end
 
   // INPUT COPY, REQUEST FIELDS
@@ -249,6 +262,8 @@ module l1c_lockstep (
   assign cache_b_readies = lockstep ? stage2_readies : port_b_readies;
   assign cache_b_hold_core = lockstep ? stage2_hold_core : hold_core;
   assign cache_b_hold_snoop = lockstep ? stage2_hold_snoop : hold_snoop;
+  assign cache_b_walk_start = lockstep ? stage2_walk_start : walk_start;
+  assign cache_b_revisit = lockstep ? stage2_revisit : walk_revisit;
 
   // PORT B SNOOP ANSWER
   // Port B answers every snoop with CRRESP 0 because cache B holds no line of its own in lockstep.

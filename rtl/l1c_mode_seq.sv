@@ -18,8 +18,8 @@ module l1c_mode_seq (
 
   output logic        hold_core,
   output logic        hold_snoop,
-  output logic        walk_start_a,
-  output logic        walk_start_b,
+  output logic        walk_start,
+  output logic        walk_revisit,
   output logic        flush_b,
   output logic        clear_valid,
   output logic        lockstep,             // mode in force
@@ -32,7 +32,6 @@ module l1c_mode_seq (
     IDLE,
     DRAIN_READS,
     DRAIN_SNOOPS,
-    WALK_START,
     WALK_WAIT,
     CLEAR
   } state_t;
@@ -44,19 +43,22 @@ module l1c_mode_seq (
   logic        settled;
   logic        reads_drained;
   logic        snoops_drained;
+  logic        step_done;
   logic        walk_finished;
   logic        accept;
 
   // STEP CONDITIONS
-  // A change always enters the mode that is not in force. While lockstep is being left, cache B is ignored
-  // until its flush, because after a real mismatch it may wait forever on a transfer that only it issued.
+  // A change always enters the mode that is not in force. While lockstep is being left, cache B follows A
+  // two cycles behind, and its idle flags are ignored because after a real mismatch it may wait forever on a
+  // transfer that only it issued. For the same reason the clear waits at most three cycles for B's walk.
   // The idle flags are trusted only from the fourth cycle of a drain step, because a cache registers its
   // ready from the hold and can still take one transfer after the hold rises.
   assign settled = (settle == 2'd3);
   assign reads_drained = reads_idle_a & core_idle_a & (lockstep | (reads_idle_b & core_idle_b));
   assign snoops_drained = snoops_idle_a & core_idle_a & answer_idle & (lockstep | (snoops_idle_b & core_idle_b));
-  assign walk_finished = walk_done_a & (walk_done_b | lockstep);
+  assign walk_finished = walk_done_a & (walk_done_b | (lockstep & settled));
   assign accept = (state == IDLE) & mode_request & (mode_target != lockstep);
+  assign step_done = settled & (((state == DRAIN_READS) & reads_drained) | ((state == DRAIN_SNOOPS) & snoops_drained));
 
   // STATE
   always_ff @(posedge clk) begin
@@ -77,11 +79,8 @@ module l1c_mode_seq (
         end
         DRAIN_SNOOPS: begin
           if (settled & snoops_drained) begin
-            state <= WALK_START;
+            state <= WALK_WAIT;
           end
-        end
-        WALK_START: begin
-          state <= WALK_WAIT;
         end
         WALK_WAIT: begin
           if (walk_finished) begin
@@ -104,7 +103,9 @@ module l1c_mode_seq (
       settle <= 2'd0;
     end else if (state == IDLE) begin
       settle <= 2'd0;
-    end else if ((state == DRAIN_READS) & settled & reads_drained) begin
+    end else if (step_done) begin
+      settle <= 2'd0;
+    end else if ((state == WALK_WAIT) & ~walk_done_a) begin
       settle <= 2'd0;
     end else if (~settled) begin
       settle <= settle + 2'd1;
@@ -112,14 +113,16 @@ module l1c_mode_seq (
   end
 
   // STEP OUTPUTS
+  // The walk starts as soon as the core can send nothing more, and runs beside the drain. Sets that are
+  // still busy then wait for the walk's second pass, which needs the drain and the snoop hold to be complete.
   assign busy = (state != IDLE);
   assign hold_core = busy;
-  assign hold_snoop = (state == DRAIN_SNOOPS) | (state == WALK_START) | (state == WALK_WAIT) | (state == CLEAR);
-  assign walk_start_a = (state == WALK_START);
-  assign walk_start_b = (state == WALK_START) & ~lockstep;
-  assign flush_b = (state == WALK_START) & lockstep;
+  assign hold_snoop = (state == DRAIN_SNOOPS) | (state == WALK_WAIT) | (state == CLEAR);
+  assign walk_start = (state == DRAIN_READS) & (settle == 2'd2);
+  assign walk_revisit = (state == WALK_WAIT);
+  assign flush_b = (state == CLEAR) & lockstep;
   assign clear_valid = (state == CLEAR);
-  assign copy_enable = lockstep & ~((state == WALK_START) | (state == WALK_WAIT) | (state == CLEAR));
+  assign copy_enable = lockstep & (state != CLEAR);
 
   // CHANGE TIME
   // Counts from the cycle that sees the request to the first cycle of the new mode.

@@ -202,8 +202,8 @@ module l1c_pair #(
   logic        copy_enable;
   logic        hold_core;
   logic        hold_snoop;
-  logic        walk_start_a;
-  logic        walk_start_b;
+  logic        walk_start;
+  logic        walk_revisit;
   logic        flush_b;
   logic        clear_valid;
   logic        mode_busy;
@@ -269,6 +269,8 @@ module l1c_pair #(
   logic         b_cdready;
   logic         b_hold_core;
   logic         b_hold_snoop;
+  logic         b_walk_start;
+  logic         b_walk_revisit;
   logic         cache_b_req_ready;
   logic         cache_b_rsp_valid;
   logic         cache_b_awvalid;
@@ -392,7 +394,8 @@ module l1c_pair #(
     .reads_idle           (reads_idle_a),
     .snoops_idle          (snoops_idle_a),
     .core_idle            (core_idle_a),
-    .walk_start           (walk_start_a),
+    .walk_start           (walk_start),
+    .walk_revisit         (walk_revisit),
     .walk_done            (walk_done_a),
     .clear_valid          (clear_valid),
     .flush                (1'b0),
@@ -496,7 +499,8 @@ module l1c_pair #(
     .reads_idle           (reads_idle_b),
     .snoops_idle          (snoops_idle_b),
     .core_idle            (core_idle_b),
-    .walk_start           (walk_start_b),
+    .walk_start           (b_walk_start),
+    .walk_revisit         (b_walk_revisit),
     .walk_done            (walk_done_b),
     .clear_valid          (clear_valid),
     .flush                (flush_b),
@@ -530,6 +534,8 @@ module l1c_pair #(
     .copy_enable        (copy_enable),
     .hold_core          (hold_core),
     .hold_snoop         (hold_snoop),
+    .walk_start         (walk_start),
+    .walk_revisit       (walk_revisit),
     .port_a_req_valid   (core_a_req_valid),
     .port_a_req_fields  ({core_a_req_id, core_a_req_addr, core_a_req_write, core_a_req_wdata, core_a_req_strb}),
     .port_a_rvalid      (axi_a_rvalid),
@@ -562,6 +568,8 @@ module l1c_pair #(
     .cache_b_readies    ({b_awready, b_wready, b_arready, b_crready, b_cdready}),
     .cache_b_hold_core  (b_hold_core),
     .cache_b_hold_snoop (b_hold_snoop),
+    .cache_b_walk_start (b_walk_start),
+    .cache_b_revisit    (b_walk_revisit),
     .answer_acready     (answer_acready),
     .answer_crvalid     (answer_crvalid),
     .answer_idle        (answer_idle),
@@ -609,8 +617,8 @@ module l1c_pair #(
     .walk_done_b   (walk_done_b),
     .hold_core     (hold_core),
     .hold_snoop    (hold_snoop),
-    .walk_start_a  (walk_start_a),
-    .walk_start_b  (walk_start_b),
+    .walk_start    (walk_start),
+    .walk_revisit  (walk_revisit),
     .flush_b       (flush_b),
     .clear_valid   (clear_valid),
     .lockstep      (lockstep),

@@ -61,7 +61,6 @@ module l1c_pipe #(
   // LINE BUFFER
   input  logic [LINE_BUFFERS-1:0]      entry_busy,
   input  logic [LINE_BUFFERS-1:0]      entry_fill,
-  input  logic [LINE_BUFFERS-1:0]      entry_walk,
   input  logic [LINE_BUFFERS*26-1:0]   entry_line,
   input  logic [LINE_BUFFERS-1:0]      entry_data_started,
   input  logic [LINE_BUFFERS-1:0]      entry_rows_ready,
@@ -97,11 +96,14 @@ module l1c_pipe #(
   input  logic [1:0]                   victim_read_beat,
   output logic                         victim_read_grant,
   input  logic                         walk_read_valid,
-  input  logic [INDEX_BITS-1:0]                   walk_read_index,
   input  logic [5:0]                   walk_read_set,
   input  logic [1:0]                   walk_read_way,
   input  logic [1:0]                   walk_read_beat,
   output logic                         walk_read_grant,
+  input  logic                         walk_quiet,
+  output logic                         replay_waiting,
+  input  logic [5:0]                   walk_scan_set,
+  output logic                         walk_set_busy,
   output logic                         row_valid,
   output logic                         row_walk,
   output logic [INDEX_BITS-1:0]                   row_index,
@@ -290,6 +292,16 @@ module l1c_pipe #(
     end
   end
 
+  // The mode walk starts no line while a request waits to replay, so the drain goes on beside the walk
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      replay_waiting <= 1'b0;
+    end
+    else begin
+      replay_waiting <= replay_valid;
+    end
+  end
+
   // ========================================================================
   // Q STAGE
   // ========================================================================
@@ -320,16 +332,23 @@ module l1c_pipe #(
   logic        scrub_bad;
 
   assign q_free = !port_valid && !store_buffer_full && !fill_starved;
+
+  // A snoop looks its line up only once every walk line has its write response, so that no WriteBack of
+  // the walk is still in flight for a line whose ownership the snoop moves
+  logic snoop_lookup_ready;
+
+  assign snoop_lookup_ready = snoop_lookup_valid && walk_quiet;
+
   assign fill_op_grant = q_free && fill_op_valid;
   assign grant_scrub = q_free && !fill_op_valid && scrub_valid;
   assign victim_read_grant = q_free && !fill_op_valid && !scrub_valid && victim_read_valid;
   assign walk_read_grant = q_free && !fill_op_valid && !scrub_valid && !victim_read_valid && walk_read_valid;
   assign grant_snoop = q_free && !fill_op_valid && !scrub_valid && !victim_read_valid && !walk_read_valid
-                       && snoop_lookup_valid;
+                       && snoop_lookup_ready;
   assign snoop_read_grant = q_free && !fill_op_valid && !scrub_valid && !victim_read_valid && !walk_read_valid
-                            && !snoop_lookup_valid && snoop_read_valid;
+                            && !snoop_lookup_ready && snoop_read_valid;
   assign grant_replay = q_free && !fill_op_valid && !scrub_valid && !victim_read_valid && !walk_read_valid
-                        && !snoop_lookup_valid && !snoop_read_valid && replay_valid;
+                        && !snoop_lookup_ready && !snoop_read_valid && replay_valid;
   assign snoop_lookup_grant = grant_snoop;
 
   logic [25:0] lock_line;
@@ -391,8 +410,7 @@ module l1c_pipe #(
             | ({2{walk_read_grant}} & walk_read_way)
             | ({2{snoop_read_grant}} & lock_way);
     q_entry = ({INDEX_BITS{fill_op_grant}} & fill_op_index)
-              | ({INDEX_BITS{victim_read_grant}} & victim_read_index)
-              | ({INDEX_BITS{walk_read_grant}} & walk_read_index);
+              | ({INDEX_BITS{victim_read_grant}} & victim_read_index);
     q_aux = ({4{fill_op_grant}} & {1'b0, fill_op_error, fill_op_state})
             | ({4{grant_scrub}} & {3'b000, scrub_bad})
             | ({4{grant_snoop}} & snoop_lookup_type);
@@ -581,7 +599,7 @@ module l1c_pipe #(
   always_comb begin
     entry_hit_index = '0;
     for (int k = 0; k < LB; k++) begin
-      entry_match[k] = entry_busy[k] && !entry_walk[k] && (entry_line[k*26 +: 26] == t_line);
+      entry_match[k] = entry_busy[k] && (entry_line[k*26 +: 26] == t_line);
     end
     for (int k = LB - 1; k >= 0; k--) begin
       if (entry_match[k]) begin
@@ -1503,6 +1521,17 @@ module l1c_pipe #(
     end
     else begin
       req_ready <= ready_next;
+    end
+  end
+
+  // Requests that may still change the state of the set that the mode walk reads next
+  always_comb begin
+    walk_set_busy = (port_valid && (port_address[8:3] == walk_scan_set))
+                    || (t_valid && (t_kind != OP_WALK) && (t_set == walk_scan_set))
+                    || (d_valid && (d_kind != OP_WALK) && (d_set == walk_scan_set))
+                    || (scrub_valid && (scrub_set == walk_scan_set));
+    for (int i = 0; i < 8; i++) begin
+      walk_set_busy = walk_set_busy || (slot_valid[i] && (slot_address[i][8:3] == walk_scan_set));
     end
   end
 

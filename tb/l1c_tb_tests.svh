@@ -748,6 +748,7 @@
     read_back(8);
     mode_held_by_a_read();
     mode_bound_worst_case();
+    mode_walk_beside_the_drain();
   endtask
 
   // The bound's worst case, every line dirty and store misses with dirty victims outstanding at the hold,
@@ -798,6 +799,58 @@
     change_mode(1'b0);
     fabric_idle = 1'b0;
     verify_memory("after the worst-case mode changes");
+  endtask
+
+  // The walk runs beside the drain. Store misses with dirty victims in the first sets are outstanding when it
+  // starts, so it meets sets whose fills still land. Later a read waits in the fabric and is let go while both
+  // walks run, so its snoop of cache B stops B's walk. Both times memory must end with every store.
+  task automatic mode_walk_beside_the_drain();
+    logic [31:0] shared;
+    longint      accepted;
+    int          waited;
+    mode_figure = 1'b0;
+    fabric_read_delay_min = 30;
+    fabric_read_delay_max = 40;
+    dirty_every_line(0, 0);
+    wait_quiet(10000);
+    accepted = core_accepted[0];
+    fork
+      change_mode(1'b1);
+      begin
+        repeat (4) @(posedge clk);
+        for (int set = 0; set < 4; set++) begin
+          core_store(CORE_A, make_address(0, 6, set, 4), random_dword(), 8'hFF);
+          core_store(CORE_B, make_address(1, 6, set, 4), random_dword(), 8'hFF);
+        end
+        waited = 0;
+        while (core_accepted[0] == accepted && waited < 50) begin
+          @(posedge clk);
+          waited++;
+        end
+      end
+    join
+    wait_quiet(4000);
+    verify_memory("after a walk that met sets with fills still landing");
+    change_mode(1'b0);
+    fabric_read_delay_min = 2;
+    fabric_read_delay_max = 6;
+
+    // a read of A that needs B's dirty line is started in the fabric 40 cycles into the change
+    dirty_every_line(0, 4);
+    wait_quiet(10000);
+    shared = make_address(2, 9, 20, 1);
+    core_store(CORE_B, shared, random_dword(), 8'hFF);
+    wait_quiet(2000);
+    fabric_hold_starts = 1'b1;
+    core_store(CORE_A, make_address(2, 9, 20, 0), random_dword(), 8'hFF);
+    core_wait_accepted(100);
+    repeat (10) @(posedge clk);
+    mode_deferred.push_back("fabric hold_starts 0");
+    mode_deferred_delay.push_back(40);
+    change_mode(1'b1);
+    wait_quiet(2000);
+    verify_memory("after a snoop that met the walk");
+    change_mode(1'b0);
   endtask
 
   // A read that the fabric holds back keeps a change into lockstep in its first step for longer than
@@ -1011,6 +1064,8 @@
 
   task automatic test_reset_core();
     logic [31:0] value;
+    int          waited;
+    int          held;
     start_up();
     cycle_limit = 60000;
     random_knobs();
@@ -1044,6 +1099,38 @@
     repeat (40) @(posedge ring_clk);
     ring_expect(REG_STATUS, 32'h0, 32'h3, "STATUS after a core reset during a mode change");
     ring_expect(REG_CTRL, 32'h1, 32'h1, "CTRL keeps the last written value over a core reset");
+
+    // core reset while the walk runs beside a drain of slow store misses
+    dirty_every_line(0, 8);
+    wait_quiet(10000);
+    fabric_read_delay_min = 30;
+    fabric_read_delay_max = 40;
+    for (int set = 0; set < 3; set++)
+      core_store(CORE_A, make_address(0, 12, set, 3), random_dword(), 8'hFF);
+    repeat (4) @(posedge clk);
+    mode_changing = 1'b1;
+    fork
+      ring_write(REG_CTRL, 32'd1);
+    join_none
+    waited = 0;
+    held = 0;
+    while (held < 16 && waited < 3000) begin
+      @(posedge clk);
+      held = core_req_ready[1] === 1'b0 ? held + 1 : 0;
+      waited++;
+    end
+    if (held < 16)
+      fail("no hold seen after the CTRL write");
+    repeat (24) @(posedge clk);
+    core_reset_pulse(4);
+    fabric_read_delay_min = 2;
+    fabric_read_delay_max = 6;
+    core_load(CORE_A, make_address(0, 12, 0, 3));
+    core_load(CORE_B, make_address(1, 12, 0, 3));
+    wait_quiet(3000);
+    ring_wait_sent();
+    repeat (40) @(posedge ring_clk);
+    ring_expect(REG_STATUS, 32'h0, 32'h3, "STATUS after a core reset in the walk beside the drain");
     traffic_on[0] = 1'b1;
     traffic_on[1] = 1'b1;
     repeat (1000) @(posedge clk);
