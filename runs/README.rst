@@ -91,7 +91,7 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
      - -
 
    * - route-4
-     - 7522606, flow of 2a94ec8 (8baab7c with the ECO stage)
+     - 7522606, flow of 3e0c8bd (8baab7c with the ECO stage)
      - global route with 0 overflow; detailed route at 4,281 violations after its third pass when stopped
      - -16.4 at global route
      - -0.08

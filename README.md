@@ -23,12 +23,12 @@ Figures name the run that gave them. Runs are listed in `runs/README.rst`.
 | Hits per cycle (workload) | 1.0 | 1.0 | same | met |
 | Mismatch latency | 6 cycles | 5 | same | met |
 | Mode change, idle fabric | 1,100 cycles | 1,135 with five store misses with dirty victims per cache outstanding; 1,093 with six store misses accepted before the request | same | **missed** |
-| Setup at SS, 5% OCV | 0 ps | -16.4 ps at global route (flow's estimate) | route-4 (RTL 7522606, flow 2a94ec8) | open |
-| Hold at SS and FF | 0 ps | -3.2 ps on one scan input at global route (flow's estimate) | route-4 (RTL 7522606, flow 2a94ec8) | open |
-| Clock skew, flops and macro clock pins | 80 ps | 125.9 ps at SS, 119.9 ps at FF (clock table, wires estimated from placement); about 86 ps at SS with clock wires estimated on M5 | route-4 global route (RTL 7522606, flow 2a94ec8) | **missed** in the estimates |
-| Insertion delay | 350 ps | 464.7 ps at SS, 339.2 ps at FF (clock table, same estimate); about 372 ps at SS on M5 | route-4 global route (RTL 7522606, flow 2a94ec8) | **missed** in the estimates |
-| Hold buffers | 10% of cell area | 6.22% (8,486 buffers, 618.6 um2) after global route | route-4 global route, RTL 7522606, flow 2a94ec8 (`scripts/cell_shares.py`) | met at global route |
-| SLVT cells | 28% | 8.20% after global route | route-4 global route, RTL 7522606, flow 2a94ec8 (`scripts/cell_shares.py`) | met at global route |
+| Setup at SS, 5% OCV | 0 ps | -16.4 ps at global route (flow's estimate) | route-4 (RTL 7522606, flow 3e0c8bd) | open |
+| Hold at SS and FF | 0 ps | -3.2 ps on one scan input at global route (flow's estimate) | route-4 (RTL 7522606, flow 3e0c8bd) | open |
+| Clock skew, flops and macro clock pins | 80 ps | 125.9 ps at SS, 119.9 ps at FF (clock table, wires estimated from placement); about 86 ps at SS with clock wires estimated on M5 | route-4 global route (RTL 7522606, flow 3e0c8bd) | **missed** in the estimates |
+| Insertion delay | 350 ps | 464.7 ps at SS, 339.2 ps at FF (clock table, same estimate); about 372 ps at SS on M5 | route-4 global route (RTL 7522606, flow 3e0c8bd) | **missed** in the estimates |
+| Hold buffers | 10% of cell area | 6.22% (8,486 buffers, 618.6 um2) after global route | route-4 global route, RTL 7522606, flow 3e0c8bd (`scripts/cell_shares.py`) | met at global route |
+| SLVT cells | 28% | 8.20% after global route | route-4 global route, RTL 7522606, flow 3e0c8bd (`scripts/cell_shares.py`) | met at global route |
 | Static IR drop per rail | 2.5% | not measured (needs the routed database) | none yet | open |
 | Starting utilization over the L | 54% | 54.0% at floorplan (outline 247.32 x 239.22 um) | synthesis at 7522606 | met |
 
