@@ -663,7 +663,9 @@ placement into 16 balanced core-domain chains (``scan_in[i]`` to ``scan_out[i]``
   (31,700 against 21,000 um).
 * A shift hop longer than 10 um gets a BUFx2 beside the flop that drives it, so that the shift wire does not load the
   flop's functional output. Without it, placement timing fell from -64.5 to -96.5 ps on a set-index flop whose next
-  chain stage lay 93 um away. The placement of run place-5 has 301 such buffers.
+  chain stage lay 93 um away. Every scan port gets a buffer of its own as well, because the flow buffers its ports
+  before the chains exist (route-4's sign-off found six scan ports without one). The placement of run place-6 has
+  335 of these buffers.
 * SDFH has only a QN output, so the chain inverts at each flop. A pattern leaves a chain of n flops inverted when n is
   odd.
 * The core chains differ by at most one flop, about 690 flops each at two entries (830 or 831 in a build with four),

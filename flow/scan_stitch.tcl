@@ -316,7 +316,8 @@ lappend chains [list ring ring_clk scan_ring_in scan_ring_out $ring_order]
 # STITCH
 
 # A long shift hop would load the flop's functional output with the wire to the
-# next flop, so a buffer beside the flop drives it instead.
+# next flop, so a buffer beside the flop drives it instead. The flow buffers its
+# ports before the chains exist, so each scan port gets a buffer of its own too.
 set ::scan_long_hop [expr { 10 * [$block getDbUnitsPerMicron] }]
 set ::scan_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set ::scan_buffers 0
@@ -341,6 +342,7 @@ proc ::scan_stitch_chain { block in_port out_port flops } {
     $in_bterm connect $source
   }
   set previous_point [::scan_port_point $block $in_port]
+  set source [::scan_isolate $block $source $previous_point]
   set wire 0
   set first 1
   foreach inst $flops {
@@ -395,8 +397,9 @@ proc ::scan_stitch_chain { block in_port out_port flops } {
       }
     }
   } else {
+    set port_net [::scan_isolate $block $source $out_point]
     $out_bterm disconnect
-    $out_bterm connect $source
+    $out_bterm connect $port_net
     if { $old != "NULL" } {
       ::scan_remove_if_unloaded $old
     }
@@ -427,5 +430,5 @@ close $summary
 close $order
 
 puts "scan stitch: [llength $core_flops] core flops in $core_chains chains, [llength $ring_flops] ring flops in one chain"
-puts "scan stitch: $::scan_buffers buffers on shift hops longer than 10 um"
+puts "scan stitch: $::scan_buffers buffers at scan ports and on shift hops longer than 10 um"
 puts "scan stitch: chain report $reports/scan_chains.txt"
