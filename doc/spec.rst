@@ -949,16 +949,19 @@ Known gaps
   the mode run), and would be missed by about one cycle with six entries and six store misses with dirty victims (see
   Mode-change bound).
 * ``bresp`` is not checked, so a failed WriteBack is not reported.
-* The mode walk's state read (``walk_pointer`` through the walk-set logic to the 64-set read multiplexers and
-  ``walk_set_state``) is the worst placed path at SS, 64.5 ps short of the ideal-clock bound with TNS of 0.17 ns
-  (run place-3). It is left to the timing repair after the tree. The walk beside the drain adds a fourth choice to
-  ``walk_pointer_next`` and a busy compare of the next set beside the state read, and has not been placed yet.
-* The clock tree misses the insertion limit of 350 ps and the skew limit of 80 ps in every estimate so far (see Clock
-  tree). The clock table on route-4's global-route database reads 464.7 ps and 125.9 ps at SS with wires estimated
-  from placement.
-* The sign-off command's rtl check pairs registers wrongly on the flow's netlist, because synthesis names some flops
-  after an alias of their output net (``t_set_select`` appears as ``state_read_select``). The equivalence of the final
-  and the synthesized netlist is proved, but the final netlist is not yet proved against the RTL.
+* The mode walk's state read was the worst placed path at SS in place-3 (-64.5 ps with ideal clocks). With the walk
+  beside the drain, place-6 meets every path with ideal clocks (+25.2 ps).
+* Route-4, the only routed layout so far (RTL 7522606), misses setup by 61.5 ps at SS on the D stage's syndrome paths
+  to ``rsp_error``, with 35 ps of clock skew against them, and misses hold on scan inputs by up to 19.1 ps at FF. The
+  ECO stage stops with RSZ-0074 on a routed database before it repairs anything.
+* The clock tree misses the insertion limit of 350 ps and the skew limit of 80 ps (see Clock tree). On route-4's
+  sign-off extraction the clock table reads 398.4 ps and 138.8 ps at SS, 272.4 ps and 96.1 ps at FF, and 41 clock pins
+  of cache B's T stage see up to 113 ps of slew at TT against 60 ps.
+* The power grid drops 13.2% on VDD and 31.3% on VSS at cache A's tag macros against 2.5%, and the via stacks from M5
+  to the M8 straps break M6.W.2 and V7.M7.EN.1 (route-4). Neither cause has been found yet.
+* The rtl check paired registers wrongly on route-4's netlist, because synthesis named the flops of widened register
+  arrays after the widened words. Synthesis now names them after the RTL's word and bit. The check passed on netlists
+  renamed so, but no layout of the renamed synthesis has been routed yet.
 * The cell count exceeds the requirements' estimate at every setting of ``LINE_BUFFERS`` (see Size).
 * The RTL's forms of three pipeline rules are covered by directed cases only (see Pipeline model), and the mode change is
   not model-checked.

@@ -91,15 +91,15 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
      - -
 
    * - route-4
-     - 7522606, flow of 3e0c8bd (8baab7c with the ECO stage)
-     - global route with 0 overflow; detailed route at 4,281 violations after its third pass when stopped
-     - -16.4 at global route
-     - -0.08
-     - -3.2 (one scan input)
+     - 7522606, flow of 3e0c8bd to global route, c3c5834 from detailed route on (12 threads there)
+     - GDS; router 0 violations after 12 passes (3 h 1 min); ECO stage stopped on RSZ-0074
+     - -61.5 (sign-off, SS)
+     - -5.09
+     - -19.1 at FF (12 scan inputs)
      - GR 0
-     - -
+     - router 0; deck 153 in 120 of 600 windows
      - 9,942
-     - -
+     - 56.8%
 
    * - ci-dry-3
      - 282ff51 (``LINE_BUFFERS`` 2)
@@ -112,6 +112,57 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
      - 8,768 (synthesis at scan size)
      - 54.0%
 
+   * - place-4
+     - RTL 7522606 with chains by clock gate but no buffers on long hops (a trial, not committed in that form)
+     - placement; chains by clock gate lost timing on a 93 um shift hop
+     - -96.5
+     - -6.19
+     - -
+     - -
+     - -
+     - -
+     - 54.0%
+   * - place-5
+     - 25f30a9 (RTL with the mode walk beside the drain, flop names, chains by gate with hop buffers)
+     - placement
+     - +26.1
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - 55.6%
+   * - place-6
+     - 0d1290b (place-5 and a buffer at every scan port)
+     - placement, checks clean
+     - +25.2
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - 55.6%
+   * - ci-dry-4
+     - 8e4191a
+     - placement, CI passed in 49.5 minutes on a loaded machine (exit 0)
+     - +26.1
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - 55.6%
+   * - signoff-r4
+     - route-4's final database, configuration of c3c5834
+     - whole sign-off in both modes: SIGNOFF FAIL
+     - -61.5
+     - -5.09
+     - -19.1
+     - -
+     - 153 markers (M6.W.2, V7.M7.EN.1)
+     - 9,942
+     - 56.8%
+
 Records
 =======
 
@@ -121,5 +172,6 @@ Records
 * ``grid_fix.rst``: the power grid change that connects every macro wherever it stands.
 * ``route_r1.rst``: the first run past placement, why the stock clock tree was dropped, and timing at global route.
 * ``place_3.rst``: the one-hot state read and its placement.
-* ``route_r4.rst``: the clock tree study, route-3's stop and route-4 through global route.
+* ``route_r4.rst``: the clock tree study, route-3's stop, route-4 to GDS, and the hold buffers on shift hops.
+* ``signoff_r4.rst``: the first whole sign-off run, on route-4, and the ECO stage's stop.
 * ``own_checks_bad_inputs.rst``: the own sign-off scripts on a test tree and on bad inputs.

@@ -66,3 +66,14 @@ What was not checked
   repair, so only the generator's buffers were ever counted.
 - The SRAM models give no internal clock delay, so the path that adds it to the insertion delay has only been
   exercised on a hand-written Liberty fragment.
+
+Keep-out rings
+--------------
+
+The floorplan check's keep-out test now asks for a blockage over each of the four sides of a macro's ring, since the
+keep-outs are rings. On place-6 it passed with ``MACRO_KEEPOUT`` = 1.0. Given a configuration copy with 2.0, wider
+than the rings, it failed every macro:
+
+.. code-block:: text
+
+   floorplan check: 5155 failures     (24 macros with no keep-out of 2.0 um, the rest cells inside the wider keep-out)

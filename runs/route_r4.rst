@@ -98,16 +98,56 @@ These are estimates. The post hook, with clock wires estimated on M5, read 310 t
 Detailed route
 --------------
 
-Detailed routing ran on eight threads and was still running when this record was committed. Each pass
-over the die took about 35 minutes at 28 GB:
+The first detailed route ran on eight threads and was stopped with the session after its third pass. It was run again
+from the same global route on twelve threads, at the flow of c3c5834, and gave the same counts pass for pass, so the
+router's result did not depend on the thread count here:
 
 .. code-block:: text
 
-   [INFO DRT-0199]   Number of violations = 29009.      (pass 0)
-   [INFO DRT-0199]   Number of violations = 5661.       (pass 1)
-   [INFO DRT-0199]   Number of violations = 4281.       (pass 2)
+   pass       0      1      2    3    4   5   6   7   8   9  10  11
+   markers  29009  5661  4281  420  155  55  21  16  16  16   1   0
+   minutes    34     47     27   15    5   4  13  10   3  14   0   2
 
-The third pass removed only a quarter of the violations left by the second. Where they stand was not read, because the
-router writes its report of them every fifth pass, and that was not reached. No routed database, GDS or whole sign-off run exists yet. The
-next run should first read where the violations stand, then route from this global route with more threads, and the
-ECO stage and the whole sign-off follow it.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+   5_2_route   10865 s   30318 MB
+
+The run took 3 hours 1 minute at 30 GB. The first three passes reworked most of the die, and the markers that stayed
+after them were in a few tiles.
+
+Where the router worked hardest
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A map of cell area in 5 um bins of the global-route database found 30 bins above 80% and six at 95 to 100%, all at
+the bottom of the joint (x 40 to 85 um, y 0 to 35 um), against 50 to 70% in most of the die. The area of 35 by 35 um
+holds the lockstep delay lines and cache A's line-buffer rows, and 1,707 hold buffers. Tracing every hold buffer to
+the pin it serves:
+
+.. code-block:: text
+
+   hold buffers                      8486
+   on scan hops within one gate       412   (6,879 hops)
+   on scan hops between two gates    6809   (4,063 hops)
+   on functional paths               1265
+
+The chains had been ordered by placement alone, so about every third shift hop joined flops on two different clock
+gates, whose branches of the tree differ by tens of picoseconds, and hold repair padded each such hop. The chains now
+run through one gate's flops at a time (commit 3a6b17b). Restitched so, route-4's placement has 32 hops between gates.
+The first placement with it (place-4) lost 32 ps on a set-index flop whose next stage lay 93 um away, because the shift
+wire loaded its functional output, so a shift hop longer than 10 um is now driven by its own buffer. Both changes start
+with the next full run. Route-4 itself keeps its 8,486 hold buffers.
+
+Final report and GDS
+~~~~~~~~~~~~~~~~~~~~
+
+The stock final report stopped after writing the final database:
+
+.. code-block:: text
+
+   [ERROR ODB-1111] You cannot delete a system created obstruction (isSystemReserved).
+
+The polygon floorplan marks the notch's 30 obstructions as system reserved, and the report deletes every obstruction
+before it writes the DEF. The pre-report hook now clears that mark (commit c3c5834), and the report and GDS followed.
+The flow's own drop analysis in that report, at SS with its own power estimate of 119 mW, read 13.4% worst-case on VDD
+and 31.6% on VSS, with averages of 9.8 and 11.8 mV. The sign-off run's drop analysis is the one that counts (see
+``signoff_r4.rst``).

@@ -1,0 +1,88 @@
+Sign-off run on route-4
+=======================
+
+The first whole sign-off run judged route-4's routed database and GDS (RTL 7522606, flow of c3c5834, variant r4), in
+both modes at SS, TT and FF, from a checkout of c3c5834 with ``signoff run signoff/l1c_pair.toml -D variant=r4 -j 8
+--record``. It ran for about an hour beside the ECO trials below. The ECO stage did not produce a database, so the
+run judged the base routed database.
+
+Result
+------
+
+.. code-block:: text
+
+   PASS  placement, size, structure, design, grid, equiv, lvs, parasitics, corners, crossings, power, coverage,
+         bench (15 of 15), gatesim (22 of 22), routing, macros, exceptions, constrained, sdc, mutants
+   FAIL  slack        setup/func/SS -61.5 ps, 329 of 24,484 endpoints, 5.09 ns in all
+                      output_setup/func/SS -4.8 ps (axi_a_awvalid)
+                      hold SS -5.8 ps (3 endpoints), TT -2.5 ps (4), FF -19.1 ps (12), all on scan inputs (SI)
+   FAIL  electrical   slew at SS: 40 pins over 320 ps, worst 384 ps; 6 scan ports with no port buffer
+   FAIL  clocks       clock slew at TT: 41 of 10,967 clock pins over 60 ps, worst 113 ps (cache B's T-stage flops)
+   FAIL  ir           VDD 13.2% (92 mV), VSS 31.3% (219 mV), both at cache A's tag macros (x 236 um)
+   FAIL  drc          M6.W.2 (113 markers) and V7.M7.EN.1 (40) at the M5 to M8 via stacks under the M8 straps
+   FAIL  rtl          register pairing (see below)
+   FAIL  goals        bench_max_mode_change_cycles 1,135 against 1,100 (RTL 7522606)
+
+The verdict is SIGNOFF FAIL: the slack, electrical, clocks, ir and drc misses were not on the pending list when the run
+started. They are listed now with these figures.
+
+Timing
+------
+
+The worst setup path is the D stage of cache A, from the way select through the data syndrome to ``rsp_error``:
+
+.. code-block:: text
+
+   u_cache_a.u_pipe.d_select[3]/CLK          0.329   (launch clock, via clock gate u_gate_d)
+   place12951/Y (BUFx5, 43 loads)            0.539
+   _054605_/Y (XNOR2x1, syndrome tree)       0.946
+   u_cache_a.u_pipe.rsp_error/D              1.529
+   required (capture clock 0.294 after the edge, setup 47 ps, uncertainty 35 ps)   1.467
+   slack                                    -0.0615
+
+The capture flop is on the ungated register tree, 35 ps earlier than the launching flop behind the D-stage gate, so
+the skew costs as much as the miss. At global route the flow's estimate had read -16.4 ps. All hold misses are shift
+paths into scan inputs, the same kind that took 6,809 hold buffers.
+
+The clock table on the sign-off's own extraction:
+
+.. code-block:: text
+
+   clock table SS: skew 138.8 ps (limit 80), insertion 398.4 ps (limit 350), 32 macro clock pins, 10899 flops
+   clock table FF: skew 96.1 ps (limit 80), insertion 272.4 ps (limit 350), 32 macro clock pins, 10899 flops
+
+Hold buffers were 6.22% of the standard-cell area (8,486 buffers, 618.6 um2) and SLVT cells 8.20%, both within their
+limits. Utilization over the L was 56.8% at the end (9,942 um2 of cells and 13,811 um2 of macros in 41,848 um2). The
+scan shift simulation passed on all 17 chains of the final netlist, and the four-state simulation passed on the RTL.
+
+Power grid
+----------
+
+Both worst drops sit on cache A's tag macros, the 6 um high ``fakeram7_64x28`` at the right edge of the lower arm,
+and the DRC markers sit at the via stacks from M5 to the M8 straps at y = 26.7 to 29.9 um. The cause of the drop was not
+found in this session. A 6 um macro is crossed by one M6 strap of each net, and the column of tag and check macros
+cuts the core's M5 straps over 33 um, so the suspect is the path from those macros to the mesh. The deck ran on 120 of
+the die's 600 windows, so the DRC counts are a sample.
+
+ECO stage
+---------
+
+``make eco ECO_SOURCE=r4`` extracted the routed database (setup -61.5 ps, hold -17.8 ps before repair) and started
+setup repair, which stopped after 71 iterations at -37.8 ps:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place12961/Y' and net 'net12954'
+   at grid (111435, 58995): found route to 1 pins, expected 17
+
+Two changes were tried and neither helped: setup repair without rebuffering and cloning, and a full global route
+before the incremental one. Both stopped with the same message on the same net, and both were taken out again. The
+stage has not yet produced a repaired database, so ``make signoff`` stops there too.
+
+Not run or not judged
+---------------------
+
+* The rtl check failed on register pairing, as on the global-route database. The synthesis fix (bc3d4e6) came after
+  this layout and is not in it.
+* The ECO stage and the views from a final database (``make views``) were not run to completion.
+* Antenna: the kit has no antenna rules.

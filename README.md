@@ -7,66 +7,65 @@ cache B runs two cycles behind cache A on copies of its inputs, and a comparator
 eviction beats on `mismatch`. A mode change writes back every dirty line and is bounded by the line count. The block is
 `l1c_pair`, one flat level with 24 SRAM macros, implemented in ASAP7 at 800 MHz with OpenROAD-flow-scripts.
 
-![Placement of l1c_pair after the clock tree and global route (route-4); macros hatched, cells coloured by unit](runs/placement.png)
+![Layout of l1c_pair after detailed routing (route-4); macros hatched, cells coloured by unit, fill left out](runs/layout.png)
 
-The design is **not signed off**. The RTL is frozen at commit 7522606. The flow builds the full design through clock
-tree and global routing with no overflow and timing nearly met; the clock tree misses its insertion and skew limits,
-and the mode change misses its bound with store misses outstanding (see Status).
+The design is **not signed off**. The first whole sign-off run, on route-4's routed GDS (RTL 7522606), gave SIGNOFF
+FAIL: setup, hold, slew, clock slew, static IR drop and DRC miss, and the clock tree misses its insertion and skew
+limits (see Status). The RTL has changed once since its freeze, for the mode-change bound, and that RTL has been placed
+but not yet routed.
 
 ## Targets and results
 
-Figures name the run that gave them. Runs are listed in `runs/README.rst`.
+Figures name the run that gave them. Runs are listed in `runs/README.rst`; route-4 and its sign-off run are recorded
+in `runs/route_r4.rst` and `runs/signoff_r4.rst`.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Load hit latency | 5 cycles | 4 | ci-dry-3 (bench in CI, commit 282ff51) | met |
+| Load hit latency | 5 cycles | 4 | ci-dry-4 (bench in CI, commit 8e4191a) | met |
 | Hits per cycle (workload) | 1.0 | 1.0 | same | met |
 | Mismatch latency | 6 cycles | 5 | same | met |
-| Mode change, idle fabric | 1,100 cycles | 1,135 with five store misses with dirty victims per cache outstanding; 1,093 with six store misses accepted before the request | same | **missed** |
-| Setup at SS, 5% OCV | 0 ps | -16.4 ps at global route (flow's estimate) | route-4 (RTL 7522606, flow 3e0c8bd) | open |
-| Hold at SS and FF | 0 ps | -3.2 ps on one scan input at global route (flow's estimate) | route-4 (RTL 7522606, flow 3e0c8bd) | open |
-| Clock skew, flops and macro clock pins | 80 ps | 125.9 ps at SS, 119.9 ps at FF (clock table, wires estimated from placement); about 86 ps at SS with clock wires estimated on M5 | route-4 global route (RTL 7522606, flow 3e0c8bd) | **missed** in the estimates |
-| Insertion delay | 350 ps | 464.7 ps at SS, 339.2 ps at FF (clock table, same estimate); about 372 ps at SS on M5 | route-4 global route (RTL 7522606, flow 3e0c8bd) | **missed** in the estimates |
-| Hold buffers | 10% of cell area | 6.22% (8,486 buffers, 618.6 um2) after global route | route-4 global route, RTL 7522606, flow 3e0c8bd (`scripts/cell_shares.py`) | met at global route |
-| SLVT cells | 28% | 8.20% after global route | route-4 global route, RTL 7522606, flow 3e0c8bd (`scripts/cell_shares.py`) | met at global route |
-| Static IR drop per rail | 2.5% | not measured (needs the routed database) | none yet | open |
-| Starting utilization over the L | 54% | 54.0% at floorplan (outline 247.32 x 239.22 um) | synthesis at 7522606 | met |
+| Mode change, idle fabric | 1,100 cycles | 1,090 with five store misses with dirty victims per cache outstanding (1,135 at RTL 7522606, signoff-r4) | same | met by the RTL of 25f30a9; not yet in a layout |
+| Setup at SS, 5% OCV | 0 ps | -61.5 ps, 329 endpoints, TNS -5.09 ns | signoff-r4 (route-4, RTL 7522606) | **missed** |
+| Hold at SS and FF | 0 ps | -5.8 ps at SS, -19.1 ps at FF, all on scan inputs | signoff-r4 | **missed** |
+| Clock skew, flops and macro clock pins | 80 ps | 138.8 ps at SS, 96.1 ps at FF (clock table on the sign-off extraction) | signoff-r4 | **missed** |
+| Insertion delay | 350 ps | 398.4 ps at SS, 272.4 ps at FF (same table) | signoff-r4 | **missed** at SS |
+| Hold buffers | 10% of cell area | 6.22% (8,486 buffers, 618.6 um2) | route-4 final (`scripts/cell_shares.py`) | met |
+| SLVT cells | 28% | 8.20% | route-4 final (`scripts/cell_shares.py`) | met |
+| Static IR drop per rail | 2.5% | 13.2% on VDD, 31.3% on VSS, at cache A's tag macros | signoff-r4 | **missed** |
+| Starting utilization over the L | 54% | 54.0% at floorplan (outline 247.32 x 239.22 um); 56.8% at the end of route-4; 55.6% at placement of the current RTL (place-6) | synthesis at 7522606; route-4; place-6 | met |
 
 ## Status
 
 Done:
 
 - The specification, interface, integration notes and design review table are in `doc/`.
-- The RTL is complete at full size, with `LINE_BUFFERS` = 2 set by the sizing rule of the specification (58,978
-  cells at synthesis). **RTL freeze: commit 7522606.** The outline was derived from that synthesis at 54% over the L
-  and is fixed from then on (247.32 x 239.22 um, notch 136.03 x 119.61 um). Later RTL changes need a reason from a
-  report, a review row or a failing test.
-- The testbench passes its eleven runs. Coverage is 99.4% of lines and 99.3% of branches, and the mutant check catches
-  26 of 30 over all modules (bar 26) and 20 of 20 in control logic (bar 14), in the sign-off run of the bench of
-  3c6a321 and again in ci-dry-3. Both run in CI.
+- The RTL is complete at full size, with `LINE_BUFFERS` = 2 set by the sizing rule of the specification. **RTL freeze:
+  commit 7522606.** The outline was derived from that synthesis (58,978 cells) at 54% over the L and is fixed from then
+  on (247.32 x 239.22 um, notch 136.03 x 119.61 um). One change followed, with the bench's mode-change figure as its
+  reason: the mode walk starts beside the drain in a buffer of its own (25f30a9, 1,024 more flops).
+- The testbench passes its 15 runs. Coverage is 99.41% of lines and 99.29% of branches, and the mutant check catches
+  27 of 30 over all modules and 19 of 20 in control logic, in ci-dry-4. Both run in CI.
 - The two Murphi models pass (`make model`, about 5 minutes). Their findings are in the specification.
-- The flow reaches placement with scan inserted and stitched (16 core chains and one ring chain), placed WNS -64.5 ps
-  with ideal clocks (place-3), then clock tree and global route with no overflow (route-4, `runs/route_r4.rst`).
-- On route-4's global-route database the sign-off command's placement, macros, gatesim (both netlists), structure,
-  equiv and crossings checks pass (`runs/route_r4.rst`). Its timing, routing and deck checks need the routed database.
+- Route-4 is routed with no router violation and streamed to GDS. The whole sign-off ran on it in both modes
+  (signoff-r4): placement, structure, equiv, lvs, crossings, power, bench, gatesim (both netlists), routing, macros,
+  grid, parasitics, corners, sdc, constrained, exceptions, coverage and mutants pass.
+- The own checks ran on route-4's final database: the scan shift simulation passed on all 17 chains, the four-state
+  simulation passed, the hold-buffer and SLVT shares and the utilization over the L are within their limits, and the
+  clock table misses (above).
 - `make views` writes the hand-off views (GDS, abstract LEF, netlists, SPEF, Liberty per corner, SDC per mode).
-- `make signoff` builds the base variant, runs the ECO stage into variant `eco`, the whole sign-off and the own checks
-  (clock-arrival table at SS and FF, hold-buffer and SLVT shares, utilization over the L, scan shift simulation on the
-  final netlist, four-state simulation in Icarus).
+- `make signoff` builds the base variant, runs the ECO stage into variant `eco`, the whole sign-off and the own checks.
 
-Open:
+Open (each stands in `signoff/pending`):
 
-- Detailed routing, GDS and the whole sign-off run in both modes on the routed database. Route-4's detailed routing
-  was at 4,281 violations after its third pass, about 35 minutes a pass, when the runs stopped.
-- The sign-off command's rtl check pairs registers wrongly, because synthesis names some flops after an alias of their
-  output net. The final netlist is proved equal to the synthesized one, not yet to the RTL.
-- The clock tree. The builder's tree branches two ways per level, so ungated flops sit ten buffers from the port. With a
-  port buffer, ICGx4 gates and BUFx16f the estimate is about 372 ps of insertion and 86 ps of skew at SS, over the
-  limits of 350 and 80 ps. Meeting them needs wider branching near the root than the builder gives.
-- The mode change takes 1,135 cycles with five store misses with dirty victims per cache outstanding at the request.
-  Overlapping the walk with the drain would close it and is not made.
-- The mutant draw meets its bar with no margin. Four survivors change nothing that the ports see (see the
-  specification's Verification section).
+- Setup -61.5 ps at SS on the D-stage syndrome paths, with 35 ps of skew against them, and hold misses on scan inputs.
+  The ECO stage on a routed database stops with RSZ-0074 before it repairs anything (`runs/signoff_r4.rst`).
+- The clock tree. The five B pipeline gates drive flops both at the joint and in the top band of region B, so their
+  subtrees span about 300 um, and the builder pads the rest of the tree to them. Four structures were tried and none
+  beat the builder's tree (specification, Clock tree); the next step is a gate for each group of a bank.
+- Static IR drop and DRC markers in the power grid, both not yet diagnosed past their places.
+- The rtl check: the synthesis fix for the names of widened register arrays (bc3d4e6) came after route-4.
+- Route-4's detailed routing took three hours. Most of its 8,486 hold buffers sat on shift hops between clock gates;
+  the chains now follow one gate at a time (3a6b17b), from the next full run on.
 
 ## Use
 
