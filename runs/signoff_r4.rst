@@ -3,7 +3,7 @@ Sign-off run on route-4
 
 The first whole sign-off run judged route-4's routed database and GDS (RTL 7522606, flow of c3c5834, variant r4), in
 both modes at SS, TT and FF, from a checkout of c3c5834 with ``signoff run signoff/l1c_pair.toml -D variant=r4 -j 8
---record``. It ran for about an hour beside the ECO trials below. The ECO stage did not produce a database, so the
+--record``. It took 70 minutes, the rtl check the longest, beside the ECO trials below. The ECO stage did not produce a database, so the
 run judged the base routed database.
 
 Result
@@ -20,11 +20,16 @@ Result
    FAIL  clocks       clock slew at TT: 41 of 10,967 clock pins over 60 ps, worst 113 ps (cache B's T-stage flops)
    FAIL  ir           VDD 13.2% (92 mV), VSS 31.3% (219 mV), both at cache A's tag macros (x 236 um)
    FAIL  drc          M6.W.2 (113 markers) and V7.M7.EN.1 (40) at the M5 to M8 via stacks under the M8 straps
-   FAIL  rtl          register pairing (see below)
-   FAIL  goals        bench_max_mode_change_cycles 1,135 against 1,100 (RTL 7522606)
+   OPEN  rtl          register pairing (see below), on the pending list
+   OPEN  goals        bench_max_mode_change_cycles 1,135 against 1,100 (RTL 7522606), on the pending list
 
-The verdict is SIGNOFF FAIL: the slack, electrical, clocks, ir and drc misses were not on the pending list when the run
-started. They are listed now with these figures.
+.. code-block:: text
+
+   SIGNOFF FAIL l1c_pair (not signed off): 21 passed; failed: ir, drc, slack, clocks, electrical; open: rtl, goals
+
+The slack, electrical, clocks, ir and drc misses were not on the pending list when the run started, and are listed now
+with these figures. The power check read 123.5 mW on the workload at the signed-off period. The run's main figures are
+in ``runs/signoff.csv``, which the command wrote with ``--record``.
 
 Timing
 ------
