@@ -64,9 +64,11 @@ Power grid
 ----------
 
 Both worst drops sit on cache A's tag macros, the 6 um high ``fakeram7_64x28`` at the right edge of the lower arm,
-and the DRC markers sit at the via stacks from M5 to the M8 straps at y = 26.7 to 29.9 um. The cause of the drop was not
-found in this session. A 6 um macro is crossed by one M6 strap of each net, and the column of tag and check macros
-cuts the core's M5 straps over 33 um, so the suspect is the path from those macros to the mesh. The deck ran on 120 of
+and the DRC markers sit at the via stacks from M5 to the M8 straps at y = 26.7 to 29.9 um. Binned by 20 um, the VSS
+nodes over 150 mV lie in two places only, cache A's column of tag and check macros (x 200 to 247 um, y 20 to 60 um)
+and cache B's row of check macros (x 80 to 120 um, y 200 to 220 um); 97% of the nodes stay under 30 mV. Both places
+are macro columns that cut the core's M5 straps, and there the supply reaches the macros and the cells between them
+only along M6 straps from outside the column. The cause was not confirmed in this session. The deck ran on 120 of
 the die's 600 windows, so the DRC counts are a sample.
 
 ECO stage
