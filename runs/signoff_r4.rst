@@ -91,5 +91,7 @@ Not run or not judged
 
 * The rtl check failed on register pairing, as on the global-route database. The synthesis fix (bc3d4e6) came after
   this layout and is not in it.
-* The ECO stage and the views from a final database (``make views``) were not run to completion.
+* The ECO stage did not run to completion. ``make views`` on route-4's final database wrote all nine views (GDS,
+  abstract LEF, both netlists, SPEF, Liberty at SS and FF, SDC of both modes), each Liberty corner in a session of its
+  own and from the views' own extraction.
 * Antenna: the kit has no antenna rules.

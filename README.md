@@ -52,7 +52,8 @@ Done:
 - The own checks ran on route-4's final database: the scan shift simulation passed on all 17 chains, the four-state
   simulation passed, the hold-buffer and SLVT shares and the utilization over the L are within their limits, and the
   clock table misses (above).
-- `make views` writes the hand-off views (GDS, abstract LEF, netlists, SPEF, Liberty per corner, SDC per mode).
+- `make views` writes the hand-off views (GDS, abstract LEF, netlists, SPEF, Liberty per corner, SDC per mode); it
+  wrote all nine from route-4's final database.
 - `make signoff` builds the base variant, runs the ECO stage into variant `eco`, the whole sign-off and the own checks.
 
 Open (each stands in `signoff/pending`):
