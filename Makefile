@@ -30,8 +30,8 @@ model:
 
 # SIGN-OFF
 # The base variant is built from the checkout to its routed database, and the ECO stage repairs that into variant
-# eco, which sign-off and the own checks judge. Every step after the build runs, and the target fails at the end if
-# any of them failed.
+# eco, which sign-off and the own checks judge. If the ECO stage fails, they judge the base variant instead. Every
+# step after the build runs, and the target fails at the end if any of them failed.
 SIGNOFF_VARIANT = eco
 # Thread counts of the recorded runs, since the router's result depends on them
 SIGNOFF_CORES = FLOW_CORES=8 ROUTE_CORES=12
@@ -39,13 +39,13 @@ SIGNOFF_CHAINS = build/flow/reports/asap7/l1c_pair/base/scan_chains.txt
 
 signoff:
 	$(MAKE) final FLOW_VARIANT=base $(SIGNOFF_CORES)
-	$(MAKE) eco ECO_SOURCE=base FLOW_VARIANT=$(SIGNOFF_VARIANT) $(SIGNOFF_CORES)
-	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(SIGNOFF_VARIANT) -j 12 || failed="$$failed signoff"; \
-	$(MAKE) own-checks FLOW_VARIANT=$(SIGNOFF_VARIANT) || failed="$$failed own-checks"; \
-	$(MAKE) scan-shift FLOW_VARIANT=$(SIGNOFF_VARIANT) || failed="$$failed scan-shift"; \
+	@failed=""; variant=$(SIGNOFF_VARIANT); \
+	$(MAKE) eco ECO_SOURCE=base FLOW_VARIANT=$(SIGNOFF_VARIANT) $(SIGNOFF_CORES) || { failed="$$failed eco"; variant=base; }; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$$variant -j 12 || failed="$$failed signoff"; \
+	$(MAKE) own-checks FLOW_VARIANT=$$variant || failed="$$failed own-checks"; \
+	$(MAKE) scan-shift FLOW_VARIANT=$$variant || failed="$$failed scan-shift"; \
 	$(MAKE) xcheck || failed="$$failed xcheck"; \
-	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed (judged variant $$variant)"; exit 1; fi; \
 	echo "make signoff passed"
 
 # Shift through every chain of the final netlist
