@@ -84,7 +84,8 @@ setup repair, which stopped after 71 iterations at -37.8 ps:
 
 Two changes were tried and neither helped: setup repair without rebuffering and cloning, and a full global route
 before the incremental one. Both stopped with the same message on the same net, and both were taken out again. The
-stage has not yet produced a repaired database, so ``make signoff`` stops there too.
+stage has not yet produced a repaired database. ``make signoff`` now goes on without it, judges the base variant, and
+fails at the end with the ECO stage named.
 
 Not run or not judged
 ---------------------

@@ -54,7 +54,8 @@ Done:
   clock table misses (above).
 - `make views` writes the hand-off views (GDS, abstract LEF, netlists, SPEF, Liberty per corner, SDC per mode); it
   wrote all nine from route-4's final database.
-- `make signoff` builds the base variant, runs the ECO stage into variant `eco`, the whole sign-off and the own checks.
+- `make signoff` builds the base variant, runs the ECO stage into variant `eco`, the whole sign-off and the own checks
+  (on the base variant when the ECO stage fails, as it does now).
 
 Open (each stands in `signoff/pending`):
 
