@@ -57,7 +57,7 @@ Done:
 - `make signoff` builds the base variant, runs the ECO stage into variant `eco`, the whole sign-off and the own checks
   (on the base variant when the ECO stage fails, as it does now).
 
-Open (each stands in `signoff/pending`):
+Open (the misses stand in `signoff/pending`):
 
 - Setup -61.5 ps at SS on the D-stage syndrome paths, with 35 ps of skew against them, and hold misses on scan inputs.
   The ECO stage on a routed database stops with RSZ-0074 before it repairs anything (`runs/signoff_r4.rst`).
@@ -66,6 +66,8 @@ Open (each stands in `signoff/pending`):
   beat the builder's tree (specification, Clock tree); the next step is a gate for each group of a bank.
 - Static IR drop and DRC markers in the power grid, both not yet diagnosed past their places.
 - The rtl check: the synthesis fix for the names of widened register arrays (bc3d4e6) came after route-4.
+- Two mutants of the current RTL survive that a test can reach: the one-cycle valid clear skipping set 0, and a stuck
+  bit in the walk's choice of the next deferred set. Both need better tests.
 - Route-4's detailed routing took three hours. Most of its 8,486 hold buffers sat on shift hops between clock gates;
   the chains now follow one gate at a time (3a6b17b), from the next full run on.
 
