@@ -68,7 +68,9 @@ and the DRC markers sit at the via stacks from M5 to the M8 straps at y = 26.7 t
 nodes over 150 mV lie in two places only, cache A's column of tag and check macros (x 200 to 247 um, y 20 to 60 um)
 and cache B's row of check macros (x 80 to 120 um, y 200 to 220 um); 97% of the nodes stay under 30 mV. Both places
 are macro columns that cut the core's M5 straps, and there the supply reaches the macros and the cells between them
-only along M6 straps from outside the column. The cause was not confirmed in this session. The deck ran on 120 of
+only along M6 straps from outside the column. In cache A's column (x 200 to 247.3 um, y 20 to 60 um) the routed
+grid has 4 via stacks from M5 to M8 on VSS and 7 on VDD, for four tag macros and 3,432 cells. The cause was not
+confirmed in this session. The deck ran on 120 of
 the die's 600 windows, so the DRC counts are a sample.
 
 ECO stage
