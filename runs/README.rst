@@ -152,6 +152,16 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
      - -
      - -
      - 55.6%
+   * - ci-dry-5
+     - 0d1290b
+     - placement, CI passed in 50.2 minutes beside other runs (exit 0); bench, coverage and mutants as in ci-dry-4
+     - +25.2
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - 55.6%
    * - signoff-r4
      - route-4's final database, configuration of c3c5834
      - whole sign-off in both modes: SIGNOFF FAIL
