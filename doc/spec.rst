@@ -743,8 +743,9 @@ these rules (filled with PassDirty, or stored to since its fill) and only once, 
 has written back every dirty line of each walking cache.
 
 CI also runs the sign-off command's coverage and mutant checks on these runs. The bars are 90% of lines and branches,
-26 of 30 mutants over all modules and 14 of 20 in control logic. The run of the bench with the walk beside the drain
-reached 99.4% of lines, 99.3% of branches, 27 of 30 mutants and 19 of 20. The lines that no test reaches are these:
+26 of 30 mutants over all modules and 14 of 20 in control logic. The run of the bench with the tests of the deferred
+sets, the clear and the short core reset reached 99.4% of lines, 99.3% of branches, 28 of 30 mutants and 20 of 20. The
+lines that no test reaches are these:
 
 * The default arms of the sequencer's and the snoop's step registers. Each register uses fewer codes than it has and
   is reset to IDLE.
@@ -752,7 +753,7 @@ reached 99.4% of lines, 99.3% of branches, 27 of 30 mutants and 19 of 20. The li
 * The snoop intake queue accepting while it pops full. ``acready`` is registered from the next queue count and is low
   while both entries are valid.
 
-Four mutants survive. Two of them change nothing that the ports see:
+Two mutants survive, and neither changes what the ports see:
 
 * A negative part-select index (2 x way - 8) in the victim's dirty test. The simulator folds it back into range, so
   the simulated design is the original.
@@ -760,13 +761,15 @@ Four mutants survive. Two of them change nothing that the ports see:
   lookup of its set before the core domain is idle, so the walk never reads an uncorrectable tag. The walk's rule for
   an uncorrectable tag is therefore not tested.
 
-The other two are gaps of the bench, and each needs a test:
+Two mutants that the earlier run left alive are now caught:
 
-* The clear of cache A's state skipping set 0. No run looks at a line of set 0 after a clear, for example with a load
-  in lockstep, where B's read would have no twin.
-* One bit of the walk's choice of the next deferred set stuck at 0, which sends it to the even set below an odd one.
-  The runs defer only sets for which this bit does not matter. A test that leaves several odd sets busy at the start
-  of the walk would show it.
+* The clear of way 3 taking the value in the state write register instead of I. That register holds what the T stage
+  computed in the cycle before, which at a mode change is always I, because T then holds no lookup, snoop or fill. A
+  core reset pulse that spans no clock edge leaves the core domain in reset for two edges only, and with a load hit in
+  T the way is left UD. The reset_core run applies such a pulse during a stream of hits and loads every way again.
+* One bit of the walk's choice of the next deferred set stuck at 0 when only sets 58 to 63 are deferred, which sends
+  the walk to the even set below an odd one. The mode run holds fills in the fabric until the first pass has gone
+  past sets 59 and 61 and checks the order and count of the walk's WriteBacks.
 
 Model checking
 --------------

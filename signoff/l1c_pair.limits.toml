@@ -89,3 +89,7 @@ max = 6
 [[goal]]
 figure = "bench_max_mode_change_cycles"
 max = 1100
+
+[[goal]]
+figure = "die_area_um2"
+max = 59164

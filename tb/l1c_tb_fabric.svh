@@ -137,6 +137,7 @@
   longint       fabric_reads_done [2];
   longint       fabric_write_backs_done [2];
   longint       fabric_walk_write_backs [2];
+  logic [25:0]  fabric_walk_lines [2][$];   // walk WriteBacks in AW order
   longint       fabric_snoops_done [2];
   logic [31:0]  allowed_snoop_responses [16];
 
@@ -173,6 +174,7 @@
       fabric_reads_done[port] = 0;
       fabric_write_backs_done[port] = 0;
       fabric_walk_write_backs[port] = 0;
+      fabric_walk_lines[port] = {};
       fabric_snoops_done[port] = 0;
       forced_rresp[port] = {};
       expect_ar_code[port] = -1;
@@ -610,8 +612,10 @@
                      axi_awid[port]));
     line_dirty[{port[0], axi_awaddr[port][31:6]}] = 1'b0;
     write_id_count[port][axi_awid[port]]++;
-    if (axi_awid[port] == 4'hF)
+    if (axi_awid[port] == 4'hF) begin
       fabric_walk_write_backs[port]++;
+      fabric_walk_lines[port].push_back(axi_awaddr[port][31:6]);
+    end
     txn = new();
     txn.kind = TXN_WRITE_BACK;
     txn.port = port;

@@ -749,6 +749,8 @@
     mode_held_by_a_read();
     mode_bound_worst_case();
     mode_walk_beside_the_drain();
+    mode_walk_defers_busy_sets();
+    mode_clear_every_set();
   endtask
 
   // The bound's worst case, every line dirty and store misses with dirty victims outstanding at the hold,
@@ -851,6 +853,101 @@
     wait_quiet(2000);
     verify_memory("after a snoop that met the walk");
     change_mode(1'b0);
+  endtask
+
+  // Store misses wait in the fabric for their fills while the walk's first pass goes by, so their sets are
+  // deferred. Each cache defers a low set and an odd set near the top. The deferred sets must be walked last,
+  // lowest first, and every dirty line must reach memory exactly once.
+  task automatic mode_walk_defers_busy_sets();
+    int     busy_sets [2][2];
+    int     first_walked [2];
+    int     walked;
+    int     expected_set;
+    mode_figure = 1'b0;
+    busy_sets = '{'{5, 61}, '{2, 59}};
+
+    // two dirty ways in every set, two left free so that each miss takes one entry
+    for (int tag = 0; tag < 2; tag++)
+      for (int set = 0; set < 64; set++) begin
+        core_store(CORE_A, make_address(0, tag, set, 3), random_dword(), 8'hFF);
+        core_store(CORE_B, make_address(1, tag, set, 6), random_dword(), 8'hFF);
+      end
+    wait_quiet(10000);
+
+    // The fills are released 800 cycles after the CTRL frame, when the first pass has gone past set 61.
+    fabric_hold_reads = 1'b1;
+    for (int index = 0; index < 2; index++) begin
+      core_store(CORE_A, make_address(0, 2, busy_sets[CORE_A][index], 1), random_dword(), 8'hFF);
+      core_store(CORE_B, make_address(1, 2, busy_sets[CORE_B][index], 4), random_dword(), 8'hFF);
+    end
+    core_wait_accepted(200);
+    for (int port = 0; port < 2; port++)
+      first_walked[port] = fabric_walk_lines[port].size();
+    mode_deferred.push_back("fabric hold_reads 0");
+    mode_deferred_delay.push_back(800);
+    change_mode(1'b1);
+    wait_quiet(2000);
+
+    // 130 dirty lines in each cache, the last six from the busy sets in order
+    for (int port = 0; port < 2; port++) begin
+      walked = fabric_walk_lines[port].size() - first_walked[port];
+      if (walked != 130) begin
+        fail($sformatf("cache %s: the walk wrote back %0d lines, expected 130", port ? "B" : "A", walked));
+        continue;
+      end
+      for (int index = 0; index < 6; index++) begin
+        expected_set = busy_sets[port][index / 3];
+        if (fabric_walk_lines[port][first_walked[port] + 124 + index][5:0] != 6'(expected_set))
+          fail($sformatf("cache %s: walk WriteBack %0d of 130 is line %h, expected one of busy set %0d", port ? "B" : "A",
+                         125 + index, {fabric_walk_lines[port][first_walked[port] + 124 + index], 6'b0}, expected_set));
+      end
+    end
+    verify_memory("after a walk that deferred busy sets");
+    change_mode(1'b0);
+  endtask
+
+  // After a change no cache may hold a line. The external master then rewrites lines of every set without
+  // snooping, and each load must miss and return the new data. The lines of both regions are loaded by both
+  // cores, so cache B's lines are checked in lockstep through its mirror of A.
+  task automatic mode_clear_every_set();
+    mode_figure = 1'b0;
+    for (int set = 0; set < 64; set++) begin
+      core_store(CORE_A, make_address(0, 14, set, set % 8), random_dword(), 8'hFF);
+      core_store(CORE_B, make_address(1, 14, set, (set + 3) % 8), random_dword(), 8'hFF);
+    end
+    wait_quiet(10000);
+    change_mode(1'b1);
+    reload_after_clear("in lockstep");
+    change_mode(1'b0);
+    reload_after_clear("in split mode");
+  endtask
+
+  task automatic reload_after_clear(string mode_name);
+    longint reads [2];
+    longint expected;
+
+    // new contents of every line, written past the caches
+    for (int set = 0; set < 64; set++)
+      for (int region = 0; region < 2; region++)
+        external_write_line(make_address(region, 14, set, 0));
+    fabric_wait_quiet(2000);
+
+    // one load of each line on each port
+    reads[0] = fabric_reads_done[0];
+    reads[1] = fabric_reads_done[1];
+    for (int set = 0; set < 64; set++)
+      for (int region = 0; region < 2; region++) begin
+        core_load(CORE_A, make_address(region, 14, set, (set + region) % 8));
+        if (!lockstep_mode)
+          core_load(CORE_B, make_address(region, 14, set, (set + region + 4) % 8));
+      end
+    wait_quiet(10000);
+    for (int port = 0; port < 2; port++) begin
+      expected = lockstep_mode && port == CORE_B ? 0 : 128;
+      if (fabric_reads_done[port] - reads[port] != expected)
+        fail($sformatf("%s: %0d reads on port %s for %0d lines that no cache may hold after the clear", mode_name,
+                       fabric_reads_done[port] - reads[port], port ? "B" : "A", expected));
+    end
   endtask
 
   // A read that the fabric holds back keeps a change into lockstep in its first step for longer than
@@ -1062,6 +1159,60 @@
     golden_poison[(address + 8) >> 3] = 1'b1;
   endtask
 
+  // A reset pulse that spans no clock edge must clear the caches as a long one does, although the synchronizer
+  // then holds the core domain in reset for two edges only. The pulse comes while load hits stream through set 45
+  // of cache A, whose four ways hold stored lines, so each of them must be fetched again after it.
+  task automatic core_reset_between_edges();
+    longint accepted;
+    bit     presented;
+    int     valid_percent;
+    valid_percent = core_valid_percent[CORE_A];
+    core_valid_percent[CORE_A] = 100;
+    for (int tag = 0; tag < 4; tag++)
+      core_store(CORE_A, make_address(0, tag, 45, tag), random_dword(), 8'hFF);
+    wait_quiet(2000);
+
+    // pulse in the middle of the hits
+    for (int index = 0; index < 48; index++)
+      core_load(CORE_A, make_address(0, index % 4, 45, index % 4));
+    repeat (20) @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    core_reset_active = 1'b1;
+    core_release_cycle = cycle + 1;
+    #(period_ns * 0.1);
+    check_reset_outputs();
+    core_abandon();
+    fabric_abandon();
+    golden_from_memory();
+    #(period_ns * 0.2);
+    rst_n = 1'b1;
+    core_reset_active = 1'b0;
+
+    // the held load is taken at the fourth edge after the pulse
+    accepted = core_accepted[CORE_A];
+    presented = core_presenting[CORE_A];
+    if (!presented)
+      fail("core A: the stream of hits had stopped before the reset pulse");
+    repeat (3) @(posedge clk);
+    #(period_ns * 0.1);
+    if (core_accepted[CORE_A] != accepted)
+      fail("core A: request taken before req_ready may rise after a reset pulse between two edges");
+    @(posedge clk);
+    #(period_ns * 0.1);
+    if (presented && core_accepted[CORE_A] == accepted)
+      fail("core A: load held through a reset pulse between two edges not taken in the first cycle of req_ready");
+    wait_quiet(3000);
+
+    for (int tag = 0; tag < 4; tag++)
+      core_load(CORE_A, make_address(0, tag, 45, tag));
+    wait_quiet(2000);
+    if (fabric_reads_done[CORE_A] != 4)
+      fail($sformatf("core A: %0d reads of the four lines of set 45 after a reset pulse between two edges, expected 4",
+                     fabric_reads_done[CORE_A]));
+    core_valid_percent[CORE_A] = valid_percent;
+  endtask
+
   task automatic test_reset_core();
     logic [31:0] value;
     int          waited;
@@ -1070,6 +1221,7 @@
     cycle_limit = 60000;
     random_knobs();
     fabric_error_percent = 0;
+    core_reset_between_edges();
     build_pool(24, 4, 3);
     traffic_on[0] = 1'b1;
     traffic_on[1] = 1'b1;

@@ -66,8 +66,6 @@ Open (the misses stand in `signoff/pending`):
   beat the builder's tree (specification, Clock tree); the next step is a gate for each group of a bank.
 - Static IR drop and DRC markers in the power grid, both not yet diagnosed past their places.
 - The rtl check: the synthesis fix for the names of widened register arrays (bc3d4e6) came after route-4.
-- Two mutants of the current RTL survive that a test can reach: the one-cycle valid clear skipping set 0, and a stuck
-  bit in the walk's choice of the next deferred set. Both need better tests.
 - Route-4's detailed routing took three hours. Most of its 8,486 hold buffers sat on shift hops between clock gates;
   the chains now follow one gate at a time (3a6b17b), from the next full run on.
 
