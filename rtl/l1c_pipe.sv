@@ -521,7 +521,7 @@ module l1c_pipe #(
   logic          d_scrub_wait;
   logic          d_forward;
   logic          d_forward_row;
-  logic [5:0]    d_select;                // one-hot row source in D: ways 0 to 3, buffer rows 0 and 1
+  logic [7:0][5:0] d_slice_select;       // one-hot row source in D per 16-bit slice: ways 0 to 3, buffer rows 0, 1
   logic [15:0]   d_check [4];             // check bytes of the row in every way, selected in D
   logic          d_tag_error;
   logic [1:0]    d_tag_way;
@@ -1074,7 +1074,6 @@ module l1c_pipe #(
     d_scrub_wait <= t_scrub_wait;
     d_forward <= t_forward;
     d_forward_row <= t_forward_row;
-    d_select <= t_select;
     for (int w = 0; w < 4; w++) begin
       d_check[w] <= check_pair[w];
     end
@@ -1086,6 +1085,15 @@ module l1c_pipe #(
   end
 
   assign d_snoop_entry = d_entry;
+
+  // The row select is copied once per 16-bit slice of the row and its two check bits, to cut its fan-out from 144
+  // loads to 18. Keep stops synthesis from merging the equal copies back into one flop.
+  (* keep *)
+  always_ff @(posedge d_clk) begin
+    for (int s = 0; s < 8; s++) begin
+      d_slice_select[s] <= t_select;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1105,7 +1113,6 @@ module l1c_pipe #(
   logic         d_lookup;
   logic         d_reads_row;
   logic         d_row_read;
-  logic [127:0] array_row;
   logic [127:0] corrected_row;
   logic [1:0]   dw_correctable;
   logic [1:0]   dw_uncorrectable;
@@ -1116,13 +1123,6 @@ module l1c_pipe #(
   assign d_lookup = d_valid && (d_kind == OP_LOOKUP);
   assign d_reads_row = d_valid && ((d_kind == OP_VICTIM_READ) || (d_kind == OP_WALK) || (d_kind == OP_SNOOP_READ));
   assign d_row_read = (d_lookup && d_respond) || d_reads_row;
-  // The row source is decoded in T, so the 128-bit select in D starts from flops
-  always_comb begin
-    array_row = '0;
-    for (int w = 0; w < 4; w++) begin
-      array_row = array_row | ({128{d_select[w]}} & data_rdata[w*128 +: 128]);
-    end
-  end
 
   // Buffered rows pass the decoders too, except the doublewords written by stores
   logic [127:0] decode_data;
@@ -1130,13 +1130,21 @@ module l1c_pipe #(
   logic [1:0]   buffer_dirty;
   logic [1:0]   buffer_poison;
 
-  assign decode_data = array_row | ({128{d_select[4]}} & row_data_q[0]) | ({128{d_select[5]}} & row_data_q[1]);
+  // The row source is decoded in T, so each slice's select in D starts from its own flops. The copies feed the terms
+  // directly, because synthesis would name the flops after any wire that merely repeats them.
   always_comb begin
-    decode_check = ({16{d_select[4]}} & row_check_q[0]) | ({16{d_select[5]}} & row_check_q[1]);
-    for (int w = 0; w < 4; w++) begin
-      decode_check = decode_check | ({16{d_select[w]}} & d_check[w]);
+    for (int s = 0; s < 8; s++) begin
+      decode_data[s*16 +: 16] = ({16{d_slice_select[s][4]}} & row_data_q[0][s*16 +: 16])
+                                | ({16{d_slice_select[s][5]}} & row_data_q[1][s*16 +: 16]);
+      decode_check[s*2 +: 2] = ({2{d_slice_select[s][4]}} & row_check_q[0][s*2 +: 2])
+                               | ({2{d_slice_select[s][5]}} & row_check_q[1][s*2 +: 2]);
+      for (int w = 0; w < 4; w++) begin
+        decode_data[s*16 +: 16] = decode_data[s*16 +: 16] | ({16{d_slice_select[s][w]}} & data_rdata[w*128 + s*16 +: 16]);
+        decode_check[s*2 +: 2] = decode_check[s*2 +: 2] | ({2{d_slice_select[s][w]}} & d_check[w][s*2 +: 2]);
+      end
     end
   end
+
   assign buffer_dirty = d_forward ? row_dirty_q[d_forward_row] : 2'b00;
   assign buffer_poison = d_forward ? row_poison_q[d_forward_row] : 2'b00;
 
