@@ -469,6 +469,12 @@ address, so that each select bit drives only the 11 flops of its own set. Select
 multiplexers of cache A's state flops, which the placer spreads along the strip below the data macros, took about
 400 ps of buffers and wire at SS in placement (run ci-dry-2).
 
+The D stage's row select (ways 0 to 3 and the two store-buffer rows) is registered in eight equal copies, one for each
+16-bit slice of the row with its two check bits, so that each copy drives 18 loads instead of 144, and each select
+bit of the T stage drives eight flops. A single select flop was the start of the worst setup path of route-4, through
+one buffer with 43 loads and the syndrome to ``rsp_error`` (-61.5 ps at SS in the sign-off run). The copies carry the
+keep attribute, because synthesis would otherwise merge them back into one flop.
+
 Port budgets
 ------------
 
