@@ -640,8 +640,10 @@ M5 (0.048 um) or 5 tracks of M7 (0.064 um) per pin.
 Layers and power
 ----------------
 
-Signals route on M1 to M7. The grid has M1 and M2 rails, sparse M5 and M6 straps, and an M8 and M9 mesh that carries the
-block's supply pins. Every macro is strapped on M5. The static drop must stay within 2.5% per rail with the macro powers
+Signals route on M1 to M7. The grid has M1 and M2 rails, sparse M5 and M6 straps, vertical M7 straps of 0.544 um
+(one pair every 21.6 um, 6.5% of the M7 tracks), and an M8 and M9 mesh at a pitch of 10.8 um that carries the block's
+supply pins. Every M6 strap is joined to each M7 strap that it crosses, and the M7 straps to the M8 straps, so that
+the grid needs no via stacks through a signal layer. Every macro is strapped on M5. The static drop must stay within 2.5% per rail with the macro powers
 of the requirements (3.0 mW per data macro, 1.0 mW per check macro, 0.5 mW per tag macro, 36 mW for all 24) and the cell
 power of the workload run.
 
@@ -960,8 +962,10 @@ Known gaps
 * The clock tree misses the insertion limit of 350 ps and the skew limit of 80 ps (see Clock tree). On route-4's
   sign-off extraction the clock table reads 398.4 ps and 138.8 ps at SS, 272.4 ps and 96.1 ps at FF, and 41 clock pins
   of cache B's T stage see up to 113 ps of slew at TT against 60 ps.
-* The power grid drops 13.2% on VDD and 31.3% on VSS at cache A's tag macros against 2.5%, and the via stacks from M5
-  to the M8 straps break M6.W.2 and V7.M7.EN.1 (route-4). Neither cause has been found yet.
+* The power grid dropped 13.2% on VDD and 31.3% on VSS at cache A's tag macros against 2.5%, and its via stacks from
+  M5 to the M8 straps broke M6.W.2 and V7.M7.EN.1 (route-4). The M7 straps replace those stacks. On place-6 they
+  bring the estimated drop to 9.6% on VDD and 11.3% on VSS, still over the limit, at the tag macros and in the dense
+  logic below the inner corner (see the grid run record).
 * The rtl check paired registers wrongly on route-4's netlist, because synthesis named the flops of widened register
   arrays after the widened words. Synthesis now names them after the RTL's word and bit. The check passed on netlists
   renamed so, but no layout of the renamed synthesis has been routed yet.

@@ -5,25 +5,27 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 and M2, sparse M5 and M6 straps, and an M8 and M9 mesh that carries the block pins. M6 and M8 both run
-# horizontally and M7 stays for signals, so the mesh meets the vertical M5 straps through via stacks.
+# Rails on M1 and M2, sparse M5 and M6 straps, sparse M7 straps, and an M8 and M9 mesh that carries the block pins.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.0
 
-# The M6 pitch is a quarter of the M8 pitch and the offsets put one M6 pair into the gap of every M8 pair, the other
-# three clear of it. An M6 strap under an M8 strap of the other net blocks every M5 to M8 stack along that strap.
 set m6_pitch 5.4
 set m6_width 0.16
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+
+# Every M6 strap reaches the mesh through the M7 straps that cross it, wherever the macros cut the M5 straps. One M7
+# pair lies under every second M9 pair. M8 and M9 carry no signals, so their pitch costs no tracks.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.656 -pitch 21.6 -offset 4.528
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # The default via arrays break the V6 and V8 spacing rules, so the cuts are spread.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
