@@ -63,9 +63,9 @@ The old grid on that database gives nearly route-4's picture, so the figures com
      - 6.5%
    * - M7 0.288 um at 10.8 um, mesh at 10.8 um
      - 58.7 mV (8.4%)
-     - not finished
+     - 56.5 mV (8.1%)
      - 10.5 mV
-     - not finished
+     - 7.6 mV
      - 8.3%
 
 A strap of 0.544 um with the wide-metal spacing of 0.072 um keeps signals off 11 M7 tracks, so one pair in 21.6 um
@@ -106,5 +106,6 @@ Not run
 
 * No routing with the new grid, so the M7 track loss is counted, not routed, and the drop of the routed database with
   its clock tree, hold buffers and workload activity is not known.
-* The M7 0.288 um case did not finish on VSS, and M7 0.544 um at 10.8 um did not finish.
+* M7 0.544 um at 10.8 um did not finish. M7 0.288 um at 10.8 um drops less than the chosen grid, but the closing
+  notes name 0.544 um as the M7 width that passed, and its DRC was not run.
 * The layers below M4 were left out of the DRC, since the grid change does not touch them.
