@@ -60,20 +60,32 @@ place_pairs [lrange $tag_a 0 1] $x $y $tag_width $small_channel
 place_pairs [lrange $tag_a 2 3] $x [expr {$y - $tag_height - $gap}] $tag_width $small_channel
 
 # REGION B
-# The data macros stand against the notch edge and reach a little into the joint, so that the top band above them holds
-# the tag and check macros beside the pipeline under the core B pins.
+# The data macros stand against the notch edge under the top edge, and the tag and check macros share one band below
+# them, facing the joint, where the whole of cache B's pipeline is placed. The check pair nearest the notch is centred
+# on the data channel above it, so that the channel runs on down to the joint, and the rest of the band closes up
+# beside it back to back.
 set data_b [macros_of b fakeram_256x128]
 set check_b [macros_of b fakeregfile_64x64]
 set tag_b [macros_of b fakeram7_64x28]
 set row_width [expr {4 * $data_width + 2 * $data_channel + $gap}]
-set band_top [expr {$core_top - $snap}]
-set data_y [expr {$band_top - $check_height - $tag_height - 3 * $gap - $data_height}]
-place_pairs $data_b [expr {$core_notch_x - $row_width}] $data_y $data_width $data_channel
+set data_x [expr {$core_notch_x - $row_width}]
+set data_y [expr {$core_top - $snap - $data_height}]
+place_pairs $data_b $data_x $data_y $data_width $data_channel
 
-set check_row [expr {4 * $check_width + 2 * $small_channel + $gap}]
-set tag_row [expr {4 * $tag_width + 2 * $small_channel + $gap}]
-place_pairs $check_b [expr {$core_notch_x - $check_row}] [expr {$band_top - $check_height}] $check_width $small_channel
-place_pairs $tag_b [expr {$core_notch_x - $tag_row}] [expr {$band_top - $check_height - $gap - $tag_height}] $tag_width $small_channel
+set band_y [expr {$data_y - $gap - $check_height}]
+set check_pair [expr {2 * $check_width + $small_channel}]
+set tag_pair [expr {2 * $tag_width + $small_channel}]
+set channel_middle [expr {$core_notch_x - $data_width - $data_channel / 2}]
+set x [expr {$channel_middle - $check_pair / 2}]
+place_pairs [lrange $check_b 2 3] $x $band_y $check_width $small_channel
+set x [expr {$x - $gap - $check_pair}]
+place_pairs [lrange $check_b 0 1] $x $band_y $check_width $small_channel
+set x [expr {$x - $gap - $tag_pair}]
+place_pairs [lrange $tag_b 0 1] $x $band_y $tag_width $small_channel
+place_pairs [lrange $tag_b 2 3] $x [expr {$band_y + $tag_height + $gap}] $tag_width $small_channel
+if {$x - $keepout < [lindex $::env(CORE_AREA) 0] || $band_y - $keepout < $core_notch_y} {
+  error "the tag and check band of region B does not fit in the left arm"
+}
 
 # KEEP-OUTS
 # A hard ring keeps cells off the macro pins. The data channels are left to the wires: global placement keeps out of
@@ -101,6 +113,10 @@ foreach {left right} [concat $data_a $data_b] {
   set y1 [expr {[[$left getBBox] yMax] / double($dbu)}]
   create_blockage -region [list $x0 $y0 $x1 $y1] -soft
 }
+
+# Global placement keeps out of the rest of the left arm, so that cache B's pipeline and its clock gates stay together
+# at the joint. The legalizer and repair may still put buffers there, in particular on the core B port nets.
+create_blockage -region [list [lindex $::env(CORE_AREA) 0] [lindex $::env(DIE_AREA) 5] $core_notch_x $core_top] -soft
 
 # CHECKS
 set core [$block getCoreArea]
