@@ -165,6 +165,23 @@ def check_macros(check, block, config):
             near = edges["inner_x"] - core.xMin() - macros[-1].getBBox().xMax() <= gap
         check.expect(near, "data macros in the %s arm do not stand against the notch edge" % arm)
 
+    # Region B: the data row under the top edge, the tag and check macros between it and the joint, and no flop in the
+    # arm, so that cache B's pipeline and its clock gates stay at the joint.
+    upper = arms["upper"]
+    if len(upper) == 4:
+        top = min(edges["height"] - core.yMin() - inst.getBBox().yMax() for inst in upper)
+        check.expect(top <= gap, "data macros in the upper arm do not stand against the top edge")
+        data_bottom = min(inst.getBBox().yMin() for inst in upper)
+        for inst in block.getInsts():
+            box = inst.getBBox()
+            if (inst.getMaster().isBlock() and inst not in upper and box.yMin() >= edges["inner_y"]
+                    and box.yMax() > data_bottom):
+                check.expect(False, "macro %s in the upper arm is not below the data macros" % inst.getName())
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isSequential() and not master.isBlock() and inst.isPlaced() and inst.getBBox().yMax() > edges["inner_y"]:
+            check.expect(False, "flop %s lies in the upper arm" % inst.getName())
+
 
 def pin_box(bterm):
     pins = bterm.getBPins()
