@@ -404,8 +404,25 @@ clock gates moved to their flops' centroid before the tree      441.7          1
 
 With ``-clk_nets`` the gated nets become roots of their own, and the builder no longer balances them. Moved to their
 centroids, the B gates land between their two groups and the gate tree covers four times the area. None of these is in
-the flow. The floor is set by the B pipeline banks, so the next step is in the design: a gate for each group of a bank,
-which keeps every gated subtree local.
+the flow.
+
+Region B was then re-planned so that all of B's pipeline sits at the joint (see Floorplan). On the placement of run
+place-7 the six B pipeline gates drive flops within 47 to 128 um (half-perimeter of their flops' box), against 145 to
+241 um on place-6. The tree alone, with the macro taps and no repair, measured as above:
+
+======================================= ============ ============ ========= ============== =========
+Tree on                                 Flops SS     Macro pins   Skew SS   Insertion SS   Flop
+                                        (ps)         SS (ps)      (ps)      (ps)           spread
+======================================= ============ ============ ========= ============== =========
+route-4's placement (the flow's tree)   310 to 393   286 to 322   107.3     393.2          83.0
+place-7 (flow variant fb1tree)          285 to 364   247 to 329   116.9     364.1          79.3
+======================================= ============ ============ ========= ============== =========
+
+Insertion fell by 29 ps, and the worst clock slew is now 57 ps at SS and 52 ps at TT, with no clock pin over 60 ps.
+The latest flop is now in B's line buffer at the joint, and the skew is set at both ends by macros. A's data macros
+come 38 ps before the earliest flop, and B's data macros are the latest macro pins, because their clock pins are at
+the top corners of the macros under the top edge, about 190 um from the nearest tap. The estimate misses the step's
+aim of about 320 ps and 65 ps, so the floor is still in the structure of the tree (see Known gaps).
 
 Skew and macro offset
 ---------------------
@@ -597,9 +614,10 @@ Region        Box (um)                  Content
 ============= ========================= ==========================================================================
 A, lower arm  x 111-247, y 0-120        cache A, its macros against the notch edge, its pipeline toward the core A
                                         pins, its line buffers toward its AXI pins
-B, left arm   x 0-111, y 120-239        cache B's macros against the notch edge, its pipeline under the core B pins
-joint         x 0-111, y 0-120          comparator, delay-line landing, mode sequencer, ring node, B's line buffers
-                                        and AXI interface
+B, left arm   x 0-111, y 120-239        cache B's macros, data macros under the top edge, tag and check macros
+                                        below them facing the joint, no logic
+joint         x 0-111, y 0-120          comparator, delay-line landing, mode sequencer, ring node, the whole of
+                                        cache B's pipeline, B's line buffers and AXI interface
 ============= ========================= ==========================================================================
 
 * The data macros stand in mirrored pairs (MY, then R0) with their pins facing a channel of 10 um, in a row along the
@@ -607,12 +625,18 @@ joint         x 0-111, y 0-120          comparator, delay-line landing, mode seq
 * In region A the data row starts 3 um right of the inner corner, and the tag and check macros close the row at the far
   end, the check macros in two pairs above the tag macros in two pairs. They sit between the data macros and the T and
   D logic.
-* In region B the data row ends at the vertical notch edge and reaches about 5 um into the joint, so that the band above
-  it holds the check macros against the top edge and the tag macros below them, at the notch end. B's pipeline and the
-  core B pins use the left part of that band and the strip left of the data macros.
+* In region B the data row stands under the top edge and ends at the vertical notch edge. The tag and check macros
+  share one band below it, 28 um high, with their bottom edge 3.4 um above the joint. The check pair nearest the notch
+  is centred on the data channel above it, and the other check pair and the tag macros (two pairs, one above the
+  other) close up to its left, back to back. Every pin edge of the band opens downwards into the joint, where the whole
+  of B's pipeline is placed, so that no pipeline bank spans the arm.
+* Global placement is kept out of the rest of the left arm by a soft blockage. The legalizer and the repair may still
+  put buffers there, mainly in the strip left of the data row (x 1-19 um), which lies under the first 56 core B pins.
+  The other core B pins are above data macros 0 and 1 and their channel, and their wires cross the macros on M5 to M7
+  (the macros block M1 to M4 only) to the port registers at the top of the joint, about 130 um down.
 * Macros keep R0 or MY, so that their M4 pins keep horizontal access. Each macro has a hard keep-out of 1 um, and each
   data channel a soft one.
-* The A to B copies cross from region A to region B in two register stages, with the first stage in the joint.
+* The A to B copies cross from region A to cache B's pipeline at the joint in two register stages.
 
 Pins
 ----
@@ -959,7 +983,10 @@ Known gaps
   ECO stage stops with RSZ-0074 on a routed database before it repairs anything.
 * The clock tree misses the insertion limit of 350 ps and the skew limit of 80 ps (see Clock tree). On route-4's
   sign-off extraction the clock table reads 398.4 ps and 138.8 ps at SS, 272.4 ps and 96.1 ps at FF, and 41 clock pins
-  of cache B's T stage see up to 113 ps of slew at TT against 60 ps.
+  of cache B's T stage see up to 113 ps of slew at TT against 60 ps. With B's pipeline at the joint (place-7) the slew
+  is within 60 ps and the estimated insertion 29 ps lower, but the estimate still reads 364.1 ps and 116.9 ps at SS.
+* Place-7 misses setup with ideal clocks by 5.2 ps on four endpoints, the fill write data from B's line buffer to the
+  top of B's data macros 0 and 1, which are now about 40 um further from the joint.
 * The power grid drops 13.2% on VDD and 31.3% on VSS at cache A's tag macros against 2.5%, and the via stacks from M5
   to the M8 straps break M6.W.2 and V7.M7.EN.1 (route-4). Neither cause has been found yet.
 * The rtl check paired registers wrongly on route-4's netlist, because synthesis named the flops of widened register

@@ -142,6 +142,16 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
      - -
      - -
      - 55.6%
+   * - place-7
+     - 9234eb1 (place-6's synthesis, region B re-planned with its pipeline at the joint)
+     - placement, checks clean; tree alone on a copy: 364.1 ps insertion, 116.9 ps skew (estimate)
+     - -5.2
+     - -0.01
+     - -
+     - -
+     - -
+     - -
+     - 55.6%
    * - ci-dry-4
      - 8e4191a
      - placement, CI passed in 49.5 minutes on a loaded machine (exit 0)
@@ -185,3 +195,4 @@ Records
 * ``route_r4.rst``: the clock tree study, route-3's stop, route-4 to GDS, and the hold buffers on shift hops.
 * ``signoff_r4.rst``: the first whole sign-off run, on route-4, and the ECO stage's stop.
 * ``own_checks_bad_inputs.rst``: the own sign-off scripts on a test tree and on bad inputs.
+* ``place_7.rst``: region B re-planned so that no pipeline bank spans the left arm, and the tree on that placement.

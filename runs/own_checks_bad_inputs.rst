@@ -77,3 +77,20 @@ than the rings, it failed every macro:
 .. code-block:: text
 
    floorplan check: 5155 failures     (24 macros with no keep-out of 2.0 um, the rest cells inside the wider keep-out)
+
+Region B
+--------
+
+The floorplan check now also asks that region B's data row stands against the top edge, that B's tag and check
+macros lie below it, and that no flop stands in the left arm. It passed on place-7. Given a copy of that database from
+``raise_region_b.py``, which moves B's tag macro of way 0 and one B pipeline flop into the strip left of the data row,
+it failed and exited with status 1:
+
+.. code-block:: text
+
+   FAIL: macro u_cache_b.g_way\[0\].u_tag.u_macro has no keep-out of 1.0 um
+   FAIL: macro u_cache_b.g_way\[0\].u_tag.u_macro in the upper arm is not below the data macros
+   FAIL: flop u_cache_b.u_pipe.alloc_primary\[0\]$_DFF_P_ lies in the upper arm
+
+On place-6, which has the earlier region B, it reported 468 failures: the data row not against the top edge, eight
+tag and check macros above it, and 459 flops in the left arm.
