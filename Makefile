@@ -4,7 +4,7 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_CONFIG := signoff/l1c_pair.toml
 
-.PHONY: all ci ci-function ci-early check-floorplan model signoff scan-shift xcheck views clean
+.PHONY: all ci ci-function ci-early check-floorplan model signoff scan-shift xcheck clean
 
 all: ci
 
@@ -30,8 +30,8 @@ model:
 
 # SIGN-OFF
 # The base variant is built from the checkout to its routed database, and the ECO stage repairs that into variant
-# eco, which sign-off and the own checks judge. If the ECO stage fails, they judge the base variant instead. Every
-# step after the build runs, and the target fails at the end if any of them failed.
+# eco, which sign-off, the own checks and the hand-off views take. If the ECO stage fails, they take the base variant
+# instead. Every step after the build runs, and the target fails at the end if any of them failed.
 SIGNOFF_VARIANT = eco
 # Thread counts of the recorded runs, since the router's result depends on them
 SIGNOFF_CORES = FLOW_CORES=8 ROUTE_CORES=12
@@ -41,10 +41,12 @@ signoff:
 	$(MAKE) final FLOW_VARIANT=base $(SIGNOFF_CORES)
 	@failed=""; variant=$(SIGNOFF_VARIANT); \
 	$(MAKE) eco ECO_SOURCE=base FLOW_VARIANT=$(SIGNOFF_VARIANT) $(SIGNOFF_CORES) || { failed="$$failed eco"; variant=base; }; \
+	echo $$variant >$(JUDGED_VARIANT_FILE); \
 	signoff run $(SIGNOFF_CONFIG) -D variant=$$variant -j 12 || failed="$$failed signoff"; \
 	$(MAKE) own-checks FLOW_VARIANT=$$variant || failed="$$failed own-checks"; \
 	$(MAKE) scan-shift FLOW_VARIANT=$$variant || failed="$$failed scan-shift"; \
 	$(MAKE) xcheck || failed="$$failed xcheck"; \
+	$(MAKE) views FLOW_VARIANT=$$variant VIEWS_RUN="make signoff, variant $$variant" || failed="$$failed views"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed (judged variant $$variant)"; exit 1; fi; \
 	echo "make signoff passed"
 

@@ -1,11 +1,20 @@
 # HAND-OFF VIEWS
-# Every view is written again from the final database of FLOW_VARIANT, each Liberty corner and each mode's SDC in an
-# OpenROAD session of its own. The target fails if any view is missing or empty at the end.
+# Every view is written again from the final database of the variant that make signoff judged (recorded in
+# build/judged_variant), or of FLOW_VARIANT when it is given on the command line. Each Liberty corner and each mode's
+# SDC is written in an OpenROAD session of its own. The target fails if any view is missing or empty at the end.
+JUDGED_VARIANT_FILE = build/judged_variant
 VIEWS_DIR = build/views
 VIEWS_SOURCE = $(FLOW_RESULTS)/6_final
-VIEWS = l1c_pair.gds l1c_pair.lef l1c_pair.v l1c_pair_power.v l1c_pair.spef l1c_pair_slow.lib l1c_pair_fast.lib \
-	l1c_pair_func.sdc l1c_pair_shift.sdc
+VIEWS = l1c_pair.gds l1c_pair.lef l1c_pair.v l1c_pair_power.v l1c_pair_slow.spef l1c_pair_fast.spef \
+	l1c_pair_slow.lib l1c_pair_fast.lib l1c_pair_func.sdc l1c_pair_shift.sdc
 SIGNOFF_PARASITICS ?= build/signoff/l1c_pair/parasitics
+
+# The run that made the database, as the manifest names it (for example VIEWS_RUN="route-4, flow c3c5834")
+VIEWS_RUN ?= variant $(FLOW_VARIANT)
+
+ifneq ($(origin FLOW_VARIANT),command line)
+views handoff: FLOW_VARIANT = $(shell cat $(JUDGED_VARIANT_FILE) 2>/dev/null)
+endif
 
 # Sign-off's extraction for a corner (SS or FF) is taken only if sign-off's report lists this very database among
 # its inputs, because its last run may have judged another variant. Otherwise the views extract their own.
@@ -13,19 +22,20 @@ signoff_spef = $(shell spef=$$(ls $(SIGNOFF_PARASITICS)/$(1).spef $(SIGNOFF_PARA
 	test -n "$$spef" -a -s $(VIEWS_SOURCE).odb \
 	&& grep -qs "\"$$(sha256sum <$(VIEWS_SOURCE).odb | cut -c 1-64)\"" $(SIGNOFF_PARASITICS)/../report.json \
 	&& realpath $$spef)
-VIEWS_SPEF = $(CURDIR)/$(VIEWS_DIR)/l1c_pair.spef
-VIEWS_ENV = VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR) SLOW_SPEF=$(or $(call signoff_spef,SS),$(VIEWS_SPEF)) \
-	FAST_SPEF=$(or $(call signoff_spef,FF),$(VIEWS_SPEF))
+VIEWS_ENV = VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR) \
+	SLOW_SPEF=$(or $(call signoff_spef,SS),$(CURDIR)/$(VIEWS_DIR)/l1c_pair_slow.spef) \
+	FAST_SPEF=$(or $(call signoff_spef,FF),$(CURDIR)/$(VIEWS_DIR)/l1c_pair_fast.spef)
 
-.PHONY: views
+.PHONY: views handoff
 
 views:
-	rm -rf $(VIEWS_DIR)
+	@test -n "$(FLOW_VARIANT)" || { echo "views: no variant; run make signoff or give FLOW_VARIANT"; exit 1; }
 	@test -s $(VIEWS_SOURCE).odb || { echo "views: $(VIEWS_SOURCE).odb is missing or empty"; exit 1; }
+	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)
 	cp $(VIEWS_SOURCE).gds $(VIEWS_DIR)/l1c_pair.gds
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views SIGNOFF_SPEF=$(call signoff_spef,SS) \
-	  $(VIEWS_ENV)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views \
+	  SIGNOFF_SLOW_SPEF=$(call signoff_spef,SS) SIGNOFF_FAST_SPEF=$(call signoff_spef,FF) $(VIEWS_ENV)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views_liberty.tcl RUN_LOG_NAME_STEM=views_slow VIEW_CORNER=slow $(VIEWS_ENV)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views_liberty.tcl RUN_LOG_NAME_STEM=views_fast VIEW_CORNER=fast $(VIEWS_ENV)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_func VIEW_MODE=func \
@@ -36,5 +46,41 @@ views:
 	for view in $(VIEWS); do \
 	  test -s $(VIEWS_DIR)/$$view || missing="$$missing $$view"; \
 	done; \
-	if [ -n "$$missing" ]; then echo "views missing or empty:$$missing"; exit 1; fi; \
-	echo "views written from $(VIEWS_SOURCE).odb to $(VIEWS_DIR)"
+	if [ -n "$$missing" ]; then echo "views missing or empty:$$missing"; exit 1; fi
+	@commit=$$(git rev-parse --short HEAD); \
+	git diff --quiet HEAD -- flow constraints scripts Makefile || commit="$$commit with uncommitted changes"; \
+	{ echo "run         $(VIEWS_RUN)"; \
+	  echo "variant     $(FLOW_VARIANT)"; \
+	  echo "database    $(VIEWS_SOURCE).odb"; \
+	  echo "sha256      $$(sha256sum <$(VIEWS_SOURCE).odb | cut -c 1-64)"; \
+	  echo "written by  make views at commit $$commit"; \
+	  echo "parasitics  $(if $(call signoff_spef,SS),sign-off extraction per corner,own extraction of the routed database; ASAP7 has one set of rules, so both corners share it)"; \
+	  echo ""; \
+	  for view in $(VIEWS); do \
+	    printf "%-22s %s\n" $$view "$$(sha256sum <$(VIEWS_DIR)/$$view | cut -c 1-16)"; \
+	  done; \
+	} >$(VIEWS_DIR)/manifest.txt
+	@cat $(VIEWS_DIR)/manifest.txt
+	@echo "views written from $(VIEWS_SOURCE).odb to $(VIEWS_DIR)"
+
+# The abstract, both modes' SDC and the clock-arrival table are committed under doc/handoff, marked as generated.
+# The table needs the own checks' clock tables at both corners on the same database.
+HANDOFF_DIR = doc/handoff
+HANDOFF_NOTE ?=
+
+handoff:
+	@for view in l1c_pair.lef l1c_pair_func.sdc l1c_pair_shift.sdc manifest.txt; do \
+	  test -s $(VIEWS_DIR)/$$view || { echo "handoff: $(VIEWS_DIR)/$$view is missing; run make views"; exit 1; }; \
+	done
+	mkdir -p $(HANDOFF_DIR)
+	{ echo "# Generated by make handoff from make views (flow/views.tcl), do not edit."; \
+	  sed 's/^/# /' $(VIEWS_DIR)/manifest.txt; cat $(VIEWS_DIR)/l1c_pair.lef; } >$(HANDOFF_DIR)/l1c_pair.lef
+	for mode in func shift; do \
+	  $(PYTHON_EXE) scripts/handoff_sdc.py --input $(VIEWS_DIR)/l1c_pair_$$mode.sdc --output $(HANDOFF_DIR)/l1c_pair_$$mode.sdc \
+	    --comment "Generated by make handoff from make views (flow/views_sdc.tcl) and scripts/handoff_sdc.py, do not edit." \
+	    --manifest $(VIEWS_DIR)/manifest.txt || exit 1; \
+	done
+	cp $(VIEWS_DIR)/manifest.txt $(HANDOFF_DIR)/manifest.txt
+	$(PYTHON_EXE) scripts/clock_arrival.py --manifest $(VIEWS_DIR)/manifest.txt \
+	  --tables $(OWN_CHECKS_DIR)/clock_table_SS.tsv $(OWN_CHECKS_DIR)/clock_table_FF.tsv \
+	  --note "$(HANDOFF_NOTE)" --output $(HANDOFF_DIR)/clock_arrival.rst

@@ -8,14 +8,10 @@ puts "views: $corner corner parasitics from $spef"
 read_spef $spef
 
 # CONSTRAINTS
-# The flow's constraints leave scan_en free, so the model keeps the scan arcs. write_timing_model counts a driving
-# cell on the clock port into every arc (about 25 ps), which would hide hold at the top, so the clock ports get none.
-rename ::sta::set_drive_cell_cmd ::sta::set_drive_cell_all
-proc ::sta::set_drive_cell_cmd {library cell port args} {
-  if {![is_clock_src [get_port_pin $port]]} {
-    set_drive_cell_all $library $cell $port {*}$args
-  }
-}
+# The flow's constraints leave scan_en free, so the model keeps the scan arcs. write_timing_model counts the driving
+# cell of the clock port into every arc (about 25 ps), which would hide hold at the top, so the constraints are read
+# without any driving cell. The model's arcs are indexed by input slew, so the chip's own drivers set it.
+proc ::sta::set_drive_cell_cmd {args} {}
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 

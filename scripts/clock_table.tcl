@@ -171,6 +171,7 @@ if {![dict size $flops]} {
 
 # ARRIVALS
 set sink_arrivals {}
+set exchanges {}
 set insertions {}
 set rows {}
 foreach macro $macros {
@@ -200,7 +201,7 @@ foreach macro $macros {
     fail "$name ($master): the Liberty names no clock pin"
   }
 
-  # Exchanging flops, one level back from the data inputs and one level forward from the outputs
+  # Exchanging flops, one level back from the data inputs (launch) and one level forward from the outputs (capture)
   set partners {}
   if {[llength $data_inputs]} {
     foreach pin [get_fanin -to $data_inputs -startpoints_only -flat] {
@@ -208,6 +209,7 @@ foreach macro $macros {
       set inst [string range $pin_name 0 [expr {[string last "/" $pin_name] - 1}]]
       if {[dict exists $flops $inst]} {
         dict set partners $inst 1
+        lappend exchanges [list $name $inst launch]
       }
     }
   }
@@ -217,6 +219,7 @@ foreach macro $macros {
       set inst [string range $pin_name 0 [expr {[string last "/" $pin_name] - 1}]]
       if {[dict exists $flops $inst]} {
         dict set partners $inst 1
+        lappend exchanges [list $name $inst capture]
       }
     }
   }
@@ -347,6 +350,32 @@ puts $output "   $rule"
 puts $output ""
 puts $output [format "Skew over %d flops and %d macro clock pins: %.1f ps (limit %.0f ps). Insertion delay: %.1f ps (limit %.0f ps)." \
                 [dict size $flops] $macro_pin_count $skew $skew_limit $insertion $insertion_limit]
+close $output
+
+# DATA FOR THE HAND-OFF TABLE
+# Every sink and every macro-to-flop exchange, tab separated, which scripts/clock_arrival.py merges over the corners.
+set data_file $report_dir/clock_table_$corner.tsv
+set output [open $data_file w]
+puts $output "corner\t$corner"
+puts $output "database\t$odb_file"
+puts $output "parasitics\t$parasitics"
+puts $output "libraries\t[join [lsort [dict keys $flavours]] {, }] at $corner, SRAM models typical"
+puts $output "skew\t[format %.1f $skew]\t$first\t$last"
+puts $output "insertion\t[format %.1f $insertion]\t$deepest"
+puts $output "limits\t[format %.0f $skew_limit]\t[format %.0f $insertion_limit]"
+foreach row $rows {
+  lassign $row name master pin value
+  puts $output "macro_pin\t$name\t$master\t$pin\t[figure $value]"
+}
+dict for {sink value} $sink_arrivals {
+  puts $output "sink\t$sink\t[format %.1f $value]\t[format %.1f [dict get $insertions $sink]]"
+}
+foreach exchange [lsort -unique $exchanges] {
+  puts $output "exchange\t[join $exchange \t]"
+}
+foreach message $failures {
+  puts $output "failure\t$message"
+}
 close $output
 
 puts [format "clock table %s: skew %.1f ps (limit %.0f), insertion %.1f ps (limit %.0f), %d macro clock pins, %d flops" \
