@@ -9,8 +9,9 @@ read_spef $spef
 
 # CONSTRAINTS
 # The flow's constraints leave scan_en free, so the model keeps the scan arcs. write_timing_model counts the driving
-# cell of the clock port into every arc (about 25 ps), which would hide hold at the top, so the constraints are read
-# without any driving cell. The model's arcs are indexed by input slew, so the chip's own drivers set it.
+# cell of a port into that port's arcs (about 25 ps on the clock, up to 88 ps at SS on a heavily loaded input), which the chip's own
+# timing of its driver would count again and which hides hold at the top. The constraints are therefore read without
+# any driving cell, and the setup and hold arcs are taken at an ideal input slew.
 proc ::sta::set_drive_cell_cmd {args} {}
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

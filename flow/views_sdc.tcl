@@ -14,4 +14,4 @@ foreach corner $::env(CORNERS) {
 unset -nocomplain ::env(SCAN_EN_FREE)
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-write_sdc -no_timestamp $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$::env(VIEW_MODE).sdc
+write_sdc -no_timestamp $::env(VIEW_SDC_OUTPUT)

@@ -147,7 +147,7 @@ def main():
         "Clock arrival at l1c_pair",
         "=========================",
         "",
-        f"Run {manifest.get('run', 'unknown')}, database ``{manifest.get('database')}`` (sha256"
+        f"Written from {manifest.get('run', 'an unnamed run')}. Database ``{manifest.get('database')}`` (sha256"
         f" {manifest.get('sha256', '-')[:16]}). Parasitics at SS from ``{slow['parasitics']}``, at FF from"
         f" ``{fast['parasitics']}``. Libraries {slow['libraries']}, and the same at FF.",
         "",
