@@ -3,20 +3,183 @@ Madikeri-L1C integration
 =========================
 
 The chip carries four instances of ``l1c_pair``, one for each lockstep-capable core pair. Each instance is an L-shaped
-hard block of 253.8 x 245.7 um whose notch, at the upper right, is left to the cluster's trace and debug unit. Core A abuts
-the right edge of the lower arm and core B the top edge of the left arm. The AXI and ACE ports of both caches face the
-fabric on the bottom edge, and the ring, ``mismatch`` and scan pins are on the left edge. The notch edges carry no pins.
+hard block whose notch, at the upper right, is left to the cluster's trace and debug unit. Core A abuts the right edge
+of the lower arm and core B the top edge of the left arm. The AXI and ACE ports of both caches face the fabric on the
+bottom edge, and the ring, ``mismatch`` and scan pins are on the left edge.
 
-These notes list what the surrounding chip must provide. The ports and registers are specified in the Madikeri-L1C
-interface document, and the budgets are derived in the Madikeri-L1C specification.
+These notes give what the chip must provide around the block. The ports and registers are specified in the
+Madikeri-L1C interface document, and the budgets are derived in the Madikeri-L1C specification. Figures from a layout
+come from route-4 (RTL 7522606), which is **not signed off**. They will be replaced by those of the released run.
+
+Outline and orientation
+=======================
+
+=============================== ===================================== =============
+Item                            Box (um)                              Area (um2)
+=============================== ===================================== =============
+bounding box                    0-247.32 x 0-239.22                   59,164
+notch (trace and debug unit)    x 111.294-247.32, y 119.61-239.22     16,270
+block, the L                    lower arm 247.32 x 119.61,            42,894
+                                left arm 111.294 x 119.61 above it
+=============================== ===================================== =============
+
+The abstract obstructs the two rectangles of the L on every layer and leaves the notch free. The notch edges carry no
+pins, and ``make views`` fails if one does.
+
+The block may be placed in R0, MY, MX or R180. Pins on the bottom and top edges are on the vertical layers M5 and M7,
+pins on the side edges on the horizontal layers M4 and M6, and the supply straps run horizontally on M8 and vertically
+on M9. A rotation by 90 degrees would turn every pin and strap across its layer's direction, so R90, R270 and their
+mirrored forms are not allowed. The chip picks the orientation that brings each edge to its neighbour:
+
+=========== =============== ================= ============================ ============================ ============
+Orientation Notch           AXI and ACE edge  Core A                       Core B                       Ring, scan
+=========== =============== ================= ============================ ============================ ============
+R0          upper right     bottom            right edge of the lower arm  top edge of the left arm     left
+MY          upper left      bottom            left edge of the lower arm   top edge of the right arm    right
+MX          lower right     top               right edge of the upper arm  bottom edge of the left arm  left
+R180        lower left      top               left edge of the upper arm   bottom edge of the right arm right
+=========== =============== ================= ============================ ============================ ============
+
+Pins
+====
+
+The table gives the pins in R0, as the route-4 abstract has them. The pins of each span alternate between its two layers
+and are spread evenly over it. ``clk`` and ``rst_n`` sit on the bottom edge just left and right of the inner corner's x.
+
+=================================== ======= ====================== ===========
+Span                                Pins    Position (um)          Layers
+=================================== ======= ====================== ===========
+bottom, B's AXI and ACE             608     x 2.1 to 109.2         M5, M7
+bottom, ``clk``                     1       x 111.26 to 111.29     M5
+bottom, ``rst_n``                   1       x 112.27 to 112.30     M5
+bottom, A's AXI and ACE             608     x 114.4 to 245.2       M5, M7
+right edge of the lower arm, core A 179     y 3.2 to 59.6          M4, M6
+top edge of the left arm, core B    179     x 3.1 to 55.5          M5, M7
+left, ring, ``mismatch``, scan      56      y 10.9 to 108.8        M4, M6
+notch edges                         0
+=================================== ======= ====================== ===========
+
+``ring_clk`` is the lowest pin of the left edge (y = 10.9 um, M4).
+
+Power
+=====
+
+The block has one supply pair, ``VDD`` and ``VSS``. The grid inside has M1 and M2 rails, M5 and M6 straps and an M8 and
+M9 mesh, and the block's supply pins are the straps of that mesh. The chip's grid joins them on M8 or M9. It cannot
+cross the block on those layers, because the abstract obstructs them over the whole L.
+
+======= ======= ======================================================================
+Layer   Net     Straps (R0)
+======= ======= ======================================================================
+M9      VSS     12, vertical, 1.6 um wide, left edges at x = 4.28 + 21.6 k um
+M9      VDD     12, vertical, 1.6 um wide, left edges at x = 7.48 + 21.6 k um
+M8      VSS     11, horizontal, 1.6 um wide, lower edges at y = 4.28 + 21.6 k um
+M8      VDD     11, horizontal, 1.6 um wide, lower edges at y = 7.48 + 21.6 k um
+======= ======= ======================================================================
+
+The M9 straps run from y = 1.07 um to the top of their arm (118.61 um right of the joint, 238.15 um in the left arm).
+The M8 straps run from x = 3.0 um to 243.5 um (VSS) or 246.7 um (VDD) in the lower arm and to about 95 um in the left
+arm.
+
+The macros draw 3.0 mW per data macro, 1.0 mW per check macro and 0.5 mW per tag macro, 36 mW for the 24 of one
+instance. With the workload run's cell power, route-4's sign-off read 123.5 mW for the whole block, about 176 mA per
+rail at 0.7 V, so the four instances draw about 0.7 A.
+
+The static drop limit of 2.5% per rail covers the whole path from the chip's supply to the cells, and the drops of the
+chip's grid and of the block add. Sign-off judges the block alone, fed at its own M9 pins, against 2.5%. The share that
+the block uses is therefore its sign-off figure d, and the chip's grid may add at most 2.5% - d from its supply to the
+block's pins.
+
+* Route-4 reads d = 13.2% on VDD and 31.3% on VSS, both at cache A's tag macros. That is more than the whole limit, so
+  the block leaves the chip no share at all. The cause is not yet found, and the block is not signed off on it.
+* The chip's grid must be planned for the share that the released block leaves. Until then there is no figure that the
+  chip can rely on.
+
+Clock
+=====
+
+``clk`` runs at 800 MHz (1.25 ns) in functional mode and at 10 ns in shift mode. ``ring_clk`` runs at 200 MHz, is
+asynchronous to ``clk``, and also runs at 10 ns in shift mode. The block builds its own core tree from the ``clk`` pin
+to about 10,900 flops and the 32 macro clock pins (each check macro has ``rclk`` and ``wclk``).
+
+The specification's limits are 350 ps of insertion delay from the ``clk`` pin to every sink and 80 ps of skew over the
+core-domain flops and the macro clock pins. Route-4 misses the skew limit at both corners and the insertion limit at
+SS:
+
+====== ================= ================== ================= ============= ==============
+Corner Flops (ps)        Macro pins (ps)    Mean of flops     Skew (ps)     Insertion (ps)
+====== ================= ================== ================= ============= ==============
+SS     295.0 to 398.4    259.6 to 312.6     343.8             138.8         398.4
+FF     191.0 to 272.4    176.3 to 208.4     220.7             96.1          272.4
+====== ================= ================== ================= ============= ==============
+
+These are late arrivals with the constraints' derates, from the clock-arrival table of the hand-off
+(``doc/handoff/clock_arrival.rst``), which lists every macro clock pin and the flops that exchange data with it at both
+corners. The SRAM models are typical only, so the figures at the macro pins are estimates.
+
+The chip must treat the ``clk`` pin as a sink whose own insertion is the block's mean arrival, 343.8 ps at SS and
+220.7 ps at FF in route-4. It delivers ``clk`` to the pin that much earlier than to its own registers that exchange
+data with the block (the core pair, the fabric port and the safety island). The Liberty view carries the block's range
+as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` (228.5 and 372.0 ps at SS, 157.8 and 255.7 ps at FF,
+rising edge, route-4). The chip's tree adds its own skew to the pin on top of the block's.
+
+The macros are clocked earlier than the flops around them on purpose, so that the flop-to-macro paths meet the macros'
+55 ps input hold without buffers. The plan is an offset of about 30 ps. In route-4 a macro clock pin is on average
+57.9 ps earlier than the mean of its exchanging flops at SS (30.1 to 86.4 ps over the 32 pins), and 29.8 ps at FF
+(11.4 to 43.8 ps). This offset is internal and needs nothing from the chip.
+
+Port budgets
+============
+
+Every port budget is the external delay that the block allows for, counted from the mean clock arrival at the block's
+registers. The constraints express this with ``-reference_pin`` on the register whose arrival is nearest that mean,
+at each corner. The chip must meet the budgets with its own registers clocked in line with that mean, as the section
+above describes. Every port is registered inside the block.
+
+=================================== ============ ======================= ==================
+Ports                               Clock        Budget, functional mode Budget, shift mode
+=================================== ============ ======================= ==================
+``core_*``                          ``clk``      440 ps in and out       3.0 ns
+``axi_*``, ``ace_*``                ``clk``      625 ps in and out       3.0 ns
+``mismatch``                        ``clk``      680 ps                  3.0 ns
+``ring_in_*``, ``ring_out_*``       ``ring_clk`` 2.0 ns in and out       3.0 ns
+``scan_in*``, ``scan_out*``         ``clk``      375 ps                  3.0 ns
+``scan_ring_in``, ``scan_ring_out`` ``ring_clk`` 1.5 ns                  3.0 ns
+=================================== ============ ======================= ==================
+
+The minimum external delay is 0 on every port. The block meets hold for an input that changes right at the mean clock
+arrival, and a register of the chip that captures an output of the block must meet hold on the Liberty view's minimum
+delays. The budgets assume that every input, clocks and resets included, is driven by a ``BUFx2_ASAP7_75t_L``, that
+each core output drives 2 fF and that every other output drives 4 fF. The chip must buffer a longer wire near the pin.
+
+Resets
+======
+
+=============== ================================================================================================
+Port            Use
+=============== ================================================================================================
+``rst_n``       core-domain reset, active low, asserted asynchronously, released inside by a synchronizer
+``ring_rst_n``  ring-domain reset, the same for the ring domain
+=============== ================================================================================================
+
+Each reset may be applied alone. Both must be low together at power-up, and a reset pulse must last at least two cycles
+of its domain's clock, so that the synchronizer and the synchronous resets behind it act. While a reset is low, every
+valid and ready output of its domain is low at once, so no port accepts a transfer while the logic behind it is in
+reset. The interface document, section Resets, gives the outcome at every port and the first cycle after each reset.
+
+* A core reset alone empties both caches, the line buffers and the store buffers, returns to split mode and abandons a
+  mode change in progress. It also abandons every outstanding AXI and ACE transaction, so **the fabric's side of both
+  ports must be reset with** ``rst_n``. A fabric that kept them open would wait for ever or deliver stale beats into a
+  new entry. The ring keeps passing frames, and a ring request that reaches the core domain during the reset is
+  answered when it ends.
+* A ring reset alone resets the ring node, drops a request that the core domain has not yet seen and leaves the caches
+  and the mode in force running. The ring must be idle when ``ring_rst_n`` is released.
 
 Fabric
 ======
 
 Each cache is an ACE master with its own port, and the interconnect treats the two ports as two masters in split mode.
 
-* The fabric's side of both ports must be reset with ``rst_n``. A core reset abandons every outstanding AXI and ACE
-  transaction of the block, so a fabric that kept them open would wait for ever or deliver stale beats into a new entry.
 * The block issues only ReadNotSharedDirty, ReadUnique and WriteBack, always for a whole line with the fixed fields of
   the interface document. The fabric may return any read response that ACE permits for each of them.
 * The fabric must accept the W beats of a started write burst without waiting for a snoop response from the same cache,
@@ -53,8 +216,9 @@ inputs. The fabric sees this sequence:
    only after every WriteBack that the walk has issued has its write response.
 3. Then ``acready`` stays low on both ports until the new mode is in force.
 
-The fabric must therefore return this block's write responses without waiting for a snoop answer from this block, and
-must complete its WriteBacks without snooping this block, since those snoops are not taken until the change ends.
+**During a mode change the fabric must complete this block's write-backs without snooping this block**, since those
+snoops are not taken until the change ends. It must also return the write responses without waiting for a snoop answer
+from this block.
 
 The specification's bound of 1,100 cycles holds for an idle fabric with no snoop pending. An idle fabric keeps every
 ready high, returns the first read beat within 8 cycles of its address, sends the beats one per cycle and returns each
@@ -75,7 +239,6 @@ The node's number is the parameter ``RING_NODE`` (6 bits), and each of the four 
 master must follow these rules:
 
 * At most one request is outstanding on the whole ring. The node relies on this to send its response without a buffer.
-* The ring must be idle when ``ring_rst_n`` is released, since a node takes the rest of a cut frame as a new frame.
 * After a ring reset, a request whose response has not arrived is sent again. A write may then be performed twice, which
   matters only for INJECT_FILL and INJECT_ARRAY, since they may be armed a second time.
 * The cores should have no accesses outstanding when a mode change is requested. With more misses outstanding than the
@@ -86,56 +249,65 @@ master must follow these rules:
 * After a mismatch in lockstep, the safety software reads MISMATCH_ADDR and MISMATCH_COUNT and leaves lockstep by
   writing CTRL to 0. The change does not depend on cache B, so it completes even when B has diverged.
 
-The ring runs at 200 MHz. Frames for other nodes pass with one ``ring_clk`` cycle of delay. A request to this node is
-answered after the crossing into the core domain and back, a few ring cycles.
+Frames for other nodes pass with one ``ring_clk`` cycle of delay. A request to this node is answered after the crossing
+into the core domain and back, a few ring cycles.
 
 Safety output
 =============
 
 ``mismatch`` is a pulse of one core cycle for each mismatching compare, launched from a flop. The safety island at the die
-edge must capture it on ``clk``, with the 680 ps output budget of the interface. The flag comes 5 cycles after A's beat at
-the port. The count, the sticky flag and the first line stay readable over the ring until cleared.
-
-Clocks and resets
-=================
-
-=============== ============ ===================================================================================
-Port            Frequency    Notes
-=============== ============ ===================================================================================
-``clk``         800 MHz      enters on the bottom edge below the inner corner, 10 ns in shift mode
-``ring_clk``    200 MHz      asynchronous to ``clk``, 10 ns in shift mode
-``rst_n``       none         active low, asserted asynchronously, released inside by a synchronizer
-``ring_rst_n``  none         the same for the ring domain
-=============== ============ ===================================================================================
-
-The block's insertion delay, from the ``clk`` pin to every flop and macro clock pin, is at most 350 ps, and its skew is at
-most 80 ps. The hand-off includes a table of clock arrival at every macro clock pin and at the flops that exchange data
-with it, at SS and FF. The chip's clock tree must deliver ``clk`` to the pin with its own skew budget on top of these.
-
-Each reset may be applied alone. Both resets must be low together at power-up. A reset pulse must last at least two
-cycles of its domain's clock, so that the synchronizer and the synchronous resets behind it act.
+edge must capture it on ``clk`` within the 680 ps output budget. The flag comes 5 cycles after A's beat at the port. The
+count, the sticky flag and the first line stay readable over the ring until cleared.
 
 Scan
 ====
 
 The block has 16 core-domain chains (``scan_in[15:0]`` to ``scan_out[15:0]``) and one ring-domain chain
-(``scan_ring_in`` to ``scan_ring_out``). Each core chain holds about 690 flops and the ring chain 64. The chains invert
-at every flop, and the chain report of the build gives each chain's length and parity. ``scan_en`` is the shift enable
-and also opens every clock gate. It must be 0 in functional mode. Both clocks shift at 100 MHz, and in shift mode every
-port has a 3.0 ns budget, the scan ports against their chain's clock. The macros, the synchronizers and the reset
-synchronizers are not in the chains.
+(``scan_ring_in`` to ``scan_ring_out``), all on the left edge. In route-4 fifteen core chains hold 681 flops and one
+holds 680 (10,895 in all), and the ring chain holds 64. The chain report of the build gives each chain's length, first
+and last flop.
 
-Power
-=====
-
-The supply pins are on the M9 mesh. The macros draw 3.0 mW per data macro, 1.0 mW per check macro and 0.5 mW per tag
-macro, 36 mW for the 24 of one instance. The static drop is kept within 2.5% per rail inside the block, counted from its
-own supply pins. The chip's grid drop to those pins adds to this and must be budgeted at chip level, so that the two
-together stay within the chip's limit.
+* Every flop is an SDFH flop that shifts through its inverting output, so a chain of odd length delivers its input
+  inverted. The test program must take each chain's parity from the chain report.
+* ``scan_en`` is the shift enable and also the test enable of every clock gate. It must be 0 in functional mode.
+* Both clocks shift at 100 MHz, and in shift mode every port has a 3.0 ns budget, the scan ports against their chain's
+  clock. The core chains shift on ``clk`` and the ring chain on ``ring_clk``.
+* The macros, the synchronizers and the reset synchronizers are not in the chains, so the SRAMs need their own test.
 
 Views
 =====
 
-The hand-off holds the routed GDS, the LEF abstract, the netlist, the constraints by mode (``func`` and ``shift``), SPEF
-and the Liberty timing model. The macros' Liberty is typical only and derated by 10%, so the block's Liberty figures on
-macro paths are estimates.
+``make views`` writes every view from the final database of the variant that ``make signoff`` judged, into
+``build/views``, with a manifest naming the run, the database and its checksum, and the commit of the scripts. ``make
+handoff`` copies the small text views into ``doc/handoff``, where they are committed. Those in ``doc/handoff`` now come
+from route-4 and will be written again from the released run.
+
+=============================== ======================================= ============================================
+View                            File                                    Notes
+=============================== ======================================= ============================================
+abstract                        ``doc/handoff/l1c_pair.lef``            L outline as obstructions on every layer,
+                                                                        signal pins by edge, M8 and M9 supply pins
+SDC, functional and shift mode  ``doc/handoff/l1c_pair_func.sdc``,      as sign-off reads them, ``scan_en`` held
+                                ``doc/handoff/l1c_pair_shift.sdc``      by case analysis, one command per group of
+                                                                        ports
+clock-arrival table             ``doc/handoff/clock_arrival.rst``       SS and FF, every macro clock pin and its
+                                                                        exchanging flops
+routed GDS                      ``build/views/l1c_pair.gds``
+netlists                        ``build/views/l1c_pair.v``,             without physical cells, and with every
+                                ``build/views/l1c_pair_power.v``        cell and the supply pins
+SPEF at SS and FF               ``build/views/l1c_pair_slow.spef``,     sign-off's extraction of each corner when
+                                ``build/views/l1c_pair_fast.spef``      it judged the same database, else the
+                                                                        views' own, one file for both (ASAP7 has one
+                                                                        set of extraction rules)
+Liberty at SS and FF            ``build/views/l1c_pair_slow.lib``,      the block's own timing on that extraction,
+                                ``build/views/l1c_pair_fast.lib``       each corner in a session of its own
+=============================== ======================================= ============================================
+
+* The Liberty views are written without any driving cell on the inputs, because the timing model counts a port's
+  driving cell into its arcs and the chip times its own driver as well. With the ``BUFx2_ASAP7_75t_L`` of the
+  constraints, the hold arcs of the ``clk`` inputs of route-4 read 10.8 ps less on average at SS (3.9 to 88.1 ps) and
+  4.4 ps less at FF, so that much hold would have been hidden. The setup and hold arcs are single values taken at an
+  ideal input slew, and the output arcs are tables over the load.
+* The macros' Liberty is typical only and derated by 10%, so the block's Liberty figures on macro paths are estimates.
+* The SDC names an internal register as the reference pin of its port budgets. It serves the block's own timing. At the
+  chip level the block is timed by its Liberty view.

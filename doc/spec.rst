@@ -536,8 +536,8 @@ Floorplan
 Size
 ----
 
-The requirements estimate about 52,000 standard cells. Synthesis to the kit's LVT, RVT and SLVT cells at the core
-period gives more at every setting of ``LINE_BUFFERS``:
+The requirements estimate about 52,000 standard cells and accept 2 to 6 line-buffer entries per cache, planning 4.
+Synthesis to the kit's LVT, RVT and SLVT cells at the core period gives more at every setting of ``LINE_BUFFERS``:
 
 =================== ========== ========== ==========
 ``LINE_BUFFERS``    2          4          6
@@ -545,7 +545,16 @@ period gives more at every setting of ``LINE_BUFFERS``:
 cells               58,978     72,200     82,300
 =================== ========== ========== ==========
 
-Following the plan's sizing rule, the block is built with the setting nearest the estimate, two entries per cache.
+Following the plan's sizing rule, the block is built with the setting nearest the estimate. That is two entries per
+cache, the low end of the accepted range, so no accepted setting comes nearer. At RTL freeze (7522606) synthesis gave
+58,978 cells, 13% above the estimate. The block's planned size is therefore about 59,000 cells at synthesis, not 52,000.
+
+The layout adds buffers to that. Route-4's final database (RTL 7522606) holds 69,983 standard cells as placed, of which
+8,486 are hold buffers. The other 2,519 come from the later steps of the flow (clock tree, port buffers, timing repair),
+which were not counted apart. The count is that of ``scripts/cell_shares.py``, every instance of a core cell with fill, decap, tap and
+end cells left out, and without the 24 macros. Most hold buffers sat on shift hops between clock gates, which the chain
+order now avoids (see Scan), so the next layout is expected to hold fewer.
+
 The plan's flop count of about 11,000 at four entries left out the replay slots, which hold the address, data and
 strobes of every core id (about 1,000 flops per cache), because an accepted request never stalls and a miss parks.
 With four entries synthesis gives 13,357 flops, with two about 11,000. These figures move by a few percent with the

@@ -27,12 +27,13 @@ in `runs/route_r4.rst` and `runs/signoff_r4.rst`.
 | Mode change, idle fabric | 1,100 cycles | 1,090 with five store misses with dirty victims per cache outstanding (1,135 at RTL 7522606, signoff-r4) | same | met by the RTL of 25f30a9; not yet in a layout |
 | Setup at SS, 5% OCV | 0 ps | -61.5 ps, 329 endpoints, TNS -5.09 ns | signoff-r4 (route-4, RTL 7522606) | **missed** |
 | Hold at SS and FF | 0 ps | -5.8 ps at SS, -19.1 ps at FF, all on scan inputs | signoff-r4 | **missed** |
-| Clock skew, flops and macro clock pins | 80 ps | 138.8 ps at SS, 96.1 ps at FF (clock table on the sign-off extraction) | signoff-r4 | **missed** |
+| Clock skew, flops and macro clock pins | 80 ps | 138.8 ps at SS, 96.1 ps at FF (clock table on the sign-off extraction; every macro clock pin and its flops in [doc/handoff/clock_arrival.rst](doc/handoff/clock_arrival.rst)) | signoff-r4 | **missed** |
 | Insertion delay | 350 ps | 398.4 ps at SS, 272.4 ps at FF (same table) | signoff-r4 | **missed** at SS |
 | Hold buffers | 10% of cell area | 6.22% (8,486 buffers, 618.6 um2) | route-4 final (`scripts/cell_shares.py`) | met |
 | SLVT cells | 28% | 8.20% | route-4 final (`scripts/cell_shares.py`) | met |
 | Static IR drop per rail | 2.5% | 13.2% on VDD, 31.3% on VSS, at cache A's tag macros | signoff-r4 | **missed** |
 | Starting utilization over the L | 54% | 54.0% at floorplan (outline 247.32 x 239.22 um); 56.8% at the end of route-4; 55.6% at placement of the current RTL (place-6) | synthesis at 7522606; route-4; place-6 | met |
+| Cells as placed | about 52,000 (an estimate) | 69,983 standard cells without fill, decap and tap cells, 8,486 of them hold buffers, and 24 macros; 58,978 cells at synthesis | route-4 final (`scripts/cell_shares.py`); synthesis at RTL freeze 7522606 | above the estimate, with `LINE_BUFFERS` at 2, the low end of its range (specification, Size) |
 
 ## Status
 
