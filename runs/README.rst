@@ -196,3 +196,4 @@ Records
 * ``signoff_r4.rst``: the first whole sign-off run, on route-4, and the ECO stage's stop.
 * ``own_checks_bad_inputs.rst``: the own sign-off scripts on a test tree and on bad inputs.
 * ``place_7.rst``: region B re-planned so that no pipeline bank spans the left arm, and the tree on that placement.
+* ``handoff_r4.rst``: the hand-off views and the clock-arrival table from route-4, and the gaps fixed in the views.
