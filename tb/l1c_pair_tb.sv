@@ -243,6 +243,14 @@ module l1c_pair_tb;
   // The bench state is public so that Verilator keeps every read of a variable that another process
   // writes. Without it, Verilator 5.046 carried constants across the test's waits and dropped checks.
   /*verilator public_flat_rw_on*/
+
+  // The tests, the register access, the queueing of requests, the waits and fail are compiled as functions of
+  // their own (no_inline_task). Inlined, the whole main sequence became one coroutine of 280,000 lines of C++,
+  // with the unrolled loops of store requests, and the compiler took more than 13 minutes over it. Verilator
+  // then warns (IMPURE) that it can't order these functions against the design, since they touch the bench
+  // state. They run only in the main sequence and in clocked blocks, and the design sees their writes through
+  // value-change triggers (rst_n among them), so every run prints the same log as with inlining.
+  /*verilator lint_off IMPURE*/
   localparam int CORE_A = 0;
   localparam int CORE_B = 1;
   localparam int EXTERNAL = 2;
@@ -288,6 +296,7 @@ module l1c_pair_tb;
   endfunction
 
   function automatic void fail(string text);
+    /*verilator no_inline_task*/
     error_count++;
     if (error_count <= 40)
       $display("BENCH ERROR at cycle %0d: %s", cycle, text);

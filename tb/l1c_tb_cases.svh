@@ -200,6 +200,7 @@
   endtask
 
   task automatic test_cases();
+    /*verilator no_inline_task*/
     int    handle;
     string file_name;
     string line;

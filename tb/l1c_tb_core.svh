@@ -91,6 +91,7 @@
 
   // QUEUEING
   task automatic core_load(int core, logic [31:0] address);
+    /*verilator no_inline_task*/
     core_op_t op;
     op.write = 1'b0;
     op.address = {address[31:3], 3'b000};
@@ -100,6 +101,7 @@
   endtask
 
   task automatic core_store(int core, logic [31:0] address, logic [63:0] data, logic [7:0] strobe);
+    /*verilator no_inline_task*/
     core_op_t op;
     op.write = 1'b1;
     op.address = {address[31:3], 3'b000};
@@ -124,6 +126,7 @@
   endtask
 
   task automatic core_wait_idle(int limit);
+    /*verilator no_inline_task*/
     int waited;
     waited = 0;
     while (!(core_idle(CORE_A) && core_idle(CORE_B)) && waited < limit) begin

@@ -281,6 +281,7 @@
   endfunction
 
   task automatic fabric_wait_quiet(int limit);
+    /*verilator no_inline_task*/
     int waited;
     waited = 0;
     while (!fabric_quiet() && waited < limit) begin
@@ -296,6 +297,7 @@
   endtask
 
   task automatic wait_quiet(int limit);
+    /*verilator no_inline_task*/
     core_wait_idle(limit);
     fabric_wait_quiet(limit);
     repeat (3) @(posedge clk);

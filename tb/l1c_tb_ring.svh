@@ -170,6 +170,7 @@
 
   // REGISTER ACCESS
   task automatic ring_access(bit write, logic [7:0] address, logic [31:0] value, bit marked, output logic [31:0] result);
+    /*verilator no_inline_task*/
     ring_frame_t frame;
     int          waited;
     int          epoch;

@@ -238,6 +238,7 @@
 
   // Requests a mode change through CTRL and measures it as the bench figure defines it.
   task automatic change_mode(bit target);
+    /*verilator no_inline_task*/
     logic [31:0] value;
     logic [31:0] ignored;
     int          waited;
@@ -430,6 +431,7 @@
   endtask
 
   task automatic test_workload();
+    /*verilator no_inline_task*/
     int     window;
     start_up();
     cycle_limit = 60000;
@@ -493,6 +495,7 @@
   endtask
 
   task automatic test_random();
+    /*verilator no_inline_task*/
     start_up();
     cycle_limit = 60000;
     random_knobs();
@@ -508,6 +511,7 @@
   endtask
 
   task automatic test_backpressure();
+    /*verilator no_inline_task*/
     start_up();
     cycle_limit = 60000;
     build_pool(8, 4, 3);
@@ -583,6 +587,7 @@
   endtask
 
   task automatic test_lockstep();
+    /*verilator no_inline_task*/
     logic [31:0] value;
     int          pulses_after_a;
     start_up();
@@ -698,6 +703,7 @@
   endtask
 
   task automatic test_mode();
+    /*verilator no_inline_task*/
     longint walked [2];
     start_up();
     mode_figure = 1'b1;
@@ -986,6 +992,7 @@
   endtask
 
   task automatic test_ecc();
+    /*verilator no_inline_task*/
     logic [31:0] value;
     logic [31:0] address;
     int          errors;
@@ -1214,6 +1221,7 @@
   endtask
 
   task automatic test_reset_core();
+    /*verilator no_inline_task*/
     logic [31:0] value;
     int          waited;
     int          held;
@@ -1294,6 +1302,7 @@
   endtask
 
   task automatic test_reset_ring();
+    /*verilator no_inline_task*/
     logic [31:0] value;
     start_up();
     cycle_limit = 60000;
@@ -1367,6 +1376,7 @@
   endtask
 
   task automatic test_ring();
+    /*verilator no_inline_task*/
     logic [31:0] value;
     logic [7:0]  unknown [4];
     start_up();
