@@ -13,10 +13,14 @@ include flow/own_checks.mk
 include flow/views.mk
 
 # CI
-ci: ci-function ci-place ci-early check-floorplan
+# The function checks run beside the flow. Once the design is placed, its placement check, the early sign-off and
+# the floorplan check run side by side, so make needs four jobs (make -j4 ci).
+FUNCTION_JOBS ?= 4
+
+ci: ci-function ci-place-check ci-early check-floorplan
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(FUNCTION_JOBS) --out build/signoff/ci_function
 
 ci-early: ci-place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j 4

@@ -18,7 +18,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(FLOW_CORES) LINE_BUFFERS=$(LINE_BUFFERS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: synth outline floorplan place cts route final ci-place placement-image
+.PHONY: synth outline floorplan place cts route final ci-place ci-place-check placement-image
 
 synth:
 	$(ORFS) synth
@@ -45,10 +45,12 @@ final:
 	$(ORFS) route NUM_CORES=$(ROUTE_CORES)
 	$(ORFS) finish
 
-# Fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply.
 # The stock stage reports are left out here to save CI time, since the check writes its own.
 ci-place:
 	$(ORFS) place SKIP_REPORT_METRICS=1
+
+# Fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply.
+ci-place-check: ci-place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_check.tcl RUN_LOG_NAME_STEM=place_check
 
 placement-image:

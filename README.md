@@ -73,7 +73,7 @@ Open (the misses stand in `signoff/pending`):
 
 | Command | What it does |
 |---|---|
-| `make ci` | The CI test command: `signoff run --only lock,design,bench`, the flow through global and detailed placement with its placement check, `signoff run --early` on the placed database, and the floorplan and scan target check |
+| `make -j4 ci` | The CI test command: `signoff run --only lock,design,bench,coverage,mutants` beside the flow through global and detailed placement, then the placement check, `signoff run --early` on the placed database and the floorplan and scan target check (`FUNCTION_JOBS`, `FLOW_CORES`) |
 | `make model` | The Murphi models (outside CI; needs Debian's `rumur`) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | Flow stages, from `flow/flow.mk` (`FLOW_CORES`, `FLOW_VARIANT`) |
 | `make own-checks` | Clock-arrival table at SS and FF, cell shares and utilization on the final database |
