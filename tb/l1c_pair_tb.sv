@@ -244,12 +244,11 @@ module l1c_pair_tb;
   // writes. Without it, Verilator 5.046 carried constants across the test's waits and dropped checks.
   /*verilator public_flat_rw_on*/
 
-  // The tests, the register access, the queueing of requests, the waits and fail are compiled as functions of
-  // their own (no_inline_task). Inlined, the whole main sequence became one coroutine of 280,000 lines of C++,
-  // with the unrolled loops of store requests, and the compiler took more than 13 minutes over it. Verilator
-  // then warns (IMPURE) that it can't order these functions against the design, since they touch the bench
-  // state. They run only in the main sequence and in clocked blocks, and the design sees their writes through
-  // value-change triggers (rst_n among them), so every run prints the same log as with inlining.
+  // The tests, the register access, the queueing of requests, the waits and fail are kept out of line
+  // (no_inline_task), because inlined they made the main sequence one coroutine of 280,000 lines of C++ that
+  // took the compiler 23 minutes. Verilator's IMPURE warning about their writes to bench state is off. Of the
+  // design's inputs they write only rst_n and ring_rst_n, which reach the design through value-change triggers,
+  // and every run's log is the same as with inlining.
   /*verilator lint_off IMPURE*/
   localparam int CORE_A = 0;
   localparam int CORE_B = 1;
