@@ -185,3 +185,4 @@ Records
 * ``route_r4.rst``: the clock tree study, route-3's stop, route-4 to GDS, and the hold buffers on shift hops.
 * ``signoff_r4.rst``: the first whole sign-off run, on route-4, and the ECO stage's stop.
 * ``own_checks_bad_inputs.rst``: the own sign-off scripts on a test tree and on bad inputs.
+* ``ci_time.rst``: where CI's time goes, the bench build that took 23 minutes, and the flow as the longer half.
