@@ -197,3 +197,4 @@ Records
 * ``own_checks_bad_inputs.rst``: the own sign-off scripts on a test tree and on bad inputs.
 * ``place_7.rst``: region B re-planned so that no pipeline bank spans the left arm, and the tree on that placement.
 * ``handoff_r4.rst``: the hand-off views and the clock-arrival table from route-4, and the gaps fixed in the views.
+* ``ci_time.rst``: where CI's time goes, the bench build that took 23 minutes, and the flow as the longer half.
