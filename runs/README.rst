@@ -184,4 +184,5 @@ Records
 * ``place_3.rst``: the one-hot state read and its placement.
 * ``route_r4.rst``: the clock tree study, route-3's stop, route-4 to GDS, and the hold buffers on shift hops.
 * ``signoff_r4.rst``: the first whole sign-off run, on route-4, and the ECO stage's stop.
+* ``timing_correlation.rst``: route-4 timed in the flow's way and in sign-off's, and the repair margins that follow.
 * ``own_checks_bad_inputs.rst``: the own sign-off scripts on a test tree and on bad inputs.
