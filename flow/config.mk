@@ -67,10 +67,21 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_obstruction_awa
 	-tree_buf BUFx16f_ASAP7_75t_L -buf_list BUFx16f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
-export HOLD_SLACK_MARGIN = 10
+# Margins of the repair after the tree, in ps. Wires estimated from placement read setup about 46 ps better than the
+# routed extraction on route-4's endpoints near the limit, and global route closes the rest.
+export CTS_SETUP_MARGIN = 50
+export CTS_HOLD_MARGIN = 10
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
+# Margins of the repair at global route, in ps, which grt_pre.tcl hands to the stock stage. Global-route parasitics
+# read setup up to 71 ps and fast-corner hold up to 21 ps better than the routed extraction on route-4.
+export GRT_SETUP_MARGIN = 70
+export GRT_HOLD_MARGIN = 20
+# Slew is repaired to 65% of the limit, because the routed extraction read up to 1.55 times the global-route slew
+# on route-4's nets over the limit.
+export SLEW_MARGIN = 35
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

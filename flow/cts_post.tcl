@@ -186,6 +186,9 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# The stock helper reads its margins from the environment, and this stage has its own.
+set ::env(SETUP_SLACK_MARGIN) $::env(CTS_SETUP_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(CTS_HOLD_MARGIN)
 repair_timing_helper
 detailed_placement
 check_placement -verbose

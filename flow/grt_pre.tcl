@@ -5,3 +5,9 @@
 set_global_routing_layer_adjustment M2 0.15
 set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M6 0.15
+
+# TIMING REPAIR MARGINS
+# The stock stage repairs to SETUP_SLACK_MARGIN and HOLD_SLACK_MARGIN, which are set here so that the floorplan and
+# clock-tree stages keep their own.
+set ::env(SETUP_SLACK_MARGIN) $::env(GRT_SETUP_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_MARGIN)
