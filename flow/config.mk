@@ -87,3 +87,7 @@ export MAX_ROUTING_LAYER = M7
 
 # FINAL
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl
+
+# TIMING ECO
+# The ECO stage repairs on the routed extraction and reads the stock margin. The stages before it set their own.
+export HOLD_SLACK_MARGIN = 10

@@ -249,8 +249,9 @@ global route left them.
      - 329
      - 1.46
 
-The same BUFx10 net reads 219 ps at FF by the global route and 339 ps at sign-off, a ratio of 1.55. The scan hop and
-the scan port are handled by the new chains and the port buffers of the scan stitch.
+The same BUFx10 net reads 219 ps at FF by the global route and 339 ps at sign-off, a ratio of 1.55. The scan hops
+and the scan port are handled by the new chains and by the port buffers of the scan stitch. In the place-6 database
+every scan port drives a buffer of its own and nothing else, where route-4 had six scan ports without one.
 
 Margins
 -------
