@@ -23,7 +23,8 @@ Extraction, corners and derates
 
 The flow's extraction and sign-off's are the same. Both run OpenRCX with the platform's rules and the same via
 resistances, and ``6_final.spef`` differs from sign-off's SPEF only in its date line. The flow's final report reads
--61.47 ps at SS, as sign-off does. The +250.4 ps of that report is its fast corner's setup line.
+-61.47 ps at SS, as sign-off does. The +250.4 ps read on that extraction in an earlier two-corner session is the fast
+corner's setup, and the same log reads -61.47 ps at the slow corner.
 
 Timing both corners in one session does not move setup. It moves fast-corner hold only through the stock final
 report, which reads the SPEF once:
@@ -37,15 +38,15 @@ report, which reads the SPEF once:
      - Difference from sign-off, per endpoint (ps)
    * - Flow, SPEF read once
      - -17.8
-     - 10
+     - 12
      - -2.4 to +6.8
    * - Flow, ``read_spef -corner`` for each corner
      - -19.1
-     - 10
-     - 0.0
+     - 12
+     - 0.0 (ports within 0.7)
    * - Sign-off
      - -19.1
-     - 10
+     - 12
      -
 
 Port paths differ by at most 0.7 ps, because the register that stands for the mean clock arrival is chosen over both
@@ -150,9 +151,9 @@ We split each endpoint's optimism into the clock part (capture minus launch arri
   ``clkbuf_4_2__f`` of that branch takes 72 ps at FF for 6.7 fF of load.
 
 The worst path shows the 45 ps. Repair at global route ended at +0.011 ps, the incremental route after it gave
--16.4 ps, and extraction gave -61.5 ps on ``rsp_error``. Of the 64 ps that its path from ``d_select[3]`` lost between
-the global route and the extraction, 17.5 ps are skew (capture 32.6 ps earlier, launch 15.1 ps earlier) and the rest
-is the syndrome tree's wires.
+-16.4 ps, and extraction gave -61.5 ps on ``rsp_error``. Of the 64 ps that this endpoint lost between the global
+route and the extraction, 17.5 ps are skew (its clock 32.6 ps earlier, that of the launching ``d_select[3]`` 15.1 ps
+earlier) and the rest is the syndrome tree's wires.
 
 Hold on scan inputs
 -------------------
@@ -172,8 +173,8 @@ All 12 misses at FF and 3 at SS are long shift hops: between the caches, into th
 scan port. They failed for two reasons.
 
 * The hold repair at global route stalled on ``data_q[69]/SI`` for 1,150 iterations at -26.2 ps and gave up at
-  -3.2 ps (RSZ-0064). A hold-only ``repair_timing`` on the saved global-route database fixed it and the four other
-  misses with six buffers, so the stall is the repair's and not the path's.
+  -3.2 ps (RSZ-0064). A hold-only ``repair_timing`` on the saved global-route database took it and the four other
+  endpoints under the margin to the margin with six buffers, so the stall is the repair's and not the path's.
 * The others were repaired to 10 to 14 ps and lost 11 to 18 ps to the extraction, more than the margin of 10 ps.
 
 The chains of the next run go through one clock gate's flops at a time and buffer every hop longer than 10 um, which
