@@ -282,7 +282,7 @@ Margins
      - largest optimism at FF, 21 ps, against 10 ps that the misses lost
    * - hold pass after global route (``grt_post.tcl``)
      - none
-     - ``repair_timing -hold``
+     - ``repair_timing -hold``, guarding setup at zero
      - the stage's own hold repair stalled on one endpoint
    * - ``SLEW_MARGIN``
      - 0%
@@ -292,6 +292,47 @@ Margins
 The margins of each stage are set by its own hook, since the stock helper reads ``SETUP_SLACK_MARGIN`` and
 ``HOLD_SLACK_MARGIN`` at every stage and the floorplan's repair should keep its own. ``SLEW_MARGIN`` applies to the
 repair at placement and at global route.
+
+The repair after the tree, on route-4's placement
+-------------------------------------------------
+
+We ran the clock-tree stage again from route-4's placement with these settings (variant t5, four threads). The tree
+came out as before (flop arrivals 310.2 to 371.8 ps at SS), and setup reached the new margin cheaply:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair after the tree
+     - Setup margin
+     - Setup WNS (ps)
+     - Resized
+     - Buffers
+     - Hold WNS at FF (ps)
+     - Time (s)
+   * - route-4
+     - 0
+     - +0.3
+     - 71
+     - 9
+     - +10.0
+     - 440
+   * - t5
+     - 50
+     - +50.2
+     - 478 (400 of them Vt swaps)
+     - 52
+     - -30.1 (RSZ-0064)
+     - 1,122
+
+Hold repair stalled on a few scan inputs. The one left worst, ``u_cache_a.u_state.pending_plru_value[1]/SI``, is fed
+by ``u_cache_a.u_pipe.t_address[8]``, whose output also drives a functional path with 63 ps of setup slack. The
+repair guards setup at the driver, and 63 ps less the margin of 50 leaves too little for the delay that the scan
+branch needs, although the scan input itself has 1,077 ps. The stall on route-4's global route was of the same kind.
+The hold pass after global route therefore guards setup at zero. The chains of the next run buffer every hop longer
+than 10 um, which gives most shift hops a driver of their own. A pin that still fails could get a buffer of its own
+in front of it before one more pass. We tried that in the hook on route-4's global route: ``insert_buffer`` stopped
+inside the detailed placer (signal 8), and a buffer made with odb calls was placed and routed, but the next
+``repair_timing`` stopped with EST-0104 (inconsistent parasitics state). It is not in the flow.
 
 Costs and open points
 ---------------------
