@@ -297,7 +297,8 @@ The repair after the tree, on route-4's placement
 -------------------------------------------------
 
 We ran the clock-tree stage again from route-4's placement with these settings (variant t5, four threads). The tree
-came out as before (flop arrivals 310.2 to 371.8 ps at SS), and setup reached the new margin cheaply:
+came out as before (flop arrivals 310.2 to 371.8 ps at SS), and setup reached the new margin with little area, mostly
+by Vt swaps:
 
 .. list-table::
    :header-rows: 1
@@ -346,4 +347,6 @@ Costs and open points
   margin, and was not tried.
 * The stock final report reads its SPEF once, so its FF hold is up to 7 ps optimistic. It has no hook between reading
   and reporting, so sign-off's figure is the one to quote.
+* The global route of t5 with these settings had not finished when this was written, so the margin at global route,
+  its run time and its hold buffers are not yet shown on a database.
 * Nothing here was routed. The margins rest on one layout and are checked by the next full run's sign-off.
