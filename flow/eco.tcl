@@ -1,22 +1,49 @@
-# Timing repair on a routed database. The result is written as 6_1_fill.odb of its own variant, so that the stock
-# final report and GDS steps follow it.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco_in.odb 6_0_eco_in.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+proc report_corners {stage} {
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    foreach min_max {max min} {
+      puts [format "eco: %-6s %-4s %s  worst %8s ps  total %10s ps" $stage $corner \
+              [expr {$min_max eq "max" ? "setup" : "hold"}] \
+              [sta::format_time [sta::worst_slack_scene $scene $min_max] 1] \
+              [sta::format_time [sta::total_negative_slack_scene_cmd $scene $min_max] 1]]
+    }
+  }
+}
+
+# Sign-off extracts with the same rules and reads the one SPEF at every corner. Reading it without -corner left
+# fast-corner hold 1.4 ps off sign-off's.
+proc read_extraction {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
 # PARASITICS
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_0_eco_in.spef
-read_spef $::env(RESULTS_DIR)/6_0_eco_in.spef
-report_worst_slack -max
-report_worst_slack -min
+read_extraction $::env(RESULTS_DIR)/6_0_eco_in.spef
+
+# Port budgets count from the mean clock arrival, which the saved SDC holds as it stood before routing. The
+# constraints are read again on the extracted parasitics, as sign-off reads them.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+report_corners before
 
 # STATE BEFORE THE EDITS
-# Wires are destroyed later only on the nets whose pins changed or moved, so each net's pins and each cell's place are
-# recorded first.
-proc net_signature {net} {
+# A Vt swap keeps the cell's footprint and pins, so its wires stay. Any other change of master, and any move, marks
+# the cell's nets for rerouting.
+proc footprint {inst} {
+  regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} size
+  return [list $size {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -24,69 +51,89 @@ proc net_signature {net} {
   return [lsort $pins]
 }
 
-proc placement_signature {inst} {
-  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
+remove_fillers
 
 set nets_before [dict create]
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set nets_before [$net getName] [net_pins $net]
   }
-  dict set nets_before [$net getName] [net_signature $net]
 }
 set cells_before [dict create]
 foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [placement_signature $inst]
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [footprint $inst]]
 }
 
-# REPAIR
-remove_fillers
+# The resizer needs the incremental global router running before it swaps a master (a segmentation fault in
+# GlobalRouter::addDirtyNet without it).
 global_route -start_incremental
-repair_timing_helper -setup
-repair_timing_helper -hold
 
-# LEFTOVER HOLD
-# repair_timing can leave a few hold endpoints that it cannot mend (RSZ-0064). Each such pin whose setup slack has room
-# gets a buffer of its own in front of it, so that the other loads of its net keep their timing.
-set hold_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-set hold_fixes 0
+# SETUP BY SIZING
+# On a routed database repair_timing takes its parasitics as detailed routing, and any move that rebuilds a net's
+# tree (buffer removal, rebuffering, cloning) reads that net's global route, which a routed net does not have
+# (RSZ-0074). Sizing, Vt swaps and pin swaps add no net and keep the extracted parasitics. The margin covers the
+# rerouting of resized cells' nets.
+repair_timing -setup -setup_margin 5 -skip_buffer_removal -skip_buffering -skip_gate_cloning -verbose
+report_corners sized
+
+# HOLD
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# repair_timing can leave hold endpoints that it does not mend (RSZ-0064). Each such pin whose setup has room gets a
+# buffer of its own, so that the other loads of its net keep their timing.
+set hold_pins {}
 foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
   set pin [get_property $path endpoint]
-  if {[get_property $pin is_port] || [get_property $pin slack_max] < 100} {
-    continue
+  if {![get_property $pin is_port] && [get_property $pin slack_max] >= 100} {
+    lappend hold_pins $pin
   }
-  set iterm [sta::sta_to_db_pin $pin]
-  set buffer [odb::dbInst_create $block $hold_buffer eco_hold_$hold_fixes]
-  set net [odb::dbNet_create $block eco_hold_net_$hold_fixes]
-  $buffer setLocation {*}[[$iterm getInst] getLocation]
-  $buffer setPlacementStatus PLACED
-  set driven_net [$iterm getNet]
-  $iterm disconnect
-  $iterm connect $net
-  [$buffer findITerm A] connect $driven_net
-  [$buffer findITerm Y] connect $net
-  incr hold_fixes
 }
-puts "eco: $hold_fixes hold endpoints buffered at their pins"
-detailed_placement
-check_placement -verbose
+foreach pin $hold_pins {
+  insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_R -buffer_name eco_hold -net_name eco_hold_net
+}
+puts "eco: [llength $hold_pins] hold endpoints buffered at their pins"
+report_corners repaired
 
-# CHANGED NETS
-set changed [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_signature $net]} {
-    dict set changed $name $net
-  }
-}
+# PLACEMENT
+# Cells that the repair left alone or swapped in Vt are locked, so that only new and resized cells move.
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [placement_signature $inst]} {
-    continue
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+      && [lindex [dict get $cells_before $name] 1] eq [footprint $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# CHANGES
+set added 0
+set resized 0
+set swapped 0
+set moved 0
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    incr added
+  } else {
+    lassign [dict get $cells_before $name] master place
+    if {$place eq [footprint $inst]} {
+      if {$master ne [[$inst getMaster] getName]} {
+        incr swapped
+      }
+      continue
+    }
+    if {[lindex $place 0] ne [lindex [footprint $inst] 0]} {
+      incr resized
+    } else {
+      incr moved
+    }
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -95,6 +142,16 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] ni {POWER GROUND}
+      && (![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net])} {
+    dict set changed $name $net
+  }
+}
+set removed [expr {[dict size $cells_before] - ([llength [$block getInsts]] - $added)}]
+puts "eco: $added cells added, $removed removed, $resized resized, $swapped Vt swaps, $moved moved"
+
 dict for {name net} $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -105,11 +162,23 @@ puts "eco: [dict size $changed] nets rerouted"
 
 # ROUTING
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+set violations [drt::detailed_route_num_drvs]
+puts "eco: $violations router violations"
+if {$violations > 0} {
+  error "eco: detailed routing left $violations violations, see 6_0_eco_drc.rpt"
+}
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_antennas
+
+# RESULT
+read_extraction $::env(RESULTS_DIR)/6_0_eco_out.spef
+report_corners after
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
