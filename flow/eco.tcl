@@ -162,6 +162,14 @@ puts "eco: [dict size $changed] nets rerouted"
 
 # ROUTING
 global_route -end_incremental
+
+# Every net keeps its guides from the flow's global route, and with them the router takes on the whole design again
+# (18.5 GB and rising in its first pass on four threads). Only the rerouted nets keep theirs.
+foreach net [$block getNets] {
+  if {![dict exists $changed [$net getName]]} {
+    $net clearGuides
+  }
+}
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
 set violations [drt::detailed_route_num_drvs]
 puts "eco: $violations router violations"
