@@ -956,7 +956,8 @@ Known gaps
   beside the drain, place-6 meets every path with ideal clocks (+25.2 ps).
 * Route-4, the only routed layout so far (RTL 7522606), misses setup by 61.5 ps at SS on the D stage's syndrome paths
   to ``rsp_error``, with 35 ps of clock skew against them, and misses hold on scan inputs by up to 19.1 ps at FF. The
-  ECO stage stops with RSZ-0074 on a routed database before it repairs anything.
+  ECO stage repairs both before routing (+5.0 ps of setup at SS and +10.0 ps of hold at FF in its own session), but its
+  detailed route of the changed nets has not yet run to the end.
 * The clock tree misses the insertion limit of 350 ps and the skew limit of 80 ps (see Clock tree). On route-4's
   sign-off extraction the clock table reads 398.4 ps and 138.8 ps at SS, 272.4 ps and 96.1 ps at FF, and 41 clock pins
   of cache B's T stage see up to 113 ps of slew at TT against 60 ps.

@@ -101,6 +101,17 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
      - 9,942
      - 56.8%
 
+   * - eco-1
+     - route-4's final database, ECO stage of 9bbc09f (4 threads)
+     - repair and detailed placement; detailed route stopped in its first pass at 15 GB
+     - +5.0 (ECO session, SS, before routing)
+     - 0
+     - +10.0 at FF
+     - -
+     - not reached
+     - not read
+     - -
+
    * - ci-dry-3
      - 282ff51 (``LINE_BUFFERS`` 2)
      - placement, CI passed in 24 minutes (exit 0)
@@ -184,4 +195,6 @@ Records
 * ``place_3.rst``: the one-hot state read and its placement.
 * ``route_r4.rst``: the clock tree study, route-3's stop, route-4 to GDS, and the hold buffers on shift hops.
 * ``signoff_r4.rst``: the first whole sign-off run, on route-4, and the ECO stage's stop.
+* ``eco_1.rst``: the ECO stage on route-4's routed database, why it stopped on RSZ-0074, and the repair by sizing
+  and hold buffers.
 * ``own_checks_bad_inputs.rst``: the own sign-off scripts on a test tree and on bad inputs.

@@ -60,7 +60,9 @@ Done:
 Open (the misses stand in `signoff/pending`):
 
 - Setup -61.5 ps at SS on the D-stage syndrome paths, with 35 ps of skew against them, and hold misses on scan inputs.
-  The ECO stage on a routed database stops with RSZ-0074 before it repairs anything (`runs/signoff_r4.rst`).
+  The ECO stage repairs route-4's routed database by sizing and hold buffers (setup +5.0 ps at SS and hold +10.0 ps
+  at FF in its own session, 361 hold buffers), but its detailed route has not yet run to the end, because the
+  router's first pass over the die passed 15 GB on four threads (run record ECO-1).
 - The clock tree. The five B pipeline gates drive flops both at the joint and in the top band of region B, so their
   subtrees span about 300 um, and the builder pads the rest of the tree to them. Four structures were tried and none
   beat the builder's tree (specification, Clock tree); the next step is a gate for each group of a bank.
