@@ -45,7 +45,7 @@ Fix
   the extraction at the end of the stage.
 * The extraction uses the command and rules that sign-off uses. Its SPEF equals the one that ``signoff run --only
   parasitics`` wrote for the same database, except for the date line. It is now read at each corner. Read once, it left
-  hold at FF 1.3 ps off sign-off's (-17.8 against -19.1 ps).
+  hold at FF 1.4 ps off sign-off's (-17.77 against -19.14 ps).
 * The constraints are read again on the extraction (``constraints/func.sdc``, with the tree marked as built). The saved
   SDC holds the port budgets as the flow last counted them from the mean clock arrival, before routing, and gave -1.6 ps of hold at SS on
   ``scan_in[2]``, where sign-off reads -5.8 ps. The derates (5% on cells and nets, 10% on the macros' typical views)
