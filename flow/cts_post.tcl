@@ -1,18 +1,65 @@
-# MACRO CLOCK TAPS
-# Each SRAM clock pin gets a buffer of its own beside the macro, fed from the ungated net of the register tree whose
-# arrival lands the pin closest to its target. The macro pin is 25 fF, so hanging it on a tree net directly would
-# slow every flop on that net.
+# CLOCK TREE NETS
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Taps are the nets of the core clock tree ahead of any clock gate, found by following buffers from the port.
+proc clock_taps {block} {
+  set taps {}
+  set queue [list [[$block findBTerm clk] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUFx* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set next [[$inst findITerm Y] getNet]
+      if {$next eq "NULL" || [dict exists $taps [$next getName]]} {
+        continue
+      }
+      dict set taps [$next getName] $next
+      lappend queue $next
+    }
+  }
+  return $taps
+}
+
+# A new load joins a net's wire wherever that is nearest, so every pin of a tap is a place to join it, with the
+# pin's own arrival.
+proc tap_points {net} {
+  set points {}
+  foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      continue
+    }
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set box [$inst getBBox]
+    lappend points [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+                      $arrival]
+  }
+  return $points
+}
+
+proc pin_arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+# MACRO CLOCK TAPS
+# Each SRAM clock pin gets a buffer of its own beside the macro, fed from the ungated net of the register tree whose
+# arrival lands the pin closest to its target. The macro pin is 25 fF, so hanging it on a tree net directly would
+# slow every flop on that net.
 set macro_clock_pins {}
+set macro_boxes {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} {
     continue
   }
+  lappend macro_boxes [$inst getBBox]
   foreach iterm [$inst getITerms] {
     set lib_pin [lindex [get_lib_pins -quiet */[$master getName]/[[$iterm getMTerm] getName]] 0]
     if {$lib_pin ne "" && [get_property $lib_pin is_clock] && [$iterm getNet] eq "NULL"} {
@@ -21,73 +68,58 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Taps are the nets of the core clock tree ahead of any clock gate, found by following buffers from the port.
-set taps {}
-set queue [list [[$block findBTerm clk] getNet]]
-while {[llength $queue]} {
-  set net [lindex $queue 0]
-  set queue [lrange $queue 1 end]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![string match BUFx* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set output [$inst findITerm Y]
-    set next [$output getNet]
-    if {$next eq "NULL" || [dict exists $taps [$next getName]]} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    set driver [get_pins [$inst getName]/Y]
-    dict set taps [$next getName] [list $next $driver [get_property $driver arrival_max_rise] $x $y]
-    lappend queue $next
-  }
-}
-
-set flop_arrivals {}
-set flop_places {}
-foreach pin [all_registers -clock clk -clock_pins] {
-  set arrival [get_property $pin arrival_max_rise]
-  if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    lappend flop_arrivals $arrival
-    lappend flop_places [list {*}[$inst getLocation] $arrival]
-  }
-}
-set flop_earliest [tcl::mathfunc::min {*}$flop_arrivals]
-set flop_latest [tcl::mathfunc::max {*}$flop_arrivals]
-puts [format "cts_post: %d macro clock pins, %d taps, flop arrivals %.1f to %.1f ps" \
-        [llength $macro_clock_pins] [dict size $taps] $flop_earliest $flop_latest]
+set taps [clock_taps $block]
 
 # Each macro aims macro_lead earlier than the earliest flop within neighbour_distance (um) of its clock pin, so that
 # its input hold of 55 ps is mostly met without buffers. The target never falls below the latest flop less
-# skew_budget, which keeps flop spread plus lead within 70 ps and leaves 10 ps of the skew limit for routing.
+# skew_budget, which keeps flop spread plus lead within 70 ps and leaves 10 ps of the skew limit for routing. The
+# targets are set again in every round below, because the added stages also move the flops.
 set macro_lead 40.0
 set neighbour_distance 50.0
 set skew_budget 70.0
+proc macro_targets {} {
+  foreach name {micron macro_clock_pins macro_lead neighbour_distance skew_budget} {
+    upvar 1 $name $name
+  }
+  set arrivals {}
+  set places {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6 && ![[$inst getMaster] isBlock]} {
+      lappend arrivals $arrival
+      lappend places [list {*}[$inst getLocation] $arrival]
+    }
+  }
+  set earliest [tcl::mathfunc::min {*}$arrivals]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  puts [format "cts_post: flop arrivals %.1f to %.1f ps" $earliest $latest]
+  set targets {}
+  foreach iterm $macro_clock_pins {
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set nearest $earliest
+    foreach place $places {
+      lassign $place x y arrival
+      if {$arrival < $nearest + $macro_lead && (abs($x - $pin_x) + abs($y - $pin_y)) / $micron < $neighbour_distance} {
+        set nearest [expr {min($nearest, $arrival)}]
+      }
+    }
+    dict set targets $iterm [expr {max($nearest - $macro_lead, $latest - $skew_budget)}]
+  }
+  return $targets
+}
+puts [format "cts_post: %d macro clock pins, %d taps" [llength $macro_clock_pins] [dict size $taps]]
+set targets [macro_targets]
+
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set buffer_delay 25.0
-set wire_delay 0.3
-set distance_cost 0.1
-set tap_reach 100.0
-set sharing_cost 3.0
-set targets {}
 set buffers {}
 foreach iterm $macro_clock_pins {
   set inst [$iterm getInst]
   set pin_box [$iterm getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set neighbours {}
-  foreach place $flop_places {
-    lassign $place x y arrival
-    if {(abs($x - $pin_x) + abs($y - $pin_y)) / $micron < $neighbour_distance} {
-      lappend neighbours $arrival
-    }
-  }
-  set nearest [expr {[llength $neighbours] ? [tcl::mathfunc::min {*}$neighbours] : $flop_earliest}]
-  set target [expr {max($nearest - $macro_lead, $flop_latest - $skew_budget)}]
-  dict set targets $iterm $target
 
   # Buffer outside the macro's halo on its pin edge
   set macro_box [$inst getBBox]
@@ -105,80 +137,203 @@ foreach iterm $macro_clock_pins {
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  dict set buffers $iterm [list $buffer $buffer_delay]
+  dict set buffers $iterm $buffer
 }
 
-# A pin's arrival is predicted as the tap's arrival, the buffer's own delay and wire_delay for each um between tap and
-# buffer. Taps beyond tap_reach, or already feeding other macro buffers, are costly, because the added wire also
-# slows the flops on the tap. After each round the buffers' own delays and the taps' arrivals are measured again,
-# and every pin keeps the best tap it has had.
-set best_taps {}
-foreach round {1 2 3 4} {
-  set users {}
-  dict for {iterm entry} $buffers {
-    lassign $entry buffer delay
-    lassign [$buffer getLocation] x y
-    set best ""
-    set best_cost 1e9
-    dict for {name tap} $taps {
-      lassign $tap net driver arrival tap_x tap_y
-      set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / $micron}]
-      set predicted [expr {$arrival + $delay + $wire_delay * $distance}]
-      set shared [expr {[dict exists $users $name] ? [dict get $users $name] : 0}]
-      set cost [expr {abs($predicted - [dict get $targets $iterm]) + $distance_cost * $distance \
-                        + max(0.0, $distance - $tap_reach) + $sharing_cost * $shared}]
-      if {$cost < $best_cost} {
-        set best $name
-        set best_cost $cost
+# TAP BUFFERS AND REPEATERS
+# Each macro buffer is driven from a BUFx4 placed at a pin of its tap, so that the tap net only gains 0.5 fF and a
+# short stub, and through BUFx16f repeaters every repeater_step along the way. Hanging the macro buffers' wires of up
+# to 190 um on the taps themselves had slowed the flops of those nets by up to 35 ps, and a BUFx16f at the tap (2.3 fF)
+# still slowed the whole tree by 29 ps when it sat on the lightly loaded nets near the root. A repeater that lands on
+# a macro moves past it toward the tap. Repeaters every 80 um brought B's data macros 25 ps earlier than every 50 um,
+# with a third fewer cells.
+set tap_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set repeater_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set repeater_step 80.0
+set repeater_margin [expr {int(2 * $micron)}]
+
+proc clear_chain {buffer} {
+  set net [[$buffer findITerm A] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_macro_* [[$driver getInst] getName]]} {
+      break
+    }
+    set inst [$driver getInst]
+    set next [[$inst findITerm A] getNet]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+    }
+    odb::dbNet_destroy $net
+    odb::dbInst_destroy $inst
+    set net $next
+  }
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+}
+
+proc build_chain {buffer tap point_x point_y} {
+  foreach name {block micron tap_master repeater_master repeater_step repeater_margin macro_boxes} {
+    upvar 1 $name $name
+  }
+  lassign [$buffer getLocation] x y
+  set stage $buffer
+  set count 0
+  while {abs($point_x - $x) + abs($point_y - $y) > $repeater_step * $micron && $count < 6} {
+    set step [expr {int($repeater_step * $micron)}]
+    set vertical [expr {min(abs($point_y - $y), $step)}]
+    set y [expr {$y + ($point_y < $y ? -$vertical : $vertical)}]
+    set horizontal [expr {min(abs($point_x - $x), $step - $vertical)}]
+    set x [expr {$x + ($point_x < $x ? -$horizontal : $horizontal)}]
+    foreach box $macro_boxes {
+      if {$x > [$box xMin] - $repeater_margin - [$repeater_master getWidth] && $x < [$box xMax] + $repeater_margin &&
+          $y > [$box yMin] - $repeater_margin - [$repeater_master getHeight] && $y < [$box yMax] + $repeater_margin} {
+        if {$point_y < $y} {
+          set y [expr {[$box yMin] - $repeater_margin - [$repeater_master getHeight]}]
+        } elseif {$point_y > $y} {
+          set y [expr {[$box yMax] + $repeater_margin}]
+        } elseif {$point_x < $x} {
+          set x [expr {[$box xMin] - $repeater_margin - [$repeater_master getWidth]}]
+        } else {
+          set x [expr {[$box xMax] + $repeater_margin}]
+        }
       }
     }
-    dict incr users $best
-    set input [$buffer findITerm A]
-    set net [lindex [dict get $taps $best] 0]
-    if {[$input getNet] ne $net} {
-      $input disconnect
-      $input connect $net
+    set stage [add_stage $block $buffer $stage $repeater_master [incr count] $x $y]
+  }
+  set stage [add_stage $block $buffer $stage $tap_master tap $point_x $point_y]
+  [$stage findITerm A] connect $tap
+  return $stage
+}
+
+proc add_stage {block buffer stage master suffix x y} {
+  set inst [odb::dbInst_create $block $master [$buffer getName]_$suffix]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block [$inst getName]_out]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  [$stage findITerm A] connect $net
+  return $inst
+}
+
+# A pin's arrival is predicted as the arrival at the tap pin plus chain_fixed and chain_per_micron for each um to the
+# macro buffer, plus the pin's own error of the round before. The line is fitted again to the chains of every round,
+# and each pin keeps the best tap pin it has had. A tap already used by other macros costs sharing_cost more, to spread
+# the added loads over the tree, and distance_cost keeps the chains short, because their delay is not shared with the
+# flops' and takes its own share of the derate.
+set chain_fixed 60.0
+set chain_per_micron 0.5
+set distance_cost 0.05
+set sharing_cost 3.0
+set best_taps {}
+set residuals {}
+foreach round {1 2 3 4} {
+  set points {}
+  dict for {name net} $taps {
+    dict set points $name [tap_points $net]
+  }
+  set users {}
+  set chains {}
+  dict for {iterm buffer} $buffers {
+    clear_chain $buffer
+  }
+  dict for {iterm buffer} $buffers {
+    lassign [$buffer getLocation] x y
+    set residual [expr {[dict exists $residuals $iterm] ? [dict get $residuals $iterm] : 0.0}]
+    set best ""
+    set best_cost 1e9
+    dict for {name tap_pins} $points {
+      set shared [expr {[dict exists $users $name] ? [dict get $users $name] : 0}]
+      foreach point $tap_pins {
+        lassign $point inst tap_x tap_y arrival
+        if {[string match clkbuf_macro_* [$inst getName]]} {
+          continue
+        }
+        set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / $micron}]
+        set predicted [expr {$arrival + $chain_fixed + $chain_per_micron * $distance + $residual}]
+        set cost [expr {abs($predicted - [dict get $targets $iterm]) + $distance_cost * $distance \
+                          + $sharing_cost * $shared}]
+        if {$cost < $best_cost} {
+          set best [list $name $tap_x $tap_y $distance $arrival]
+          set best_cost $cost
+        }
+      }
     }
+    lassign $best name tap_x tap_y distance
+    dict incr users $name
+    set first [build_chain $buffer [dict get $taps $name] $tap_x $tap_y]
+    dict set chains $iterm [list $first $best]
   }
   estimate_parasitics -placement
+  set targets [macro_targets]
 
-  dict for {name tap} $taps {
-    lassign $tap net driver arrival tap_x tap_y
-    dict set taps $name [list $net $driver [get_property $driver arrival_max_rise] $tap_x $tap_y]
-  }
-  dict for {iterm entry} $buffers {
-    lassign $entry buffer delay
-    lassign [$buffer getLocation] x y
-    set name [[[$buffer findITerm A] getNet] getName]
-    lassign [dict get $taps $name] net driver tap_arrival tap_x tap_y
-    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / $micron}]
-    set pin_arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-    dict set buffers $iterm [list $buffer [expr {$pin_arrival - $tap_arrival - $wire_delay * $distance}]]
+  # Fit of chain delay against length
+  set n 0
+  set sum_d 0.0
+  set sum_t 0.0
+  set sum_dd 0.0
+  set sum_dt 0.0
+  dict for {iterm chain} $chains {
+    lassign $chain first choice
+    set distance [lindex $choice 3]
+    set pin_arrival [pin_arrival $iterm]
+    set delay [expr {$pin_arrival - [pin_arrival [$first findITerm A]]}]
+    incr n
+    set sum_d [expr {$sum_d + $distance}]
+    set sum_t [expr {$sum_t + $delay}]
+    set sum_dd [expr {$sum_dd + $distance * $distance}]
+    set sum_dt [expr {$sum_dt + $distance * $delay}]
     set error [expr {abs($pin_arrival - [dict get $targets $iterm])}]
     if {![dict exists $best_taps $iterm] || $error < [lindex [dict get $best_taps $iterm] 1]} {
-      dict set best_taps $iterm [list $net $error]
+      dict set best_taps $iterm [list $choice $error]
     }
   }
+  set spread [expr {$n * $sum_dd - $sum_d * $sum_d}]
+  if {$spread > 1e-6} {
+    set chain_per_micron [expr {max(0.0, ($n * $sum_dt - $sum_d * $sum_t) / $spread)}]
+  }
+  set chain_fixed [expr {($sum_t - $chain_per_micron * $sum_d) / $n}]
+  dict for {iterm chain} $chains {
+    lassign $chain first choice
+    lassign $choice name tap_x tap_y distance arrival
+    dict set residuals $iterm [expr {[pin_arrival $iterm] - $arrival - $chain_fixed - $chain_per_micron * $distance}]
+  }
+  puts [format "cts_post: round %d, chain delay %.1f ps + %.3f ps/um" $round $chain_fixed $chain_per_micron]
 }
 dict for {iterm entry} $best_taps {
-  set input [[lindex [dict get $buffers $iterm] 0] findITerm A]
-  if {[$input getNet] ne [lindex $entry 0]} {
-    $input disconnect
-    $input connect [lindex $entry 0]
-  }
+  set buffer [dict get $buffers $iterm]
+  clear_chain $buffer
+  lassign [lindex $entry 0] name tap_x tap_y distance arrival
+  dict set chains $iterm [list [build_chain $buffer [dict get $taps $name] $tap_x $tap_y] [lindex $entry 0]]
 }
 estimate_parasitics -placement
+set targets [macro_targets]
 
-dict for {iterm entry} $buffers {
-  lassign $entry buffer delay
-  set tap [[$buffer findITerm A] getNet]
-  set pin_arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-  lassign [dict get $taps [$tap getName]] net driver tap_arrival tap_x tap_y
-  lassign [$buffer getLocation] x y
-  puts [format "cts_post: %-45s tap %-26s at %6.1f, %5.1f um away, target %6.1f, arrival %6.1f" \
-          [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$tap getName] $tap_arrival \
-          [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / $micron}] [dict get $targets $iterm] $pin_arrival]
+set stages 0
+dict for {iterm chain} $chains {
+  lassign $chain first choice
+  lassign $choice name tap_x tap_y distance arrival
+  set input_arrival [pin_arrival [$first findITerm A]]
+  set pin_arrival [pin_arrival $iterm]
+  set count 0
+  set stage $first
+  while {$stage ne [dict get $buffers $iterm] && $count < 10} {
+    incr count
+    foreach load [[[$stage findITerm Y] getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        set stage [$load getInst]
+      }
+    }
+  }
+  incr stages $count
+  puts [format "cts_post: %-45s tap %-28s at %6.1f, %5.1f um, %d stages, target %6.1f, arrival %6.1f" \
+          [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $name $input_arrival $distance $count \
+          [dict get $targets $iterm] $pin_arrival]
 }
+puts "cts_post: $stages tap buffers and repeaters"
 
 # TIMING REPAIR
 # Port budgets count from the mean clock arrival once the tree exists, so the constraints are read again before repair.
