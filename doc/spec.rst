@@ -419,10 +419,34 @@ place-7 (flow variant fb1tree)          285 to 364   247 to 329   116.9     364.
 ======================================= ============ ============ ========= ============== =========
 
 Insertion fell by 29 ps, and the worst clock slew is now 57 ps at SS and 52 ps at TT, with no clock pin over 60 ps.
-The latest flop is now in B's line buffer at the joint, and the skew is set at both ends by macros. A's data macros
-come 38 ps before the earliest flop, and B's data macros are the latest macro pins, because their clock pins are at
-the top corners of the macros under the top edge, about 190 um from the nearest tap. The estimate misses the step's
-aim of about 320 ps and 65 ps, so the floor is still in the structure of the tree (see Known gaps).
+Without the macro taps the same tree reads 278 to 329 ps at its flops. Each macro buffer hung on its tap with a wire
+of up to 190 um, and the two data macros of B under the top edge shared a leaf of B's line buffer, so the taps made
+the latest flop and 29 ps of the flop spread.
+
+Each macro buffer is now driven from a BUFx4 placed at a pin of its tap, so the tap gains 0.5 fF and a short stub, and
+through BUFx16f repeaters every 80 um. The tap pin is chosen by the chain delay fitted over the rounds (about 68 ps
+plus 0.58 ps per um at SS), and the targets are set again after each round, because the chains also move the flops.
+On place-7 with the tree alone (run CTS-7):
+
+============================= ============ ============ ========= ============== ========= ==================
+Tree on place-7               Flops SS     Macro pins   Skew SS   Insertion SS   Flop      Skew, insertion
+                              (ps)         SS (ps)      (ps)      (ps)           spread    FF (ps)
+============================= ============ ============ ========= ============== ========= ==================
+macro buffers on the taps     285 to 364   247 to 329   116.9     364.1          79.3      82.0, 241.5
+BUFx4 at the tap, repeaters   286 to 335   252 to 280   83.3      334.9          49.2      58.4, 217.3
+============================= ============ ============ ========= ============== ========= ==================
+
+The insertion is within 350 ps in this estimate. The skew is 13 ps over the 70 ps of the target rule, because the
+chosen taps leave pins up to 15 ps off their targets, and B's data macros cannot be reached earlier than 278 ps even
+from the port buffer's net. The flop spread of about 50 ps comes from whole gate groups that the builder balances in
+steps of one buffer level (the lockstep evict delay gate and B's T-stage gate early, the lockstep stage-1 read gate
+and A's line-buffer read gate late). Moving those gates to other taps did not reduce it (see the run record).
+
+The clock table's placement estimate uses the platform's clock wire, 51 ohm/um, and reads 50 to 100 ps later than
+the M5 estimate. On route-4's database the M5 estimate followed the sign-off extraction within 8 ps on average at the
+flops and 16 ps at the macro pins, while the platform's wire put the macro pins 97 ps late. Route-4's clock nets were
+routed mostly on M2 to M5. Closure therefore uses the M5 estimate, and the clock table's figure counts only on the
+extraction.
 
 Skew and macro offset
 ---------------------
@@ -1001,7 +1025,8 @@ Known gaps
 * The clock tree misses the insertion limit of 350 ps and the skew limit of 80 ps (see Clock tree). On route-4's
   sign-off extraction the clock table reads 398.4 ps and 138.8 ps at SS, 272.4 ps and 96.1 ps at FF, and 41 clock pins
   of cache B's T stage see up to 113 ps of slew at TT against 60 ps. With B's pipeline at the joint (place-7) the slew
-  is within 60 ps and the estimated insertion 29 ps lower, but the estimate still reads 364.1 ps and 116.9 ps at SS.
+  is within 60 ps. With the macro taps driven through repeaters (CTS-7) the estimate reads 334.9 ps and 83.3 ps at
+  SS, the skew set by macro pins up to 15 ps off their targets and a flop spread of about 50 ps.
 * Place-7 misses setup with ideal clocks by 5.2 ps on four endpoints, the fill write data from B's line buffer to the
   top of B's data macros 0 and 1, which are now about 40 um further from the joint.
 * The power grid dropped 13.2% on VDD and 31.3% on VSS at cache A's tag macros against 2.5%, and its via stacks from

@@ -152,6 +152,16 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
      - -
      - -
      - 55.6%
+   * - cts-7
+     - 7f473e6 on place-7's placement
+     - clock tree alone on a copy, no repair: 334.9 ps insertion, 83.3 ps skew (M5 estimate)
+     - -72.9
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - ci-dry-4
      - 8e4191a
      - placement, CI passed in 49.5 minutes on a loaded machine (exit 0)
@@ -196,4 +206,6 @@ Records
 * ``signoff_r4.rst``: the first whole sign-off run, on route-4, and the ECO stage's stop.
 * ``own_checks_bad_inputs.rst``: the own sign-off scripts on a test tree and on bad inputs.
 * ``place_7.rst``: region B re-planned so that no pipeline bank spans the left arm, and the tree on that placement.
+* ``cts_7.rst``: the macro clock taps driven through repeaters, the flop spread by gate, and which placement estimate
+  of the clock follows the extraction.
 * ``handoff_r4.rst``: the hand-off views and the clock-arrival table from route-4, and the gaps fixed in the views.
