@@ -426,21 +426,22 @@ the latest flop and 29 ps of the flop spread.
 Each macro buffer is now driven from a BUFx4 placed at a pin of its tap, so the tap gains 0.5 fF and a short stub, and
 through BUFx16f repeaters every 80 um. The tap pin is chosen by the chain delay fitted over the rounds (about 68 ps
 plus 0.58 ps per um at SS), and the targets are set again after each round, because the chains also move the flops.
-On place-7 with the tree alone (run CTS-7):
+With the tree alone (run CTS-7):
 
 ============================= ============ ============ ========= ============== ========= ==================
-Tree on place-7               Flops SS     Macro pins   Skew SS   Insertion SS   Flop      Skew, insertion
+Tree                          Flops SS     Macro pins   Skew SS   Insertion SS   Flop      Skew, insertion
                               (ps)         SS (ps)      (ps)      (ps)           spread    FF (ps)
 ============================= ============ ============ ========= ============== ========= ==================
-macro buffers on the taps     285 to 364   247 to 329   116.9     364.1          79.3      82.0, 241.5
-BUFx4 at the tap, repeaters   286 to 335   252 to 280   83.3      334.9          49.2      58.4, 217.3
+place-7, buffers on the taps  285 to 364   247 to 329   116.9     364.1          79.3      82.0, 241.5
+place-7, through repeaters    286 to 335   252 to 280   83.3      334.9          49.2      58.4, 217.3
+route-5, through repeaters    291 to 335   256 to 271   78.3      334.6          43.8      58.9, 219.2
 ============================= ============ ============ ========= ============== ========= ==================
 
-The insertion is within 350 ps in this estimate. The skew is 13 ps over the 70 ps of the target rule, because the
-chosen taps leave pins up to 15 ps off their targets, and B's data macros cannot be reached earlier than 278 ps even
+The insertion is within 350 ps in this estimate. On place-7 the skew is 13 ps over the 70 ps of the target rule, because
+the chosen taps leave pins up to 15 ps off their targets, and B's data macros cannot be reached earlier than 278 ps even
 from the port buffer's net. The flop spread of about 50 ps comes from whole gate groups that the builder balances in
-steps of one buffer level (the lockstep evict delay gate and B's T-stage gate early, the lockstep stage-1 read gate
-and A's line-buffer read gate late). Moving those gates to other taps did not reduce it (see the run record).
+steps of one buffer level (the lockstep evict delay gate and B's T-stage gate early, the lockstep stage-1 read gate and
+A's line-buffer read gate late). Moving those gates to other taps did not reduce it (see the run record).
 
 The clock table's placement estimate uses the platform's clock wire, 51 ohm/um, and reads 50 to 100 ps later than
 the M5 estimate. On route-4's database the M5 estimate followed the sign-off extraction within 8 ps on average at the

@@ -98,6 +98,38 @@ Two fixes were tried on the tree without the macros. Neither is in the flow.
 * A cluster diameter of 30 um in place of the builder's own choice of 50 um left the earliest and latest flop exactly
   where they were (278.1 and 328.7 ps), with 223 fewer clock buffers.
 
+The whole flow step
+-------------------
+
+The flow's CTS step with this hook and its timing repair ran on place-7 as flow variant fb1cts on two threads in
+15 minutes, 7 of them in the hook. Repair ended at +4.0 ps of setup slack and inserted 1,333 hold buffers for 1,051
+endpoints, and detailed placement legalized everything. The legalized tree measures as the tree alone:
+
+.. code-block:: text
+
+   SUM: flops 12053 286.0 / p50 310.2 / 335.1 (spread 49.1), macro pins 32 251.0 / 279.3, SKEW 84.1 INSERTION 335.1
+   SUM: clock buffers 1167 (delay 17); ICG ENA 34, worst setup slack 32.2, 0 negative; WNS 3.7
+
+At FF it reads 59.0 ps of skew and 217.4 ps of insertion.
+
+Route-5's placement
+-------------------
+
+The same tree and hook were built alone on route-5's placement (flow variant r5tree, placed from the new RTL):
+
+============================= ============== ============== ========= ============== ==================
+Tree alone on route-5         Flops SS (ps)  Macro pins     Skew SS   Insertion SS   Skew, insertion
+                                             SS (ps)        (ps)      (ps)           FF (ps)
+============================= ============== ============== ========= ============== ==================
+without the macros            284.8 to 329.9 -              -         329.9          -
+with the macro taps           290.8 to 334.6 256.3 to 271.0 78.3      334.6          58.9, 219.2
+============================= ============== ============== ========= ============== ==================
+
+The tree of route-5 fails setup at the enables of B's pipeline row gates by up to 229.7 ps at SS before repair.
+The path runs from ``u_cache_b.u_pipe.d_slice_select[15]`` (clocked at 301.6 ps) through about 1,280 ps of logic
+and wire to ``u_cache_b.u_pipe.g_row[0].u_gate_row.u_icg/ENA``, whose gate is clocked at 165 ps, near the top of its
+own branch. On place-7 the worst gate enable was -72.9 ps, which repair closed.
+
 What was not run
 ----------------
 
