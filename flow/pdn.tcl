@@ -5,20 +5,24 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 and M2, sparse M5 and M6 straps, sparse M7 straps, and an M8 and M9 mesh that carries the block pins.
+# Rails on M1 and M2, M5 and M6 straps, M7 straps, and an M8 and M9 mesh that carries the block pins.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.0
+
+# The rails are the weakest part of the grid under dense logic, and their drop grows with the square of the distance
+# between M5 taps, so the M5 straps stand 3.6 um apart, and they are 0.216 um wide to hold more cuts in each stack.
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 3.6 -offset 2.0
 
 set m6_pitch 5.4
 set m6_width 0.16
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset 5.4
 
 # Every M6 strap reaches the mesh through the M7 straps that cross it, wherever the macros cut the M5 straps. One M7
-# pair lies under every second M9 pair. M8 and M9 carry no signals, so their pitch costs no tracks.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.656 -pitch 21.6 -offset 4.528
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
+# pair lies under every M9 pair, so a full M7 strap of each net crosses every tag and data macro. M8 and M9 carry no
+# signals, so their pitch costs no tracks.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.656 -pitch 10.8 -offset 4.528
+add_pdn_stripe -grid core -layer M8 -width 1.2 -spacing 1.5 -pitch 5.4 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
