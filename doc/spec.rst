@@ -640,12 +640,32 @@ M5 (0.048 um) or 5 tracks of M7 (0.064 um) per pin.
 Layers and power
 ----------------
 
-Signals route on M1 to M7. The grid has M1 and M2 rails, sparse M5 and M6 straps, vertical M7 straps of 0.544 um
-(one pair every 21.6 um, 6.5% of the M7 tracks), and an M8 and M9 mesh at a pitch of 10.8 um that carries the block's
-supply pins. Every M6 strap is joined to each M7 strap that it crosses, and the M7 straps to the M8 straps, so that
-the grid needs no via stacks through a signal layer. Every macro is strapped on M5. The static drop must stay within 2.5% per rail with the macro powers
-of the requirements (3.0 mW per data macro, 1.0 mW per check macro, 0.5 mW per tag macro, 36 mW for all 24) and the cell
-power of the workload run.
+Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps, vertical M7 straps, and an M8 and M9 mesh
+that carries the block's supply pins. Every M6 strap is joined to each M7 strap that it crosses, and the M7 straps to
+the M8 straps, so that the grid needs no via stacks through a signal layer. The rails reach M5 through stacks at every
+crossing. The static drop must stay within 2.5% per rail (17.5 mV) with the macro powers of the requirements (3.0 mW per
+data macro, 1.0 mW per check macro, 0.5 mW per tag macro, 36 mW for all 24) and the cell power of the workload run.
+
+===== ========== ========= ======================= ===============================================
+Layer Direction  Width     Pitch of a VDD/VSS pair Signal tracks taken
+===== ========== ========= ======================= ===============================================
+M1    horizontal 0.018 um  rails, 0.54 um per net  cell rails
+M2    horizontal 0.018 um  rails, 0.54 um per net  one track at each row edge
+M5    vertical   0.216 um  3.6 um                  18.7% of M5, and about 14% of M3 under the stacks
+M6    horizontal 0.288 um  5.4 um                  15.4%
+M7    vertical   0.288 um  5.4 um                  16.6%
+M8    horizontal 1.2 um    5.4 um                  no signals
+M9    vertical   1.6 um    10.8 um                 no signals, block pins
+===== ========== ========= ======================= ===============================================
+
+The sizes follow from where the drop lies. Under dense logic the rails carry a cell's current to the nearest stack,
+and their drop grows with the square of the M5 pitch. A 6 um tag macro is crossed by one M6 strap of each net, which
+must reach an M7 strap over the macro, so the M7 pitch plus one strap (5.69 um) stays below the width of the narrowest
+macro (8.36 um). The M6 runs to M7 are then 2.7 um at most. The grid depends on no cell or macro position.
+
+Every macro gets its own M5 straps (0.12 um, 2.7 um pitch) across its M4 supply rails, joined to the M6 straps above.
+Any macro at least 5.69 um high (the M6 pitch plus one strap) is crossed by a full M6 strap of each net, and the grid
+script stops with an error for a lower one.
 
 Scan
 ====
@@ -963,9 +983,9 @@ Known gaps
   sign-off extraction the clock table reads 398.4 ps and 138.8 ps at SS, 272.4 ps and 96.1 ps at FF, and 41 clock pins
   of cache B's T stage see up to 113 ps of slew at TT against 60 ps.
 * The power grid dropped 13.2% on VDD and 31.3% on VSS at cache A's tag macros against 2.5%, and its via stacks from
-  M5 to the M8 straps broke M6.W.2 and V7.M7.EN.1 (route-4). The M7 straps replace those stacks. On place-6 they
-  bring the estimated drop to 9.6% on VDD and 11.3% on VSS, still over the limit, at the tag macros and in the dense
-  logic below the inner corner (see the grid run record).
+  M5 to the M8 straps broke M6.W.2 and V7.M7.EN.1 (route-4). The grid of Layers and power replaces it. The flow's
+  estimate reads 1.80% on VDD and 2.15% on VSS on place-6, and 2.02% and 2.21% on place-7, but the grid has not
+  been routed, and it takes more signal tracks on M3, M5, M6 and M7 than route-4's did (see the grid run records).
 * The rtl check paired registers wrongly on route-4's netlist, because synthesis named the flops of widened register
   arrays after the widened words. Synthesis now names them after the RTL's word and bit. The check passed on netlists
   renamed so, but no layout of the renamed synthesis has been routed yet.

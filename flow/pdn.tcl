@@ -14,14 +14,15 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # between M5 taps, so the M5 straps stand 3.6 um apart, and they are 0.216 um wide to hold more cuts in each stack.
 add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 3.6 -offset 2.0
 
+# Every cell's and every tag macro's current crosses M6 to the nearest M7 strap, so the M6 straps are 0.288 um wide.
 set m6_pitch 5.4
-set m6_width 0.16
+set m6_width 0.288
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset 5.4
 
-# Every M6 strap reaches the mesh through the M7 straps that cross it, wherever the macros cut the M5 straps. One M7
-# pair lies under every M9 pair, so a full M7 strap of each net crosses every tag and data macro. M8 and M9 carry no
-# signals, so their pitch costs no tracks.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.656 -pitch 10.8 -offset 4.528
+# Every M6 strap reaches the mesh through the M7 straps that cross it, wherever the macros cut the M5 straps. The M7
+# pairs stand 5.4 um apart, which keeps the M6 runs short and puts a full M7 strap of each net over every macro.
+# M8 and M9 carry no signals, so their pitch costs no tracks.
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 4.656
 add_pdn_stripe -grid core -layer M8 -width 1.2 -spacing 1.5 -pitch 5.4 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}

@@ -180,6 +180,8 @@ Records
 * ``ci_dry_run.rst``: the first clean CI run at ``LINE_BUFFERS`` 2, and the power grid fault it found.
 * ``ci_dry_run_2.rst``: the CI run that passed, and the set-index paths that its placement missed.
 * ``grid_fix.rst``: the power grid change that connects every macro wherever it stands.
+* ``grid_2.rst``: M7 straps in place of the via stacks from M5 to M8, and the flow's drop estimate.
+* ``grid_3.rst``: the drop split by layer, and the grid sized from it.
 * ``route_r1.rst``: the first run past placement, why the stock clock tree was dropped, and timing at global route.
 * ``place_3.rst``: the one-hot state read and its placement.
 * ``route_r4.rst``: the clock tree study, route-3's stop, route-4 to GDS, and the hold buffers on shift hops.

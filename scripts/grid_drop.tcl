@@ -64,11 +64,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # DROP
-# Each net is fed at its block pins on M9.
+# Each net is fed at its block pins on M9. The network goes out as SPICE too, for scripts/grid_layers.py.
 set_pdnsim_net_voltage -net VDD -voltage 0.7
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 foreach net {VDD VSS} {
   analyze_power_grid -net $net -error_file $output/$net.error.rpt -voltage_file $output/$net.voltage.csv
+  write_pg_spice -net $net $output/$net.sp
 }
 if {$failed} {
   error "supply grid has an open net"

@@ -64,7 +64,9 @@ Open (the misses stand in `signoff/pending`):
 - The clock tree. The five B pipeline gates drive flops both at the joint and in the top band of region B, so their
   subtrees span about 300 um, and the builder pads the rest of the tree to them. Four structures were tried and none
   beat the builder's tree (specification, Clock tree); the next step is a gate for each group of a bank.
-- Static IR drop and DRC markers in the power grid, both not yet diagnosed past their places.
+- Static IR drop. The drop was split by layer and the grid rebuilt where it lay (`runs/grid_3.rst`). The flow's
+  estimate reads 1.80% on VDD and 2.15% on VSS on place-6, and 2.02% and 2.21% on place-7, but the grid takes more
+  signal tracks and has not been routed or signed off.
 - The rtl check: the synthesis fix for the names of widened register arrays (bc3d4e6) came after route-4.
 - Route-4's detailed routing took three hours. Most of its 8,486 hold buffers sat on shift hops between clock gates;
   the chains now follow one gate at a time (3a6b17b), from the next full run on.
