@@ -33,8 +33,8 @@ comes close behind. Drops in mV, for the worst tag macro pin and the worst cell 
   M7 strap there to reach it.
 * In the logic, the M2 rails take 16 and 33 mV over the 3.5 and 6 um to the nearest M2 to M5 stack, and the stack, the
   M5 strap and the M6 strap take most of the rest. The cells there draw up to 40 uW/um2 in a 5.4 um square, 13 times
-  the block's mean, mostly XNOR gates and buffers.
-* M8, M9 and their vias hold under 1 mV everywhere.
+  the mean over the cells' area, mostly XNOR gates and buffers.
+* M8, M9 and their vias hold under 1 mV on every walk.
 
 Changes
 -------
@@ -49,13 +49,13 @@ stand.
   so a tag macro's M6 strap reaches M7 over the macro, and no M6 run is longer than 2.7 um.
 * M8 at 5.4 um, 1.2 um wide with 1.5 um spacing (was 10.8 um, 1.6 and 1.6 um), to shorten the M7 run to M8. M8 holds
   no signals.
-* M6 straps 0.288 um wide (was 0.16 um), for the M6 runs and the M5 to M6 vias, which held 5.6 to 8.2 mV at every
-  worst pin once the M5, M7 and M8 changes were in.
+* M6 straps 0.288 um wide (was 0.16 um), for the M6 runs and the M5 to M6 vias. With the M5 and M8 changes and M7
+  pairs of 0.544 um at 10.8 um, these two still held 5.6 to 8.2 mV at every worst pin.
 
 The macro grid and the M9 mesh are unchanged. We got there in steps, each run on place-6 with the same power and
-resistances. The steps before the last three ran from a copy of the grid script with the sizes as parameters and
-without the placement parasitics, which leaves the cells 6% less current (346 against 367 mA on VDD), so they read a
-little low where a cell pin is the worst. The last three ran ``scripts/grid_drop.tcl`` on the committed grid.
+resistances. The first row and the last two below ran ``scripts/grid_drop.tcl``. The others ran from a copy of it with
+the sizes as parameters and without the placement parasitics, which leaves the cells 6% less current (346 against
+367 mA on VDD), so they read a little low where a cell pin is the worst.
 
 .. list-table::
    :header-rows: 1
@@ -117,7 +117,8 @@ little low where a cell pin is the worst. The last three ran ``scripts/grid_drop
      - 15.5 mV (2.21%)
 
 On place-7 the grid with M7 at 10.8 um read exactly the limit on VSS, at a cell at (120.0, 26.5) um whose M6 run to
-the M7 strap took 5.6 mV. M7 at 5.4 um shortens every M6 run to 2.7 um at most, which took that pin to 15.5 mV. It is still the worst pin of VSS there.
+the M7 strap took 5.6 mV. M7 at 5.4 um shortens every M6 run to 2.7 um at most, which took that pin to 15.5 mV. It is
+still the worst pin of VSS there.
 
 The chosen grid, split as before, at the worst pin of each net and at its worst macro pin:
 
@@ -136,8 +137,13 @@ The chosen grid, split as before, at the worst pin of each net and at its worst 
 The worst pins are now cells at the hot spots, where the M2 rail takes 6 to 7 mV over at most 1.8 um to a stack.
 On place-6 the worst VSS pin sits on the first row above cache B's data macros. That row's VSS rail lies on the edge of
 the macros' 1 um halo, where the M5 straps end, so it has no stack over the macros' width, and its M2 takes 13 mV.
-The M4 figure at the macros is the macro's own supply pins. The analysis feeds each macro's current at the
-middle of each of its M4 rails, so part of it would be there under any grid.
+The M4 figure at the macros is the macro's own supply pins. The analysis feeds each macro's current at the middle of
+each of its M4 rails, so part of it would be there under any grid.
+
+A macro grid halo of 0.5 um in place of 1.0 um lets the core's M5 straps reach that first rail. It read 12.6 and 14.8
+mV on place-6 (variant g5) and 14.1 and 14.8 mV on place-7 (variant p9), with six more PDN-0195 warnings (pdngen
+dropping M5 to M6 vias near cache A's macros). We did not take it, because it brings the core's M5 straps to within
+0.5 um of the macros' pin edges, and its DRC was not run.
 
 Tracks
 ------
@@ -166,9 +172,9 @@ of its centre. Counted so, per pair of straps:
 
 The stacks' M3 pads are 0.18 to 0.2 um wide and sit on every rail of their net, so a vertical M3 wire cannot pass
 under an M5 strap. The M4 pads sit on the rail lines, which the old straps cut every 10.8 um and the new ones every
-3.6 um. Route-4 used
-23.6% of the routing resources with no layer over 37%, but its overflow in route-1 stood beside the M5 straps near the
-bottom-edge pins, and the new straps are three times as many. Whether the next routing closes is not known.
+3.6 um. Route-4 used 23.6% of the routing resources with no layer over 37%, but route-1's overflow stood beside the
+M5 straps near the bottom-edge pins, and the new straps are three times as many. Whether the next routing closes is
+not known.
 
 The estimate's power
 --------------------
@@ -210,7 +216,9 @@ Not run
 
 * No routing with the new grid. The track counts above are counted, not routed.
 * The routed database's clock tree, hold buffers and workload activity will move the hot spots. The estimate's cell
-  power is STA's with default activity, which puts 40 uW/um2 on the compare logic.
-* Region B's new macro places were not run. The grid depends on no position, but the drop at the new places is not
-  known.
-* The DRC ran on the place-6 database with the grid rebuilt, on M2 to M9 and V2 to V8, not on a routed layout.
+  power is STA's with default activity, which puts 40 uW/um2 on a few XNOR and buffer clusters.
+* Place-7 was taken from the flow variant of that run (fb1) as placed, with its own grid replaced. Its drop is an
+  estimate like place-6's.
+* The DRC ran on the place-6 database with the grid rebuilt, on M2 to M9 and V2 to V8, not on a routed layout, and
+  not on place-7.
+* No sign-off run. The remaining margin is 2.0 mV on VSS on place-7.
