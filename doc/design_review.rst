@@ -150,3 +150,130 @@ in the run records.
        first beat arrives, and waits only after that.
      - ``model/ace_messages.m``, ``model/pipeline.m``, cases ``second5_snoop_before_the_fill_data``,
        ``model_snoop_meets_fill_without_data`` and ``model_snoop_after_fill_data``
+
+Review of the first whole sign-off run
+--------------------------------------
+
+The first whole sign-off run, on route-4, was read against the plan: the layout picture, the run records, the pending
+list, the constraints and the flow scripts. Its nine findings are rows 14 to 22. Row 14 changed the floorplan, so the
+new floorplan and clock plan of region B went through a second independent review, with only the requirements and
+that plan in hand. Its faults are rows B1 to B7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - Cache B's T stage sat in the top band beside its tag and check macros and the rest of B at the joint, so B's
+       five pipeline gates drove flops about 300 um apart. The builder padded the register tree to them, and the clock
+       table read 138.8 ps of skew and 398.4 ps of insertion at SS.
+     - serious
+     - B's data macros stand under the top edge, its tag and check macros in one band below them, and all of B's
+       logic at the joint. The gate boxes shrank from up to 247 um to 47 to 128 um (half-perimeter).
+     - floorplan check in CI (region B rules), place-7, route-5
+   * - 15
+     - The grid had no supply path through the macro columns. M6 and M8 both run horizontally and M7 carried no
+       supply, so M6 reached the mesh only through M5-to-M8 stacks, and where a macro column cut the M5 straps the M6
+       straps were fed from the column's ends. Static drop read 13.2% on VDD and 31.3% on VSS, and the stacks broke
+       M6.W.2 and V7.M7.EN.1.
+     - serious
+     - Vertical M7 straps join every M6 strap to the M8 mesh, and the M5-to-M8 stacks are gone (route-5's grid; the
+       drop estimate on place-6 fell to 9.6% and 11.3%). The drop was then split by layer, and the M5 straps, M6
+       straps, M7 pairs and M8 straps were made denser or wider where it lay. The estimate reads 2.02% and 2.21% on
+       place-7, at the cost of signal tracks on M5 to M7.
+     - grid run records, sign-off ir and drc on route-5 (first grid), the next full run (second grid)
+   * - 16
+     - The flow's timing did not predict sign-off's: -16.4 ps at global route against -61.5 ps signed off.
+     - serious
+     - The extraction is the same. The gap is the optimism of the wire estimates that repair works from (up to
+       149 ps at the repair after the tree, 71 ps at global route), so those repairs now keep margins of 50 and 70 ps.
+     - timing correlation record, route-5
+   * - 17
+     - The D stage's way select drove 43 loads through one BUFx5, and the worst setup path ran from it through the
+       syndrome to ``rsp_error``.
+     - serious
+     - The select is registered once per 16-bit slice of the row (18 loads each), kept apart from register merging.
+     - bench (all runs), route-5
+   * - 18
+     - Hold missed on scan inputs at every corner (-19.1 ps at FF). The repair at global route stalled on one hop,
+       and the others lost 11 to 18 ps to extraction against a margin of 10 ps.
+     - serious
+     - A hold-only pass follows the repair at global route, with a margin of 20 ps. The flow already times the shift
+       paths, since it leaves ``scan_en`` free.
+     - timing correlation record, route-5
+   * - 19
+     - 40 pins missed the slew limit at SS (worst 384 ps), on nine nets, and six scan ports had no buffer.
+     - minor
+     - Slew is repaired to 65% of the limit, since extraction read up to 1.55 times the global-route slew. The stitch
+       buffers every scan port.
+     - route-5 (sign-off electrical)
+   * - 20
+     - The ECO stage never repaired a database: ``repair_timing`` stopped with RSZ-0074 on the routed database.
+     - serious
+     - Setup is repaired by sizing and threshold swaps alone, which need no new nets, and hold by buffers with an
+       incremental route.
+     - ECO run record
+   * - 21
+     - The rtl check's register pairing and the mode-change figure of 1,090 cycles had not been through a layout.
+     - minor
+     - Route-5 carries both.
+     - route-5 (sign-off rtl, bench)
+   * - 22
+     - Two mutants that a test can reach survived.
+     - minor
+     - Two tests: a core reset pulse that spans no clock edge during a stream of hits, and busy sets 59 and 61 left
+       for the end of the walk with the order of its WriteBacks checked.
+     - ``+test=reset_core``, ``+test=mode``, mutants in CI
+   * - B1
+     - B's data macros, upright under the top edge, have their clock pins at their top corners, about 310 um from the
+       clock port, further than any other sink. Fed from a tap at the joint over 190 um of wire, they arrived at
+       329 ps and set the insertion delay.
+     - serious
+     - Turning them upside down (proposed by the review) brought the read data pins to the top, and the D stage then
+       missed by 170 ps at placement (place-8), so they stay upright. Each macro clock pin is driven from its tap
+       through repeaters every 80 um instead.
+     - place-8, clock tree record CTS-7, route-5
+   * - B2
+     - The rule that aims each macro 40 ps before the earliest flop near it cannot hold with a flop spread of 79 ps
+       inside an 80 ps skew limit, and B's data macros have no flop within 50 um.
+     - serious
+     - The targets are set again after each round of repeaters, and no target falls below the latest flop less 70 ps.
+       The rule keeps the skew at 70 ps or more, so it is the next change if the extracted skew misses.
+     - CTS-7, route-5 clock table
+   * - B3
+     - The flops alone missed both clock limits on place-7 (latest 364.1 ps, spread 79.3 ps).
+     - serious
+     - Without the macro taps the same tree reads 278 to 329 ps at its flops: the long tap wires set the latest flop.
+       With repeaters the flops read 286 to 335 ps. Two changes aimed at the remaining spread did not help.
+     - CTS-7
+   * - B4
+     - The plan did not say on which wire resistance its clock figures rest.
+     - minor
+     - The M5 estimate matched route-4's extraction within 8 ps at the flops and 16 ps at the macros. The platform's
+       clock wire put the macro pins 97 ps late. Closure uses the M5 estimate, and the clock table only on an
+       extraction.
+     - CTS-7
+   * - B5
+     - The core B output budget counted only the wire. The launch clock latency and clock-to-output come out of the
+       775 ps, which leaves about 290 ps for wires up to 206 um from the response registers to the pins.
+     - minor
+     - Checked by sign-off's port budgets on route-5. If they miss, the response registers get a placement region
+       under the pin span.
+     - route-5 (sign-off slack, ports)
+   * - B6
+     - A clock buffer placed 3 um outside the pin edge of a tag or check macro lands on the facing macro's keep-out in
+       a 4 um channel.
+     - minor
+     - The repeaters and buffers are legalized by the detailed placer, which keeps them out of the keep-out rings.
+     - placement check on route-5
+   * - B7
+     - No hold figure at FF was given, and the macros' input hold is 58 ps with the 10% derate, not 55 ps.
+     - minor
+     - FF hold is repaired and reported at every stage. The 58 ps was not confirmed from the Liberty and the
+       derates, so the macro hold is judged on sign-off's timing, not on the plan's figure.
+     - route-5 (sign-off hold at FF)
