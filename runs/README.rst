@@ -203,6 +203,27 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
      - 153 markers (M6.W.2, V7.M7.EN.1)
      - 9,942
      - 56.8%
+   * - place-8
+     - df73618 and 5861f5d (slice copies of the row select, M7 straps, region B's data macros upside down)
+     - placement; D stage misses by 170 ps, so the macros stay upright
+     - -170.2
+     - -33.88
+     - -
+     - -
+     - -
+     - -
+     - 55.6%
+   * - ci-dry-7
+     - 30d6f2e
+     - placement, CI passed in 24.6 minutes beside route-5's clock tree and global route (exit 0); bench 15 of 15,
+       lines 99.41%, branches 99.29%, mutants 28 of 30 and 20 of 20
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 55.6%
 
 Records
 =======
@@ -222,6 +243,7 @@ Records
   and hold buffers.
 * ``own_checks_bad_inputs.rst``: the own sign-off scripts on a test tree and on bad inputs.
 * ``place_7.rst``: region B re-planned so that no pipeline bank spans the left arm, and the tree on that placement.
+* ``place_8.rst``: region B's data macros upside down, and the D stage's cost at placement.
 * ``cts_7.rst``: the macro clock taps driven through repeaters, the flop spread by gate, and which placement estimate
   of the clock follows the extraction.
 * ``handoff_r4.rst``: the hand-off views and the clock-arrival table from route-4, and the gaps fixed in the views.
