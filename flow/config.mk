@@ -76,9 +76,11 @@ export CTS_HOLD_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 # Margins of the repair at global route, in ps, which grt_pre.tcl hands to the stock stage. Global-route parasitics
-# read setup up to 71 ps and fast-corner hold up to 21 ps better than the routed extraction on route-4.
+# read setup up to 71 ps and fast-corner hold up to 21 ps better than the routed extraction on route-4. A hold margin
+# of 20 ps put 8,787 endpoints of route-5 under target and added about one buffer per endpoint, so hold keeps 10 ps
+# here and the ECO stage mends the few endpoints that extraction moves further.
 export GRT_SETUP_MARGIN = 70
-export GRT_HOLD_MARGIN = 20
+export GRT_HOLD_MARGIN = 10
 # Slew is repaired to 65% of the limit, because the routed extraction read up to 1.55 times the global-route slew
 # on route-4's nets over the limit.
 export SLEW_MARGIN = 35
