@@ -224,6 +224,37 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
      - -
      - -
      - 55.6%
+   * - ci-dry-8
+     - a3a6acb (the denser grid of grid_3.rst)
+     - placement, CI passed in 33.1 minutes beside route-5's detailed route on twelve threads (exit 0); bench 15 of 15,
+       coverage and mutants passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - place-9
+     - df73618, 5861f5d, region B upright (route-5's placement, variant r5u)
+     - placement, checks clean
+     - -64.2
+     - -0.47
+     - -
+     - -
+     - -
+     - -
+     - 55.6%
+   * - route-5
+     - a3a6acb (global placement before 83a232a's slew margin)
+     - global route: no overflow; tree estimate at SS 76.1 ps skew, 333.1 ps insertion; 1,787 hold buffers
+     - +55.0
+     - 0
+     - +10.0
+     - 0
+     - -
+     - 10,244
+     - -
 
 Records
 =======
@@ -243,6 +274,7 @@ Records
   and hold buffers.
 * ``own_checks_bad_inputs.rst``: the own sign-off scripts on a test tree and on bad inputs.
 * ``place_7.rst``: region B re-planned so that no pipeline bank spans the left arm, and the tree on that placement.
+* ``route_r5.rst``: route-5, the first full run with region B at the joint, and its global route.
 * ``place_8.rst``: region B's data macros upside down, and the D stage's cost at placement.
 * ``cts_7.rst``: the macro clock taps driven through repeaters, the flop spread by gate, and which placement estimate
   of the clock follows the extraction.
