@@ -1040,21 +1040,21 @@ Known gaps
 * ``bresp`` is not checked, so a failed WriteBack is not reported.
 * The mode walk's state read was the worst placed path at SS in place-3 (-64.5 ps with ideal clocks). With the walk
   beside the drain, place-6 meets every path with ideal clocks (+25.2 ps).
-* Route-4, the only routed layout so far (RTL 7522606), misses setup by 61.5 ps at SS on the D stage's syndrome paths
-  to ``rsp_error``, with 35 ps of clock skew against them, and misses hold on scan inputs by up to 19.1 ps at FF. The
-  ECO stage repairs both before routing (+5.0 ps of setup at SS and +10.0 ps of hold at FF in its own session), but its
-  detailed route of the changed nets has not yet run to the end.
-* The clock tree misses the insertion limit of 350 ps and the skew limit of 80 ps (see Clock tree). On route-4's
-  sign-off extraction the clock table reads 398.4 ps and 138.8 ps at SS, 272.4 ps and 96.1 ps at FF, and 41 clock pins
-  of cache B's T stage see up to 113 ps of slew at TT against 60 ps. With B's pipeline at the joint (place-7) the slew
-  is within 60 ps. With the macro taps driven through repeaters (CTS-7) the estimate reads 334.9 ps and 83.3 ps at
-  SS, the skew set by macro pins up to 15 ps off their targets and a flop spread of about 50 ps.
-* Place-7 misses setup with ideal clocks by 5.2 ps on four endpoints, the fill write data from B's line buffer to the
-  top of B's data macros 0 and 1, which are now about 40 um further from the joint.
+* Route-4 (RTL 7522606), the only layout signed off so far, misses setup by 61.5 ps at SS on the D stage's syndrome
+  paths to ``rsp_error``, with 35 ps of clock skew against them, and misses hold on scan inputs by up to 19.1 ps at FF.
+  The ECO stage repairs both before routing (+5.0 ps of setup at SS and +10.0 ps of hold at FF in its own session),
+  but its detailed route of the changed nets has not yet run to the end.
+* The clock tree missed the insertion limit of 350 ps and the skew limit of 80 ps on route-4's sign-off extraction
+  (398.4 ps and 138.8 ps at SS, 272.4 ps and 96.1 ps at FF), and 41 clock pins of cache B's T stage saw up to 113 ps of
+  slew at TT against 60 ps. With B's pipeline at the joint and the macro taps driven through repeaters, route-5's tree
+  reads 333.1 ps and 76.1 ps at SS and 213.2 ps and 53.8 ps at FF, with the clock wires estimated on M5. That is within
+  the limits, but without the margin of 65 ps and 320 ps at SS that was aimed at, and route-5 has not been extracted.
 * The power grid dropped 13.2% on VDD and 31.3% on VSS at cache A's tag macros against 2.5%, and its via stacks from
-  M5 to the M8 straps broke M6.W.2 and V7.M7.EN.1 (route-4). The grid of Layers and power replaces it. The flow's
-  estimate reads 1.80% on VDD and 2.15% on VSS on place-6, and 2.02% and 2.21% on place-7, but the grid has not
-  been routed, and it takes more signal tracks on M3, M5, M6 and M7 than route-4's did (see the grid run records).
+  M5 to the M8 straps broke M6.W.2 and V7.M7.EN.1 (route-4). Route-5 has the first replacement, with M7 straps (9.6% and
+  11.3% estimated on place-6). The grid of Layers and power replaces both. The flow's estimate reads 1.80% on VDD and
+  2.15% on VSS on place-6, and 2.02% and 2.21% on place-7. It takes more signal tracks on M3, M5, M6 and M7 than
+  route-4's did (see the grid run records); a run of route-5's synthesis to global route with it (variant r6) closed with no
+  overflow at 26.1% use, but it has not been routed in detail.
 * The rtl check paired registers wrongly on route-4's netlist, because synthesis named the flops of widened register
   arrays after the widened words. Synthesis now names them after the RTL's word and bit. The check passed on netlists
   renamed so, but no layout of the renamed synthesis has been routed yet.
