@@ -1053,8 +1053,8 @@ Known gaps
   M5 to the M8 straps broke M6.W.2 and V7.M7.EN.1 (route-4). Route-5 has the first replacement, with M7 straps (9.6% and
   11.3% estimated on place-6). The grid of Layers and power replaces both. The flow's estimate reads 1.80% on VDD and
   2.15% on VSS on place-6, and 2.02% and 2.21% on place-7. It takes more signal tracks on M3, M5, M6 and M7 than
-  route-4's did (see the grid run records); a run of route-5's synthesis to global route with it (variant r6) closed with no
-  overflow at 26.1% use, but it has not been routed in detail.
+  route-4's did (see the grid run records). A run of route-5's synthesis to global route with it (variant r6) closed
+  with no overflow at 26.1% use, but it has not been routed in detail.
 * The rtl check paired registers wrongly on route-4's netlist, because synthesis named the flops of widened register
   arrays after the widened words. Synthesis now names them after the RTL's word and bit. The check passed on netlists
   renamed so, but no layout of the renamed synthesis has been routed yet.
