@@ -70,3 +70,56 @@ standard cells                  -             68,100
 Stage times on eight threads: synthesis 7.3 min, floorplan 4.3 min, global placement 12.1 min (with the scan stitch),
 resize and detailed placement 9.3 min, clock tree 13.2 min (the hook 6.4 of it), global route 36.5 min (pin access
 9.1, setup repair 11.0).
+
+Detailed route
+--------------
+
+Detailed routing started on twelve threads beside other runs. Its first pass left 26,468 violations (route-4: 29,009)
+after 38.8 minutes, almost all on M2 and M3:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 26468.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Metal Spacing       59    705      0    779      0    434      0     87      0     24      0      1
+   Recheck             26   3938      0   2599      0    700      0    129      0     16      0      0
+   Short                0   2958    123    839     19    412     30    107      6    106      0      7
+   eolKeepOut           0   7440      0   1333      0    846      0     81      0     15      0      3
+
+So the hold buffers were not what made route-4's detailed route slow: route-5 has a fifth of them and starts with
+nearly as many violations. The global route loads the lower layers and leaves the upper ones nearly empty:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)
+   M2              839033        249121           29.69%
+   M3             1017393        386829           38.02%
+   M4              867298        236726           27.29%
+   M5              892362        179044           20.06%
+   M6              843931        171546           20.33%
+   M7              748517         49879            6.66%
+
+The horizontal layers keep only 15% of their tracks in reserve in the global route (set after route-1's overflow
+beside the M5 straps), so M2 is filled to what its pins allow, and the detailed router then meets the cells' pins and
+the rails there. The next run gives M2 and M3 more reserve, so that the global route lifts wires to M4 to M7, and is
+judged on the first pass of the detailed route.
+
+The second grid at global route (variant r6)
+--------------------------------------------
+
+The denser grid of ``grid_3.rst`` was taken through global route on route-5's synthesis (variant r6, commit e0d9534,
+six threads). It costs routing resources on M3, M5, M6 and M7, and its global route still closed:
+
+=============================== ================== ==================
+Figure at global route          route-5            r6
+=============================== ================== ==================
+overflow                        0                  0
+resources used                  24.4%              26.1%
+M3 resources and usage          1,017,393, 38.0%   918,550, 40.9%
+setup WNS (flow's estimate)     +55.0 ps           +67.6 ps
+hold WNS                        +10.0 ps           +10.0 ps
+hold buffers                    1,787              1,986
+placement WNS, ideal clocks     -64.2 ps           -62.1 ps
+=============================== ================== ==================
+
+It was not routed in detail, since two detailed routes do not fit in the machine's memory side by side.
