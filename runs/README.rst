@@ -255,6 +255,28 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
      - -
      - 10,244
      - -
+   * - ci-dry-9
+     - 5f8d355
+     - placement, CI passed in 22.7 minutes (1,359 s) on a clean clone with an empty HOME, beside route-6's clock
+       tree and global route; bench 15 of 15, hits per cycle 1.0, mode change 1,090 cycles, coverage and mutants
+       passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - route-6
+     - 5f8d355 (``make signoff`` from a clean checkout, variant base)
+     - global route: no overflow, 26.1% of resources; 1,986 hold buffers; detailed route running
+     - +67.6
+     - 0
+     - +10.0
+     - 0
+     - -
+     - -
+     - -
 
 Records
 =======
