@@ -175,7 +175,8 @@ that plan in hand. Its faults are rows B1 to B7.
      - serious
      - B's data macros stand under the top edge, its tag and check macros in one band below them, and all of B's
        logic at the joint. The gate boxes shrank from up to 247 um to 47 to 128 um (half-perimeter).
-     - floorplan check in CI (region B rules), place-7, route-5
+     - floorplan check in CI (region B rules), place-7, route-6. The clock table on route-6's extraction still
+       misses (106.6 ps and 353.2 ps at SS), for causes of its own (specification, Known gaps).
    * - 15
      - The grid had no supply path through the macro columns. M6 and M8 both run horizontally and M7 carried no
        supply, so M6 reached the mesh only through M5-to-M8 stacks, and where a macro column cut the M5 straps the M6
@@ -186,43 +187,45 @@ that plan in hand. Its faults are rows B1 to B7.
        drop estimate on place-6 fell to 9.6% and 11.3%). The drop was then split by layer, and the M5 straps, M6
        straps, M7 pairs and M8 straps were made denser or wider where it lay. The estimate reads 2.02% and 2.21% on
        place-7, at the cost of signal tracks on M5 to M7.
-     - grid run records, sign-off ir and drc on route-5 (first grid), the next full run (second grid)
+     - grid run records; route-6 (second grid) signed off ir at 1.18% on VDD and 1.31% on VSS, and drc with no
+       class beyond a stock block's
    * - 16
      - The flow's timing did not predict sign-off's: -16.4 ps at global route against -61.5 ps signed off.
      - serious
      - The extraction is the same. The gap is the optimism of the wire estimates that repair works from (up to
        149 ps at the repair after the tree, 71 ps at global route), so those repairs now keep margins of 50 and 70 ps.
-     - timing correlation record, route-5
+     - timing correlation record; route-6 read +67.6 ps at global route and +3.9 ps at SS signed off
    * - 17
      - The D stage's way select drove 43 loads through one BUFx5, and the worst setup path ran from it through the
        syndrome to ``rsp_error``.
      - serious
      - The select is registered once per 16-bit slice of the row (18 loads each), kept apart from register merging.
-     - bench (all runs), route-5
+     - bench (all runs); route-6 met setup at every corner in sign-off
    * - 18
      - Hold missed on scan inputs at every corner (-19.1 ps at FF). The repair at global route stalled on one hop,
        and the others lost 11 to 18 ps to extraction against a margin of 10 ps.
      - serious
      - A hold-only pass follows the repair at global route, with a margin of 20 ps. The flow already times the shift
        paths, since it leaves ``scan_en`` free.
-     - timing correlation record, route-5
+     - timing correlation record; route-6 met hold in both modes at SS (+12.9 ps), TT (+8.3 ps) and FF (+2.2 ps)
    * - 19
      - 40 pins missed the slew limit at SS (worst 384 ps), on nine nets, and six scan ports had no buffer.
      - minor
      - Slew is repaired to 65% of the limit, since extraction read up to 1.55 times the global-route slew. The stitch
        buffers every scan port.
-     - route-5 (sign-off electrical)
+     - route-6 (sign-off electrical): 5 pins at SS and 18 at FF still over the limit, on the pending list
    * - 20
      - The ECO stage never repaired a database: ``repair_timing`` stopped with RSZ-0074 on the routed database.
      - serious
      - Setup is repaired by sizing and threshold swaps alone, which need no new nets, and hold by buffers with an
        incremental route.
-     - ECO run record
+     - ECO run record; on route-6 the stage repaired before routing (+9.0 ps setup, +10.0 ps hold at FF) and was
+       stopped in its detailed route, which worked over the whole die again
    * - 21
      - The rtl check's register pairing and the mode-change figure of 1,090 cycles had not been through a layout.
      - minor
      - Route-5 carries both.
-     - route-5 (sign-off rtl, bench)
+     - route-6 (sign-off rtl and bench)
    * - 22
      - Two mutants that a test can reach survived.
      - minor
@@ -244,7 +247,7 @@ that plan in hand. Its faults are rows B1 to B7.
      - serious
      - The targets are set again after each round of repeaters, and no target falls below the latest flop less 70 ps.
        The rule keeps the skew at 70 ps or more, so it is the next change if the extracted skew misses.
-     - CTS-7, route-5 clock table
+     - CTS-7, route-6 clock table (skew 106.6 ps at SS, see the specification's known gaps)
    * - B3
      - The flops alone missed both clock limits on place-7 (latest 364.1 ps, spread 79.3 ps).
      - serious
@@ -257,23 +260,24 @@ that plan in hand. Its faults are rows B1 to B7.
      - The M5 estimate matched route-4's extraction within 8 ps at the flops and 16 ps at the macros. The platform's
        clock wire put the macro pins 97 ps late. Closure uses the M5 estimate, and the clock table only on an
        extraction.
-     - CTS-7
+     - CTS-7. On route-6 the estimate no longer held: the latest flop came 23 ps later and the macro clock pins
+       spread over 43 ps, because three quarters of the clock wire was routed on M2 to M4 (route-6 record).
    * - B5
      - The core B output budget counted only the wire. The launch clock latency and clock-to-output come out of the
        775 ps, which leaves about 290 ps for wires up to 206 um from the response registers to the pins.
      - minor
      - Checked by sign-off's port budgets on route-5. If they miss, the response registers get a placement region
        under the pin span.
-     - route-5 (sign-off slack, ports)
+     - route-6 (sign-off slack, every port budget met at SS)
    * - B6
      - A clock buffer placed 3 um outside the pin edge of a tag or check macro lands on the facing macro's keep-out in
        a 4 um channel.
      - minor
      - The repeaters and buffers are legalized by the detailed placer, which keeps them out of the keep-out rings.
-     - placement check on route-5
+     - sign-off placement on route-6
    * - B7
      - No hold figure at FF was given, and the macros' input hold is 58 ps with the 10% derate, not 55 ps.
      - minor
      - FF hold is repaired and reported at every stage. The 58 ps was not confirmed from the Liberty and the
        derates, so the macro hold is judged on sign-off's timing, not on the plan's figure.
-     - route-5 (sign-off hold at FF)
+     - route-6 (sign-off hold at FF, +2.2 ps)

@@ -1040,24 +1040,21 @@ Known gaps
 * ``bresp`` is not checked, so a failed WriteBack is not reported.
 * The mode walk's state read was the worst placed path at SS in place-3 (-64.5 ps with ideal clocks). With the walk
   beside the drain, place-6 meets every path with ideal clocks (+25.2 ps).
-* Route-4 (RTL 7522606), the only layout signed off so far, misses setup by 61.5 ps at SS on the D stage's syndrome
-  paths to ``rsp_error``, with 35 ps of clock skew against them, and misses hold on scan inputs by up to 19.1 ps at FF.
-  The ECO stage repairs both before routing (+5.0 ps of setup at SS and +10.0 ps of hold at FF in its own session),
-  but its detailed route of the changed nets has not yet run to the end.
-* The clock tree missed the insertion limit of 350 ps and the skew limit of 80 ps on route-4's sign-off extraction
-  (398.4 ps and 138.8 ps at SS, 272.4 ps and 96.1 ps at FF), and 41 clock pins of cache B's T stage saw up to 113 ps of
-  slew at TT against 60 ps. With B's pipeline at the joint and the macro taps driven through repeaters, route-5's tree
-  reads 333.1 ps and 76.1 ps at SS and 213.2 ps and 53.8 ps at FF, with the clock wires estimated on M5. That is within
-  the limits, but without the margin of 65 ps and 320 ps at SS that was aimed at, and route-5 has not been extracted.
-* The power grid dropped 13.2% on VDD and 31.3% on VSS at cache A's tag macros against 2.5%, and its via stacks from
-  M5 to the M8 straps broke M6.W.2 and V7.M7.EN.1 (route-4). Route-5 has the first replacement, with M7 straps (9.6% and
-  11.3% estimated on place-6). The grid of Layers and power replaces both. The flow's estimate reads 1.80% on VDD and
-  2.15% on VSS on place-6, and 2.02% and 2.21% on place-7. It takes more signal tracks on M3, M5, M6 and M7 than
-  route-4's did (see the grid run records). A run of route-5's synthesis to global route with it (variant r6) closed
-  with no overflow at 26.1% use, but it has not been routed in detail.
-* The rtl check paired registers wrongly on route-4's netlist, because synthesis named the flops of widened register
-  arrays after the widened words. Synthesis now names them after the RTL's word and bit. The check passed on netlists
-  renamed so, but no layout of the renamed synthesis has been routed yet.
+* Route-6 (commit 5f8d355, the last whole sign-off run) meets setup and hold in both modes at SS, TT and FF (+3.9 ps
+  of setup at SS, +2.2 ps of hold at FF), with no ECO. The ECO stage repairs the extracted database before routing,
+  but its detailed route works over the whole die again and has not yet written a routed database.
+* The clock tree misses its limits on route-6's extraction: 106.6 ps of skew and 353.2 ps of insertion at SS, 86.0 ps
+  of skew at FF, and 111.3 ps of clock slew at TT on 9 pins against 60 ps. One leaf net of cache A's store-buffer row
+  0 gate reaches three check-byte flops 66 um from its buffer and sets the slew, the insertion and most of the skew.
+  Without those three flops the skew is 83.3 ps, between the latest flops at 329.9 ps and cache A's data macros 2 and
+  3 at 246.6 ps. The tree was built and the macro taps aimed with every clock wire estimated on M5, while three
+  quarters of the routed clock wire lies on M2 to M4, so the estimate no longer follows the extraction as it did on
+  route-4.
+* Signal slew exceeds 320 ps on 5 pins at SS and 18 at FF in route-6: a 130 um wire from a BUFx2 port buffer, and one
+  net of 94 loads on a BUFx10.
+* The grid of Layers and power meets the drop limit on route-6 (1.18% on VDD and 1.31% on VSS in sign-off) with no DRC
+  class beyond a stock block's. It took more signal tracks on M3 and M5 to M7, and the detailed route's first pass
+  left 32,966 violations against route-5's 26,468, most of them metal spacing on M3 beside the grid's via stacks.
 * The cell count exceeds the requirements' estimate at every setting of ``LINE_BUFFERS`` (see Size).
 * The RTL's forms of three pipeline rules are covered by directed cases only (see Pipeline model), and the mode change is
   not model-checked.

@@ -269,14 +269,26 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
      - -
    * - route-6
      - 5f8d355 (``make signoff`` from a clean checkout, variant base)
-     - global route: no overflow, 26.1% of resources; 1,986 hold buffers; detailed route running
-     - +67.6
+     - GDS in 4 hours 5 minutes, detailed route 2 hours 43 minutes on twelve threads; ECO stage stopped in its
+       detailed route; 1,986 hold buffers (1.41%), SLVT 9.26%
+     - +3.9
      - 0
-     - +10.0
+     - +2.2
      - 0
+     - 0 router violations
+     - 10,279
+     - 57.6%
+   * - signoff-r6
+     - 5f8d355 (route-6, variant base)
+     - sign-off: FAIL on stale pending rows and route-4's record; open clocks (slew at TT 111.3 ps on 9 pins) and
+       electrical (5 pins at SS, 18 at FF); IR drop 1.18% and 1.31%; clock table skew 106.6 ps, insertion 353.2 ps
+     - +3.9
+     - 0
+     - +2.2
      - -
-     - -
-     - -
+     - 0 beyond stock classes
+     - 10,279
+     - 57.6%
 
 Records
 =======
@@ -301,4 +313,7 @@ Records
 * ``cts_7.rst``: the macro clock taps driven through repeaters, the flop spread by gate, and which placement estimate
   of the clock follows the extraction.
 * ``handoff_r4.rst``: the hand-off views and the clock-arrival table from route-4, and the gaps fixed in the views.
+* ``route_r6.rst``: route-6, ``make signoff`` from a clean checkout, its detailed route and clock tree after
+  routing, and the ECO stage's stop.
+* ``signoff_r6.rst``: the sign-off run on route-6 and the checks that still miss.
 * ``ci_time.rst``: where CI's time goes, the bench build that took 23 minutes, and the flow as the longer half.

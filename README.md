@@ -7,69 +7,68 @@ cache B runs two cycles behind cache A on copies of its inputs, and a comparator
 eviction beats on `mismatch`. A mode change writes back every dirty line and is bounded by the line count. The block is
 `l1c_pair`, one flat level with 24 SRAM macros, implemented in ASAP7 at 800 MHz with OpenROAD-flow-scripts.
 
-![Layout of l1c_pair after detailed routing (route-4); macros hatched, cells coloured by unit, fill left out](runs/layout.png)
+![Layout of l1c_pair after detailed routing (route-6); macros hatched, cells coloured by unit, fill left out](runs/layout.png)
 
-The design is **not signed off**. The only whole sign-off run so far, on route-4's routed GDS (RTL 7522606), gave
-SIGNOFF FAIL: setup, hold, slew, clock slew, static IR drop and DRC missed, and the clock tree missed its insertion and
-skew limits. Route-5 carries the fixes of that run's review (region B's pipeline at the joint, the grid's M7 straps,
-repair margins from the timing correlation, the D stage's select copies, chains by clock gate) and is being routed; its
-figures through global route are below, and its sign-off has not yet run.
+The design is **not signed off**. The last whole run, `make signoff` from a clean checkout of commit 5f8d355 (route-6,
+sign-off run signoff-r6), gave SIGNOFF FAIL. Four of its five failed checks fail only because the pending list still
+held route-4's rows for slack, IR drop, DRC and the rtl check, which now pass, and the fifth (record) compares with
+route-4's recorded figures. Setup and hold are met in both modes at SS, TT and FF, and the static IR drop, DRC, LVS,
+routing and the other layout checks pass. What misses is the clock tree's end: one leaf net of cache A's store-buffer
+row 0 reaches three flops 66 um from its buffer, which sets the clock slew at TT, the insertion delay and most of the
+skew, and signal slew on two nets exceeds its limit. These stand in `signoff/pending`.
 
 ## Targets and results
 
-Figures name the run that gave them. Runs are listed in `runs/README.rst`, with records of route-4, its sign-off run
-and route-5 in `runs/route_r4.rst`, `runs/signoff_r4.rst` and `runs/route_r5.rst`.
+Figures name the run that gave them. Runs are listed in `runs/README.rst`. Route-6 is recorded in
+`runs/route_r6.rst` and its sign-off in `runs/signoff_r6.rst`.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Load hit latency | 5 cycles | 4 | ci-dry-8 (bench in CI, commit a3a6acb) | met |
+| Load hit latency | 5 cycles | 4 | signoff-r6 (bench, commit 5f8d355) | met |
 | Hits per cycle (workload) | 1.0 | 1.0 | same | met |
 | Mismatch latency | 6 cycles | 5 | same | met |
-| Mode change, idle fabric | 1,100 cycles | 1,090 with five store misses with dirty victims per cache outstanding | same | met in simulation of the RTL; its layout is route-5 |
-| Setup at SS, 5% OCV | 0 ps | -61.5 ps, 329 endpoints, TNS -5.09 ns (signed off); +55.0 ps at route-5's global route, the flow's estimate against a repair margin of 70 ps | signoff-r4 (route-4, RTL 7522606); route-5 | **missed** in the last sign-off |
-| Hold at SS and FF | 0 ps | -5.8 ps at SS, -19.1 ps at FF, all on scan inputs (signed off); +10.0 ps at route-5's global route | signoff-r4; route-5 | **missed** in the last sign-off |
-| Clock skew, flops and macro clock pins | 80 ps | 138.8 ps at SS, 96.1 ps at FF on the sign-off extraction; 76.1 ps at SS and 53.8 ps at FF on route-5's tree, wires estimated on M5 (every macro clock pin and its flops in [doc/handoff/clock_arrival.rst](doc/handoff/clock_arrival.rst), from route-4) | signoff-r4; route-5 | **missed** in the last sign-off |
-| Insertion delay | 350 ps | 398.4 ps at SS, 272.4 ps at FF on the sign-off extraction; 333.1 ps at SS and 213.2 ps at FF on route-5's tree (M5 estimate) | signoff-r4; route-5 | **missed** at SS in the last sign-off |
-| Hold buffers | 10% of cell area | 6.22% (8,486 buffers) at the end of route-4; 1.27% (1,787) at route-5's global route | route-4 final, route-5 (`scripts/cell_shares.py`) | met |
-| SLVT cells | 28% | 8.20% at the end of route-4; 9.27% at route-5's global route | same | met |
-| Static IR drop per rail | 2.5% | 13.2% on VDD, 31.3% on VSS (signed off, old grid); the flow's estimate on place-7 reads 9.6% and 11.3% for route-5's grid and 2.02% and 2.21% for the current grid, which no run has routed | signoff-r4; grid runs (`runs/grid_2.rst`, `runs/grid_3.rst`) | **missed** in the last sign-off |
-| Starting utilization over the L | 54% | 54.0% at floorplan (outline 247.32 x 239.22 um); 56.8% at the end of route-4; 55.6% at route-5's placement | synthesis at 7522606; route-4; route-5 | met |
+| Mode change, idle fabric | 1,100 cycles | 1,090 with five store misses with dirty victims per cache outstanding | same | met in simulation of the RTL |
+| Setup at SS, 5% OCV | 0 ps | +3.9 ps in `func` (+171.6 ps at TT, +227.6 ps at FF); `shift` +1,026.0 ps | signoff-r6 (route-6, variant base) | met |
+| Hold at SS and FF | 0 ps | +12.9 ps at SS, +8.3 ps at TT, +2.2 ps at FF, both modes | signoff-r6 | met |
+| Clock skew, flops and macro clock pins | 80 ps | 106.6 ps at SS, 86.0 ps at FF on sign-off's extraction; without the three flops of one leaf net, 83.3 ps at SS (clock table in [doc/handoff/clock_arrival.rst](doc/handoff/clock_arrival.rst)) | route-6 clock table (`make own-checks` in `make signoff`) | **missed** |
+| Insertion delay | 350 ps | 353.2 ps at SS, 236.1 ps at FF; 329.9 ps at SS without the same three flops | same | **missed** at SS |
+| Hold buffers | 10% of cell area | 1.41% (1,986 buffers, 144.8 um2) | route-6 final (`scripts/cell_shares.py`) | met |
+| SLVT cells | 28% | 9.26% (6,341 cells) | same | met |
+| Static IR drop per rail | 2.5% | 1.18% on VDD (8.3 mV), 1.31% on VSS (9.2 mV) | signoff-r6 | met |
+| Starting utilization over the L | 54% | 54.0% at floorplan (outline 247.32 x 239.22 um); 57.6% at the end of route-6 | synthesis at RTL freeze 7522606; route-6 | met |
 | Die area (bounding box of the L) | 59,164 um2 | 59,164 um2 (247.32 x 239.22 um) | outline at RTL freeze | met |
-| Cells as placed | about 52,000 (an estimate) | 69,983 standard cells without fill, decap and tap cells, 8,486 of them hold buffers, and 24 macros (route-4); 68,100 at route-5's global route; 58,978 cells at synthesis | route-4 final; route-5; synthesis at RTL freeze 7522606 | above the estimate, with `LINE_BUFFERS` at 2, the low end of its range (specification, Size) |
+| Cells as placed | about 52,000 (an estimate) | 68,471 standard cells without fill, decap and tap cells (10,279 um2), 1,986 of them hold buffers, and 24 macros; 58,978 cells at synthesis | route-6 final; synthesis at RTL freeze 7522606 | above the estimate, with `LINE_BUFFERS` at 2, the low end of its range (specification, Size) |
 
 ## Status
 
 Done:
 
 - The specification, interface, integration notes and design review table are in `doc/`. The review table holds the
-  findings of the first whole sign-off run and of an independent review of region B's new floorplan and clock plan.
+  findings of the first whole sign-off run, of an independent review of region B's floorplan and clock plan, and the
+  runs that cover each.
 - The RTL is complete at full size, with `LINE_BUFFERS` = 2 set by the sizing rule of the specification. **RTL freeze:
   commit 7522606.** The outline was derived from that synthesis (58,978 cells) at 54% over the L and is fixed from then
   on (247.32 x 239.22 um, notch 136.03 x 119.61 um). Two changes followed, each with a run as its reason: the mode walk
   starts beside the drain in a buffer of its own (25f30a9, the bench's mode-change figure), and the D stage's row
   select is registered once per 16-bit slice (df73618, route-4's worst setup path).
 - The testbench passes its 15 runs. Coverage is 99.41% of lines and 99.29% of branches, and the mutant check catches
-  28 of 30 over all modules and 20 of 20 in control logic (ci-dry-7 and ci-dry-8). All three run in CI, which takes
-  25 to 33 minutes on a loaded machine since the testbench's tasks are no longer inlined (`runs/ci_time.rst`).
+  28 of 30 over all modules and 20 of 20 in control logic. All three run in CI, which took 22.7 minutes on a clean
+  clone in ci-dry-9 (`runs/ci_time.rst`).
 - The two Murphi models pass (`make model`, about 5 minutes). Their findings are in the specification.
-- Route-4 is routed with no router violation and streamed to GDS, and the whole sign-off ran on it (signoff-r4).
-- Route-5 reached global route with no overflow, setup +55.0 ps and hold +10.0 ps in the flow's estimate, and 1,787
-  hold buffers where route-4 had 8,486 (`runs/route_r5.rst`).
-- The ECO stage repairs a routed database by sizing and hold buffers (on route-4: setup +5.0 ps at SS and hold
-  +10.0 ps at FF in its own session, before its incremental route).
+- Route-6 is `make signoff` from a clean checkout: synthesis to GDS in 4 hours 5 minutes on eight threads with
+  detailed routing on twelve (2 hours 43 minutes of it), no router violation, and the whole sign-off run.
 - `make views` writes the hand-off views, and `make handoff` copies the abstract, both modes' SDC and the
-  clock-arrival table into `doc/handoff/`, now from route-4.
+  clock-arrival table into `doc/handoff/`, now from route-6.
 
 Open (the misses stand in `signoff/pending`):
 
-- Route-5's detailed route, its sign-off run and its own checks.
-- The ECO stage's incremental detailed route has not run to the end; its router pass took over 15 GB on four threads
-  (run record ECO-1). Its stop on router violations has not yet been seen to fail on a bad input.
-- The clock tree meets its limits on route-5's estimate without the margin that the plan aimed at (65 ps and 320 ps at
-  SS); the extracted figures decide.
-- Static IR drop: the current grid meets the limit in the flow's estimate, but takes more signal tracks on M5 to M7 and
-  has not been routed (`runs/grid_3.rst`).
-- The rtl check on a layout of the renamed synthesis: route-5 carries it.
+- The clock tree's end: clock slew at TT (111.3 ps against 60 ps on 9 pins), insertion and skew, all set by one leaf
+  net with three far flops, and the macro clock pins' spread once the clock wires run on M2 to M4 (route-6 record).
+- Signal slew over 320 ps on 5 pins at SS and 18 at FF, on two nets.
+- The ECO stage repairs the extracted database (on route-6: +9.0 ps setup at SS and +10.0 ps hold at FF before
+  routing), but its detailed route works over the whole die and was stopped; it has not yet written a routed
+  database, and its stop on router violations has not been seen to fail on a bad input.
+- Release 1.0 waits for the closure of these misses.
 
 ## Use
 
