@@ -58,8 +58,26 @@ Own checks
 
 ``make signoff`` then ran the own checks on sign-off's extraction. The clock table failed (skew 106.6 ps at SS and
 86.0 ps at FF, insertion 353.2 ps at SS), and the cell shares (1.41% hold buffers, 9.26% SLVT) and the utilization
-(57.6%) passed. The scan shift simulation, the four-state simulation and the views followed; their results are in the
-run table.
+(57.6%) passed. The scan shift simulation passed on the final netlist:
+
+.. code-block:: text
+
+   scan_shift_sim: l1c_pair, 17 chains, 959 shift cycles, netlist build/own_checks/scan_shift/netlist.v
+   scan_shift_sim: PASS, 17 chains
+
+The four-state simulation failed, because Icarus no longer compiles the RTL. The D stage's slice copies (df73618)
+select with two loop indices inside a replication, which Icarus 13 rejects:
+
+.. code-block:: text
+
+   rtl/l1c_pipe.sv:1142: error: A reference to a net or variable (`s') is not allowed in a constant expression.
+   rtl/l1c_pipe.sv:1142: error: Array index expressions must be constant here.
+   36 error(s) during elaboration.
+   xcheck: FAIL: iverilog could not compile the RTL
+
+The check had last run on RTL 7522606 in signoff-r4 and is not part of CI, so the change went through the bench,
+coverage, mutants and layout without it. It stands on the pending list until the loop is written in a form that
+Icarus reads and the bench and mutant checks have run again on it.
 
 Not run
 -------

@@ -65,6 +65,9 @@ Open (the misses stand in `signoff/pending`):
 - The clock tree's end: clock slew at TT (111.3 ps against 60 ps on 9 pins), insertion and skew, all set by one leaf
   net with three far flops, and the macro clock pins' spread once the clock wires run on M2 to M4 (route-6 record).
 - Signal slew over 320 ps on 5 pins at SS and 18 at FF, on two nets.
+- The four-state simulation (`scripts/xcheck`) no longer runs: Icarus does not compile the D stage's slice select
+  loop of df73618, so it failed in route-6's `make signoff` (it passed on RTL 7522606). The scan shift simulation
+  passed on all 17 chains of route-6's netlist.
 - The ECO stage repairs the extracted database (on route-6: +9.0 ps setup at SS and +10.0 ps hold at FF before
   routing), but its detailed route works over the whole die and was stopped; it has not yet written a routed
   database, and its stop on router violations has not been seen to fail on a bad input.
