@@ -9,7 +9,8 @@ bottom edge, and the ring, ``mismatch`` and scan pins are on the left edge.
 
 These notes give what the chip must provide around the block. The ports and registers are specified in the
 Madikeri-L1C interface document, and the budgets are derived in the Madikeri-L1C specification. Figures from a layout
-come from route-4 (RTL 7522606), which is **not signed off**. They will be replaced by those of the released run.
+come from route-6 (``make signoff`` of commit 5f8d355) unless they name another run. Route-6 is **not signed off**,
+and its figures will be replaced by those of the released run.
 
 Outline and orientation
 =======================
@@ -43,7 +44,7 @@ R180        lower left      top               left edge of the upper arm   botto
 Pins
 ====
 
-The table gives the pins in R0, as the route-4 abstract has them. The pins of each span alternate between its two layers
+The table gives the pins in R0, as the route-6 abstract has them. The pins of each span alternate between its two layers
 and are spread evenly over it. ``clk`` and ``rst_n`` sit on the bottom edge just left and right of the inner corner's x.
 
 =================================== ======= ====================== ===========
@@ -82,7 +83,7 @@ The M8 straps run from x = 3.0 um to 243.5 um (VSS) or 246.7 um (VDD) in the low
 arm.
 
 The macros draw 3.0 mW per data macro, 1.0 mW per check macro and 0.5 mW per tag macro, 36 mW for the 24 of one
-instance. With the workload run's cell power, route-4's sign-off read 123.5 mW for the whole block, about 176 mA per
+instance. With the workload run's cell power, route-6's sign-off read 123.8 mW for the whole block, about 177 mA per
 rail at 0.7 V, so the four instances draw about 0.7 A.
 
 The static drop limit of 2.5% per rail covers the whole path from the chip's supply to the cells, and the drops of the
@@ -117,16 +118,16 @@ These are late arrivals with the constraints' derates, from the clock-arrival ta
 (``doc/handoff/clock_arrival.rst``), which lists every macro clock pin and the flops that exchange data with it at both
 corners. The SRAM models are typical only, so the figures at the macro pins are estimates.
 
-The chip must treat the ``clk`` pin as a sink whose own insertion is the block's mean arrival, 343.8 ps at SS and
-220.7 ps at FF in route-4. It delivers ``clk`` to the pin that much earlier than to its own registers that exchange
+The chip must treat the ``clk`` pin as a sink whose own insertion is the block's mean arrival, 305.1 ps at SS and
+194.6 ps at FF over the flops in route-6. It delivers ``clk`` to the pin that much earlier than to its own registers that exchange
 data with the block (the core pair, the fabric port and the safety island). The Liberty view carries the block's range
-as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` (228.5 and 372.0 ps at SS, 157.8 and 255.7 ps at FF,
-rising edge, route-4). The chip's tree adds its own skew to the pin on top of the block's.
+as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` (220.1 and 328.9 ps at SS, 134.8 and 221.1 ps at FF,
+rising edge, route-6). The chip's tree adds its own skew to the pin on top of the block's.
 
 The macros are clocked earlier than the flops around them on purpose, so that the flop-to-macro paths meet the macros'
-55 ps input hold without buffers. The plan is an offset of about 30 ps. In route-4 a macro clock pin is on average
-57.9 ps earlier than the mean of its exchanging flops at SS (30.1 to 86.4 ps over the 32 pins), and 29.8 ps at FF
-(11.4 to 43.8 ps). This offset is internal and needs nothing from the chip.
+55 ps input hold without buffers. The plan is an offset of about 30 ps. In route-6 a macro clock pin is on average
+42.5 ps earlier than the mean of its exchanging flops at SS (14.0 to 64.0 ps over the 32 pins), and 28.9 ps at FF
+(3.6 to 50.0 ps). This offset is internal and needs nothing from the chip.
 
 Port budgets
 ============
@@ -263,8 +264,8 @@ Scan
 ====
 
 The block has 16 core-domain chains (``scan_in[15:0]`` to ``scan_out[15:0]``) and one ring-domain chain
-(``scan_ring_in`` to ``scan_ring_out``), all on the left edge. In route-4 fifteen core chains hold 681 flops and one
-holds 680 (10,895 in all), and the ring chain holds 64. The chain report of the build gives each chain's length, first
+(``scan_ring_in`` to ``scan_ring_out``), all on the left edge. In route-6 eleven core chains hold 758 flops and five
+hold 759 (12,133 in all), and the ring chain holds 64. The chain report of the build gives each chain's length, first
 and last flop.
 
 * Every flop is an SDFH flop that shifts through its inverting output, so a chain of odd length delivers its input
@@ -280,7 +281,7 @@ Views
 ``make views`` writes every view from the final database of the variant that ``make signoff`` judged, into
 ``build/views``, with a manifest naming the run, the database and its checksum, and the commit of the scripts. ``make
 handoff`` copies the small text views into ``doc/handoff``, where they are committed. Those in ``doc/handoff`` now come
-from route-4 and will be written again from the released run.
+from route-6 and will be written again from the released run.
 
 =============================== ======================================= ============================================
 View                            File                                    Notes
