@@ -139,3 +139,25 @@ router's first pass again worked over the whole die (10% of it in 5.7 minutes, w
 which would have taken about an hour for that pass alone, so the stage was stopped 17 minutes after it started, and
 ``make signoff`` went on with the base variant, as it does when the stage fails. The stage has still not written a
 routed database.
+
+End of make signoff
+-------------------
+
+The sign-off run (``signoff_r6.rst``), the own checks, the scan shift and four-state simulations and the views
+followed. ``make signoff`` ended after 5 hours 53 minutes with:
+
+.. code-block:: text
+
+   make signoff failed: eco signoff own-checks xcheck (judged variant base)
+
+The views were written from the base variant with sign-off's extraction per corner, and ``make handoff`` copied the
+abstract, both SDCs, the manifest and the clock-arrival table into ``doc/handoff``.
+
+Not run or not judged
+---------------------
+
+* The extra M2 and M3 reserve in the global route, which route-5's record proposed, was not tried.
+* The clock-layer change that this run points to has not been run.
+* The ECO stage's detailed route did not finish, so no repaired variant exists.
+* A sign-off run with ``--record`` on this database was started beside the ECO stage on three threads and had not
+  finished when this record was written.
