@@ -24,20 +24,24 @@ Figures name the run that gave them. Runs are listed in `runs/README.rst`. Route
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Load hit latency | 5 cycles | 4 | signoff-r6 (bench, commit 5f8d355) | met |
+| Load hit latency | 5 cycles | 4 | signoff-r6 (bench in `make signoff`, commit 5f8d355) | met |
 | Hits per cycle (workload) | 1.0 | 1.0 | same | met |
 | Mismatch latency | 6 cycles | 5 | same | met |
 | Mode change, idle fabric | 1,100 cycles | 1,090 with five store misses with dirty victims per cache outstanding | same | met in simulation of the RTL |
-| Setup at SS, 5% OCV | 0 ps | +3.9 ps in `func` (+171.6 ps at TT, +227.6 ps at FF); `shift` +1,026.0 ps | signoff-r6 (route-6, variant base) | met |
+| Setup at SS, 5% OCV | 0 ps | +3.9 ps in `func` (+171.6 ps at TT, +227.6 ps at FF); `shift` +1,026.0 ps | signoff-r6 (route-6, commit 5f8d355, variant base) | met |
 | Hold at SS and FF | 0 ps | +12.9 ps at SS, +8.3 ps at TT, +2.2 ps at FF, both modes | signoff-r6 | met |
-| Clock skew, flops and macro clock pins | 80 ps | 106.6 ps at SS, 86.0 ps at FF on sign-off's extraction; without the three flops of one leaf net, 83.3 ps at SS (clock table in [doc/handoff/clock_arrival.rst](doc/handoff/clock_arrival.rst)) | route-6 clock table (`make own-checks` in `make signoff`) | **missed** |
-| Insertion delay | 350 ps | 353.2 ps at SS, 236.1 ps at FF; 329.9 ps at SS without the same three flops | same | **missed** at SS |
-| Hold buffers | 10% of cell area | 1.41% (1,986 buffers, 144.8 um2) | route-6 final (`scripts/cell_shares.py`) | met |
+| Clock skew, flops and macro clock pins | 80 ps | 106.6 ps at SS, 86.0 ps at FF on sign-off's extraction; without the three flops of one leaf net, 83.3 ps at SS (clock table in [doc/handoff/clock_arrival.rst](doc/handoff/clock_arrival.rst)) | route-6 clock table (`make own-checks` in `make signoff`, commit 5f8d355) | **missed**, open |
+| Insertion delay | 350 ps | 353.2 ps at SS, 236.1 ps at FF; 329.9 ps at SS without the same three flops | same | **missed** at SS, open |
+| Hold buffers | 10% of cell area | 1.41% (1,986 buffers, 144.8 um2) | route-6 final, commit 5f8d355 (`scripts/cell_shares.py`) | met |
 | SLVT cells | 28% | 9.26% (6,341 cells) | same | met |
 | Static IR drop per rail | 2.5% | 1.18% on VDD (8.3 mV), 1.31% on VSS (9.2 mV) | signoff-r6 | met |
-| Starting utilization over the L | 54% | 54.0% at floorplan (outline 247.32 x 239.22 um); 57.6% at the end of route-6 | synthesis at RTL freeze 7522606; route-6 | met |
+| Starting utilization over the L | 54% | 54.0% at floorplan (outline 247.32 x 239.22 um); 57.6% at the end of route-6 | synthesis at RTL freeze 7522606; route-6 (5f8d355) | met |
+| Clock slew (sign-off clocks check) | 60 ps at TT | 111.3 ps on 9 of 12,205 clock pins, one leaf net | signoff-r6 (5f8d355) | **missed**, open |
+| Signal slew (sign-off electrical check) | 320 ps | 338.6 ps on 5 pins at SS, 335.3 ps on 18 pins at FF, two nets | signoff-r6 (5f8d355) | **missed**, open |
+| Scan shift through every chain | all chains | 17 of 17 chains pass (959 shift cycles) | `make signoff` on route-6 (5f8d355) | met |
+| No control output unknown after reset (Icarus) | none | not run: Icarus does not compile the RTL since df73618 | `make signoff` on route-6 (5f8d355) | **failed**, open |
 | Die area (bounding box of the L) | 59,164 um2 | 59,164 um2 (247.32 x 239.22 um) | outline at RTL freeze | met |
-| Cells as placed | about 52,000 (an estimate) | 68,471 standard cells without fill, decap and tap cells (10,279 um2), 1,986 of them hold buffers, and 24 macros; 58,978 cells at synthesis | route-6 final; synthesis at RTL freeze 7522606 | above the estimate, with `LINE_BUFFERS` at 2, the low end of its range (specification, Size) |
+| Cells as placed | about 52,000 (an estimate) | 68,471 standard cells without fill, decap and tap cells (10,279 um2), 1,986 of them hold buffers, and 24 macros; 58,978 cells at synthesis | route-6 final (5f8d355); synthesis at RTL freeze 7522606 | above the estimate, with `LINE_BUFFERS` at 2, the low end of its range (specification, Size) |
 
 ## Status
 
@@ -53,7 +57,7 @@ Done:
   select is registered once per 16-bit slice (df73618, route-4's worst setup path).
 - The testbench passes its 15 runs. Coverage is 99.41% of lines and 99.29% of branches, and the mutant check catches
   28 of 30 over all modules and 20 of 20 in control logic. All three run in CI, which took 22.7 minutes on a clean
-  clone in ci-dry-9 (`runs/ci_time.rst`).
+  clone in ci-dry-9 (run table in `runs/README.rst`, causes in `runs/ci_time.rst`).
 - The two Murphi models pass (`make model`, about 5 minutes). Their findings are in the specification.
 - Route-6 is `make signoff` from a clean checkout: synthesis to GDS in 4 hours 5 minutes on eight threads with
   detailed routing on twelve (2 hours 43 minutes of it), no router violation, and the whole sign-off run.
