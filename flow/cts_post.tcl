@@ -338,6 +338,79 @@ puts "cts_post: $stages tap buffers and repeaters"
 # FAR REGISTERS
 source [file join [file dirname [info script]] clock_sinks.tcl]
 
+# WIDE NETS
+# On route-6 the extraction read 335 ps of slew at FF, over the 320 ps limit, on 18 pins of one net: 94 loads of a
+# BUFx10 within 25 um, routed on M2, which the global-route estimate had read under 65% of the limit. Each signal net
+# of more than wide_net_loads loads that a buffer drives is split here between the buffer and clones of it placed
+# beside it, each clone taking one part of the loads, cut along the longer side of their bounding box; the part whose
+# centre lies nearest the buffer stays on it. The clones share the buffer's input net, so no stage is added. On
+# route-6's tree database the split made 48 clones and cost 1.4 ps of estimated setup before repair. After global
+# routing it cost 8.2 ps (the input nets were routed again), and with each clone at the centre of its loads 20.6 ps,
+# so it runs here, ahead of the repair below and of the global route.
+set wide_net_loads 64
+set split_nets 0
+set split_clones 0
+set wide_unsplit {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} { continue }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] <= $wide_net_loads} { continue }
+  set clock_loads 0
+  foreach l $loads {
+    set lib_pin [lindex [get_lib_pins -quiet */[[[$l getInst] getMaster] getName]/[[$l getMTerm] getName]] 0]
+    if {$lib_pin ne "" && [get_property $lib_pin is_clock]} { incr clock_loads }
+  }
+  if {$clock_loads} { lappend wide_unsplit "[$net getName] ([llength $loads], clock net)"; continue }
+  if {$driver eq "" || [llength [$net getBTerms]] > 0} { lappend wide_unsplit "[$net getName] ([llength $loads], no cell driver)"; continue }
+  set dinst [$driver getInst]
+  set master [$dinst getMaster]
+  if {![regexp {^BUFx} [$master getName]]} { lappend wide_unsplit "[$net getName] ([llength $loads], [$master getName])"; continue }
+  set innet [[$dinst findITerm A] getNet]
+  # sort loads along the longer side of their bounding box and cut them into groups of at most wide_net_loads
+  set pts {}
+  foreach l $loads { lassign [$l getAvgXY] - x y; lappend pts [list $l $x $y] }
+  set xs [lmap p $pts {lindex $p 1}]
+  set ys [lmap p $pts {lindex $p 2}]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+  set pts [lsort -integer -index $axis $pts]
+  set groups [expr {([llength $pts] + $wide_net_loads - 1) / $wide_net_loads}]
+  set size [expr {([llength $pts] + $groups - 1) / $groups}]
+  lassign [$dinst getLocation] dx dy
+  set best -1; set bestd 0
+  set cents {}
+  for {set g 0} {$g < $groups} {incr g} {
+    set grp [lrange $pts [expr {$g * $size}] [expr {($g + 1) * $size - 1}]]
+    set cx [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap p $grp {lindex $p 1}]]] / [llength $grp])}]
+    set cy [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap p $grp {lindex $p 2}]]] / [llength $grp])}]
+    lappend cents [list $cx $cy]
+    set d [expr {abs($cx - $dx) + abs($cy - $dy)}]
+    if {$best < 0 || $d < $bestd} { set best $g; set bestd $d }
+  }
+  for {set g 0} {$g < $groups} {incr g} {
+    if {$g == $best} { continue }
+    set name "[$dinst getName]_split$g"
+    set clone [odb::dbInst_create $block $master $name]
+    set cnet [odb::dbNet_create $block "[$net getName]_split$g"]
+    [$clone findITerm A] connect $innet
+    [$clone findITerm Y] connect $cnet
+    foreach p [lrange $pts [expr {$g * $size}] [expr {($g + 1) * $size - 1}]] {
+      set l [lindex $p 0]
+      $l disconnect
+      $l connect $cnet
+    }
+    $clone setLocation $dx $dy
+    $clone setPlacementStatus PLACED
+    incr split_clones
+  }
+  incr split_nets
+}
+puts "cts_post: $split_nets nets over $wide_net_loads loads split over $split_clones cloned buffers"
+foreach w $wide_unsplit { puts "cts_post: wide net not split: $w" }
+
 # TIMING REPAIR
 # Port budgets count from the mean clock arrival once the tree exists, so the constraints are read again before repair.
 set ::clock_tree_built 1
