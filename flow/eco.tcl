@@ -53,6 +53,46 @@ foreach inst [$block getInsts] {
 # touched (seen on route-6, where a swapped clock buffer's nets lost their wires and arrived 14 ps early once
 # extracted).
 
+# CLOCK TREE FLAVOUR
+# The tree is built from LVT buffers (CTS_ARGS). Here every cell of the register tree of port clk, its buffers and
+# clock gates down to the registers, takes SLVT, which keeps its footprint and pins. The SRAM clock chains
+# (clkbuf_macro_*) keep their flavour, so the offset step below can still slow those that arrive early. On route-6's
+# routed database (1,265 cells moved, 4 SRAM clock buffers then slowed), the own clock table on sign-off's extraction
+# of that layout read insertion 305.7 ps and skew 77.1 ps at SS (353.2 and 94.7 after the ECO without this step) and
+# 220.7 and 72.0 ps at FF (236.1 and 81.2); the stage read setup at SS +7.4 ps (+3.9 before it) and hold at FF +4.5 ps
+# (+2.2). With the SRAM chains moved as well, they arrived 96 ps before the latest register at SS, and none could be
+# slowed back.
+set clock_cells {}
+set seen [dict create]
+set queue [list [[$block findBTerm clk] getNet]]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]
+        || [dict exists $seen [$inst getName]] || [string match clkbuf_macro_* [$inst getName]]} {
+      continue
+    }
+    dict set seen [$inst getName] 1
+    lappend clock_cells $inst
+    foreach other [$inst getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+        lappend queue [$other getNet]
+      }
+    }
+  }
+}
+set faster 0
+foreach inst $clock_cells {
+  if {[regsub {_ASAP7_75t_L$} [[$inst getMaster] getName] {_ASAP7_75t_SL} fast]} {
+    replace_cell [$inst getName] $fast
+    incr faster
+  }
+}
+puts "eco: [llength $clock_cells] cells in the register tree of clk, $faster of them moved to SLVT"
+report_corners slvt
+
 # MACRO CLOCK OFFSET
 # The SRAM clock pins that arrive more than the skew target before the latest register take the slower Vt on their
 # own clock buffer (12 ps at SS on route-6's BUFx12).
