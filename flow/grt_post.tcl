@@ -4,6 +4,11 @@
 # BUFx6f, which read 278 ps on that wire. On route-6's global-route database, repair_design with a wire-length limit
 # of 100 um buffered 848 nets, and with a fanout limit of 64 it put 644 buffers on 53 nets; both cost over 440 ps of
 # setup, so neither is used.
+# The master is swapped in the database inside the incremental global route, which routes the buffers' nets again.
+# The resizer's replace_cell marks the nets' parasitics invalid outside the estimator's incremental state: in the first
+# whole run with this step the estimate after it stopped on EST-0104 (inconsistent parasitics state), and so did
+# -end_incremental in a test with replace_cell before or after -start_incremental.
+global_route -start_incremental
 set port_buffers 0
 foreach port [[ord::get_db_block] getBTerms] {
   set net [$port getNet]
@@ -26,12 +31,14 @@ foreach port [[ord::get_db_block] getBTerms] {
     set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys]
                      - [tcl::mathfunc::min {*}$ys]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
     if {$span > $::env(GRT_PORT_WIRE_LENGTH)} {
-      replace_cell [$buffer getName] BUFx6f_ASAP7_75t_$flavour
+      $buffer swapMaster [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$flavour]
       incr port_buffers
     }
   }
 }
 puts "grt_post: $port_buffers port buffers sized up to BUFx6f"
+detailed_placement
+global_route -end_incremental
 
 # HOLD REPAIR
 # The stage's own hold repair on route-4 stalled for 1,150 iterations on one scan hop (RSZ-0064) and left it at -3 ps.
