@@ -89,8 +89,6 @@ export GRT_HOLD_MARGIN = 10
 # Slew is repaired to 65% of the limit, because the routed extraction read up to 1.55 times the global-route slew
 # on route-4's nets over the limit.
 export SLEW_MARGIN = 35
-# Span (um) of a port buffer's net over which grt_post.tcl sizes the buffer up
-export GRT_PORT_WIRE_LENGTH = 80
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
