@@ -34,6 +34,12 @@ read_extraction $::env(RESULTS_DIR)/6_0_eco_in.spef
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 report_corners before
+set slack_before [dict create]
+foreach corner $::env(CORNERS) {
+  foreach min_max {max min} {
+    dict set slack_before $corner $min_max [sta::worst_slack_scene [sta::find_scene $corner] $min_max]
+  }
+}
 
 # Detailed routing on the routed database did not work here: on route-6 its first pass read 1.2 million violations at
 # 30% and 38 GB, with every net's guides and with only the edited nets' guides. So the stage makes only edits that
@@ -182,11 +188,17 @@ puts "eco: $swapped Vt swaps, no cell added, moved or resized"
 # RESULT
 read_extraction $::env(RESULTS_DIR)/6_0_eco_out.spef
 report_corners after
+# The edits may not make a check miss, nor make a missed one worse: a database that misses before the stage keeps the
+# stage's gain, and sign-off judges what remains.
 foreach corner $::env(CORNERS) {
   set scene [sta::find_scene $corner]
   foreach min_max {max min} {
-    if {[sta::worst_slack_scene $scene $min_max] < 0} {
-      error "eco: [expr {$min_max eq "max" ? "setup" : "hold"}] is missed at $corner after the edits"
+    set after [sta::worst_slack_scene $scene $min_max]
+    set before [dict get $slack_before $corner $min_max]
+    if {$after < 0 && $after < $before} {
+      error [format "eco: %s is missed at %s after the edits (%s ps, %s ps before)" \
+               [expr {$min_max eq "max" ? "setup" : "hold"}] $corner [sta::format_time $after 1] \
+               [sta::format_time $before 1]]
     }
   }
 }
