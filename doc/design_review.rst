@@ -214,8 +214,10 @@ that plan in hand. Its faults are rows B1 to B7.
      - Slew is repaired to 65% of the limit, since extraction read up to 1.55 times the global-route slew. The stitch
        buffers every scan port.
      - route-6 (sign-off electrical): 5 pins at SS and 18 at FF still over the limit, on two nets that the
-       estimate read under 65%. The long port wire is now met by a larger port buffer after global route (ECO-2
-       record); the 94-load net has no repair in the flow yet, and stays on the pending list.
+       estimate read under 65%. The tree stage now splits buffer-driven nets of more than 64 loads between the
+       buffer and clones beside it (route-7: 53 nets, not yet signed off). Sizing the long port buffer after global
+       route stopped route-7's global route (EST-0104) and was removed, so that wire has no repair; both stay on the
+       pending list.
    * - 20
      - The ECO stage never repaired a database: ``repair_timing`` stopped with RSZ-0074 on the routed database.
      - serious
@@ -251,7 +253,9 @@ that plan in hand. Its faults are rows B1 to B7.
      - serious
      - The targets are set again after each round of repeaters, and no target falls below the latest flop less 70 ps.
        The rule keeps the skew at 70 ps or more, so it is the next change if the extracted skew misses.
-     - CTS-7, route-6 clock table (skew 106.6 ps at SS, see the specification's known gaps)
+     - CTS-7, route-6 clock table (skew 106.6 ps at SS). The ECO stage now moves the register tree to SLVT and
+       then slows SRAM clock buffers that arrive early: on route-6 the clock table read 77.1 ps at SS and 72.0 ps
+       at FF (ECO-3 record, signoff-r6s)
    * - B3
      - The flops alone missed both clock limits on place-7 (latest 364.1 ps, spread 79.3 ps).
      - serious
@@ -265,7 +269,9 @@ that plan in hand. Its faults are rows B1 to B7.
        clock wire put the macro pins 97 ps late. Closure uses the M5 estimate, and the clock table only on an
        extraction.
      - CTS-7. On route-6 the estimate no longer held: the latest flop came 23 ps later and the macro clock pins
-       spread over 43 ps, because three quarters of the clock wire was routed on M2 to M4 (route-6 record).
+       spread over 43 ps, because three quarters of the clock wire was routed on M2 to M4 (route-6 record). On
+       route-7 the chain to cache A's data macro 2 (152 um, two stages) arrived at 344.9 ps at global route against
+       271.7 ps planned, and set the worst setup path (route-7 record); open.
    * - B5
      - The core B output budget counted only the wire. The launch clock latency and clock-to-output come out of the
        775 ps, which leaves about 290 ps for wires up to 206 um from the response registers to the pins.

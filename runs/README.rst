@@ -354,6 +354,86 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
      - -
      - -
 
+   * - split tests
+     - uncommitted, on route-6's tree and global-route databases
+     - nets of more than 64 loads split between their buffer and clones: after global route 37 clones cost 8.2 ps
+       (clones beside the buffer) and 20.6 ps (clones at their loads' centre); on the tree database 48 clones cost
+       1.4 ps before repair, which the committed tree stage (dfd0f50) follows
+     - +24.6 (tree, before repair)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - slvt tests
+     - uncommitted, on route-6's databases with signoff-r6e's extraction
+     - register tree (1,265 cells) to SLVT: clock table skew 77.1 / 72.0 ps, insertion 305.7 / 220.7 ps at SS / FF;
+       with the SRAM chains too, skew 96.3 ps at SS; leaf buffers only, 84.3 ps (``eco_3.rst``)
+     - +7.4
+     - 0
+     - +4.5
+     - -
+     - -
+     - 10,279
+     - 57.6%
+   * - ci-dry-12
+     - dfd0f50
+     - placement, CI passed in 20.9 minutes (1,255 s) on a clean clone with an empty HOME, beside route-7's placement
+       and tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - route-7 (first)
+     - dfd0f50 in a clean clone (``make signoff``)
+     - global route: stopped at its end on EST-0104 after sizing 30 port buffers (``route_r7.rst``); tree stage:
+       9 registers moved, 3 repeaters, 53 nets split, setup +50.2 ps, 1,902 hold buffers
+     - +50.2 (tree)
+     - 0 (tree)
+     - -
+     - 0
+     - -
+     - -
+     - -
+   * - route-7
+     - 5790c98 (stages from global route again, on route-7's tree database)
+     - global route: no overflow, setup -9.1 ps (SRAM clock chain of cache A's data macro 2 at 344.9 ps against
+       271.7 ps planned), hold +10.0 ps, 70,342 cells; detailed routing started
+     - -9.1
+     - -0.01
+     - +10.0
+     - 0
+     - -
+     - -
+     - -
+   * - eco6s
+     - 5790c98 (``make eco`` on route-6's database, variant eco6s)
+     - register tree to SLVT (1,265 cells), 4 SRAM clock buffers slowed, routing unchanged, 15.3 minutes with GDS
+     - +7.4
+     - 0
+     - +4.5
+     - -
+     - -
+     - 10,279
+     - 57.6%
+   * - signoff-r6s
+     - eco6s, RTL ffe513e
+     - sign-off: OPEN, 26 passed; open clocks (slew at TT 110.0 ps on 9 pins) and electrical (5 pins at SS, 18 at
+       FF); record written; clock table skew 77.1 ps (SS) and 72.0 ps (FF), insertion 305.7 ps, both within limits;
+       own checks passed; 65.5 minutes at -j 6 beside route-7's detailed route
+     - +7.4
+     - 0
+     - +4.5
+     - -
+     - 0 beyond stock classes
+     - 10,279
+     - 57.6%
+
+
 Records
 =======
 
@@ -383,3 +463,6 @@ Records
 * ``eco_2.rst``: the ECO stage on route-6, why its detailed route and in-place extraction were dropped, the Vt-swap
   stage and its sign-off run, and the moves that went to the clock tree and global-route stages.
 * ``ci_time.rst``: where CI's time goes, the bench build that took 23 minutes, and the flow as the longer half.
+* ``eco_3.rst``: the register tree moved to SLVT by the ECO stage, on route-6, and signoff-r6s.
+* ``route_r7.rst``: route-7, the first whole run of the tree stage's register moves and net splits, the port-buffer
+  step that stopped global route, and the late SRAM clock chain behind its setup miss.

@@ -109,3 +109,19 @@ files), it stopped before writing a database and exited with status 2:
 
 The first session's guard on timing was seen to stop the stage in ECO-2 (eco8, setup -8.6 ps after the edits). Its
 guard against added, moved or resized cells has not been seen to fail.
+
+ECO timing guard
+----------------
+
+Since 5790c98 the guard lets the edits leave a missed check missed if they do not make it worse, and still stops the
+stage when they make a check miss. With the block of ``tests/cases/eco_guard_slowdown.tcl`` inserted ahead of the
+``CHANGES`` section of a copy of ``flow/eco.tcl``, on route-6's final database in a variant of its own (about 13
+minutes), the session stopped with an error after writing its swap list, so ``make eco`` would not apply it:
+
+.. code-block:: text
+
+   guard test: 13089 SLVT cells made RVT
+   eco: after  slow setup  worst   -434.8 ps  total  -481547.2 ps
+   Error: eco_guardtest.tcl, 213 eco: setup is missed at slow after the edits (-434.8 ps, 3.9 ps before)
+
+The branch that passes a check missed before and after, no worse, has not been seen on a database that misses.

@@ -8,11 +8,11 @@ l1c_pair,core_area_um2,58117.6
 l1c_pair,die_area_um2,59163.9
 l1c_pair,excepted_endpoints,228
 l1c_pair,exceptions,18
-l1c_pair,hold_slack_ns,0.002223
+l1c_pair,hold_slack_ns,0.004523
 l1c_pair,max_delays_ns,6.25
 l1c_pair,period_ns,1.25
-l1c_pair,power_mw,123.743
-l1c_pair,setup_slack_ns,0.013563
+l1c_pair,power_mw,124.738
+l1c_pair,setup_slack_ns,0.007397
 l1c_pair,synth_cells,63136
 l1c_pair,timed_endpoints,55590
 l1c_pair,wire_length_um,748712

@@ -9,37 +9,37 @@ eviction beats on `mismatch`. A mode change writes back every dirty line and is 
 
 ![Layout of l1c_pair after detailed routing (route-6); macros hatched, cells coloured by unit, fill left out](runs/layout.png)
 
-The design is **not signed off**. The last whole run is route-6, `make signoff` from a clean checkout of commit
-5f8d355. Its database, repaired by the ECO stage of b24b382 (variant eco) and judged with RTL ffe513e, gave SIGNOFF OPEN
-in signoff-r6e: 26 checks pass, among them setup and hold in both modes at SS, TT and FF, static IR drop, DRC, LVS and
-routing, and two stay open on the pending list. These are the clock slew at TT on 9 register clock pins that lie 36 to
-134 um from their leaf buffers, and signal slew on two nets. The same far registers set the clock table's insertion
-delay and skew. The clock tree stage now moves such registers next to their leaf buffer, and the global-route stage
-sizes up port buffers on long nets, but neither change has been through a whole run yet. The misses stand in
-`signoff/pending`.
+The design is **not signed off**. The last signed database is route-6, `make signoff` from a clean checkout of commit
+5f8d355, repaired by the ECO stage of 5790c98 (variant eco6s, which moves the register tree of `clk` to SLVT) and judged
+with RTL ffe513e: SIGNOFF OPEN in signoff-r6s. 26 checks pass, among them setup and hold in both modes at SS, TT and
+FF, static IR drop, DRC, LVS and routing, and the own clock table is within the skew and insertion limits at SS and
+FF. Two stay open on the pending list: the clock slew at TT on 9 register clock pins that lie 36 to 134 um from their
+leaf buffers, and signal slew on two nets. Route-7, the first whole run of the tree stage's register moves and net
+splits, missed setup at its global route (-9.1 ps) and was still running when this was written (`runs/route_r7.rst`).
+The misses stand in `signoff/pending`.
 
 ## Targets and results
 
 Figures name the run that gave them. Runs are listed in `runs/README.rst`. Route-6 is recorded in
-`runs/route_r6.rst`, its first sign-off in `runs/signoff_r6.rst`, and the ECO stage and signoff-r6e in
-`runs/eco_2.rst`.
+`runs/route_r6.rst`, its first sign-off in `runs/signoff_r6.rst`, the ECO stage and signoff-r6e in `runs/eco_2.rst`,
+the register tree in SLVT and signoff-r6s in `runs/eco_3.rst`, and route-7 in `runs/route_r7.rst`.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Load hit latency | 5 cycles | 4 | signoff-r6e (bench on RTL ffe513e) | met |
+| Load hit latency | 5 cycles | 4 | signoff-r6s (bench on RTL ffe513e) | met |
 | Hits per cycle (workload) | 1.0 | 1.0 | same | met |
 | Mismatch latency | 6 cycles | 5 | same | met |
 | Mode change, idle fabric | 1,100 cycles | 1,090 with five store misses with dirty victims per cache outstanding | same | met in simulation of the RTL |
-| Setup at SS, 5% OCV | 0 ps | +13.6 ps in `func` (+171.6 ps at TT, +227.6 ps at FF); `shift` +1,026.0 ps | signoff-r6e (route-6 of 5f8d355 with the ECO stage of b24b382, RTL ffe513e) | met |
-| Hold at SS and FF | 0 ps | +12.9 ps at SS, +8.3 ps at TT, +2.2 ps at FF, both modes | signoff-r6e | met |
-| Clock skew, flops and macro clock pins | 80 ps | 94.7 ps at SS, 81.2 ps at FF on sign-off's extraction; 71.4 ps at SS and 59.3 ps at FF in the same table without the eight far flops of the clock slew row (clock table in [doc/handoff/clock_arrival.rst](doc/handoff/clock_arrival.rst)) | route-6 (5f8d355) with the ECO stage of b24b382 (`make own-checks FLOW_VARIANT=eco`) | **missed**, open |
-| Insertion delay | 350 ps | 353.2 ps at SS, 236.1 ps at FF; 329.9 ps at SS without the same flops | same | **missed** at SS, open |
-| Hold buffers | 10% of cell area | 1.41% (1,986 buffers, 144.8 um2) | route-6 with the ECO stage of b24b382 (`scripts/cell_shares.py`) | met |
-| SLVT cells | 28% | 9.26% (6,341 cells) | same | met |
-| Static IR drop per rail | 2.5% | 1.18% on VDD (8.3 mV), 1.31% on VSS (9.2 mV) | signoff-r6 and signoff-r6e | met |
+| Setup at SS, 5% OCV | 0 ps | +7.4 ps in `func` (+180.5 ps at TT, +237.9 ps at FF); `shift` +1,026.4 ps | signoff-r6s (route-6 of 5f8d355 with the ECO stage of 5790c98, RTL ffe513e) | met |
+| Hold at SS and FF | 0 ps | +19.1 ps at SS, +12.0 ps at TT, +4.5 ps at FF, both modes | signoff-r6s | met |
+| Clock skew, flops and macro clock pins | 80 ps | 77.1 ps at SS, 72.0 ps at FF on sign-off's extraction (clock table in [doc/handoff/clock_arrival.rst](doc/handoff/clock_arrival.rst)); sign-off's own clock_skew figure 72.1 ps | route-6 with the ECO stage of 5790c98 (`make own-checks FLOW_VARIANT=eco6s`, signoff-r6s) | met |
+| Insertion delay | 350 ps | 305.7 ps at SS, 220.7 ps at FF | same | met |
+| Hold buffers | 10% of cell area | 1.41% (1,986 buffers, 144.8 um2) | route-6 with the ECO stage of 5790c98 (`scripts/cell_shares.py`) | met |
+| SLVT cells | 28% | 11.11% (7,606 cells) | route-6 with the ECO stage of 5790c98 (`scripts/cell_shares.py`) | met |
+| Static IR drop per rail | 2.5% | 1.18% on VDD (8.3 mV), 1.31% on VSS (9.2 mV) | signoff-r6s | met |
 | Starting utilization over the L | 54% | 54.0% at floorplan (outline 247.32 x 239.22 um); 57.6% at the end of route-6 | synthesis at RTL freeze 7522606; route-6 (5f8d355) | met |
-| Clock slew (sign-off clocks check) | 60 ps at TT | 111.3 ps on 9 of 12,205 clock pins, on three leaf nets | signoff-r6e (b24b382, RTL ffe513e) | **missed**, open |
-| Signal slew (sign-off electrical check) | 320 ps | 338.6 ps on 5 pins at SS, 335.3 ps on 18 pins at FF, two nets | signoff-r6e (b24b382, RTL ffe513e) | **missed**, open |
+| Clock slew (sign-off clocks check) | 60 ps at TT | 110.0 ps on 9 of 12,205 clock pins, on three leaf nets | signoff-r6s | **missed**, open |
+| Signal slew (sign-off electrical check) | 320 ps | 338.6 ps on 5 pins at SS, 335.3 ps on 18 pins at FF, two nets | signoff-r6s | **missed**, open |
 | Scan shift through every chain | all chains | 17 of 17 chains pass (959 shift cycles) | `make scan-shift` on route-6 with the ECO stage of b24b382 | met |
 | No control output unknown after reset (Icarus) | none | no unknown control output (2,282 core cycles) | `make xcheck` on RTL ffe513e | met |
 | Die area (bounding box of the L) | 59,164 um2 | 59,164 um2 (247.32 x 239.22 um) | outline at RTL freeze | met |
