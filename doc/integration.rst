@@ -9,7 +9,7 @@ bottom edge, and the ring, ``mismatch`` and scan pins are on the left edge.
 
 These notes give what the chip must provide around the block. The ports and registers are specified in the
 Madikeri-L1C interface document, and the budgets are derived in the Madikeri-L1C specification. Figures from a layout
-come from route-6 (``make signoff`` of commit 5f8d355) with the ECO stage of commit b24b382 (variant eco) unless they
+come from route-6 (``make signoff`` of commit 5f8d355) with the ECO stage of commit 5790c98 (variant eco6s) unless they
 name another run. It is **not signed off**, and its figures will be replaced by those of the released run.
 
 Outline and orientation
@@ -104,30 +104,33 @@ asynchronous to ``clk``, and also runs at 10 ns in shift mode. The block builds 
 to about 10,900 flops and the 32 macro clock pins (each check macro has ``rclk`` and ``wclk``).
 
 The specification's limits are 350 ps of insertion delay from the ``clk`` pin to every sink and 80 ps of skew over the
-core-domain flops and the macro clock pins. Route-4 misses the skew limit at both corners and the insertion limit at
-SS:
+core-domain flops and the macro clock pins. Route-6 with the ECO stage of 5790c98 (variant eco6s), whose register tree
+is in SLVT, meets both at SS and FF on sign-off's extraction (signoff-r6s):
 
 ====== ================= ================== ================= ============= ==============
 Corner Flops (ps)        Macro pins (ps)    Mean of flops     Skew (ps)     Insertion (ps)
 ====== ================= ================== ================= ============= ==============
-SS     295.0 to 398.4    259.6 to 312.6     343.8             138.8         398.4
-FF     191.0 to 272.4    176.3 to 208.4     220.7             96.1          272.4
+SS     228.6 to 305.7    234.2 to 280.3     260.2             77.1          305.7
+FF     154.0 to 220.7    148.7 to 190.4     180.3             72.0          220.7
 ====== ================= ================== ================= ============= ==============
 
 These are late arrivals with the constraints' derates, from the clock-arrival table of the hand-off
 (``doc/handoff/clock_arrival.rst``), which lists every macro clock pin and the flops that exchange data with it at both
-corners. The SRAM models are typical only, so the figures at the macro pins are estimates.
+corners. The SRAM models are typical only, so the figures at the macro pins are estimates. The three latest flops
+(305.7 ps at SS) are the far check-byte flops of cache A's store-buffer row 0, which the clock tree stage now moves
+next to their leaf buffer in new runs.
 
-The chip must treat the ``clk`` pin as a sink whose own insertion is the block's mean arrival, 305.1 ps at SS and
-194.6 ps at FF over the flops. It delivers ``clk`` to the pin that much earlier than to its own registers that exchange
+The chip must treat the ``clk`` pin as a sink whose own insertion is the block's mean arrival, 260.2 ps at SS and
+180.3 ps at FF over the flops. It delivers ``clk`` to the pin that much earlier than to its own registers that exchange
 data with the block (the core pair, the fabric port and the safety island). The Liberty view carries the block's range
-as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` (231.2 and 328.9 ps at SS, 139.3 and 221.1 ps at FF,
+as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` (200.2 and 284.2 ps at SS, 134.1 and 206.7 ps at FF,
 rising edge). The chip's tree adds its own skew to the pin on top of the block's.
 
-The macros are clocked earlier than the flops around them on purpose, so that the flop-to-macro paths meet the macros'
-55 ps input hold without buffers. The plan is an offset of about 30 ps. A macro clock pin is on average 30.2 ps
-earlier than the mean of its exchanging flops at SS (11.0 to 52.3 ps over the 32 pins), and 23.7 ps at FF (3.6 to
-45.2 ps), after the ECO stage slowed 28 of the macro clock buffers (42.5 ps at SS in route-6 before it). This offset is internal and needs nothing from the chip.
+The macros were planned to be clocked about 30 ps earlier than the flops around them, so that the flop-to-macro paths
+meet the macros' 55 ps input hold without buffers. With the register tree in SLVT and the SRAM clock chains not, a
+macro clock pin is on average 13.7 ps earlier than the mean of its exchanging flops at SS (from 21.5 ps later to
+30.4 ps earlier over the 32 pins) and 19.2 ps at FF (from 10.0 ps later to 36.6 ps earlier); sign-off's hold check
+passes at every corner (+4.5 ps at FF). This offset is internal and needs nothing from the chip.
 
 Port budgets
 ============

@@ -1040,19 +1040,22 @@ Known gaps
 * ``bresp`` is not checked, so a failed WriteBack is not reported.
 * The mode walk's state read was the worst placed path at SS in place-3 (-64.5 ps with ideal clocks). With the walk
   beside the drain, place-6 meets every path with ideal clocks (+25.2 ps).
-* Route-6 (commit 5f8d355, the last whole run) meets setup and hold in both modes at SS, TT and FF (+3.9 ps of setup
-  at SS, +2.2 ps of hold at FF). The ECO stage makes Vt swaps only, since its detailed route on the routed database
-  failed (ECO-2 record), so a hold miss found after routing can only be mended by a new run.
-* The clock tree misses its limits on route-6's extraction. With the ECO stage's 28 slower SRAM clock buffers the
-  clock table reads 94.7 ps of skew and 353.2 ps of insertion at SS and 81.2 ps of skew at FF, and the clock slew at
-  TT is 111.3 ps on 9 pins against 60 ps. The nine registers lie 36 to 134 um from their leaf buffers on three leaf
-  nets and set the slew, the insertion and the skew. Without the eight of them on clk the same table gives 329.9 ps
-  of insertion and 71.4 ps of skew at SS. The clock tree stage now moves such registers next to their leaf buffer,
-  which has not yet been through a whole run. The tree was built with every clock wire estimated on M5, while three
-  quarters of the routed clock wire lies on M2 to M4.
+* Route-6 (commit 5f8d355, the last signed database) meets setup and hold in both modes at SS, TT and FF once the ECO
+  stage of 5790c98 has moved its register tree to SLVT (+7.4 ps of setup at SS, +4.5 ps of hold at FF, signoff-r6s).
+  The ECO stage makes Vt swaps only, since its detailed route on the routed database failed (ECO-2 record), so a hold
+  miss found after routing can only be mended by a new run.
+* With the register tree in SLVT, route-6's clock table reads 77.1 ps of skew and 305.7 ps of insertion at SS and
+  72.0 ps of skew at FF, within the limits (ECO-3 record). The clock slew at TT is still 110.0 ps on 9 pins against
+  60 ps: the nine registers lie 36 to 134 um from their leaf buffers on three leaf nets, and the three far check-byte
+  flops also set the latest arrival. The clock tree stage now moves such registers next to their leaf buffer; route-7
+  moved nine and placed three repeaters, and has not yet been signed off.
+* The tree stage plans the SRAM clock chains with every clock wire estimated on M5, while most routed clock wire lies
+  on M2 to M4. On route-7 a chain of 152 um arrived 73 ps later at global route than planned and set the worst setup
+  path, -9.1 ps at global route (route-7 record).
 * Signal slew exceeds 320 ps on 5 pins at SS and 18 at FF in route-6: a 130 um wire from a BUFx2 port buffer, and one
-  net of 94 loads on a BUFx10 routed on M2. The flow now sizes up port buffers on long nets after global route. The
-  wide net has no repair yet, because a fanout limit in the repair after global route cost 450 ps of setup.
+  net of 94 loads on a BUFx10 routed on M2. The tree stage now splits buffer-driven nets of more than 64 loads between
+  the buffer and clones beside it (route-7). Sizing the long port buffers after global route stopped that stage and was
+  removed, so the long port wire has no repair.
 * The grid of Layers and power meets the drop limit on route-6 (1.18% on VDD and 1.31% on VSS in sign-off) with no DRC
   class beyond a stock block's. It took more signal tracks on M3 and M5 to M7, and the detailed route's first pass
   left 32,966 violations against route-5's 26,468, most of them metal spacing on M3 beside the grid's via stacks.

@@ -64,21 +64,24 @@ Done:
 - The two Murphi models pass (`make model`, about 5 minutes). Their findings are in the specification.
 - Route-6 is `make signoff` from a clean checkout: synthesis to GDS in 4 hours 5 minutes on eight threads with
   detailed routing on twelve (2 hours 43 minutes of it), no router violation, and the whole sign-off run.
-- The ECO stage repairs a routed database by Vt swaps and writes a database that passes sign-off's layout checks
-  (route-6: 28 SRAM clock buffers slowed, setup at SS from +3.9 to +13.6 ps, record in `runs/eco_2.rst`).
+- The ECO stage repairs a routed database by Vt swaps and writes a database that passes sign-off's layout checks. It
+  moves the register tree of `clk` to SLVT and slows SRAM clock buffers that arrive early; on route-6 that brought the
+  clock table within its limits (skew 77.1 ps at SS, insertion 305.7 ps, `runs/eco_3.rst`) with setup at SS +7.4 ps.
 - `make views` writes the hand-off views, and `make handoff` copies the abstract, both modes' SDC and the
-  clock-arrival table into `doc/handoff/`, now from route-6 with the ECO stage.
+  clock-arrival table into `doc/handoff/`, now from route-6 with the ECO stage of 5790c98 (variant eco6s).
 
 Open (the misses stand in `signoff/pending`):
 
-- Clock slew at TT (111.3 ps against 60 ps on 9 pins), insertion (353.2 ps) and skew (94.7 ps at SS), all set by
-  registers far from their leaf buffers. The clock tree stage now moves them (`flow/clock_sinks.tcl`), which has
-  been tried on route-6's tree database only.
-- Signal slew over 320 ps on 5 pins at SS and 18 at FF, on two nets. The port buffer's long net is now sized in the
-  flow (tried on route-6's global route only); the 94-load net has no repair yet.
+- Clock slew at TT (110.0 ps against 60 ps on 9 pins), set by registers 36 to 134 um from their leaf buffers. The
+  clock tree stage now moves them (`flow/clock_sinks.tcl`); route-7 is the first whole run with it.
+- Signal slew over 320 ps on 5 pins at SS and 18 at FF, on two nets. The tree stage now splits buffer-driven nets of
+  over 64 loads (route-7); the long port wire has no repair, since sizing its buffer after global route stopped that
+  stage.
+- Route-7 missed setup at global route (-9.1 ps): the tree stage's SRAM clock chains are planned on an M5 wire
+  estimate and one arrived 73 ps late once routed (`runs/route_r7.rst`). Its sign-off had not ended when this was
+  written.
 - The ECO stage can make no edit that needs routing: its detailed route on route-6's database failed in the first pass
   (1.2 million violations at 30%), for a cause not yet found.
-- Every change of this session needs a whole `make signoff` from a clean checkout, which takes about six hours.
 - Release 1.0 waits for the closure of these misses.
 
 ## Use
