@@ -93,7 +93,25 @@ gate's clock at 140.0 ps:
    clock network delay (propagated)                   140.0    (capture, ICGx4 clock pin)
    slack                                                           -9.1
 
-So the long SRAM clock chain that the tree stage chose from its wire estimate arrives 73 ps later once routed. This is
+A global route of route-7's tree database in a session of its own (the stage's layer settings, no repair) read the data
+macros' clock pins against the tree stage's plan:
+
+.. code-block:: text
+
+   data macro     planned (ps)   global route (ps)   chain
+   A way 0           262.9            274.6           one stage, 65 um
+   A way 1           267.0            285.6           two stages, 109 um
+   A way 2           271.7            372.2           two stages, 152 um
+   A way 3           272.9            321.9           two stages, 155 um
+   B way 0           281.7            308.7           four stages, 277 um
+   B way 1           279.8            329.9           four stages, 274 um
+   B way 2           277.1            315.5           three stages, 225 um
+   B way 3           275.1            302.1           three stages, 222 um
+
+So the long SRAM clock chains that the tree stage chose from its wire estimate arrive 12 to 100 ps later once routed. The
+same global route with the clock nets held to M5 to M7 (``set_routing_layers -clock M5-M7`` ahead of
+``global_route``) had printed nothing after 53 minutes (80 CPU minutes, where the route above took about ten) and was
+stopped, so whether upper layers for the clock nets close the gap is still open. This is
 the same fault that the design review's row B4 records for route-6 (most of the clock wire routed on M2 to M4), now on
 the setup side. Detailed routing was started anyway: no further whole run fits in this session, and the routed
 database measures the tree-stage moves and the wide-net splits, which were the purpose of the run. Route-6's global
