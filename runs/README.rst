@@ -388,6 +388,17 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
      - -
      - -
      - -
+   * - ci-dry-13
+     - b859bdd
+     - placement, CI passed in 25.3 minutes (1,519 s) on a clean clone with an empty HOME, beside route-7's detailed
+       route on twelve threads
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - route-7 (first)
      - dfd0f50 in a clean clone (``make signoff``)
      - global route: stopped at its end on EST-0104 after sizing 30 port buffers (``route_r7.rst``); tree stage:
