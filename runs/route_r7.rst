@@ -117,3 +117,24 @@ the setup side. Detailed routing was started anyway: no further whole run fits i
 database measures the tree-stage moves and the wide-net splits, which were the purpose of the run. Route-6's global
 route to sign-off difference (-64 ps at SS) predicts a setup miss at sign-off, which the ECO stage's Vt swaps cannot
 close.
+
+Detailed route
+--------------
+
+Detailed routing on twelve threads, beside signoff-r6s, ci-dry-13, the views and the tests above:
+
+=========== ============ =========== =====================
+Pass        Violations   Time (min)  Route-6 (violations)
+=========== ============ =========== =====================
+0           42,012       43.6        32,966
+1           9,941        50.5        5,685
+2           8,259        37.4        4,901
+3           1,236        24.6        280
+4           340          8.6         22
+later       6            39 so far   0 after pass 7
+=========== ============ =========== =====================
+
+At 3 hours 24 minutes the router was still in its later passes with 6 violations left. The final report, the ECO
+stage and the sign-off run follow in the same ``make signoff``; their results were not in when this record was
+written, and belong to the next record of route-7.
+
