@@ -131,10 +131,9 @@ Pass        Violations   Time (min)  Route-6 (violations)
 2           8,259        37.4        4,901
 3           1,236        24.6        280
 4           340          8.6         22
-later       6            39 so far   0 after pass 7
+later       0            59.3        0 after pass 7
 =========== ============ =========== =====================
 
-At 3 hours 24 minutes the router was still in its later passes with 6 violations left. The final report, the ECO
-stage and the sign-off run follow in the same ``make signoff``; their results were not in when this record was
-written, and belong to the next record of route-7.
-
+The router ended with no violation after 3 hours 44 minutes (peak 34.3 GB), an hour more than route-6, most of it in
+passes 1 to 3. The final report, the ECO stage and the sign-off run follow in the same ``make signoff``; their results
+were not in when this record was written, and belong to the next record of route-7.
