@@ -131,7 +131,7 @@ Pass        Violations   Time (min)  Route-6 (violations)
 2           8,259        37.4        4,901
 3           1,236        24.6        280
 4           340          8.6         22
-later       0            59.3        0 after pass 7
+later       0            59.7        0 after pass 7
 =========== ============ =========== =====================
 
 The router ended with no violation after 3 hours 44 minutes (peak 34.3 GB), an hour more than route-6, most of it in
