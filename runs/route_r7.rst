@@ -137,3 +137,14 @@ later       0            59.7        0 after pass 7
 The router ended with no violation after 3 hours 44 minutes (peak 34.3 GB), an hour more than route-6, most of it in
 passes 1 to 3. The final report, the ECO stage and the sign-off run follow in the same ``make signoff``; their results
 were not in when this record was written, and belong to the next record of route-7.
+
+ECO stage and sign-off (partial)
+--------------------------------
+
+The ECO stage read setup -15.5 ps at SS and hold +1.9 ps at FF on its extraction; with the register tree in SLVT
+(1,241 cells) setup fell to -45.4 ps and FF hold to -3.8 ps, and the session then crashed (segmentation fault) in its
+setup repair, so ``make signoff`` judged variant base. Sign-off on base, read from its log before it ended: slack fails
+(setup func SS -15.5 ps, into store-buffer row 0's clock-gate enable), clock slew at TT 61.2 ps on 1 of 12,205 pins
+(route-6: 110.0 ps on 9), signal slew over 320 ps on 28 pins at TT and 32 at SS (worst 437.6 ps at port buffer
+input394). So the register moves mended the clock slew almost fully, the SLVT tree hurts setup on this layout, and the
+wide-net split did not mend signal slew.
