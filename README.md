@@ -15,7 +15,8 @@ with RTL ffe513e: SIGNOFF OPEN in signoff-r6s. 26 checks pass, among them setup 
 FF, static IR drop, DRC, LVS and routing, and the own clock table is within the skew and insertion limits at SS and
 FF. Two stay open on the pending list: the clock slew at TT on 9 register clock pins that lie 36 to 134 um from their
 leaf buffers, and signal slew on two nets. Route-7, the first whole run of the tree stage's register moves and net
-splits, missed setup at its global route (-9.1 ps) and was still running when this was written (`runs/route_r7.rst`).
+splits, missed setup at its global route (-9.1 ps); its ECO stage crashed and its sign-off on base read setup -15.5 ps
+at SS, clock slew at TT 61.2 ps on one pin and signal slew on 28 to 32 pins (partial, from the log; `runs/route_r7.rst`).
 The misses stand in `signoff/pending`.
 
 ## Targets and results
@@ -78,8 +79,8 @@ Open (the misses stand in `signoff/pending`):
   over 64 loads (route-7); the long port wire has no repair, since sizing its buffer after global route stopped that
   stage.
 - Route-7 missed setup at global route (-9.1 ps): the tree stage's SRAM clock chains are planned on an M5 wire
-  estimate and one arrived 73 ps late once routed (`runs/route_r7.rst`). Its sign-off had not ended when this was
-  written.
+  estimate and one arrived 73 ps late once routed (`runs/route_r7.rst`). On route-7 the SLVT register tree cost
+  30 ps of setup, so that ECO step must be judged per layout.
 - The ECO stage can make no edit that needs routing: its detailed route on route-6's database failed in the first pass
   (1.2 million violations at 30%), for a cause not yet found.
 - Release 1.0 waits for the closure of these misses.
