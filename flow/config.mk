@@ -76,6 +76,10 @@ export CTS_HOLD_MARGIN = 10
 # within 34 um read under 45 ps.
 export CTS_SINK_LIMIT = 35
 export CTS_SINK_REACH = 12
+# Port buffers more than 15 um from their pin move to it, and input port buffers whose loads span more than 80 um take
+# BUFx6f (cts_post.tcl).
+export CTS_PORT_REACH = 15
+export CTS_PORT_WIRE_LENGTH = 80
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl

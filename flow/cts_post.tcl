@@ -4,6 +4,44 @@ set micron [expr {double([$block getDbUnitsPerMicron])}]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# CLOCK TREE FLAVOUR
+# The tree is built from LVT buffers (CTS_ARGS), and every cell of the register tree of port clk, its buffers and clock
+# gates down to the registers, takes SLVT here, which keeps its footprint and pins. The SRAM clock chains below are
+# planned on the faster tree and stay in LVT, so that the ECO stage can still slow one that arrives early. On route-6
+# the same swap made by the ECO stage on the routed database took the own clock table from 94.7 to 77.1 ps of skew and
+# from 353.2 to 305.7 ps of insertion at SS. On route-7 that ECO swap cost 30 ps of setup at SS, since the SRAM clock
+# chains had been planned against the slower tree and the SRAM read paths lost what the registers gained, and fast-corner
+# hold fell to -3.8 ps with no repair after it; here the chains, the repair after the tree and the repair at global
+# route all see the faster tree.
+set tree_cells 0
+set tree_fast 0
+set seen [dict create]
+set queue [list [[$block findBTerm clk] getNet]]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]
+        || [dict exists $seen [$inst getName]]} {
+      continue
+    }
+    dict set seen [$inst getName] 1
+    incr tree_cells
+    foreach other [$inst getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+        lappend queue [$other getNet]
+      }
+    }
+    if {[regsub {_ASAP7_75t_L$} [[$inst getMaster] getName] {_ASAP7_75t_SL} fast]} {
+      replace_cell [$inst getName] $fast
+      incr tree_fast
+    }
+  }
+}
+puts "cts_post: $tree_cells cells in the register tree of clk, $tree_fast of them moved to SLVT"
+estimate_parasitics -placement
+
 # Taps are the nets of the core clock tree ahead of any clock gate, found by following buffers from the port.
 proc clock_taps {block} {
   set taps {}
@@ -72,11 +110,15 @@ set taps [clock_taps $block]
 
 # Each macro aims macro_lead earlier than the earliest flop within neighbour_distance (um) of its clock pin, so that
 # its input hold of 55 ps is mostly met without buffers. The target never falls below the latest flop less
-# skew_budget, which keeps flop spread plus lead within 70 ps and leaves 10 ps of the skew limit for routing. The
-# targets are set again in every round below, because the added stages also move the flops.
+# skew_budget, so that the macros stay inside the registers' spread once routed. On route-8's tree database (register
+# tree in SLVT) the flops spread over 44.5 ps on the placement estimate and over 76.6 ps at global route (262.5 to
+# 339.1 ps, the latest 41 ps later), while the macros planned 70 ps before the latest flop arrived 5 to 45 ps later
+# than planned, so the cache A data macros came 27 ps before the earliest flop and the skew read 104 ps. With 45 ps
+# the target lies at about the earliest flop of the estimate. The targets are set again in every round below, because
+# the added stages also move the flops.
 set macro_lead 40.0
 set neighbour_distance 50.0
-set skew_budget 70.0
+set skew_budget 45.0
 proc macro_targets {} {
   foreach name {micron macro_clock_pins macro_lead neighbour_distance skew_budget} {
     upvar 1 $name $name
@@ -147,8 +189,12 @@ foreach iterm $macro_clock_pins {
 # still slowed the whole tree by 29 ps when it sat on the lightly loaded nets near the root. A repeater that lands on
 # a macro moves past it toward the tap. Repeaters every 80 um brought B's data macros 25 ps earlier than every 50 um,
 # with a third fewer cells.
-set tap_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set repeater_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+# The tap buffers, repeaters and delay stages are SLVT, like the register tree: in LVT on route-8's tree database the
+# chains to cache B's data macros (227 to 274 um) arrived 23 to 68 ps after their target and up to the latest
+# register, and in SLVT 0 to 50 ps after it. With repeaters every 60 um they arrived 5 to 7 ps later again. The macro
+# buffers stay LVT, so that the ECO stage can slow one that arrives early.
+set tap_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set repeater_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set repeater_step 80.0
 set repeater_margin [expr {int(2 * $micron)}]
 
@@ -174,12 +220,15 @@ proc clear_chain {buffer} {
   }
 }
 
-proc build_chain {buffer tap point_x point_y} {
+proc build_chain {buffer tap point_x point_y extra} {
   foreach name {block micron tap_master repeater_master repeater_step repeater_margin macro_boxes} {
     upvar 1 $name $name
   }
   lassign [$buffer getLocation] x y
   set stage $buffer
+  for {set i 1} {$i <= $extra} {incr i} {
+    set stage [add_stage $block $buffer $stage $tap_master d$i $x $y]
+  }
   set count 0
   while {abs($point_x - $x) + abs($point_y - $y) > $repeater_step * $micron && $count < 6} {
     set step [expr {int($repeater_step * $micron)}]
@@ -224,10 +273,17 @@ proc add_stage {block buffer stage master suffix x y} {
 # and each pin keeps the best tap pin it has had. A tap already used by other macros costs sharing_cost more, to spread
 # the added loads over the tree, and distance_cost keeps the chains short, because their delay is not shared with the
 # flops' and takes its own share of the derate.
+# On route-7 the chains that the estimate had sent to taps 152 to 155 um away, for their wire delay, reached cache A's
+# data macros 2 and 3 49 and 100 ps later at global route than planned, and the chain of 65 um 12 ps later. So a chain
+# that needs delay takes it from up to max_delay_stages BUFx4 stages beside its macro buffer (stage_delay each,
+# measured again in every round), and distance_cost is the largest lateness per um that route-7 read on a chain
+# (0.32 ps/um, cache A's data macro 3), so that a far tap no longer serves as a delay line.
 set chain_fixed 60.0
 set chain_per_micron 0.5
-set distance_cost 0.05
+set distance_cost 0.32
 set sharing_cost 3.0
+set stage_delay 15.0
+set max_delay_stages 4
 set best_taps {}
 set residuals {}
 foreach round {1 2 3 4} {
@@ -254,21 +310,40 @@ foreach round {1 2 3 4} {
         }
         set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / $micron}]
         set predicted [expr {$arrival + $chain_fixed + $chain_per_micron * $distance + $residual}]
+        set extra [expr {max(0, min($max_delay_stages,
+                                    int(round(([dict get $targets $iterm] - $predicted) / $stage_delay))))}]
+        set predicted [expr {$predicted + $extra * $stage_delay}]
         set cost [expr {abs($predicted - [dict get $targets $iterm]) + $distance_cost * $distance \
                           + $sharing_cost * $shared}]
         if {$cost < $best_cost} {
-          set best [list $name $tap_x $tap_y $distance $arrival]
+          set best [list $name $tap_x $tap_y $distance $arrival $extra]
           set best_cost $cost
         }
       }
     }
-    lassign $best name tap_x tap_y distance
+    lassign $best name tap_x tap_y distance arrival extra
     dict incr users $name
-    set first [build_chain $buffer [dict get $taps $name] $tap_x $tap_y]
+    set first [build_chain $buffer [dict get $taps $name] $tap_x $tap_y $extra]
     dict set chains $iterm [list $first $best]
   }
   estimate_parasitics -placement
   set targets [macro_targets]
+
+  # Delay of the stages beside the macro buffers
+  set stage_sum 0.0
+  set stage_count 0
+  dict for {iterm chain} $chains {
+    set extra [lindex $chain 1 5]
+    if {$extra > 0} {
+      set buffer [dict get $buffers $iterm]
+      set outer [$block findInst [$buffer getName]_d$extra]
+      set stage_sum [expr {$stage_sum + [pin_arrival [$buffer findITerm A]] - [pin_arrival [$outer findITerm A]]}]
+      incr stage_count $extra
+    }
+  }
+  if {$stage_count} {
+    set stage_delay [expr {$stage_sum / $stage_count}]
+  }
 
   # Fit of chain delay against length
   set n 0
@@ -280,7 +355,7 @@ foreach round {1 2 3 4} {
     lassign $chain first choice
     set distance [lindex $choice 3]
     set pin_arrival [pin_arrival $iterm]
-    set delay [expr {$pin_arrival - [pin_arrival [$first findITerm A]]}]
+    set delay [expr {$pin_arrival - [pin_arrival [$first findITerm A]] - [lindex $choice 5] * $stage_delay}]
     incr n
     set sum_d [expr {$sum_d + $distance}]
     set sum_t [expr {$sum_t + $delay}]
@@ -298,16 +373,18 @@ foreach round {1 2 3 4} {
   set chain_fixed [expr {($sum_t - $chain_per_micron * $sum_d) / $n}]
   dict for {iterm chain} $chains {
     lassign $chain first choice
-    lassign $choice name tap_x tap_y distance arrival
-    dict set residuals $iterm [expr {[pin_arrival $iterm] - $arrival - $chain_fixed - $chain_per_micron * $distance}]
+    lassign $choice name tap_x tap_y distance arrival extra
+    dict set residuals $iterm [expr {[pin_arrival $iterm] - $arrival - $chain_fixed - $chain_per_micron * $distance
+                                     - $extra * $stage_delay}]
   }
-  puts [format "cts_post: round %d, chain delay %.1f ps + %.3f ps/um" $round $chain_fixed $chain_per_micron]
+  puts [format "cts_post: round %d, chain delay %.1f ps + %.3f ps/um, %.1f ps a delay stage (%d stages)" $round \
+          $chain_fixed $chain_per_micron $stage_delay $stage_count]
 }
 dict for {iterm entry} $best_taps {
   set buffer [dict get $buffers $iterm]
   clear_chain $buffer
-  lassign [lindex $entry 0] name tap_x tap_y distance arrival
-  dict set chains $iterm [list [build_chain $buffer [dict get $taps $name] $tap_x $tap_y] [lindex $entry 0]]
+  lassign [lindex $entry 0] name tap_x tap_y distance arrival extra
+  dict set chains $iterm [list [build_chain $buffer [dict get $taps $name] $tap_x $tap_y $extra] [lindex $entry 0]]
 }
 estimate_parasitics -placement
 set targets [macro_targets]
@@ -315,12 +392,12 @@ set targets [macro_targets]
 set stages 0
 dict for {iterm chain} $chains {
   lassign $chain first choice
-  lassign $choice name tap_x tap_y distance arrival
+  lassign $choice name tap_x tap_y distance arrival extra
   set input_arrival [pin_arrival [$first findITerm A]]
   set pin_arrival [pin_arrival $iterm]
   set count 0
   set stage $first
-  while {$stage ne [dict get $buffers $iterm] && $count < 10} {
+  while {$stage ne [dict get $buffers $iterm] && $count < 16} {
     incr count
     foreach load [[[$stage findITerm Y] getNet] getITerms] {
       if {[$load isInputSignal]} {
@@ -329,8 +406,8 @@ dict for {iterm chain} $chains {
     }
   }
   incr stages $count
-  puts [format "cts_post: %-45s tap %-28s at %6.1f, %5.1f um, %d stages, target %6.1f, arrival %6.1f" \
-          [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $name $input_arrival $distance $count \
+  puts [format "cts_post: %-45s tap %-28s at %6.1f, %5.1f um, %d stages (%d delay), target %6.1f, arrival %6.1f" \
+          [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $name $input_arrival $distance $count $extra \
           [dict get $targets $iterm] $pin_arrival]
 }
 puts "cts_post: $stages tap buffers and repeaters"
@@ -410,6 +487,101 @@ foreach net [$block getNets] {
 }
 puts "cts_post: $split_nets nets over $wide_net_loads loads split over $split_clones cloned buffers"
 foreach w $wide_unsplit { puts "cts_post: wide net not split: $w" }
+
+# PORT BUFFERS
+# Sign-off on route-7 read the worst signal slew, 437.6 ps at SS against the 320 ps limit, at the input of a port buffer:
+# the placer had put it between its pin and loads far away, so the port's driving cell (a BUFx2 in the constraints)
+# drove a long wire that no repair may buffer, since it is the port's own net. On route-6 the worst was the far end
+# of a 130 um wire from a BUFx2 port buffer, which the global-route estimate had read under 65% of the limit. So every
+# port buffer more than CTS_PORT_REACH um from its pin moves to the pin, inside the core, or where a macro lies at the
+# pin to the nearest place beside or beyond that macro if that is nearer than its own, and an
+# input port buffer whose loads span more than CTS_PORT_WIRE_LENGTH um takes BUFx6f (route-6: 278 ps on that 130 um
+# wire, against 339 ps with BUFx2). The repair below then buffers the buffers' other nets, which are its own to mend.
+set port_reach [expr {$::env(CTS_PORT_REACH) * $micron}]
+set core [$block getCoreArea]
+set port_moved 0
+set port_sized 0
+set port_blocked 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set iterm [lindex [$net getITerms] 0]
+  set buffer [$iterm getInst]
+  if {![regexp {^BUFx(\w+)_ASAP7_75t_(L|R|SL)$} [[$buffer getMaster] getName] - size flavour]} {
+    continue
+  }
+  set pin_box [$port getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set box [$buffer getBBox]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  set now [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+  if {$now > $port_reach} {
+    set x [expr {max([$core xMin], min([$core xMax] - $width, $pin_x - $width / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - $height, $pin_y - $height / 2))}]
+    # Where a macro lies at the pin, the nearest place beside or beyond it
+    set candidates [list [list $x $y]]
+    foreach macro $macro_boxes {
+      if {$x + $width > [$macro xMin] - $micron && $x < [$macro xMax] + $micron &&
+          $y + $height > [$macro yMin] - $micron && $y < [$macro yMax] + $micron} {
+        set candidates [list [list [expr {[$macro xMin] - 2 * $micron - $width}] $y] \
+                          [list [expr {[$macro xMax] + 2 * $micron}] $y] \
+                          [list $x [expr {[$macro yMin] - 2 * $micron - $height}]] \
+                          [list $x [expr {[$macro yMax] + 2 * $micron}]]]
+        break
+      }
+    }
+    set best ""
+    foreach candidate $candidates {
+      lassign $candidate cx cy
+      if {$cx < [$core xMin] || $cx + $width > [$core xMax] || $cy < [$core yMin] || $cy + $height > [$core yMax]} {
+        continue
+      }
+      set free 1
+      foreach macro $macro_boxes {
+        if {$cx + $width > [$macro xMin] - $micron && $cx < [$macro xMax] + $micron &&
+            $cy + $height > [$macro yMin] - $micron && $cy < [$macro yMax] + $micron} {
+          set free 0
+        }
+      }
+      set distance [expr {abs($cx + $width / 2 - $pin_x) + abs($cy + $height / 2 - $pin_y)}]
+      if {$free && $distance < $now && ($best eq "" || $distance < [lindex $best 2])} {
+        set best [list $cx $cy $distance]
+      }
+    }
+    if {$best ne ""} {
+      $buffer setLocation [expr {round([lindex $best 0])}] [expr {round([lindex $best 1])}]
+      incr port_moved
+      if {[llength $candidates] > 1} {
+        incr port_blocked
+        puts [format "cts_post: port buffer %s of %s moved beside the macro at its pin, %.1f um from the pin (%.1f before)" \
+                [$buffer getName] [$port getName] [expr {[lindex $best 2] / $micron}] [expr {$now / $micron}]]
+      }
+    } else {
+      puts [format "cts_post: port buffer %s of %s kept %.1f um from its pin: no nearer free place" \
+              [$buffer getName] [$port getName] [expr {$now / $micron}]]
+    }
+  }
+  if {[$port getIoType] eq "INPUT" && [lsearch {2 3 4f} $size] >= 0} {
+    set xs {}
+    set ys {}
+    foreach load [[[$buffer findITerm Y] getNet] getITerms] {
+      lassign [$load getAvgXY] - x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys]
+                     - [tcl::mathfunc::min {*}$ys]) / $micron}]
+    if {$span > $::env(CTS_PORT_WIRE_LENGTH)} {
+      replace_cell [$buffer getName] BUFx6f_ASAP7_75t_$flavour
+      incr port_sized
+    }
+  }
+}
+puts "cts_post: $port_moved port buffers moved to their pins ($port_blocked of them beside a macro), $port_sized sized up to BUFx6f"
 
 # TIMING REPAIR
 # Port budgets count from the mean clock arrival once the tree exists, so the constraints are read again before repair.

@@ -60,8 +60,10 @@ foreach inst [$block getInsts] {
 # extracted).
 
 # CLOCK TREE FLAVOUR
-# The tree is built from LVT buffers (CTS_ARGS). Here every cell of the register tree of port clk, its buffers and
-# clock gates down to the registers, takes SLVT, which keeps its footprint and pins. The SRAM clock chains
+# The tree stage moves the register tree to SLVT before it plans the SRAM clock chains (cts_post.tcl), so this step
+# only finds the tree's cells that came later in LVT, such as the repeaters for far registers. Every cell of the
+# register tree of port clk, its buffers and clock gates down to the registers, takes SLVT, which keeps its footprint
+# and pins. The SRAM clock chains
 # (clkbuf_macro_*) keep their flavour, so the offset step below can still slow those that arrive early. On route-6's
 # routed database (1,265 cells moved, 4 SRAM clock buffers then slowed), the own clock table on sign-off's extraction
 # of that layout read insertion 305.7 ps and skew 77.1 ps at SS (353.2 and 94.7 after the ECO without this step) and
