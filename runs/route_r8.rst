@@ -1,0 +1,68 @@
+Route-8 (partial): the tree stage's SLVT register tree, SRAM clock delay stages and port buffers
+===============================================================================================
+
+Route-8 runs the flow of main in a checkout of its own with an empty build folder, at eight threads, on a new
+machine (the earlier build folders were gone). Synthesis to detailed placement took 11 minutes and gave the same
+database figures as route-7 (63,169 cells, -7.33 ps after detailed placement). This record holds the tree stage and
+global-route probes made for the change of f1475a7; no detailed route, ECO stage or sign-off run followed in this
+session, so nothing here is signed off.
+
+Cause and change
+----------------
+
+Route-7 missed setup at global route because the SRAM clock chains that the tree stage chose for their wire delay,
+to taps up to 155 um away, arrived 12 to 100 ps later once routed (``runs/route_r7.rst``), and its ECO stage's SLVT
+register tree then cost 30 ps of setup and 5.7 ps of fast-corner hold, since the chains had been planned against the
+slower tree. Its worst signal slew (437.6 ps at SS) sat at the input of a port buffer placed far from its pin. The tree
+stage (``flow/cts_post.tcl``) now:
+
+* moves the register tree of ``clk`` to SLVT before it plans the SRAM clock chains (1,245 of 1,701 cells);
+* builds the chains' tap buffers, repeaters and delay stages in SLVT, and lets a chain that needs delay take up to four
+  BUFx4 stages beside its macro buffer instead of a far tap (distance cost 0.32 ps/um, route-7's worst lateness per um);
+* aims the macros 45 ps under the latest flop instead of 70 ps;
+* moves every port buffer more than 15 um from its pin to the pin, or beside the macro that lies there, and sizes input
+  port buffers whose loads span over 80 um to BUFx6f, all before the repair after the tree.
+
+Tree-stage variants (four threads, from route-8's placement)
+------------------------------------------------------------
+
+Each variant is the tree stage with one change, followed by a global route in a session of its own with the stage's
+layer settings and no repair (``grt_probe``). Arrivals at SS in ps.
+
+.. code-block:: text
+
+   variant                                   flops (tree stage)   flops (global route)   B data macros (tree / global route)
+   SLVT tree, LVT chains, budget 70          251.6 - 296.2        263.2 - 333.2          294.5 276.1 250.9 248.9 / 310.5 331.4 280.5 319.0
+   SLVT tree, SLVT chains, budget 70 (ctsA)  253.8 - 298.3        262.5 - 339.1          278.4 252.0 229.7 228.1 / 305.1 274.4 265.5 248.4
+   as ctsA, repeaters every 60 um (ctsB)     251.9 - 296.1        not routed             284.9 259.2 235.1 233.6
+
+On ctsA the cache A data macros arrived at 235.5 to 260.8 ps at global route (planned 215.6 to 230.6), before the
+earliest flop (262.5 ps), so the skew over flops and macro pins read 104 ps there; the flops alone spread over
+76.6 ps, against 44.5 ps on the placement estimate. That is why the macro target moved from 70 to 45 ps under the
+latest flop. Without repair the global route read -346 ps on ctsA, on a D-stage select net of 47 fF whose slew the
+stock repair_design of the global-route stage would buffer first; this figure is not comparable with route-7's
+-140.3 ps, which was read after that repair. The LVT-tree variant was run but its output was not read.
+
+Tree stage of f1475a7 (eight threads)
+-------------------------------------
+
+.. code-block:: text
+
+   cts_post: 1701 cells in the register tree of clk, 1245 of them moved to SLVT
+   cts_post: flop arrivals 246.2 to 291.9 ps (after four rounds of SRAM taps)
+   cts_post: round 4, chain delay 63.4 ps + 0.509 ps/um, 25.9 ps a delay stage (11 stages)
+   cts_post: cache A data macros 247.7 245.3 249.9 254.5, cache B data macros 268.0 266.5 255.6 254.1 (target 246.9)
+   cts_post: 466 port buffers moved to their pins (45 of them beside a macro), 176 sized up to BUFx6f
+   repair after the tree: setup +50.2 ps (margin 50), 1,546 hold buffers (route-7: 1,902)
+   tree stage: 6.2 minutes
+
+The 45 port buffers beside a macro (core B's write data and read data on the top edge) now lie 2.5 to 11.7 um from
+their pins, where the placer had left them up to 116.8 um away; on the placement estimate those buffers' inputs read
+up to 175.8 ps of slew at SS before the move.
+
+Open
+----
+
+The global-route stage of this database was started and had not finished when this record was written; whether the
+chains now land inside the flops' spread once routed, and the setup and slew that follow, are open, and so is the
+whole run (detailed route, ECO stage, sign-off) of this commit.

@@ -81,6 +81,9 @@ Open (the misses stand in `signoff/pending`):
 - Route-7 missed setup at global route (-9.1 ps): the tree stage's SRAM clock chains are planned on an M5 wire
   estimate and one arrived 73 ps late once routed (`runs/route_r7.rst`). On route-7 the SLVT register tree cost
   30 ps of setup, so that ECO step must be judged per layout.
+- The tree stage of f1475a7 moves the register tree to SLVT before it plans the SRAM clock chains, gives the chains
+  delay stages beside the macro instead of far taps, and moves port buffers to their pins. It is judged only at the
+  tree stage and in global-route probes (`runs/route_r8.rst`); no whole run of it exists yet.
 - The ECO stage can make no edit that needs routing: its detailed route on route-6's database failed in the first pass
   (1.2 million violations at 30%), for a cause not yet found.
 - Release 1.0 waits for the closure of these misses.
