@@ -478,4 +478,4 @@ Records
 * ``route_r7.rst``: route-7, the first whole run of the tree stage's register moves and net splits, the port-buffer
   step that stopped global route, and the late SRAM clock chain behind its setup miss.
 * ``route_r8.rst``: the register tree in SLVT at the tree stage, SRAM clock chains with delay stages, port buffers at
-  their pins, and the tree-stage and global-route probes that chose them (partial: no detailed route).
+  their pins, and the tree-stage and global-route probes that chose them (partial: global route met setup at +13.9 ps; no detailed route).

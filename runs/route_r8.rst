@@ -60,9 +60,24 @@ The 45 port buffers beside a macro (core B's write data and read data on the top
 their pins, where the placer had left them up to 116.8 um away; on the placement estimate those buffers' inputs read
 up to 175.8 ps of slew at SS before the move.
 
+Global route of f1475a7 (eight threads)
+---------------------------------------
+
+.. code-block:: text
+
+   global-route stage (with its repair, 25.5 minutes): worst slack max +13.92 ps, worst slack min +10.00 ps
+   (route-7: -9.1 ps and +10.0 ps)
+   probe, same tree database, no repair: flops 257.7 to 351.1 ps; data macros A 253.0 249.9 254.1 259.3,
+   B 284.7 282.7 278.1 274.1 ps
+
+So setup at global route is met for the first time since route-6, and no data macro arrives after the flops' mean.
+But the flops alone spread over 93.4 ps at global route (44.5 ps planned on the estimate), so the skew over flops and
+macro pins reads about 101 ps on the global-route estimate against the 80 ps limit; route-6 showed a similar growth
+that extraction then partly took back (77.1 ps at SS on sign-off's extraction), but that is not shown for this
+layout. Which registers arrive latest at global route was not read.
+
 Open
 ----
 
-The global-route stage of this database was started and had not finished when this record was written; whether the
-chains now land inside the flops' spread once routed, and the setup and slew that follow, are open, and so is the
-whole run (detailed route, ECO stage, sign-off) of this commit.
+Detailed route, the ECO stage and sign-off of this commit have not run; the skew at global route above is the first
+thing to read on the next run.
