@@ -13,33 +13,16 @@ estimate_parasitics -placement
 # chains had been planned against the slower tree and the SRAM read paths lost what the registers gained, and fast-corner
 # hold fell to -3.8 ps with no repair after it; here the chains, the repair after the tree and the repair at global
 # route all see the faster tree.
-set tree_cells 0
+source [file join [file dirname [info script]] clock_tree.tcl]
+set tree [register_tree_cells $block]
 set tree_fast 0
-set seen [dict create]
-set queue [list [[$block findBTerm clk] getNet]]
-while {[llength $queue]} {
-  set net [lindex $queue 0]
-  set queue [lrange $queue 1 end]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]
-        || [dict exists $seen [$inst getName]]} {
-      continue
-    }
-    dict set seen [$inst getName] 1
-    incr tree_cells
-    foreach other [$inst getITerms] {
-      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
-        lappend queue [$other getNet]
-      }
-    }
-    if {[regsub {_ASAP7_75t_L$} [[$inst getMaster] getName] {_ASAP7_75t_SL} fast]} {
-      replace_cell [$inst getName] $fast
-      incr tree_fast
-    }
+foreach inst $tree {
+  if {[regsub {_ASAP7_75t_L$} [[$inst getMaster] getName] {_ASAP7_75t_SL} fast]} {
+    replace_cell [$inst getName] $fast
+    incr tree_fast
   }
 }
-puts "cts_post: $tree_cells cells in the register tree of clk, $tree_fast of them moved to SLVT"
+puts "cts_post: [llength $tree] cells in the register tree of clk, $tree_fast of them moved to SLVT"
 estimate_parasitics -placement
 
 # Taps are the nets of the core clock tree ahead of any clock gate, found by following buffers from the port.

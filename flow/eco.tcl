@@ -70,27 +70,8 @@ foreach inst [$block getInsts] {
 # 220.7 and 72.0 ps at FF (236.1 and 81.2); the stage read setup at SS +7.4 ps (+3.9 before it) and hold at FF +4.5 ps
 # (+2.2). With the SRAM chains moved as well, they arrived 96 ps before the latest register at SS, and none could be
 # slowed back.
-set clock_cells {}
-set seen [dict create]
-set queue [list [[$block findBTerm clk] getNet]]
-while {[llength $queue]} {
-  set net [lindex $queue 0]
-  set queue [lrange $queue 1 end]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]
-        || [dict exists $seen [$inst getName]] || [string match clkbuf_macro_* [$inst getName]]} {
-      continue
-    }
-    dict set seen [$inst getName] 1
-    lappend clock_cells $inst
-    foreach other [$inst getITerms] {
-      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
-        lappend queue [$other getNet]
-      }
-    }
-  }
-}
+source [file join [file dirname [info script]] clock_tree.tcl]
+set clock_cells [register_tree_cells $block]
 set faster 0
 foreach inst $clock_cells {
   if {[regsub {_ASAP7_75t_L$} [[$inst getMaster] getName] {_ASAP7_75t_SL} fast]} {

@@ -444,6 +444,16 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
      - 10,279
      - 57.6%
 
+   * - route-8
+     - f1475a7 (tree stage); ``runs/route_r8.rst``, picture ``runs/route_r8_grt.png``
+     - global route (no detailed route)
+     - +13.9
+     - 0
+     - +10.0
+     - 0 (28.27% of resources)
+     - not run
+     - not read
+     - not read
 
 Records
 =======

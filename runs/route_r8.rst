@@ -76,6 +76,9 @@ macro pins reads about 101 ps on the global-route estimate against the 80 ps lim
 that extraction then partly took back (77.1 ps at SS on sign-off's extraction), but that is not shown for this
 layout. Which registers arrive latest at global route was not read.
 
+The placement at global route is in ``runs/route_r8_grt.png`` (``scripts/layout_image.py`` on the stage's
+database; macros hatched, cells coloured by unit).
+
 Open
 ----
 
