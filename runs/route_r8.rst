@@ -76,6 +76,10 @@ macro pins reads about 101 ps on the global-route estimate against the 80 ps lim
 that extraction then partly took back (77.1 ps at SS on sign-off's extraction), but that is not shown for this
 layout. Which registers arrive latest at global route was not read.
 
+The register-tree walk was then moved into ``flow/clock_tree.tcl`` for the tree and ECO stages (c41c9ce). The tree
+stage with it, again at eight threads on route-8's placement, wrote the same database (sha1 095f1fc4c1e0a064e3fa in
+both logs); the ECO stage's use of it has not run.
+
 The placement at global route is in ``runs/route_r8_grt.png`` (``scripts/layout_image.py`` on the stage's
 database; macros hatched, cells coloured by unit).
 
