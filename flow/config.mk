@@ -80,6 +80,7 @@ export CTS_SINK_REACH = 12
 # BUFx6f (cts_post.tcl).
 export CTS_PORT_REACH = 15
 export CTS_PORT_WIRE_LENGTH = 80
+export CTS_LEAF_REACH = 60
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl

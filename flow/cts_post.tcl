@@ -23,6 +23,78 @@ foreach inst $tree {
   }
 }
 puts "cts_post: [llength $tree] cells in the register tree of clk, $tree_fast of them moved to SLVT"
+
+# FAR LEAF BUFFERS
+# The builder balances the tree on the placement estimate, which reads long clock wires short. On route-8's tree
+# database the global route read the ten registered slice selects of cache A's D stage 30 ps after every other
+# register (337.6 to 346.9 ps, the rest 251.7 to 317.0 ps), which alone took the skew from about 65 to 95 ps: their
+# two leaf buffers hang 74 and 105 um from their parent buffer, which drives nine other leaves within 47 um, and the
+# wire to them read 54 ps and 166 ps of slew at global route, where the estimate had put those registers within 4 ps
+# of the latest. So a leaf buffer more than CTS_LEAF_REACH um from its parent buffer takes the parent's own input net:
+# the long wire then stands in place of a buffer stage instead of following it, and the parent's net loses its far
+# loads.
+set leaf_reach [expr {$::env(CTS_LEAF_REACH) * $micron}]
+set tree_names [dict create]
+foreach inst $tree {
+  dict set tree_names [$inst getName] 1
+}
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+set lifted 0
+foreach inst $tree {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set out [[$inst findITerm Y] getNet]
+  set in [[$inst findITerm A] getNet]
+  if {$out eq "NULL" || $in eq "NULL"} {
+    continue
+  }
+  # A leaf drives no tree cell that drives anything (the builder's dummy loads drive nothing).
+  set leaf 1
+  foreach iterm [$out getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isInputSignal] && [dict exists $tree_names [$load getName]]} {
+      foreach other [$load getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL" && [llength [[$other getNet] getITerms]] > 1} {
+          set leaf 0
+        }
+      }
+    }
+  }
+  set parent [net_driver $in]
+  if {!$leaf || $parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} {
+    continue
+  }
+  set upper [[$parent findITerm A] getNet]
+  if {$upper eq "NULL" || [net_driver $upper] eq "" || [llength [$upper getBTerms]] > 0} {
+    continue
+  }
+  lassign [inst_centre $inst] x y
+  lassign [inst_centre $parent] px py
+  set distance [expr {abs($x - $px) + abs($y - $py)}]
+  if {$distance <= $leaf_reach} {
+    continue
+  }
+  lassign [inst_centre [net_driver $upper]] ux uy
+  [$inst findITerm A] disconnect
+  [$inst findITerm A] connect $upper
+  incr lifted
+  puts [format "cts_post: leaf buffer %s %.1f um from its parent %s now hangs on %s, %.1f um away" [$inst getName] \
+          [expr {$distance / $micron}] [$parent getName] [$upper getName] \
+          [expr {(abs($x - $ux) + abs($y - $uy)) / $micron}]]
+}
+puts "cts_post: $lifted far leaf buffers moved up a level"
 estimate_parasitics -placement
 
 # Taps are the nets of the core clock tree ahead of any clock gate, found by following buffers from the port.

@@ -5,6 +5,14 @@
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -verbose
 
+# SLEW AFTER THE REPAIRS
+# The stage's repair_design runs before its timing repair, and the repairs after it can leave a slew over the limit:
+# route-8 ended its global route with one, 325.0 ps at SS against 320 ps at a scan input of cache A's D stage, at the
+# end of a 56 um wire from a BUFx6f. So the design rules are repaired once more on the rerouted estimate, with the
+# stage's slew margin, and hold after that, since a rebuffered net can get faster.
+repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -verbose
+
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
