@@ -1,5 +1,5 @@
-# Clock-arrival probe: the arrival at SS of every clock pin of clk that all_registers gives (registers and SRAMs) on a tree-stage
-# database, on the global-route estimate (a global route of its own with the stage's layer settings, and no repair),
+# Clock-arrival probe: the arrival at SS of every clock pin of clk that all_registers gives (registers and SRAMs)
+# on a tree-stage database, on the global-route estimate (a global route of its own with the stage's layer settings, and no repair),
 # as a histogram in 10 ps bins with the latest 60 registers, their leaf buffer and its distance. It is a reading for
 # judging a tree-stage change before detailed routing, not a check: it passes or fails nothing.
 # Run through the flow's environment, for example from the project's root:
