@@ -1,7 +1,8 @@
 # Clock-arrival probe: the arrival at SS of every clock pin of clk that all_registers gives (registers and SRAMs)
-# on a tree-stage database, on the global-route estimate (a global route of its own with the stage's layer settings, and no repair),
-# as a histogram in 10 ps bins with the latest 60 registers, their leaf buffer and its distance. It is a reading for
-# judging a tree-stage change before detailed routing, not a check: it passes or fails nothing.
+# on a tree-stage database, on the global-route estimate (a global route of its own with the stage's layer settings
+# and no repair), as a histogram in 10 ps bins with the latest 60 pins, their leaf buffer and its distance, and the
+# SRAM clock pins. It is a reading for judging a tree-stage change before detailed routing, not a check: it passes or
+# fails nothing.
 # Run through the flow's environment, for example from the project's root:
 #   make -f $FLOW_HOME/Makefile DESIGN_CONFIG=$PWD/flow/config.mk WORK_HOME=<dir> FLOW_VARIANT=<v> NUM_CORES=3 \
 #     run RUN_SCRIPT=$PWD/scripts/clock_probe.tcl RUN_LOG_NAME_STEM=probe PROBE_ODB=4_cts.odb PROBE_SDC=4_cts.sdc
