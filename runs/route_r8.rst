@@ -83,8 +83,32 @@ both logs); the ECO stage's use of it has not run.
 The placement at global route is in ``runs/route_r8_grt.png`` (``scripts/layout_image.py`` on the stage's
 database; macros hatched, cells coloured by unit).
 
+Latest registers at global route
+--------------------------------
+
+A clean checkout of 2c776de (``make signoff``, eight threads) rebuilt the same tree database (sha1 095f1fc4c1e0) and
+the same global route (setup +13.92 ps, hold +10.00 ps). The clock probe (``scripts/clock_probe.tcl``, global route
+of its own with the stage's layer settings, no repair, three threads) read on that tree database:
+
+.. code-block:: text
+
+   clock pins of clk (registers and SRAMs)   251.7 - 346.9 ps
+   latest ten: u_cache_a.u_pipe.d_slice_select[31,34,35,37,40..43,46,47]   337.6 - 346.9 ps
+   next latest: u_cache_a.u_pipe.g_row[1].data_q[*]                        up to 317.0 ps
+
+   clkbuf_1_0_0_u_cache_a.u_pipe.d_clk/Y   11 loads, 70.5 fF, 32.4 ps       246.6 ps
+   wire to clkbuf_leaf_22 (74 um away)     slew 166.4 ps at its input, 54.2 ps  300.8 ps
+   clkbuf_leaf_22/Y                        37.1 ps                          337.9 ps
+   d_slice_select[31]/CLK                                                   346.9 ps
+
+The ten registered slice selects of cache A's D stage hang on two leaf buffers (clkbuf_leaf_0 and clkbuf_leaf_22 of
+``d_clk``) that the tree builder tied to a parent buffer 104 and 74 um away, which drives nine other leaves within
+47 um. On the placement estimate (the tree stage's M5 wire) the same path read 288.5 ps, 3 ps under the latest
+register; on the global-route estimate the wire alone read 54 ps. Without these ten registers the clock pins span
+251.7 to 317.0 ps, so the skew of about 95 ps at global route came from them. The detailed route of this run was
+stopped in its first pass (80%, 16,034 violations) so that route-9 could carry the change (``runs/route_r9.rst``).
+
 Open
 ----
 
-Detailed route, the ECO stage and sign-off of this commit have not run; the skew at global route above is the first
-thing to read on the next run.
+The ECO stage and sign-off of this commit have not run.
