@@ -454,6 +454,17 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
      - not run
      - not read
      - not read
+   * - ci-land-14
+     - 2c776de
+     - placement, CI passed in 13.6 minutes (818 s): the landing CI run of that commit, ``.ci/run`` in a clean clone
+       with an empty HOME on an idle machine of this kind
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records
 =======
@@ -488,4 +499,6 @@ Records
 * ``route_r7.rst``: route-7, the first whole run of the tree stage's register moves and net splits, the port-buffer
   step that stopped global route, and the late SRAM clock chain behind its setup miss.
 * ``route_r8.rst``: the register tree in SLVT at the tree stage, SRAM clock chains with delay stages, port buffers at
-  their pins, and the tree-stage and global-route probes that chose them (partial: global route met setup at +13.9 ps; no detailed route).
+  their pins, and the tree-stage and global-route probes that chose them (partial: global route met setup at +13.9 ps;
+  no detailed route), and the late D-stage leaf buffers read at its global route.
+* ``route_r9.rst``: route-9, far leaf buffers moved up a level and a slew repair after the global-route repairs.
