@@ -33,5 +33,6 @@ repair) read:
    SRAM clock pins                           244.1 - 294.3 ps
    pins per 10 ps: 230: 1, 240: 3, 250: 35, 260: 1,716, 270: 2,948, 280: 4,900, 290: 2,219, 300: 339
 
-That is a spread of 74.2 ps on the global-route estimate, against 95.2 ps before. The tree at three threads is not
-the one that route-9 builds at eight, so this is a reading of the change, not of route-9.
+That is a spread of 74.2 ps on the global-route estimate, against 95.2 ps before. Route-9's tree stage at eight
+threads wrote the same database as this probe's at three (sha1 c0069c9169af), from the same placement as route-8
+(sha1 31ffc11ca1c7), so the probe's figures are route-9's.
