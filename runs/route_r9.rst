@@ -36,3 +36,23 @@ repair) read:
 That is a spread of 74.2 ps on the global-route estimate, against 95.2 ps before. Route-9's tree stage at eight
 threads wrote the same database as this probe's at three (sha1 c0069c9169af), from the same placement as route-8
 (sha1 31ffc11ca1c7), so the probe's figures are route-9's.
+
+Global route (eight threads)
+----------------------------
+
+.. code-block:: text
+
+   global-route stage: 21.3 minutes, setup +30.03 ps, hold +1.04 ps (route-8: +13.92 and +10.00 ps)
+   stage repair_design: 343 slew violations, 581 buffers in 331 nets, 83 resized
+   stage repair_timing: 79 buffers, 565 hold buffers; grt_post hold: 1 buffer
+   grt_post repair_design: 43 slew violations, 51 buffers in 43 nets; hold after it: 4 buffers (+1.94 -> +10.0 ps)
+   stage report after the incremental route: 5 slew violations, worst 386.5 ps at SS
+     (u_lockstep.stage1_rdata[47] and u_cache_a.u_line_buf.fill_beat_data[47], their D pins)
+
+Setup at global route gained 16 ps over route-8, which is the latest registers' 37 ps coming earlier less what the
+repair traded. The added repair_design did not do what it was for: it found 43 nets over the limit after the
+repairs, where route-8's report had shown one, and the stage's report after its incremental route still read five
+pins over, up to 386.5 ps, on AXI read-data bits that run from port buffers at x = 183 to 189 um on the bottom edge
+to cache A's line buffer and the lockstep stage at x = 45 to 62 um; the repeaters that it placed there drive about
+110 um of wire each (19 fF). Hold after the stage's last incremental route read +1.04 ps, under the stage's 10 ps
+margin, where the repair before it had ended at +10.0 ps.
