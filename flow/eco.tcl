@@ -125,8 +125,115 @@ foreach inst [$block getInsts] {
 puts [format "eco: latest register %.1f ps, %d SRAM clock buffers slowed" $latest $slowed]
 report_corners offset
 
-# SETUP
-repair_timing -setup -sequence vt_swap -setup_margin 5 -verbose
+# SETUP AND HOLD BY VT SWAPS
+# repair_timing on the routed database crashed at its first swap on route-7 and route-9 (segmentation fault in
+# GlobalRouter::addDirtyNet, called from dbInst::swapMaster), so the swaps are chosen here and made with replace_cell,
+# which the register-tree step above has used on route-6's routed database without a fault. Each round takes the
+# worst path to every endpoint under the margin at the slow corner and moves its cells one Vt faster (RVT to LVT to
+# SLVT), leaving out the clock network, the SRAMs and any cell whose pins read less than eco_hold_guard of hold slack;
+# then the worst path to every hold endpoint under zero at the fast corner has its cells moved one Vt slower where their
+# pins keep eco_setup_guard of setup slack. A round that changes nothing ends the loop. The check at the end of the
+# stage still refuses a result that misses a check that it met before, or misses it by more.
+set eco_setup_margin 5.0
+set eco_hold_guard 10.0
+set eco_setup_guard 30.0
+set clock_cell_names [dict create]
+foreach inst $clock_cells {
+  dict set clock_cell_names [$inst getName] 1
+}
+proc eco_path_cells {path_end} {
+  set cells {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    if {[catch {get_cells -quiet -of_objects $pin} cell] || $cell eq ""} {
+      continue
+    }
+    lappend cells $cell
+  }
+  return $cells
+}
+proc eco_cell_slack {cell min_max} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell] {
+    set slack [get_property $pin [expr {$min_max eq "max" ? "slack_max" : "slack_min"}]]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+proc eco_swap {cell from to} {
+  set master [get_property $cell ref_name]
+  if {![regsub "_ASAP7_75t_${from}\$" $master "_ASAP7_75t_${to}" other] || [get_lib_cells -quiet */$other] eq ""} {
+    return 0
+  }
+  replace_cell [[sta::sta_to_db_inst $cell] getName] $other
+  return 1
+}
+set faster_cells 0
+set slower_cells 0
+# A cell moves one way only, so that the two repairs cannot undo each other.
+set made_faster [dict create]
+set made_slower [dict create]
+for {set round 1} {$round <= 20} {incr round} {
+  set changed 0
+  # The cells are collected before any swap, since a swap frees the paths that the timer found.
+  set setup_cells {}
+  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 500 -endpoint_path_count 1 \
+                      -slack_max $eco_setup_margin] {
+    lappend setup_cells {*}[eco_path_cells $path_end]
+  }
+  set seen [dict create]
+  foreach cell $setup_cells {
+    set inst [sta::sta_to_db_inst $cell]
+    set name [$inst getName]
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
+    if {[dict exists $clock_cell_names $name] || [[$inst getMaster] isBlock]
+        || [dict exists $made_slower $name] || [eco_cell_slack $cell min] < $eco_hold_guard} {
+      continue
+    }
+    if {[eco_swap $cell L SL] || [eco_swap $cell R L]} {
+      dict set made_faster $name 1
+      incr faster_cells
+      incr changed
+    }
+  }
+  set hold_cells {}
+  foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 500 -endpoint_path_count 1 \
+                      -slack_max 0.0] {
+    lappend hold_cells {*}[eco_path_cells $path_end]
+  }
+  set seen [dict create]
+  foreach cell $hold_cells {
+    set inst [sta::sta_to_db_inst $cell]
+    set name [$inst getName]
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
+    if {[dict exists $clock_cell_names $name] || [[$inst getMaster] isBlock]
+        || [dict exists $made_faster $name] || [eco_cell_slack $cell max] < $eco_setup_guard} {
+      continue
+    }
+    if {[eco_swap $cell SL L] || [eco_swap $cell L R]} {
+      dict set made_slower $name 1
+      incr slower_cells
+      incr changed
+    }
+  }
+  puts "eco: round $round, $changed cells swapped"
+  report_corners "round$round"
+  if {!$changed} {
+    break
+  }
+}
+puts "eco: $faster_cells swaps to a faster Vt, $slower_cells to a slower one"
 report_corners swapped
 
 # LEFT FOR THE STAGES BEFORE ROUTING
