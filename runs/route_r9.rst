@@ -56,3 +56,67 @@ pins over, up to 386.5 ps, on AXI read-data bits that run from port buffers at x
 to cache A's line buffer and the lockstep stage at x = 45 to 62 um; the repeaters that it placed there drive about
 110 um of wire each (19 fF). Hold after the stage's last incremental route read +1.04 ps, under the stage's 10 ps
 margin, where the repair before it had ended at +10.0 ps.
+
+Detailed route and final report (base)
+--------------------------------------
+
+.. code-block:: text
+
+   detailed route: 1 h 29 min at twelve threads (peak 33.5 GB), 0 violations after the last pass
+     passes: 42,144 / 9,627 / 8,051 / 736 / 134 / 71 / 18 / ... / 1 / 0
+   fill, final report and GDS: 5.3 minutes
+   final report (flow's extraction): setup at SS -43.19 ps (TNS -182.8 ps), hold at FF -0.33 ps
+   stage times (min:s): synthesis 2:17, floorplan 1:50, placement 8:33, tree stage 5:33, global route 21:18
+
+The picture of the routed layout is ``runs/route_r9.png`` (``scripts/layout_image.py`` on the final database; macros
+hatched, cells coloured by unit, fill left out).
+
+Sign-off of the base variant (signoff-r9b)
+-------------------------------------------
+
+``make signoff`` ran the ECO stage first, and it stopped with a segmentation fault at its first Vt swap (in
+``GlobalRouter::addDirtyNet``, reached from ``dbInst::swapMaster`` inside ``repair_timing``), as on route-7; so the
+target judged the base variant. Sign-off read SIGNOFF FAIL, 25 passed; failed: slack; open: clocks, electrical:
+
+.. code-block:: text
+
+   slack       setup func SS -43.2 ps, 16 of 26,962 endpoints, TNS -182.8 ps:
+                 u_cache_a.g_way[2].u_data.u_macro/rd_out[125] to u_cache_a.u_pipe.g_row[0].data_q[102]/D
+                 (the SRAM output drives 48 fF, and its wire reads 173.5 ps at SS)
+               hold func and shift FF -3.6 ps, 1 endpoint: scan_in[8] to cache B line-buffer row 1 (SI)
+   electrical  slew at SS 343.5 ps on 2 pins (u_lockstep.stage1_rdata[45]/D, u_cache_a.u_line_buf.fill_beat_data[45]/D),
+               at TT 328.8 ps on 2, at FF 321.9 ps on 1
+   clocks      slew at TT 104.6 ps on 2 of 12,205 pins (u_cache_a.u_pipe.d_slice_select[31]/CLK); skew and
+               insertion items pass
+   ir, drc, lvs, routing, rtl, goals, gatesim, power: pass
+
+The own checks on the same database read the clock table within its limits (skew 71.0 ps and insertion 295.6 ps at
+SS, 60.5 ps and 212.4 ps at FF, 32 macro clock pins and 12,137 flops), hold buffers at 1.50% of the standard-cell
+area (2,159), SLVT cells at 12.12% (8,480) and utilization over the L at 58.1% (69,968 standard cells, 10,494.8 um2).
+The scan-shift simulation and the views of the base variant were stopped so that the ECO stage could run.
+
+So moving the far leaf buffers up a level brought skew under its limit (route-6's signoff-r6s: 77.1 ps at SS with
+the ECO stage's register tree), and setup fell to a macro output wire that the flow's estimate read short: the same
+class that ``runs/timing_correlation.rst`` measured (the global-route estimate up to 70 ps optimistic).
+
+The ECO stage
+-------------
+
+``repair_timing`` on a routed database has now crashed at its first swap on two layouts, so the stage picks its own
+swaps (``flow/eco.tcl``, 5feaefe): each round takes the worst path to every endpoint under 5 ps of setup at SS and
+moves its cells one Vt faster, leaving out the clock network, the SRAMs and cells with under 10 ps of hold, then the
+worst path to every hold miss at FF and moves its cells one Vt slower where they keep 30 ps of setup; a cell moves
+one way only, and a round that changes nothing ends the loop. A trial at three threads in route-9's checkout (variant
+ecot) read:
+
+.. code-block:: text
+
+   eco: before slow setup  worst    -43.2 ps  total     -182.8 ps
+   eco: before fast hold   worst     -2.0 ps  total       -2.0 ps
+   eco: round 1, 53 cells swapped
+   eco: round 2, 0 cells swapped
+   eco: after  slow setup  worst      5.3 ps  total        0.0 ps   (on the stage's own extraction after the swaps)
+   eco: after  fast hold   worst     -2.0 ps  total       -2.0 ps
+
+The hold miss is on a scan-input hop whose two cells are RVT already, so no slower Vt is left; the stage's final check
+lets it stand since it is no worse than before.
