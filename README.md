@@ -7,44 +7,43 @@ cache B runs two cycles behind cache A on copies of its inputs, and a comparator
 eviction beats on `mismatch`. A mode change writes back every dirty line and is bounded by the line count. The block is
 `l1c_pair`, one flat level with 24 SRAM macros, implemented in ASAP7 at 800 MHz with OpenROAD-flow-scripts.
 
-![Layout of l1c_pair after detailed routing (route-6); macros hatched, cells coloured by unit, fill left out](runs/layout.png)
+![Layout of l1c_pair after detailed routing (route-9); macros hatched, cells coloured by unit, fill left out](runs/route_r9.png)
 
-The design is **not signed off**. The last signed database is route-6, `make signoff` from a clean checkout of commit
-5f8d355, repaired by the ECO stage of 5790c98 (variant eco6s, which moves the register tree of `clk` to SLVT) and judged
-with RTL ffe513e: SIGNOFF OPEN in signoff-r6s. 26 checks pass, among them setup and hold in both modes at SS, TT and
-FF, static IR drop, DRC, LVS and routing, and the own clock table is within the skew and insertion limits at SS and
-FF. Two stay open on the pending list: the clock slew at TT on 9 register clock pins that lie 36 to 134 um from their
-leaf buffers, and signal slew on two nets. Route-7, the first whole run of the tree stage's register moves and net
-splits, missed setup at its global route (-9.1 ps); its ECO stage crashed and its sign-off on base read setup -15.5 ps
-at SS, clock slew at TT 61.2 ps on one pin and signal slew on 28 to 32 pins (partial, from the log; `runs/route_r7.rst`).
-The misses stand in `signoff/pending`.
+The design is **not signed off**. The last whole run is route-9: `make signoff` from a clean checkout of b803882
+(synthesis to GDS in 2 hours 14 minutes on eight threads, detailed routing on twelve, 1 hour 29 minutes of it), whose ECO stage crashed, and then
+`make signoff` again in the same checkout at 5feaefe, which changed only the ECO stage: make found the routed database
+up to date, the new ECO stage repaired setup by 53 Vt swaps (variant eco), and sign-off judged it in signoff-r9 with
+RTL ffe513e. Verdict: SIGNOFF FAIL, 25 checks passed; failed: slack (hold at FF, -3.6 ps on one scan-input hop);
+open: clocks (clock slew at TT on 2 pins) and electrical (signal slew on one net). Setup is met at SS, TT and FF in
+both modes, the own clock table is within the skew and insertion limits at SS and FF, and static IR drop, DRC, LVS,
+routing, scan shift and the four-state simulation pass. The three misses stand in `signoff/pending`, which makes a
+sign-off run of the same database read OPEN (`runs/route_r9.rst`).
 
 ## Targets and results
 
-Figures name the run that gave them. Runs are listed in `runs/README.rst`. Route-6 is recorded in
-`runs/route_r6.rst`, its first sign-off in `runs/signoff_r6.rst`, the ECO stage and signoff-r6e in `runs/eco_2.rst`,
-the register tree in SLVT and signoff-r6s in `runs/eco_3.rst`, and route-7 in `runs/route_r7.rst`.
+Figures name the run that gave them. Runs are listed in `runs/README.rst`; route-9 and signoff-r9 are recorded in
+`runs/route_r9.rst`, the earlier runs in their own records.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Load hit latency | 5 cycles | 4 | signoff-r6s (bench on RTL ffe513e) | met |
+| Load hit latency | 5 cycles | 4 | signoff-r9 (bench on RTL ffe513e) | met |
 | Hits per cycle (workload) | 1.0 | 1.0 | same | met |
 | Mismatch latency | 6 cycles | 5 | same | met |
 | Mode change, idle fabric | 1,100 cycles | 1,090 with five store misses with dirty victims per cache outstanding | same | met in simulation of the RTL |
-| Setup at SS, 5% OCV | 0 ps | +7.4 ps in `func` (+180.5 ps at TT, +237.9 ps at FF); `shift` +1,026.4 ps | signoff-r6s (route-6 of 5f8d355 with the ECO stage of 5790c98, RTL ffe513e) | met |
-| Hold at SS and FF | 0 ps | +19.1 ps at SS, +12.0 ps at TT, +4.5 ps at FF, both modes | signoff-r6s | met |
-| Clock skew, flops and macro clock pins | 80 ps | 77.1 ps at SS, 72.0 ps at FF on sign-off's extraction (clock table in [doc/handoff/clock_arrival.rst](doc/handoff/clock_arrival.rst)); sign-off's own clock_skew figure 72.1 ps | route-6 with the ECO stage of 5790c98 (`make own-checks FLOW_VARIANT=eco6s`, signoff-r6s) | met |
-| Insertion delay | 350 ps | 305.7 ps at SS, 220.7 ps at FF | same | met |
-| Hold buffers | 10% of cell area | 1.41% (1,986 buffers, 144.8 um2) | route-6 with the ECO stage of 5790c98 (`scripts/cell_shares.py`) | met |
-| SLVT cells | 28% | 11.11% (7,606 cells) | route-6 with the ECO stage of 5790c98 (`scripts/cell_shares.py`) | met |
-| Static IR drop per rail | 2.5% | 1.18% on VDD (8.3 mV), 1.31% on VSS (9.2 mV) | signoff-r6s | met |
-| Starting utilization over the L | 54% | 54.0% at floorplan (outline 247.32 x 239.22 um); 57.6% at the end of route-6 | synthesis at RTL freeze 7522606; route-6 (5f8d355) | met |
-| Clock slew (sign-off clocks check) | 60 ps at TT | 110.0 ps on 9 of 12,205 clock pins, on three leaf nets | signoff-r6s | **missed**, open |
-| Signal slew (sign-off electrical check) | 320 ps | 338.6 ps on 5 pins at SS, 335.3 ps on 18 pins at FF, two nets | signoff-r6s | **missed**, open |
-| Scan shift through every chain | all chains | 17 of 17 chains pass (959 shift cycles) | `make scan-shift` on route-6 with the ECO stage of b24b382 | met |
-| No control output unknown after reset (Icarus) | none | no unknown control output (2,282 core cycles) | `make xcheck` on RTL ffe513e | met |
-| Die area (bounding box of the L) | 59,164 um2 | 59,164 um2 (247.32 x 239.22 um) | outline at RTL freeze | met |
-| Cells as placed | about 52,000 (an estimate) | 68,471 standard cells without fill, decap and tap cells (10,279 um2), 1,986 of them hold buffers, and 24 macros; 58,978 cells at synthesis | route-6 final (5f8d355); synthesis at RTL freeze 7522606 | above the estimate, with `LINE_BUFFERS` at 2, the low end of its range (specification, Size) |
+| Setup at SS, 5% OCV | 0 ps | +5.3 ps in `func` (+190.2 ps at TT, +245.0 ps at FF); `shift` +1,018.6 ps | signoff-r9 (route-9 of b803882 with the ECO stage of 5feaefe, RTL ffe513e) | met |
+| Hold at SS, TT and FF | 0 ps | +20.5 ps at SS, +11.4 ps at TT, **-3.6 ps at FF** on one endpoint (scan_in[8] to a cache B line-buffer flop's SI), both modes | signoff-r9 | **missed**, open |
+| Clock skew, flops and macro clock pins | 80 ps | 71.0 ps at SS, 60.5 ps at FF on sign-off's extraction (clock table in [doc/handoff/clock_arrival.rst](doc/handoff/clock_arrival.rst)); sign-off's own clock_skew figure 60.1 ps | route-9 with the ECO stage of 5feaefe (`make own-checks` in `make signoff`, signoff-r9) | met |
+| Insertion delay | 350 ps | 295.6 ps at SS, 212.4 ps at FF | same | met |
+| Hold buffers | 10% of cell area | 1.50% (2,159 buffers, 157.4 um2) | route-9 with the ECO stage of 5feaefe (`scripts/cell_shares.py`) | met |
+| SLVT cells | 28% | 12.16% (8,509 cells) | same | met |
+| Static IR drop per rail | 2.5% | 1.18% on VDD (8.3 mV), 1.31% on VSS (9.2 mV) | signoff-r9 | met |
+| Starting utilization over the L | 54% | 54.0% at floorplan (outline 247.32 x 239.22 um); 58.1% at the end of route-9 | synthesis at RTL freeze 7522606; route-9 (`scripts/utilization.py`) | met |
+| Clock slew (sign-off clocks check) | 60 ps at TT | 104.6 ps on 2 of 12,205 clock pins (u_cache_a.u_pipe.d_slice_select[31]) | signoff-r9 | **missed**, open |
+| Signal slew (sign-off electrical check) | 320 ps | 343.5 ps on 2 pins at SS, 328.8 ps on 2 at TT, 321.9 ps on 1 at FF, one net (axi_a_rdata[45]'s port buffer) | signoff-r9 | **missed**, open |
+| Scan shift through every chain | all chains | 17 of 17 chains pass | `make scan-shift` in `make signoff` on route-9 with the ECO stage of 5feaefe | met |
+| No control output unknown after reset (Icarus) | none | no unknown control output | `make xcheck` in the same `make signoff` (RTL ffe513e) | met |
+| Die area (bounding box of the L) | 59,164 um2 | 59,164 um2 (247.32 x 239.22 um) | outline at RTL freeze; signoff-r9 goals | met |
+| Cells as placed | about 52,000 (an estimate) | 69,968 standard cells without fill, decap and tap cells (10,494.8 um2), 2,159 of them hold buffers, and 24 macros; 63,145 cells at synthesis in sign-off's count | route-9 final with the ECO stage of 5feaefe; signoff-r9 | above the estimate, with `LINE_BUFFERS` at 2, the low end of its range (specification, Size) |
 
 ## Status
 
@@ -60,32 +59,34 @@ Done:
   select is registered once per 16-bit slice (df73618, route-4's worst setup path). A third rewrote that select's
   decode so that Icarus compiles it (ffe513e), with the same logic.
 - The testbench passes its 15 runs. Coverage is 99.41% of lines and 99.29% of branches, and the mutant check catches
-  28 of 30 over all modules and 20 of 20 in control logic. All three run in CI, which took 18.1 minutes on a clean
-  clone in ci-dry-11 (run table in `runs/README.rst`, causes in `runs/ci_time.rst`).
+  28 of 30 over all modules and 20 of 20 in control logic (signoff-r9). All three run in CI, which took 13.6 minutes
+  (818 s) in the landing CI run of 2c776de (run table in `runs/README.rst`, causes in `runs/ci_time.rst`).
 - The two Murphi models pass (`make model`, about 5 minutes). Their findings are in the specification.
-- Route-6 is `make signoff` from a clean checkout: synthesis to GDS in 4 hours 5 minutes on eight threads with
-  detailed routing on twelve (2 hours 43 minutes of it), no router violation, and the whole sign-off run.
-- The ECO stage repairs a routed database by Vt swaps and writes a database that passes sign-off's layout checks. It
-  moves the register tree of `clk` to SLVT and slows SRAM clock buffers that arrive early; on route-6 that brought the
-  clock table within its limits (skew 77.1 ps at SS, insertion 305.7 ps, `runs/eco_3.rst`) with setup at SS +7.4 ps.
+- Route-9 is `make signoff` from a clean checkout: synthesis to GDS in 2 hours 14 minutes on eight threads with
+  detailed routing on twelve (1 hour 29 minutes of it), no router violation. Its tree stage hangs leaf buffers that
+  lie more than 60 um from their parent on the parent's input net, which took the clock table's skew from about 95 ps
+  on route-8's global-route estimate to 71.0 ps at SS on sign-off's extraction.
+- The ECO stage repairs a routed database by Vt swaps that it picks path by path and makes with `replace_cell`
+  (`repair_timing` crashed at its first swap on the routed databases of route-7 and route-9). On route-9 it took setup
+  at SS from -43.2 to +5.3 ps with 53 swaps, and its database passes sign-off's layout checks.
 - `make views` writes the hand-off views, and `make handoff` copies the abstract, both modes' SDC and the
-  clock-arrival table into `doc/handoff/`, now from route-6 with the ECO stage of 5790c98 (variant eco6s).
+  clock-arrival table into `doc/handoff/`, now from route-9 with the ECO stage of 5feaefe (variant eco).
 
-Open (the misses stand in `signoff/pending`):
+Open (the misses stand in `signoff/pending`; causes in `runs/route_r9.rst`):
 
-- Clock slew at TT (110.0 ps against 60 ps on 9 pins), set by registers 36 to 134 um from their leaf buffers. The
-  clock tree stage now moves them (`flow/clock_sinks.tcl`); route-7 is the first whole run with it.
-- Signal slew over 320 ps on 5 pins at SS and 18 at FF, on two nets. The tree stage now splits buffer-driven nets of
-  over 64 loads (route-7); the long port wire has no repair, since sizing its buffer after global route stopped that
-  stage.
-- Route-7 missed setup at global route (-9.1 ps): the tree stage's SRAM clock chains are planned on an M5 wire
-  estimate and one arrived 73 ps late once routed (`runs/route_r7.rst`). On route-7 the SLVT register tree cost
-  30 ps of setup, so that ECO step must be judged per layout.
-- The tree stage of f1475a7 moves the register tree to SLVT before it plans the SRAM clock chains, gives the chains
-  delay stages beside the macro instead of far taps, and moves port buffers to their pins. It is judged only at the
-  tree stage and in global-route probes (`runs/route_r8.rst`); no whole run of it exists yet.
+- Hold at FF, -3.6 ps on one endpoint, the scan-input hop from `scan_in[8]` through two RVT buffers to a cache B
+  line-buffer flop. RVT is the slowest Vt, so the ECO stage cannot slow it; it needs a hold buffer, that is an ECO
+  with routing. The global-route stage ended at +1.0 ps of hold on its estimate, under its 10 ps margin, after the
+  second repair_design that b803882 added there.
+- Signal slew over 320 ps on 2 pins at SS (343.5 ps), 2 at TT and 1 at FF, all on the net from the port buffer of
+  `axi_a_rdata[45]` to two flops 112 to 143 um away, which the global-route estimate read under the limit.
+- Clock slew at TT, 104.6 ps on 2 of 12,205 clock pins, the worst a slice-select register 28.7 um from one of the two
+  leaf buffers that the tree stage moved up a level, whose input now comes over 70 um of wire.
+- The flow's estimate reads long wires short: setup at global route read +30.0 ps and sign-off -43.2 ps before the
+  ECO stage, on an SRAM output wire of 48 fF (173.5 ps), the class of `runs/timing_correlation.rst`.
 - The ECO stage can make no edit that needs routing: its detailed route on route-6's database failed in the first pass
-  (1.2 million violations at 30%), for a cause not yet found.
+  (1.2 million violations at 30%), for a cause not yet found. That run did not lock the unchanged cells around its
+  detailed placement, which is the first thing to try.
 - Release 1.0 waits for the closure of these misses.
 
 ## Use
