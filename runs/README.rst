@@ -454,6 +454,41 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
      - not run
      - not read
      - not read
+   * - route-9
+     - b803882 in a clean clone (``make signoff``); ``runs/route_r9.rst``, picture ``runs/route_r9.png``
+     - GDS in 2 h 14 min (detailed route 1 h 29 min, 0 violations); global route setup +30.0 ps, hold +1.0 ps; final
+       report setup -43.2 ps on the flow's extraction; ECO stage crashed (repair_timing)
+     - -43.2
+     - -0.18
+     - -0.3
+     - 0
+     - 0
+     - 10,494.8
+     - 58.1%
+   * - signoff-r9b
+     - route-9, variant base, RTL ffe513e
+     - sign-off: FAIL, 25 passed; slack (setup SS -43.2 ps, hold FF -3.6 ps), open clocks (slew at TT 104.6 ps on 2
+       pins) and electrical (2 pins at SS); clock table 71.0 / 60.5 ps skew, 295.6 / 212.4 ps insertion
+     - -43.2
+     - -0.18
+     - -3.6
+     - -
+     - 0 beyond stock classes
+     - 10,494.8
+     - 58.1%
+   * - signoff-r9
+     - route-9 with the ECO stage of 5feaefe (variant eco; ``make signoff`` again in route-9's checkout at 5feaefe,
+       base up to date), RTL ffe513e
+     - ECO: 53 Vt swaps in two rounds; sign-off: FAIL, 25 passed; slack (hold FF -3.6 ps on one scan hop), open clocks
+       and electrical as signoff-r9b; record written; own checks, scan shift (17 chains), xcheck and views passed;
+       39.4 minutes
+     - +5.3
+     - 0
+     - -3.6
+     - -
+     - 0 beyond stock classes
+     - 10,494.8
+     - 58.1%
    * - ci-land-14
      - 2c776de
      - placement, CI passed in 13.6 minutes (818 s): the landing CI run of that commit, ``.ci/run`` in a clean clone

@@ -120,3 +120,46 @@ ecot) read:
 
 The hold miss is on a scan-input hop whose two cells are RVT already, so no slower Vt is left; the stage's final check
 lets it stand since it is no worse than before.
+
+Sign-off of the ECO variant (signoff-r9)
+----------------------------------------
+
+``make signoff`` ran again in route-9's checkout after it was moved to 5feaefe, whose only change to the flow is the
+ECO stage. Make found every stage of the base variant up to date (same routed database), the ECO stage made the same
+53 swaps as the trial, and sign-off, the own checks, the scan-shift simulation, the four-state simulation and the
+views ran on variant eco (39.4 minutes). Sign-off read SIGNOFF FAIL, 25 passed; failed: slack; open: clocks,
+electrical, with the figures recorded in ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   setup  func SS +5.3 ps, TT +190.2 ps, FF +245.0 ps; shift SS +1,018.6 ps, TT +1,095.4 ps, FF +1,137.0 ps
+   hold   func and shift SS +20.5 ps, TT +11.4 ps, FF -3.6 ps (scan_in[8] to u_cache_b.u_line_buf.g_rows[1].row_q[0][26]/SI)
+   clocks slew at TT 104.6 ps on 2 of 12,205 pins; sign-off's clock_skew 60.1 ps; port skew within limits
+   electrical  as signoff-r9b (one net, 343.5 ps at SS)
+   ir     VDD 1.18% (8.27 mV), VSS 1.31% (9.17 mV), both at cache A's tag macro of way 1
+   drc    0 violations beyond the 16 rule classes that stock blocks break (129,538 markers on 120 of 600 windows)
+   own checks: clock table SS skew 71.0 ps, insertion 295.6 ps; FF 60.5 ps, 212.4 ps; hold buffers 1.50% (2,159);
+               SLVT 12.16% (8,509); utilization 58.1%; scan shift 17 of 17 chains; xcheck pass
+
+The hold miss is the hop whose two buffers are RVT already: in an STA session on the same database and sign-off's
+FF extraction, the capture flop in RVT read -0.6 ps and in SLVT -6.2 ps, so no Vt choice closes it. With the three
+misses written in ``signoff/pending``, ``signoff run signoff/l1c_pair.toml -D variant=eco -j 12`` on the same
+database (signoff-r9p) reads the verdict given in the run table.
+
+Open
+----
+
+* Hold at FF on one scan-input hop needs a buffer, so the ECO stage must learn to route. Its one trial with routing
+  (route-6, ``runs/eco_2.rst``) did not lock the unchanged cells around its detailed placement, which moved
+  neighbours under their wires; locking them is the first thing to try. The global-route stage's second
+  repair_design and hold repair (b803882) left hold at +1.0 ps on its estimate where route-8 had +10.0 ps, so that
+  step is to be judged again against the 10 ps margin.
+* Signal slew on the net of ``axi_a_rdata[45]``'s port buffer, 112 to 143 um to its two flops, which the estimate
+  read under the limit. A repeater on wires over a length limit before routing (repair_design's maximum wire length)
+  is the candidate; not yet tried.
+* Clock slew at TT on the registers of a leaf buffer that the tree stage moved up a level: a repeater on the lifted
+  leaf's 70 um input wire is the candidate; not yet tried.
+* The flow's estimate reads long wires short (setup +30.0 ps at global route, -43.2 ps on extraction, on an SRAM
+  output wire of 48 fF), as ``runs/timing_correlation.rst`` measured; a repeater on long macro output wires is the
+  candidate.
+* These changes have not been through a whole run.
