@@ -489,6 +489,17 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
      - 0 beyond stock classes
      - 10,494.8
      - 58.1%
+   * - signoff-r9p
+     - signoff-r9's database (variant eco) with the three misses written in ``signoff/pending``
+     - sign-off: OPEN, 26 passed; open slack, clocks, electrical (same figures as signoff-r9); about 25 minutes at
+       -j 12
+     - +5.3
+     - 0
+     - -3.6
+     - -
+     - 0 beyond stock classes
+     - 10,494.8
+     - 58.1%
    * - ci-land-14
      - 2c776de
      - placement, CI passed in 13.6 minutes (818 s): the landing CI run of that commit, ``.ci/run`` in a clean clone

@@ -144,7 +144,7 @@ electrical, with the figures recorded in ``runs/signoff.csv``:
 The hold miss is the hop whose two buffers are RVT already: in an STA session on the same database and sign-off's
 FF extraction, the capture flop in RVT read -0.6 ps and in SLVT -6.2 ps, so no Vt choice closes it. With the three
 misses written in ``signoff/pending``, ``signoff run signoff/l1c_pair.toml -D variant=eco -j 12`` on the same
-database (signoff-r9p) reads the verdict given in the run table.
+database (signoff-r9p) read SIGNOFF OPEN, 26 passed; open: slack, clocks, electrical.
 
 Open
 ----

@@ -17,7 +17,7 @@ RTL ffe513e. Verdict: SIGNOFF FAIL, 25 checks passed; failed: slack (hold at FF,
 open: clocks (clock slew at TT on 2 pins) and electrical (signal slew on one net). Setup is met at SS, TT and FF in
 both modes, the own clock table is within the skew and insertion limits at SS and FF, and static IR drop, DRC, LVS,
 routing, scan shift and the four-state simulation pass. The three misses stand in `signoff/pending`, which makes a
-sign-off run of the same database read OPEN (`runs/route_r9.rst`).
+sign-off run of the same database read SIGNOFF OPEN in signoff-r9p (`runs/route_r9.rst`).
 
 ## Targets and results
 
