@@ -137,9 +137,9 @@ report_corners offset
 set eco_setup_margin 5.0
 set eco_hold_guard 10.0
 set eco_setup_guard 30.0
-set clock_cell_names [dict create]
+set ::clock_cell_names [dict create]
 foreach inst $clock_cells {
-  dict set clock_cell_names [$inst getName] 1
+  dict set ::clock_cell_names [$inst getName] 1
 }
 proc eco_path_cells {path_end} {
   set cells {}
@@ -173,60 +173,57 @@ proc eco_swap {cell from to} {
   replace_cell [[sta::sta_to_db_inst $cell] getName] $other
   return 1
 }
+# One pass of a repair over the cells of its paths: each cell not yet seen, outside the clock network and the SRAMs,
+# not moved the other way before, and with at least guard ps of slack on the other check, moves one Vt the repair's
+# way. Returns the number of cells moved.
+proc eco_swap_pass {cells check guard steps made other_made} {
+  upvar $made moved
+  upvar $other_made moved_other
+  set seen [dict create]
+  set count 0
+  foreach cell $cells {
+    set inst [sta::sta_to_db_inst $cell]
+    set name [$inst getName]
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
+    if {[dict exists $::clock_cell_names $name] || [[$inst getMaster] isBlock]
+        || [dict exists $moved_other $name] || [eco_cell_slack $cell $check] < $guard} {
+      continue
+    }
+    foreach {from to} $steps {
+      if {[eco_swap $cell $from $to]} {
+        dict set moved $name 1
+        incr count
+        break
+      }
+    }
+  }
+  return $count
+}
 set faster_cells 0
 set slower_cells 0
 # A cell moves one way only, so that the two repairs cannot undo each other.
 set made_faster [dict create]
 set made_slower [dict create]
 for {set round 1} {$round <= 20} {incr round} {
-  set changed 0
   # The cells are collected before any swap, since a swap frees the paths that the timer found.
   set setup_cells {}
   foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 500 -endpoint_path_count 1 \
                       -slack_max $eco_setup_margin] {
     lappend setup_cells {*}[eco_path_cells $path_end]
   }
-  set seen [dict create]
-  foreach cell $setup_cells {
-    set inst [sta::sta_to_db_inst $cell]
-    set name [$inst getName]
-    if {[dict exists $seen $name]} {
-      continue
-    }
-    dict set seen $name 1
-    if {[dict exists $clock_cell_names $name] || [[$inst getMaster] isBlock]
-        || [dict exists $made_slower $name] || [eco_cell_slack $cell min] < $eco_hold_guard} {
-      continue
-    }
-    if {[eco_swap $cell L SL] || [eco_swap $cell R L]} {
-      dict set made_faster $name 1
-      incr faster_cells
-      incr changed
-    }
-  }
+  set faster [eco_swap_pass $setup_cells min $eco_hold_guard {L SL R L} made_faster made_slower]
   set hold_cells {}
   foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 500 -endpoint_path_count 1 \
                       -slack_max 0.0] {
     lappend hold_cells {*}[eco_path_cells $path_end]
   }
-  set seen [dict create]
-  foreach cell $hold_cells {
-    set inst [sta::sta_to_db_inst $cell]
-    set name [$inst getName]
-    if {[dict exists $seen $name]} {
-      continue
-    }
-    dict set seen $name 1
-    if {[dict exists $clock_cell_names $name] || [[$inst getMaster] isBlock]
-        || [dict exists $made_faster $name] || [eco_cell_slack $cell max] < $eco_setup_guard} {
-      continue
-    }
-    if {[eco_swap $cell SL L] || [eco_swap $cell L R]} {
-      dict set made_slower $name 1
-      incr slower_cells
-      incr changed
-    }
-  }
+  set slower [eco_swap_pass $hold_cells max $eco_setup_guard {SL L L R} made_slower made_faster]
+  incr faster_cells $faster
+  incr slower_cells $slower
+  set changed [expr {$faster + $slower}]
   puts "eco: round $round, $changed cells swapped"
   report_corners "round$round"
   if {!$changed} {

@@ -163,3 +163,8 @@ Open
   output wire of 48 fF), as ``runs/timing_correlation.rst`` measured; a repeater on long macro output wires is the
   candidate.
 * These changes have not been through a whole run.
+
+The setup and hold passes of the ECO stage were then folded into one procedure (``eco_swap_pass``), since they
+repeated each other line for line. That version ran again on route-9's base database in the same checkout (variant
+ecor, eight and twelve threads) and wrote the same list of 53 swaps, with the same figures before and after; its
+GDS step was stopped, and no sign-off ran on it.
