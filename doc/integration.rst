@@ -10,7 +10,11 @@ bottom edge, and the ring, ``mismatch`` and scan pins are on the left edge.
 These notes give what the chip must provide around the block. The ports and registers are specified in the
 Madikeri-L1C interface document, and the budgets are derived in the Madikeri-L1C specification. Figures from a layout
 come from route-6 (``make signoff`` of commit 5f8d355) with the ECO stage of commit 5790c98 (variant eco6s) unless they
-name another run. It is **not signed off**, and its figures will be replaced by those of the released run.
+name another run. It is **not signed off**, and its figures will be replaced by those of the released run. The files in
+``doc/handoff``, the clock-arrival table among them, now come from a later layout, route-9 with the ECO stage of commit
+5feaefe (signoff-r9, also not signed off: skew 71.0 ps and insertion 295.6 ps at SS, 60.5 ps and 212.4 ps at FF), so
+where a figure below differs from that table, the table is the newer one; the figures below were not written again
+from route-9.
 
 Outline and orientation
 =======================
@@ -284,7 +288,7 @@ Views
 ``make views`` writes every view from the final database of the variant that ``make signoff`` judged, into
 ``build/views``, with a manifest naming the run, the database and its checksum, and the commit of the scripts. ``make
 handoff`` copies the small text views into ``doc/handoff``, where they are committed. Those in ``doc/handoff`` now come
-from route-6 with the ECO stage and will be written again from the released run.
+from route-9 with the ECO stage of 5feaefe and will be written again from the released run.
 
 =============================== ======================================= ============================================
 View                            File                                    Notes
