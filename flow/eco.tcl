@@ -141,17 +141,21 @@ set ::clock_cell_names [dict create]
 foreach inst $clock_cells {
   dict set ::clock_cell_names [$inst getName] 1
 }
-proc eco_path_cells {path_end} {
+# The cells that drive the worst path to each endpoint that find_timing_paths gives with these arguments. They are
+# collected before any swap, since a swap frees the paths that the timer found.
+proc eco_path_cells {args} {
   set cells {}
-  foreach point [get_property $path_end points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output"} {
-      continue
+  foreach path_end [find_timing_paths {*}$args] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      if {[catch {get_cells -quiet -of_objects $pin} cell] || $cell eq ""} {
+        continue
+      }
+      lappend cells $cell
     }
-    if {[catch {get_cells -quiet -of_objects $pin} cell] || $cell eq ""} {
-      continue
-    }
-    lappend cells $cell
   }
   return $cells
 }
@@ -208,18 +212,11 @@ set slower_cells 0
 set made_faster [dict create]
 set made_slower [dict create]
 for {set round 1} {$round <= 20} {incr round} {
-  # The cells are collected before any swap, since a swap frees the paths that the timer found.
-  set setup_cells {}
-  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 500 -endpoint_path_count 1 \
-                      -slack_max $eco_setup_margin] {
-    lappend setup_cells {*}[eco_path_cells $path_end]
-  }
+  set setup_cells [eco_path_cells -path_delay max -corner slow -group_path_count 500 -endpoint_path_count 1 \
+                     -slack_max $eco_setup_margin]
   set faster [eco_swap_pass $setup_cells min $eco_hold_guard {L SL R L} made_faster made_slower]
-  set hold_cells {}
-  foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 500 -endpoint_path_count 1 \
-                      -slack_max 0.0] {
-    lappend hold_cells {*}[eco_path_cells $path_end]
-  }
+  set hold_cells [eco_path_cells -path_delay min -corner fast -group_path_count 500 -endpoint_path_count 1 \
+                    -slack_max 0.0]
   set slower [eco_swap_pass $hold_cells max $eco_setup_guard {SL L L R} made_slower made_faster]
   incr faster_cells $faster
   incr slower_cells $slower

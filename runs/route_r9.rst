@@ -168,3 +168,8 @@ The setup and hold passes of the ECO stage were then folded into one procedure (
 repeated each other line for line. That version ran again on route-9's base database in the same checkout (variant
 ecor, eight and twelve threads) and wrote the same list of 53 swaps, with the same figures before and after; its
 GDS step was stopped, and no sign-off ran on it.
+
+The two path collections of the loop were then folded into ``eco_path_cells``, which now runs the timer's search
+itself. That version also ran on route-9's base database (variant ecor again, same threads) and wrote the same 53
+swaps with the same figures after the swaps (setup at SS +5.3 ps, hold at FF -2.0 ps on the stage's extraction); its
+GDS step was stopped, and no sign-off ran on it.
