@@ -3,27 +3,7 @@ load_design 6_0_eco_in.odb 6_0_eco_in.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-proc report_corners {stage} {
-  foreach corner $::env(CORNERS) {
-    set scene [sta::find_scene $corner]
-    foreach min_max {max min} {
-      puts [format "eco: %-6s %-4s %s  worst %8s ps  total %10s ps" $stage $corner \
-              [expr {$min_max eq "max" ? "setup" : "hold"}] \
-              [sta::format_time [sta::worst_slack_scene $scene $min_max] 1] \
-              [sta::format_time [sta::total_negative_slack_scene_cmd $scene $min_max] 1]]
-    }
-  }
-}
-
-# Sign-off extracts with the same rules and reads the one SPEF at every corner. Reading it without -corner left
-# fast-corner hold 1.4 ps off sign-off's.
-proc read_extraction {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
+source [file join [file dirname [info script]] eco_lib.tcl]
 
 # PARASITICS
 define_process_corner -ext_model_index 0 X
@@ -41,10 +21,8 @@ foreach corner $::env(CORNERS) {
   }
 }
 
-# Detailed routing on the routed database did not work here: on route-6 its first pass read 1.2 million violations at
-# 30% and 38 GB, with every net's guides and with only the edited nets' guides. So the stage makes only edits that
-# keep every cell's footprint, pins and place, and the routing stays as it is. Moves, new cells and sizing belong to
-# the stages before detailed routing.
+# The Vt swaps below keep every cell's footprint, pins and place, so the nets keep their wires. Edits that add cells
+# are chosen at the end of this session and made with routing by eco_apply.tcl.
 proc footprint {inst} {
   regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} size
   return [list $size {*}[$inst getLocation] [$inst getOrient]]
@@ -230,19 +208,6 @@ for {set round 1} {$round <= 20} {incr round} {
 puts "eco: $faster_cells swaps to a faster Vt, $slower_cells to a slower one"
 report_corners swapped
 
-# LEFT FOR THE STAGES BEFORE ROUTING
-# Clock pins over the slew target and signal pins over 85% of the limit are listed, since mending them moves cells.
-foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW_TARGET)} {
-    puts [format "eco: not mended: clock pin %s slew %.1f ps" [get_full_name $pin] [get_property $pin slew_max]]
-  }
-}
-foreach pin [get_pins -filter "direction==input" *] {
-  if {[get_property $pin slew_max] > $::env(ECO_SLEW_TARGET)} {
-    puts [format "eco: not mended: pin %s slew %.1f ps" [get_full_name $pin] [get_property $pin slew_max]]
-  }
-}
-
 # CHANGES
 # The extraction reorders the database's wires, and its DEF then lost nine short M2 segments in the GDS (sign-off's
 # lvs check on route-6's first ECO database). So this session only writes the swaps, and eco_apply.tcl makes them
@@ -287,3 +252,154 @@ foreach corner $::env(CORNERS) {
   }
 }
 
+
+# Slack before the stage, for the check after routing (eco_check.tcl)
+set before_file [open $::env(RESULTS_DIR)/6_0_eco_before.txt w]
+dict for {corner checks} $slack_before {
+  dict for {min_max slack} $checks {
+    puts $before_file [list $corner $min_max $slack]
+  }
+}
+close $before_file
+
+# EDITS WITH ROUTING
+# Chosen here on the extraction of the swapped database and recorded in 6_0_eco_edits.tcl as calls of the
+# procedures in eco_lib.tcl, which eco_apply.tcl makes again on a fresh copy of the routed database before it
+# routes the nets that they touched. The new nets carry no parasitics in this session, so the slack that it reports
+# after the edits is an estimate; eco_check.tcl reads the routed result on a new extraction.
+set edit_log [open $::env(RESULTS_DIR)/6_0_eco_edits.tcl w]
+proc eco_record {log args} {
+  puts $log $args
+  {*}$args
+}
+proc eco_pin_xy {pin} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+  return [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+proc eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+proc eco_is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+# Clock pins over the slew target. On route-9 the worst, 104.6 ps at TT against the limit of 60 ps, hung 30 um from
+# its leaf buffer on a wire that the router had taken round a detour of about 100 um under an SRAM. Each such pin
+# gets a copy of its leaf buffer beside it, fed from the leaf's input net, in place of the leaf's wire.
+set count 0
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew <= $::env(ECO_CLOCK_SLEW_TARGET)} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set driver [eco_driver [$iterm getNet]]
+  if {$driver eq "" || ![eco_is_buffer [$driver getInst]]} {
+    puts [format "eco: not mended: clock pin %s slew %.1f ps, not driven by a buffer" [get_full_name $pin] $slew]
+    continue
+  }
+  lassign [eco_pin_xy $pin] x y
+  eco_record $edit_log eco_clock_sibling eco_clk_$count [get_full_name $pin] $x $y
+  puts [format "eco: clock pin %s slew %.1f ps takes its own copy of %s" [get_full_name $pin] $slew \
+          [[$driver getInst] getName]]
+  incr count
+}
+
+# Signal pins over the slew target, by net. On route-9 the worst was the net of a port buffer at the bottom edge
+# with both its loads 112 to 143 um away and no repeater between. A repeater, a copy of the net's driver where that
+# is a buffer and a BUFx4f otherwise, stands half way between the driver and the loads that lie more than half the
+# furthest load's distance from it, and drives those loads.
+set slow_nets [dict create]
+foreach pin [get_pins -filter "direction==input" *] {
+  set slew [get_property $pin slew_max]
+  if {$slew <= $::env(ECO_SLEW_TARGET)} {
+    continue
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {[$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  dict set slow_nets [$net getName] [get_nets -of_objects $pin]
+  puts [format "eco: pin %s slew %.1f ps" [get_full_name $pin] $slew]
+}
+set count 0
+dict for {name sta_net} $slow_nets {
+  set driver [eco_driver [sta::sta_to_db_net $sta_net]]
+  if {$driver eq ""} {
+    puts "eco: not mended: net $name has no driving cell"
+    continue
+  }
+  lassign [$driver getAvgXY] ok dx dy
+  set loads {}
+  set furthest 0
+  foreach pin [get_pins -of_objects $sta_net -filter "direction==input"] {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+    lappend loads [list [get_full_name $pin] $x $y $distance]
+    set furthest [expr {max($furthest, $distance)}]
+  }
+  set far {}
+  set sx 0.0
+  set sy 0.0
+  foreach load $loads {
+    lassign $load pin x y distance
+    if {$distance > $furthest / 2.0} {
+      lappend far $pin
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+  }
+  set x [expr {($dx + $sx / [llength $far]) / 2000.0}]
+  set y [expr {($dy + $sy / [llength $far]) / 2000.0}]
+  set cell BUFx4f_ASAP7_75t_L
+  if {[eco_is_buffer [$driver getInst]]} {
+    set cell [[[$driver getInst] getMaster] getName]
+  }
+  eco_record $edit_log eco_buffer eco_slew_$count $cell [format %.3f $x] [format %.3f $y] $far
+  puts [format "eco: net %s (%.0f um to its furthest load) takes repeater %s at (%.1f, %.1f) for %d of %d loads" \
+          $name [expr {$furthest / 1000.0}] $cell $x $y [llength $far] [llength $loads]]
+  incr count
+}
+
+# Hold below the margin at the fast corner. Each endpoint gets an RVT BUFx2 beside it, in front of its pin, where
+# its setup slack at the slow corner is at least eco_setup_guard, in up to three rounds. On route-9 the one miss
+# was a scan-input hop whose two buffers were RVT already, so no Vt swap could slow it.
+set count 0
+for {set round 1} {$round <= 3} {incr round} {
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max [expr {$::env(HOLD_SLACK_MARGIN) - 1e-3}]] {
+    lappend ends [list [get_property $path_end endpoint] [get_property $path_end slack]]
+  }
+  set added 0
+  foreach end $ends {
+    lassign $end pin slack
+    set name [get_full_name $pin]
+    if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL" || $iterm eq ""} {
+      puts [format "eco: not mended: hold %.1f ps at port %s" $slack $name]
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if {$setup < $eco_setup_guard} {
+      puts [format "eco: not mended: hold %.1f ps at %s, setup %.1f ps" $slack $name $setup]
+      continue
+    }
+    lassign [eco_pin_xy $pin] x y
+    eco_record $edit_log eco_buffer eco_hold_$count BUFx2_ASAP7_75t_R $x $y [list $name]
+    puts [format "eco: round %d, hold %.1f ps at %s (setup %.1f ps) takes eco_hold_%d" $round $slack $name $setup \
+            $count]
+    incr count
+    incr added
+  }
+  if {!$added} {
+    break
+  }
+}
+close $edit_log
+puts "eco: [llength [dict keys $::eco_touched_nets]] nets to route again"
+report_corners edited

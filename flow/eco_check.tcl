@@ -1,0 +1,45 @@
+# The ECO stage's result, read on a new extraction of the database that eco_apply.tcl wrote. Like the analysis
+# session, this one extracts in a copy that it never writes. A check that the stage's result misses, and that it met
+# before the stage or missed by less, stops the stage, and sign-off then judges the base variant.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] eco_lib.tcl]
+
+define_process_corner -ext_model_index 0 X
+read_extraction $::env(RESULTS_DIR)/6_1_check.spef
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+report_corners routed
+
+# Clock pins and signal pins that still read over the stage's targets
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew > $::env(ECO_CLOCK_SLEW_TARGET)} {
+    puts [format "eco_check: clock pin %s slew %.1f ps" [get_full_name $pin] $slew]
+  }
+}
+foreach pin [get_pins -filter "direction==input" *] {
+  set slew [get_property $pin slew_max]
+  if {$slew > $::env(ECO_SLEW_TARGET)} {
+    puts [format "eco_check: pin %s slew %.1f ps" [get_full_name $pin] $slew]
+  }
+}
+
+set input [open $::env(RESULTS_DIR)/6_0_eco_before.txt]
+set lines [split [string trim [read $input]] "\n"]
+close $input
+if {[llength $lines] != 2 * [llength $::env(CORNERS)]} {
+  error "eco_check: 6_0_eco_before.txt holds [llength $lines] lines"
+}
+foreach line $lines {
+  lassign $line corner min_max before
+  set after [sta::worst_slack_scene [sta::find_scene $corner] $min_max]
+  set check [expr {$min_max eq "max" ? "setup" : "hold"}]
+  puts [format "eco_check: %s at %s %s ps, %s ps before the stage" $check $corner [sta::format_time $after 1] \
+          [sta::format_time $before 1]]
+  if {$after < 0 && $after < $before} {
+    error [format "eco_check: %s is missed at %s after the stage (%s ps, %s ps before)" $check $corner \
+             [sta::format_time $after 1] [sta::format_time $before 1]]
+  }
+}
