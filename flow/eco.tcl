@@ -366,14 +366,19 @@ dict for {name sta_net} $slow_nets {
   incr count
 }
 
-# Hold below the margin at the fast corner. Each endpoint gets an RVT BUFx2 beside it, in front of its pin, where
-# its setup slack at the slow corner is at least eco_setup_guard, in up to three rounds. On route-9 the one miss
-# was a scan-input hop whose two buffers were RVT already, so no Vt swap could slow it.
+# Hold under eco_hold_target at the fast corner. Each endpoint gets an RVT BUFx2 beside it, in front of its pin,
+# where its setup slack at the slow corner is at least eco_setup_guard, in up to three rounds. On route-9 the one
+# miss was a scan-input hop whose two buffers were RVT already, so no Vt swap could slow it. Sign-off read that hop
+# 1.6 ps worse than this session, hence a target above zero; but the stock margin of 10 ps put 127 endpoints of
+# route-9 under target, and the detailed route of their 139 buffers ended its first pass with 1,048 violations and
+# stopped twice on DRT-1231 in the untouched nets that it tore up to mend them (below). Only 8 endpoints read under
+# 4 ps.
+set eco_hold_target 5.0
 set count 0
 for {set round 1} {$round <= 3} {incr round} {
   set ends {}
   foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1 \
-                      -slack_max [expr {$::env(HOLD_SLACK_MARGIN) - 1e-3}]] {
+                      -slack_max [expr {$eco_hold_target - 1e-3}]] {
     lappend ends [list [get_property $path_end endpoint] [get_property $path_end slack]]
   }
   set added 0

@@ -66,6 +66,9 @@ if {$count} {
   dict for {name was} $status {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
+      if {[dict exists $::eco_removed_cells $name]} {
+        continue
+      }
       error "eco_apply: cell $name was removed"
     }
     if {[$inst getPlacementStatus] ne $was} {

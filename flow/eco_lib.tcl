@@ -31,6 +31,9 @@ proc read_extraction {spef} {
 # Nets whose pins the edits changed; eco_apply.tcl destroys their wires before it routes them again.
 set ::eco_touched_nets [dict create]
 
+# Cells that the edits removed
+set ::eco_removed_cells [dict create]
+
 proc eco_touch {net} {
   dict set ::eco_touched_nets [$net getName] $net
 }
@@ -90,5 +93,19 @@ proc eco_clock_sibling {name sink x y} {
   $iterm connect $parent_net
   set buffer [eco_buffer $name [[$leaf getMaster] getName] $x $y [list $sink]]
   [eco_output_net $buffer] setSigType CLOCK
+  # A leaf left with no load goes, with its output net.
+  set loads 0
+  foreach other [$leaf_net getITerms] {
+    if {[$other isInputSignal]} {
+      incr loads
+    }
+  }
+  if {!$loads} {
+    dict unset ::eco_touched_nets [$leaf_net getName]
+    dict set ::eco_removed_cells [$leaf getName] 1
+    puts "eco: leaf [$leaf getName] has no load left and is removed"
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $leaf_net
+  }
   return $buffer
 }
