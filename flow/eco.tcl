@@ -5,15 +5,7 @@ set block [ord::get_db_block]
 
 source [file join [file dirname [info script]] eco_lib.tcl]
 
-# PARASITICS
-define_process_corner -ext_model_index 0 X
-read_extraction $::env(RESULTS_DIR)/6_0_eco_in.spef
-
-# Port budgets count from the mean clock arrival, which the saved SDC holds as it stood before routing. The
-# constraints are read again on the extracted parasitics, as sign-off reads them.
-set ::clock_tree_built 1
-source $::env(FLOW_SDC)
-report_corners before
+read_routed_timing $::env(RESULTS_DIR)/6_0_eco_in.spef before
 set slack_before [dict create]
 foreach corner $::env(CORNERS) {
   foreach min_max {max min} {

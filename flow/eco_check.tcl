@@ -6,11 +6,7 @@ load_design 6_1_fill.odb 6_1_fill.sdc
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] eco_lib.tcl]
 
-define_process_corner -ext_model_index 0 X
-read_extraction $::env(RESULTS_DIR)/6_1_check.spef
-set ::clock_tree_built 1
-source $::env(FLOW_SDC)
-report_corners routed
+read_routed_timing $::env(RESULTS_DIR)/6_1_check.spef routed
 
 # Clock pins and signal pins that still read over the stage's targets
 foreach pin [all_registers -clock_pins] {

@@ -22,6 +22,17 @@ proc read_extraction {spef} {
   }
 }
 
+# Timing as sign-off reads it: a new extraction written to `spef` and read at every corner, and the constraints read
+# again on it with the tree marked as built. The port budgets count from the mean clock arrival, which the saved SDC
+# holds as it stood before routing.
+proc read_routed_timing {spef stage} {
+  define_process_corner -ext_model_index 0 X
+  read_extraction $spef
+  set ::clock_tree_built 1
+  uplevel #0 [list source $::env(FLOW_SDC)]
+  report_corners $stage
+}
+
 # EDITS THAT ADD CELLS
 # Shared by the ECO stage's analysis session (flow/eco.tcl), which chooses them on the routed
 # extraction and records each as a call of these procedures in 6_0_eco_edits.tcl, and by flow/eco_apply.tcl, which
