@@ -296,9 +296,10 @@ foreach pin [all_registers -clock_pins] {
     continue
   }
   lassign [eco_pin_xy $pin] x y
+  # The leaf may be removed by the edit.
+  set leaf [[$driver getInst] getName]
   eco_record $edit_log eco_clock_sibling eco_clk_$count [get_full_name $pin] $x $y
-  puts [format "eco: clock pin %s slew %.1f ps takes its own copy of %s" [get_full_name $pin] $slew \
-          [[$driver getInst] getName]]
+  puts [format "eco: clock pin %s slew %.1f ps takes its own copy of %s" [get_full_name $pin] $slew $leaf]
   incr count
 }
 

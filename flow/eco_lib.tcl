@@ -105,9 +105,9 @@ proc eco_clock_sibling {name sink x y} {
   set buffer [eco_buffer $name [[$leaf getMaster] getName] $x $y [list $sink]]
   [eco_output_net $buffer] setSigType CLOCK
   # A leaf left with no load goes, with its output net.
-  set loads 0
+  set loads [llength [$leaf_net getBTerms]]
   foreach other [$leaf_net getITerms] {
-    if {[$other isInputSignal]} {
+    if {[$other getInst] ne $leaf} {
       incr loads
     }
   }
