@@ -101,10 +101,12 @@ export MAX_ROUTING_LAYER = M7
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl
 
 # TIMING ECO
-# The ECO stage repairs on the routed extraction and reads the stock margin. The stages before it set their own.
+# The stock margin, which the stages before the ECO stage replace with their own. The ECO stage repairs hold on the
+# routed extraction to a target of its own (eco.tcl).
 export HOLD_SLACK_MARGIN = 10
-# The ECO stage lists clock pins over 50 ps at the slow corner (route-6 read 111 ps at typical where the slow corner
-# read 116 ps, against the typical limit of 60 ps) and signal pins over 85% of the 320 ps limit.
+# The ECO stage gives a buffer of their own to clock pins over 50 ps at the slow corner (route-6 read 111 ps at
+# typical where the slow corner read 116 ps, against the typical limit of 60 ps), and a repeater to nets with signal
+# pins over 85% of the 320 ps limit.
 export ECO_CLOCK_SLEW_TARGET = 50
 export ECO_SLEW_TARGET = 272
 # SRAM clock pins are kept within 72 ps of the latest register, 8 ps under the skew limit.
