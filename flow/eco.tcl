@@ -104,99 +104,14 @@ report_corners offset
 # then the worst path to every hold endpoint under zero at the fast corner has its cells moved one Vt slower where their
 # pins keep eco_setup_guard of setup slack. A round that changes nothing ends the loop. The check at the end of the
 # stage still refuses a result that misses a check that it met before, or misses it by more.
-set eco_setup_margin 5.0
-set eco_hold_guard 10.0
-set eco_setup_guard 30.0
+set ::eco_setup_margin 5.0
+set ::eco_hold_guard 10.0
+set ::eco_setup_guard 30.0
 set ::clock_cell_names [dict create]
 foreach inst $clock_cells {
   dict set ::clock_cell_names [$inst getName] 1
 }
-# The cells that drive the worst path to each endpoint that find_timing_paths gives with these arguments. They are
-# collected before any swap, since a swap frees the paths that the timer found.
-proc eco_path_cells {args} {
-  set cells {}
-  foreach path_end [find_timing_paths {*}$args] {
-    foreach point [get_property $path_end points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output"} {
-        continue
-      }
-      if {[catch {get_cells -quiet -of_objects $pin} cell] || $cell eq ""} {
-        continue
-      }
-      lappend cells $cell
-    }
-  }
-  return $cells
-}
-proc eco_cell_slack {cell min_max} {
-  set worst 1e9
-  foreach pin [get_pins -of_objects $cell] {
-    set slack [get_property $pin [expr {$min_max eq "max" ? "slack_max" : "slack_min"}]]
-    if {[string is double -strict $slack] && $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
-proc eco_swap {cell from to} {
-  set master [get_property $cell ref_name]
-  if {![regsub "_ASAP7_75t_${from}\$" $master "_ASAP7_75t_${to}" other] || [get_lib_cells -quiet */$other] eq ""} {
-    return 0
-  }
-  replace_cell [[sta::sta_to_db_inst $cell] getName] $other
-  return 1
-}
-# One pass of a repair over the cells of its paths: each cell not yet seen, outside the clock network and the SRAMs,
-# not moved the other way before, and with at least guard ps of slack on the other check, moves one Vt the repair's
-# way. Returns the number of cells moved.
-proc eco_swap_pass {cells check guard steps made other_made} {
-  upvar $made moved
-  upvar $other_made moved_other
-  set seen [dict create]
-  set count 0
-  foreach cell $cells {
-    set inst [sta::sta_to_db_inst $cell]
-    set name [$inst getName]
-    if {[dict exists $seen $name]} {
-      continue
-    }
-    dict set seen $name 1
-    if {[dict exists $::clock_cell_names $name] || [[$inst getMaster] isBlock]
-        || [dict exists $moved_other $name] || [eco_cell_slack $cell $check] < $guard} {
-      continue
-    }
-    foreach {from to} $steps {
-      if {[eco_swap $cell $from $to]} {
-        dict set moved $name 1
-        incr count
-        break
-      }
-    }
-  }
-  return $count
-}
-set faster_cells 0
-set slower_cells 0
-# A cell moves one way only, so that the two repairs cannot undo each other.
-set made_faster [dict create]
-set made_slower [dict create]
-for {set round 1} {$round <= 20} {incr round} {
-  set setup_cells [eco_path_cells -path_delay max -corner slow -group_path_count 500 -endpoint_path_count 1 \
-                     -slack_max $eco_setup_margin]
-  set faster [eco_swap_pass $setup_cells min $eco_hold_guard {L SL R L} made_faster made_slower]
-  set hold_cells [eco_path_cells -path_delay min -corner fast -group_path_count 500 -endpoint_path_count 1 \
-                    -slack_max 0.0]
-  set slower [eco_swap_pass $hold_cells max $eco_setup_guard {SL L L R} made_slower made_faster]
-  incr faster_cells $faster
-  incr slower_cells $slower
-  set changed [expr {$faster + $slower}]
-  puts "eco: round $round, $changed cells swapped"
-  report_corners "round$round"
-  if {!$changed} {
-    break
-  }
-}
+lassign [eco_swap_rounds eco] faster_cells slower_cells
 puts "eco: $faster_cells swaps to a faster Vt, $slower_cells to a slower one"
 report_corners swapped
 
@@ -383,7 +298,7 @@ for {set round 1} {$round <= 3} {incr round} {
       continue
     }
     set setup [get_property $pin slack_max]
-    if {$setup < $eco_setup_guard} {
+    if {$setup < $::eco_setup_guard} {
       puts [format "eco: not mended: hold %.1f ps at %s, setup %.1f ps" $slack $name $setup]
       continue
     }

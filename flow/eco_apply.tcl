@@ -3,25 +3,8 @@ load_design 6_0_eco_in.odb 6_0_eco_in.sdc
 set block [ord::get_db_block]
 
 # SWAPS
-set input [open $::env(RESULTS_DIR)/6_0_eco_swaps.txt]
-set count 0
-foreach line [split [string trim [read $input]] "\n"] {
-  if {$line eq ""} {
-    continue
-  }
-  lassign $line name master
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "eco_apply: no cell $name in the routed database"
-  }
-  set before [[$inst getMaster] getName]
-  if {[regsub {_ASAP7_75t_(L|R|SL)$} $before {}] ne [regsub {_ASAP7_75t_(L|R|SL)$} $master {}]} {
-    error "eco_apply: $name is $before, and $master is not a Vt swap of it"
-  }
-  replace_cell $name $master
-  incr count
-}
-close $input
+source [file join [file dirname [info script]] eco_lib.tcl]
+set count [eco_apply_swaps $block $::env(RESULTS_DIR)/6_0_eco_swaps.txt]
 puts "eco_apply: $count Vt swaps"
 
 # EDITS WITH ROUTING
@@ -29,7 +12,6 @@ puts "eco_apply: $count Vt swaps"
 # watching them. Fill is removed first, and every cell that was there before stays locked while detailed placement
 # legalizes the new ones, so no other cell moves and the untouched nets keep their wires and guides. The nets whose
 # pins the edits changed lose their wires, the global router gives them new guides, and detailed routing routes them.
-source [file join [file dirname [info script]] eco_lib.tcl]
 set edits $::env(RESULTS_DIR)/6_0_eco_edits.tcl
 set input [open $edits]
 set count 0

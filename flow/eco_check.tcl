@@ -7,6 +7,36 @@ set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] eco_lib.tcl]
 
 read_routed_timing $::env(RESULTS_DIR)/6_1_check.spef routed
+set block [ord::get_db_block]
+
+# VT SWAPS AFTER ROUTING
+# The routed edits change the wires of the nets that they touch, and with them the slack that the analysis session
+# repaired: on route-9 a copy of a D-stage leaf buffer loaded the tree's root net of cache A's D stage, the launch
+# clock of its slice selects came later, and setup at SS fell from +5.3 ps to -1.3 ps. The same rounds of Vt swaps as
+# in the analysis session run again here on the routed extraction; a swap keeps every wire, so this extraction stays
+# valid for them, and eco_final.tcl makes them on the routed database.
+set ::eco_setup_margin 5.0
+set ::eco_hold_guard 10.0
+set ::eco_setup_guard 30.0
+source [file join [file dirname [info script]] clock_tree.tcl]
+set ::clock_cell_names [dict create]
+foreach inst [register_tree_cells $block] {
+  dict set ::clock_cell_names [$inst getName] 1
+}
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+lassign [eco_swap_rounds eco_check] faster slower
+set swaps [open $::env(RESULTS_DIR)/6_1_eco_swaps.txt w]
+foreach inst [$block getInsts] {
+  if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+    puts $swaps [list [$inst getName] [[$inst getMaster] getName]]
+  }
+}
+close $swaps
+puts "eco_check: $faster swaps to a faster Vt, $slower to a slower one"
+report_corners final
 
 # Clock pins and signal pins that still read over the stage's targets
 foreach pin [all_registers -clock_pins] {

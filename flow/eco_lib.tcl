@@ -33,6 +33,127 @@ proc read_routed_timing {spef stage} {
   report_corners $stage
 }
 
+# VT SWAPS
+# The cells that drive the worst path to each endpoint that find_timing_paths gives with these arguments. They are
+# collected before any swap, since a swap frees the paths that the timer found.
+proc eco_path_cells {args} {
+  set cells {}
+  foreach path_end [find_timing_paths {*}$args] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      if {[catch {get_cells -quiet -of_objects $pin} cell] || $cell eq ""} {
+        continue
+      }
+      lappend cells $cell
+    }
+  }
+  return $cells
+}
+proc eco_cell_slack {cell min_max} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell] {
+    set slack [get_property $pin [expr {$min_max eq "max" ? "slack_max" : "slack_min"}]]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+proc eco_swap {cell from to} {
+  set master [get_property $cell ref_name]
+  if {![regsub "_ASAP7_75t_${from}\$" $master "_ASAP7_75t_${to}" other] || [get_lib_cells -quiet */$other] eq ""} {
+    return 0
+  }
+  replace_cell [[sta::sta_to_db_inst $cell] getName] $other
+  return 1
+}
+# One pass of a repair over the cells of its paths: each cell not yet seen, outside the clock network, the SRAMs and
+# the registers (on route-9's routed ECO database, the post-route rounds with a launching SDFHx1 among their 12 swaps,
+# moved to SLVT, read setup at SS -1,212.7 ps with the platform's Liberty; the 11 without it read +5.3 ps),
+# not moved the other way before, and with at least guard ps of slack on the other check, moves one Vt the repair's
+# way. Returns the number of cells moved.
+proc eco_swap_pass {cells check guard steps made other_made} {
+  upvar $made moved
+  upvar $other_made moved_other
+  set seen [dict create]
+  set count 0
+  foreach cell $cells {
+    set inst [sta::sta_to_db_inst $cell]
+    set name [$inst getName]
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
+    if {[dict exists $::clock_cell_names $name] || [[$inst getMaster] isBlock]
+        || [regexp {^(DFF|SDF|DLL|DHL|ICG)} [[$inst getMaster] getName]]
+        || [dict exists $moved_other $name] || [eco_cell_slack $cell $check] < $guard} {
+      continue
+    }
+    foreach {from to} $steps {
+      if {[eco_swap $cell $from $to]} {
+        dict set moved $name 1
+        incr count
+        break
+      }
+    }
+  }
+  return $count
+}
+# Rounds of Vt swaps on the paths under eco_setup_margin at the slow corner and under zero hold at the fast corner,
+# until a round changes nothing (at most 20). A cell moves one way only, so that the two repairs cannot undo each
+# other. Returns the numbers of cells moved faster and slower. The caller sets eco_setup_margin, eco_hold_guard,
+# eco_setup_guard and clock_cell_names (the clock network, which keeps its flavour).
+proc eco_swap_rounds {prefix} {
+  set faster_cells 0
+  set slower_cells 0
+  set made_faster [dict create]
+  set made_slower [dict create]
+  for {set round 1} {$round <= 20} {incr round} {
+    set setup_cells [eco_path_cells -path_delay max -corner slow -group_path_count 500 -endpoint_path_count 1 \
+                       -slack_max $::eco_setup_margin]
+    set faster [eco_swap_pass $setup_cells min $::eco_hold_guard {L SL R L} made_faster made_slower]
+    set hold_cells [eco_path_cells -path_delay min -corner fast -group_path_count 500 -endpoint_path_count 1 \
+                      -slack_max 0.0]
+    set slower [eco_swap_pass $hold_cells max $::eco_setup_guard {SL L L R} made_slower made_faster]
+    incr faster_cells $faster
+    incr slower_cells $slower
+    set changed [expr {$faster + $slower}]
+    puts "$prefix: round $round, $changed cells swapped"
+    report_corners "round$round"
+    if {!$changed} {
+      break
+    }
+  }
+  return [list $faster_cells $slower_cells]
+}
+
+# The Vt swaps listed in `file` (cell name and new master a line), made with replace_cell. Returns their number.
+proc eco_apply_swaps {block file} {
+  set input [open $file]
+  set count 0
+  foreach line [split [string trim [read $input]] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line name master
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: no cell $name in the routed database"
+    }
+    set before [[$inst getMaster] getName]
+    if {[regsub {_ASAP7_75t_(L|R|SL)$} $before {}] ne [regsub {_ASAP7_75t_(L|R|SL)$} $master {}]} {
+      error "eco: $name is $before, and $master is not a Vt swap of it"
+    }
+    replace_cell $name $master
+    incr count
+  }
+  close $input
+  return $count
+}
+
 # EDITS THAT ADD CELLS
 # Shared by the ECO stage's analysis session (flow/eco.tcl), which chooses them on the routed
 # extraction and records each as a call of these procedures in 6_0_eco_edits.tcl, and by flow/eco_apply.tcl, which

@@ -77,6 +77,7 @@ eco:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco NUM_CORES=$(ROUTE_CORES)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=6_0_eco_apply NUM_CORES=$(ROUTE_CORES)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_check.tcl RUN_LOG_NAME_STEM=6_0_eco_check NUM_CORES=$(ROUTE_CORES)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_final.tcl RUN_LOG_NAME_STEM=6_0_eco_final
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_RESULTS)/6_final.sdc
 	$(ORFS) do-6_report
 	$(ORFS) $(CURDIR)/$(FLOW_WORK)/objects/asap7/l1c_pair/$(FLOW_VARIANT)/klayout.lyt
