@@ -125,3 +125,27 @@ minutes), the session stopped with an error after writing its swap list, so ``ma
    Error: eco_guardtest.tcl, 213 eco: setup is missed at slow after the edits (-434.8 ps, 3.9 ps before)
 
 The branch that passes a check missed before and after, no worse, has not been seen on a database that misses.
+
+ECO check after routing
+-----------------------
+
+``flow/eco_check.tcl`` reads the routed ECO database on a new extraction and stops the stage where a check is missed
+and worse than before. Run by hand on route-9's Vt-swap ECO database (variant ``ecoc``) with its record of the slack
+before the stage replaced by 0 ps at every corner, it stopped as it should:
+
+.. code-block:: text
+
+   eco_check: hold at fast -2.0 ps, 0.0 ps before the stage
+   Error: eco_check.tcl, 45 eco_check: hold is missed at fast after the stage (-2.0 ps, 0.0 ps before)
+
+That was the check as of 8702f68. It then gained its Vt swaps after routing; the version of ae06c2e was run on
+route-9's routed ECO database (variant ``ecof``) with the true record and passed, and was not run again on a bad
+record.
+
+ECO hold buffers in the cell shares
+-----------------------------------
+
+Since the ECO stage adds hold buffers named ``eco_hold_<N>``, ``scripts/cell_shares.py`` counts them with the
+resizer's ``hold<N>``. On the ECO database of signoff-r9e it counted 2,176 hold buffers (2,159 before, and the
+stage's 17). ``tests/cases/inflate_cell_shares.py --what hold --prefix eco_hold_`` added 19,636 unconnected BUFx2
+named so to a copy, and the check failed at 13.33% of standard-cell area, exit status 1.

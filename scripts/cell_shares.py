@@ -12,9 +12,10 @@ except ImportError:
 HOLD_LIMIT = 0.10  # hold buffers over standard-cell area
 SLVT_LIMIT = 0.28  # SLVT cells over standard cells
 
-# The resizer names every buffer that repair_timing -hold inserts hold<N>. Flops and nets of the RTL that begin
-# with "hold" (hold_core, hold_snoop) never end in bare digits, so they are not counted.
-HOLD_NAME = re.compile(r"^hold[0-9]+$")
+# The resizer names every buffer that repair_timing -hold inserts hold<N>, and the ECO stage names its own
+# eco_hold_<N> (flow/eco.tcl). Flops and nets of the RTL that begin with "hold" (hold_core, hold_snoop) never end in
+# bare digits, so they are not counted.
+HOLD_NAME = re.compile(r"^(hold[0-9]+|eco_hold_[0-9]+)$")
 SLVT_NAME = re.compile(r"_ASAP7_75t_SL$")
 PHYSICAL_NAME = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 

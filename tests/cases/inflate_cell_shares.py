@@ -15,6 +15,8 @@ def main():
     parser.add_argument("--output", required=True)
     parser.add_argument("--what", choices=["hold", "slvt"], required=True)
     parser.add_argument("--share", type=float, help="share to reach, by default 2 points over the limit")
+    parser.add_argument("--prefix", choices=["hold", "eco_hold_"], default="hold",
+                        help="name of the added hold buffers: the resizer's (hold<N>) or the ECO stage's")
     args = parser.parse_args()
     if args.share is None:
         args.share = 0.12 if args.what == "hold" else 0.30
@@ -33,8 +35,8 @@ def main():
         area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in cells)
         count = int(args.share * area / (1 - args.share) / size) + 1
         for index in range(count):
-            odb.dbInst_create(block, buffer, "hold%d" % (900000 + index))
-        print("added %d unconnected BUFx2 named hold<N>" % count)
+            odb.dbInst_create(block, buffer, "%s%d" % (args.prefix, 900000 + index))
+        print("added %d unconnected BUFx2 named %s<N>" % (count, args.prefix))
     else:
         # Swap LVT and RVT cells for their SLVT twins, which have the same footprint.
         target = int(args.share * len(cells)) + 1
