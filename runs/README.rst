@@ -500,6 +500,44 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
      - 0 beyond stock classes
      - 10,494.8
      - 58.1%
+   * - ecox-1, ecox-2
+     - ECO stage with routing as of 8702f68 (hold target 10 ps) and 0eee9df (5 ps), on route-9's database in its
+       checkout; ``runs/eco_4.rst``
+     - ecox-1: 147 new cells, 279 nets; ecox-2: 25 cells, 35 nets. Detailed route stopped twice on DRT-1231 on
+       untouched nets in each; 1,048 and 805 violations after the first pass; both stopped by hand
+     - +5.3 before routing
+     - 0
+     - +2.2 before routing
+     - -
+     - 805 to 1,048 after pass 1
+     - -
+     - -
+   * - signoff-r9e
+     - ``make signoff`` at dab01e6 in route-9's checkout (base found up to date), variant eco, RTL ffe513e
+     - ECO: 53 Vt swaps, 25 new cells (17 hold buffers, 5 repeaters, 3 clock buffers, one ring-clock repeater removed),
+       35 nets rerouted in 16.4 minutes after one DRT-1231 restart, 0 violations; sign-off: FAIL, 25 passed; open
+       slack (setup SS -1.25 ps on one endpoint); clocks and electrical failed only on stale pending rows; clock slew
+       38.6 ps, signal slew 270.5 ps; clock table 71.6 / 60.7 ps skew, 297.5 / 213.8 ps insertion; own checks, scan
+       shift, xcheck and views passed
+     - -1.25
+     - -0.001
+     - +1.2
+     - -
+     - 0 beyond stock classes
+     - 10,497.1
+     - 58.1%
+   * - ecof
+     - the Vt swaps after routing of ae06c2e (``eco_check.tcl``, ``eco_final.tcl``) run by hand on signoff-r9e's
+       database
+     - 11 swaps (a first form that also swapped a register read setup at SS -1,212.7 ps); the stage's own session read
+       setup at SS +5.3 ps, hold at FF +1.2 ps; not signed off
+     - +5.3
+     - 0
+     - +1.2
+     - -
+     - -
+     - -
+     - -
    * - ci-land-14
      - 2c776de
      - placement, CI passed in 13.6 minutes (818 s): the landing CI run of that commit, ``.ci/run`` in a clean clone
@@ -548,3 +586,5 @@ Records
   their pins, and the tree-stage and global-route probes that chose them (partial: global route met setup at +13.9 ps;
   no detailed route), and the late D-stage leaf buffers read at its global route.
 * ``route_r9.rst``: route-9, far leaf buffers moved up a level and a slew repair after the global-route repairs.
+* ``eco_4.rst``: the ECO stage with routing on route-9: its edits, the DRT-1231 stops, the non-default rule that kept
+  the route from closing, signoff-r9e, and the Vt swaps after routing.
