@@ -152,3 +152,6 @@ left out of the swaps the same rounds moved the other 11 and read:
    eco: final  fast hold   worst      1.2 ps  total        0.0 ps
 
 The ecof database was not signed off.
+
+The picture of signoff-r9e's database is ``runs/route_r9e.png`` (``scripts/layout_image.py`` on the ECO variant's
+final database); it differs from route-9's only by the 25 new cells.

@@ -7,7 +7,7 @@ cache B runs two cycles behind cache A on copies of its inputs, and a comparator
 eviction beats on `mismatch`. A mode change writes back every dirty line and is bounded by the line count. The block is
 `l1c_pair`, one flat level with 24 SRAM macros, implemented in ASAP7 at 800 MHz with OpenROAD-flow-scripts.
 
-![Layout of l1c_pair after detailed routing (route-9); macros hatched, cells coloured by unit, fill left out](runs/route_r9.png)
+![Layout of l1c_pair after detailed routing and the ECO stage of dab01e6 (signoff-r9e); macros hatched, cells coloured by unit, fill left out](runs/route_r9e.png)
 
 The design is **not signed off**. The last whole sign-off run is signoff-r9e: `make signoff` at dab01e6 in the
 checkout of route-9 (whose routed base database, built from a clean checkout of b803882 in 2 hours 14 minutes on eight
