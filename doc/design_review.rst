@@ -226,7 +226,10 @@ that plan in hand. Its faults are rows B1 to B7.
        move or resize cells are made before routing instead.
      - ECO-2 record: on route-6 the stage wrote a routed database with 28 swaps (setup at SS +3.9 to +13.6 ps,
        hold at FF +2.2 ps) that passed sign-off's lvs, slack and layout checks. Its guard was seen to stop the stage
-       when setup missed after the edits (-8.6 ps).
+       when setup missed after the edits (-8.6 ps). ECO-4 record: the stage now also adds cells on the routed
+       database (clock buffers, repeaters, hold buffers) with every other cell locked and routes them; on route-9
+       (signoff-r9e) that took hold, clock slew and signal slew to passes, with one setup endpoint at SS -1.25 ps
+       left, which the stage's Vt swaps after routing (ae06c2e) address.
    * - 21
      - The rtl check's register pairing and the mode-change figure of 1,090 cycles had not been through a layout.
      - minor
