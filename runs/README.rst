@@ -538,6 +538,19 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
      - -
      - -
      - -
+   * - signoff-r9f
+     - ``make signoff SIGNOFF_VARIANT=eco2`` at ae06c2e in route-9's checkout (base found up to date), RTL ffe513e;
+       pending list emptied in the working tree
+     - ECO as signoff-r9e plus 11 Vt swaps after routing (33 minutes); sign-off: **PASS**, 28 passed; setup SS +5.3
+       ps, hold FF +1.2 ps, clock slew 38.6 ps, signal slew 270.5 ps; clock table 71.6 / 60.7 ps skew, 297.5 / 213.8
+       ps insertion; own checks, scan shift (17 chains), xcheck and views passed
+     - +5.3
+     - 0
+     - +1.2
+     - -
+     - 0 beyond stock classes
+     - 10,497.1
+     - 58.1%
    * - ci-land-14
      - 2c776de
      - placement, CI passed in 13.6 minutes (818 s): the landing CI run of that commit, ``.ci/run`` in a clean clone
@@ -587,4 +600,4 @@ Records
   no detailed route), and the late D-stage leaf buffers read at its global route.
 * ``route_r9.rst``: route-9, far leaf buffers moved up a level and a slew repair after the global-route repairs.
 * ``eco_4.rst``: the ECO stage with routing on route-9: its edits, the DRT-1231 stops, the non-default rule that kept
-  the route from closing, signoff-r9e, and the Vt swaps after routing.
+  the route from closing, signoff-r9e, the Vt swaps after routing and signoff-r9f (SIGNOFF PASS).

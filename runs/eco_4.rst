@@ -5,7 +5,8 @@ Route-9's sign-off (signoff-r9, ``runs/route_r9.rst``) left three misses that no
 scan-input hop whose two buffers were RVT already, signal slew on the net of one AXI read-data port buffer, and clock
 slew at TT on two register clock pins. Each needs a new cell, so the ECO stage now adds cells and routes them on the
 routed database. Every run below took route-9's routed base database (sha1 95632172cc98, built from b803882, whose
-flow differs from the commits here only in the ECO stage, ``flow/flow.mk`` and a probe script) in route-9's checkout,
+flow differs from the commits here only in the ECO stage, its target in ``flow/flow.mk``, comments in
+``flow/config.mk`` and a probe script) in route-9's checkout,
 at twelve threads.
 
 Causes read on signoff-r9's extraction
@@ -151,7 +152,55 @@ left out of the swaps the same rounds moved the other 11 and read:
    eco: final  slow setup  worst      5.3 ps  total        0.0 ps
    eco: final  fast hold   worst      1.2 ps  total        0.0 ps
 
-The ecof database was not signed off.
+The ecof database was not signed off; signoff-r9f below signs off the same stage run by ``make signoff``.
 
 The picture of signoff-r9e's database is ``runs/route_r9e.png`` (``scripts/layout_image.py`` on the ECO variant's
 final database); it differs from route-9's only by the 25 new cells.
+
+Result of the fourth ``make signoff`` (signoff-r9f)
+---------------------------------------------------
+
+``make signoff SIGNOFF_VARIANT=eco2`` at ae06c2e in route-9's checkout, from 04:38 to about 05:45. Make again found the
+base variant up to date (sha1 95632172cc98) and ran only its GDS merge. Before the sign-off step the pending list of
+that checkout was emptied in its working tree, so that rows with no miss under them would not fail; main's list is
+empty as committed. The ECO stage took 33 minutes by its log files (analysis 3.5, edits and routing 22 with the same
+one DRT-1231 restart and the same 397 / 38 / 14 / 1 / 1 / 0 passes, check with its swaps 2, final report and GDS 5);
+it made the same 53 swaps and 25 cells as signoff-r9e, and after routing the same 11 swaps as the ecof trial:
+
+.. code-block:: text
+
+   eco_check: setup at slow 5.3 ps, -43.2 ps before the stage
+   eco_check: hold at slow 21.7 ps, 20.9 ps before the stage
+   eco_check: setup at fast 245.7 ps, 246.7 ps before the stage
+   eco_check: hold at fast 1.2 ps, -2.0 ps before the stage
+   eco_final: 11 Vt swaps
+
+Sign-off (``signoff run ... -D variant=eco2 -j 12 --record``, about 26 minutes, rtl 1,494 s of it) read:
+
+.. code-block:: text
+
+   SIGNOFF PASS l1c_pair: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   setup  func SS +5.3 ps (u_cache_a.g_way[2].u_data.u_macro/rd_out[125] to g_row[0].data_q[80]), TT +189.2 ps,
+          FF +245.2 ps; shift SS +1,018.6 ps, TT +1,095.4 ps, FF +1,137.0 ps
+   hold   func and shift SS +21.8 ps, TT +12.5 ps, FF +1.2 ps (t_wdata[38] to d_wdata[38])
+   clock slew at TT 38.6 ps, 0 of 12,205 pins over; sign-off's clock_skew 61.0 ps; port skew within limits
+   signal slew 270.5 ps at SS, 257.2 ps at TT, 257.7 ps at FF, 0 pins over
+   ir     VDD 1.18% (8.27 mV), VSS 1.31% (9.17 mV)
+   drc    0 violations beyond the stock rule classes; lvs, routing, crossings, gatesim, rtl, goals pass
+   power  125.38 mW; wire 812,600 um; 69,992 placed cells (10,497.1 um2)
+
+The own checks in the same ``make signoff``: clock table skew 71.6 ps and insertion 297.5 ps at SS, 60.7 ps and
+213.8 ps at FF (both within 80 and 350 ps); SLVT 12.17% (8,517); utilization over the L 58.1%; hold buffers 1.50%
+(2,159) as that checkout's script counts them, 1.51% (2,176) with the ECO's own 17 counted by the script of 60a29e4
+run by hand on the same database. The scan-shift simulation passed on all 17 chains (959 shift cycles) and the
+four-state simulation passed. The figures are in ``runs/signoff.csv``.
+
+What this run is not
+--------------------
+
+It is not one ``make signoff`` from a clean checkout of a single commit: the base database was route-9's, built at
+b803882, whose base-flow inputs equal ae06c2e's (``git diff b803882 ae06c2e`` changes only the ECO stage's scripts, its
+target in ``flow/flow.mk``, comments in ``flow/config.mk`` and a probe script), and the checkout was moved between commits while the earlier
+``make signoff`` of dab01e6 was finishing its views. The clean run takes about 2 h 15 min to the base database and
+35 minutes for the ECO stage at these thread counts, plus sign-off.

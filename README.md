@@ -7,42 +7,42 @@ cache B runs two cycles behind cache A on copies of its inputs, and a comparator
 eviction beats on `mismatch`. A mode change writes back every dirty line and is bounded by the line count. The block is
 `l1c_pair`, one flat level with 24 SRAM macros, implemented in ASAP7 at 800 MHz with OpenROAD-flow-scripts.
 
-![Layout of l1c_pair after detailed routing and the ECO stage of dab01e6 (signoff-r9e); macros hatched, cells coloured by unit, fill left out](runs/route_r9e.png)
+![Layout of l1c_pair after detailed routing and the ECO stage (signoff-r9e; signoff-r9f differs by 11 Vt swaps only); macros hatched, cells coloured by unit, fill left out](runs/route_r9e.png)
 
-The design is **not signed off**. The last whole sign-off run is signoff-r9e: `make signoff` at dab01e6 in the
-checkout of route-9 (whose routed base database, built from a clean checkout of b803882 in 2 hours 14 minutes on eight
-threads with detailed routing on twelve, make found up to date), with the ECO stage that now adds cells and routes
-them (`runs/eco_4.rst`). Verdict: SIGNOFF FAIL, 25 checks passed; open: slack, by one endpoint, setup at SS -1.25 ps;
-failed: clocks and electrical, each only on its pending row, which no longer had a miss under it. Hold, clock slew and
-signal slew, which route-9's Vt-swap ECO missed, now pass at every corner. The stage has since gained Vt swaps after
-its routing, which on the same database read setup at SS +5.3 ps in its own session; that has not yet been through
-sign-off. No `make signoff` from a clean checkout of one commit has yet run the whole stage.
+**SIGNOFF PASS** (signoff-r9f, 28 checks passed, none open): `make signoff` at ae06c2e in the checkout of route-9,
+whose routed base database (built from a clean checkout of b803882 in 2 hours 14 minutes on eight threads, detailed
+routing on twelve) make found up to date, so that the target ran the ECO stage, sign-off and the own checks on it. The
+ECO stage now adds cells and routes them, then swaps Vt once more on the routed result (`runs/eco_4.rst`). The own
+checks, the scan-shift simulation of all 17 chains and the four-state simulation pass on the same run. Still to do:
+one `make signoff` from a clean checkout of a single commit, which has not yet run with this ECO stage (the base
+flow's inputs are unchanged since b803882 apart from comments, and route-9's base database is the one signed off
+here), and release 1.0.
 
 ## Targets and results
 
 Figures name the run that gave them. Runs are listed in `runs/README.rst`; route-9 is recorded in `runs/route_r9.rst`,
-the ECO stage with routing and signoff-r9e in `runs/eco_4.rst`, the earlier runs in their own records.
+the ECO stage with routing, signoff-r9e and signoff-r9f in `runs/eco_4.rst`, the earlier runs in their own records.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Load hit latency | 5 cycles | 4 | signoff-r9e (bench on RTL ffe513e) | met |
+| Load hit latency | 5 cycles | 4 | signoff-r9f (bench on RTL ffe513e) | met |
 | Hits per cycle (workload) | 1.0 | 1.0 | same | met |
 | Mismatch latency | 6 cycles | 5 | same | met |
 | Mode change, idle fabric | 1,100 cycles | 1,090 with five store misses with dirty victims per cache outstanding | same | met in simulation of the RTL |
-| Setup at SS, 5% OCV | 0 ps | **-1.25 ps** in `func` on one endpoint (u_cache_a.u_pipe.d_slice_select[3] to g_row[0].data_q[55]); +189.2 ps at TT, +245.2 ps at FF; `shift` +1,018.6 ps | signoff-r9e (route-9 with the ECO stage of dab01e6, RTL ffe513e) | **missed**, open (`runs/eco_4.rst`) |
-| Hold at SS, TT and FF | 0 ps | +21.8 ps at SS, +12.5 ps at TT, +1.2 ps at FF, both modes | signoff-r9e | met |
-| Clock skew, flops and macro clock pins | 80 ps | 71.6 ps at SS, 60.7 ps at FF on sign-off's extraction (own clock table; the hand-off copy is [doc/handoff/clock_arrival.rst](doc/handoff/clock_arrival.rst)); sign-off's own clock_skew figure 61.0 ps | route-9 with the ECO stage of dab01e6 (`make own-checks` in `make signoff`, signoff-r9e) | met |
+| Setup at SS, 5% OCV | 0 ps | +5.3 ps in `func` (+189.2 ps at TT, +245.2 ps at FF); `shift` +1,018.6 ps | signoff-r9f (`make signoff` at ae06c2e on route-9, RTL ffe513e) | met |
+| Hold at SS, TT and FF | 0 ps | +21.8 ps at SS, +12.5 ps at TT, +1.2 ps at FF, both modes | signoff-r9f | met |
+| Clock skew, flops and macro clock pins | 80 ps | 71.6 ps at SS, 60.7 ps at FF on sign-off's extraction (own clock table; the hand-off copy is [doc/handoff/clock_arrival.rst](doc/handoff/clock_arrival.rst)); sign-off's own clock_skew figure 61.0 ps | route-9 with the ECO stage of ae06c2e (`make own-checks` in `make signoff`, signoff-r9f) | met |
 | Insertion delay | 350 ps | 297.5 ps at SS, 213.8 ps at FF | same | met |
-| Hold buffers | 10% of cell area | 1.51% (2,176 buffers, 158.6 um2, the ECO stage's 17 among them) | route-9 with the ECO stage of dab01e6 (`scripts/cell_shares.py` of 60a29e4 run on its database; the own check inside that `make signoff` did not yet count the ECO's buffers and read 2,159) | met |
-| SLVT cells | 28% | 12.16% (8,510 cells) | route-9 with the ECO stage of dab01e6 (`make own-checks` in `make signoff`) | met |
-| Static IR drop per rail | 2.5% | 1.18% on VDD (8.3 mV), 1.31% on VSS (9.2 mV) | signoff-r9e | met |
-| Starting utilization over the L | 54% | 54.0% at floorplan (outline 247.32 x 239.22 um); 58.1% at the end of route-9 with the ECO stage of dab01e6 | synthesis at RTL freeze 7522606; signoff-r9e's `make own-checks` (`scripts/utilization.py`) | met |
-| Clock slew (sign-off clocks check) | 60 ps at TT | 38.6 ps, 0 of 12,205 clock pins over | signoff-r9e | met |
-| Signal slew (sign-off electrical check) | 320 ps | 270.5 ps at SS, 257.2 ps at TT, 257.7 ps at FF, 0 pins over | signoff-r9e | met |
-| Scan shift through every chain | all chains | 17 of 17 chains pass | `make scan-shift` in `make signoff` on route-9 with the ECO stage of dab01e6 | met |
+| Hold buffers | 10% of cell area | 1.51% (2,176 buffers, 158.6 um2, the ECO stage's 17 among them) | route-9 with the ECO stage of ae06c2e (`scripts/cell_shares.py` of 60a29e4 on its database; the own check inside that `make signoff` did not yet count the ECO's buffers and read 2,159) | met |
+| SLVT cells | 28% | 12.17% (8,517 cells) | route-9 with the ECO stage of ae06c2e (`make own-checks` in `make signoff`) | met |
+| Static IR drop per rail | 2.5% | 1.18% on VDD (8.3 mV), 1.31% on VSS (9.2 mV) | signoff-r9f | met |
+| Starting utilization over the L | 54% | 54.0% at floorplan (outline 247.32 x 239.22 um); 58.1% at the end of route-9 with the ECO stage of ae06c2e | synthesis at RTL freeze 7522606; signoff-r9f's `make own-checks` (`scripts/utilization.py`) | met |
+| Clock slew (sign-off clocks check) | 60 ps at TT | 38.6 ps, 0 of 12,205 clock pins over | signoff-r9f | met |
+| Signal slew (sign-off electrical check) | 320 ps | 270.5 ps at SS, 257.2 ps at TT, 257.7 ps at FF, 0 pins over | signoff-r9f | met |
+| Scan shift through every chain | all chains | 17 of 17 chains pass | `make scan-shift` in `make signoff` on route-9 with the ECO stage of ae06c2e | met |
 | No control output unknown after reset (Icarus) | none | no unknown control output | `make xcheck` in the same `make signoff` (RTL ffe513e) | met |
-| Die area (bounding box of the L) | 59,164 um2 | 59,164 um2 (247.32 x 239.22 um) | outline at RTL freeze; signoff-r9e goals | met |
-| Cells as placed | about 52,000 (an estimate) | 69,992 standard cells without fill, decap and tap cells (10,497.1 um2), 2,176 of them hold buffers, and 24 macros; 63,145 cells at synthesis in sign-off's count | route-9 with the ECO stage of dab01e6; signoff-r9e | above the estimate, with `LINE_BUFFERS` at 2, the low end of its range (specification, Size) |
+| Die area (bounding box of the L) | 59,164 um2 | 59,164 um2 (247.32 x 239.22 um) | outline at RTL freeze; signoff-r9f goals | met |
+| Cells as placed | about 52,000 (an estimate) | 69,992 standard cells without fill, decap and tap cells (10,497.1 um2), 2,176 of them hold buffers, and 24 macros; 63,145 cells at synthesis in sign-off's count | route-9 with the ECO stage of ae06c2e; signoff-r9f | above the estimate, with `LINE_BUFFERS` at 2, the low end of its range (specification, Size) |
 
 ## Status
 
@@ -58,7 +58,7 @@ Done:
   select is registered once per 16-bit slice (df73618, route-4's worst setup path). A third rewrote that select's
   decode so that Icarus compiles it (ffe513e), with the same logic.
 - The testbench passes its 15 runs. Coverage is 99.41% of lines and 99.29% of branches, and the mutant check catches
-  28 of 30 over all modules and 20 of 20 in control logic (signoff-r9e). All three run in CI, which took 13.6 minutes
+  28 of 30 over all modules and 20 of 20 in control logic (signoff-r9f). All three run in CI, which took 13.6 minutes
   (818 s) in the landing CI run of 2c776de (run table in `runs/README.rst`, causes in `runs/ci_time.rst`).
 - The two Murphi models pass (`make model`, about 5 minutes). Their findings are in the specification.
 - Route-9 is `make signoff` from a clean checkout: synthesis to GDS in 2 hours 14 minutes on eight threads with
@@ -71,25 +71,26 @@ Done:
   repeater on each net over the signal slew target, an RVT buffer in front of each endpoint under 5 ps of hold at FF),
   placed with every other cell locked and routed by the incremental global router and detailed routing; and, since
   ae06c2e, Vt swaps again on the routed result. On route-9 the routed edits took clock slew, signal slew and hold from
-  misses to passes (signoff-r9e).
+  misses to passes (signoff-r9e), and the swaps after routing took setup at SS from -1.25 to +5.3 ps (signoff-r9f).
 - `make views` writes the hand-off views, and `make handoff` copies the abstract, both modes' SDC and the
-  clock-arrival table into `doc/handoff/`, from route-9 with the ECO stage of 5feaefe (variant eco) as committed.
+  clock-arrival table into `doc/handoff/`, now from signoff-r9f's database (variant eco2).
 
-Open (the misses stand in `signoff/pending`; causes in `runs/eco_4.rst`):
+Open (nothing stands in `signoff/pending`; the weaknesses below are in `runs/eco_4.rst`):
 
-- Setup at SS, -1.25 ps on one endpoint in signoff-r9e: the copy of a D-stage leaf buffer that mends a clock slew
-  loads the root net of cache A's `d_clk`, so the slice selects launch later. The Vt swaps after routing (ae06c2e) read
-  +5.3 ps on that database in the stage's own session; no sign-off run has judged them yet.
+- No `make signoff` from a clean checkout of one commit has yet run the whole ECO stage. signoff-r9f ran in route-9's
+  checkout moved to ae06c2e, with the base database found up to date (sha1 95632172cc98, as route-9 wrote it), and its
+  pending list emptied in that checkout's working tree before sign-off, as it is committed now.
+- Hold at FF passes by 1.2 ps and setup at SS by 5.3 ps: thin margins for the clean run.
 - The ECO's detailed route stops on DRT-1231 on a pin of an untouched net (route-9: `fill_beat_data[23]/SE`), and
   starts again with that net's wires destroyed, which costs about seven minutes. The pins cannot be found before
   routing: the router's pin access gave every signal pin an access point.
 - The ECO route takes the tree's non-default rule (double spacing) off the root nets, since the routed wires read back
   against it broke it in 348 places. Wires that the ECO reroutes on those nets keep the default rules only.
-- No `make signoff` from a clean checkout of one commit has yet run the whole ECO stage. signoff-r9e ran in route-9's
-  checkout moved to dab01e6, with the base database found up to date.
+- The analysis session cannot see what its new cells do to the wires they load (the D-stage clock copy cost 6.6 ps of
+  setup); the swaps after routing mend that only where a Vt is left.
 - The flow's estimate reads long wires short: setup at global route read +30.0 ps and sign-off -43.2 ps before the
   ECO stage, on an SRAM output wire of 48 fF (173.5 ps), the class of `runs/timing_correlation.rst`.
-- Release 1.0 waits for the closure of these misses.
+- Release 1.0 waits for the clean run.
 
 ## Use
 
