@@ -12,9 +12,9 @@ Madikeri-L1C interface document, and the budgets are derived in the Madikeri-L1C
 come from route-6 (``make signoff`` of commit 5f8d355) with the ECO stage of commit 5790c98 (variant eco6s) unless they
 name another run. It is **not signed off**, and its figures will be replaced by those of the released run. The files in
 ``doc/handoff``, the clock-arrival table among them, now come from a later layout, route-9 with the ECO stage of commit
-5feaefe (signoff-r9, also not signed off: skew 71.0 ps and insertion 295.6 ps at SS, 60.5 ps and 212.4 ps at FF), so
-where a figure below differs from that table, the table is the newer one; the figures below were not written again
-from route-9.
+ae06c2e (signoff-r9f, SIGNOFF PASS: skew 71.6 ps and insertion 297.5 ps at SS, 60.7 ps and 213.8 ps at FF), so where
+a figure below differs from that table, the table is the newer one; the figures below were not written again from
+that run.
 
 Outline and orientation
 =======================
@@ -288,7 +288,8 @@ Views
 ``make views`` writes every view from the final database of the variant that ``make signoff`` judged, into
 ``build/views``, with a manifest naming the run, the database and its checksum, and the commit of the scripts. ``make
 handoff`` copies the small text views into ``doc/handoff``, where they are committed. Those in ``doc/handoff`` now come
-from route-9 with the ECO stage of 5feaefe and will be written again from the released run.
+from route-9 with the ECO stage of ae06c2e (signoff-r9f, variant eco2) and will be written again from the released
+run.
 
 =============================== ======================================= ============================================
 View                            File                                    Notes
