@@ -104,9 +104,6 @@ report_corners offset
 # then the worst path to every hold endpoint under zero at the fast corner has its cells moved one Vt slower where their
 # pins keep eco_setup_guard of setup slack. A round that changes nothing ends the loop. The check at the end of the
 # stage still refuses a result that misses a check that it met before, or misses it by more.
-set ::eco_setup_margin 5.0
-set ::eco_hold_guard 10.0
-set ::eco_setup_guard 30.0
 set ::clock_cell_names [dict create]
 foreach inst $clock_cells {
   dict set ::clock_cell_names [$inst getName] 1

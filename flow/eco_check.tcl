@@ -15,9 +15,6 @@ set block [ord::get_db_block]
 # clock of its slice selects came later, and setup at SS fell from +5.3 ps to -1.3 ps. The same rounds of Vt swaps as
 # in the analysis session run again here on the routed extraction; a swap keeps every wire, so this extraction stays
 # valid for them, and eco_final.tcl makes them on the routed database.
-set ::eco_setup_margin 5.0
-set ::eco_hold_guard 10.0
-set ::eco_setup_guard 30.0
 source [file join [file dirname [info script]] clock_tree.tcl]
 set ::clock_cell_names [dict create]
 foreach inst [register_tree_cells $block] {

@@ -34,6 +34,12 @@ proc read_routed_timing {spef stage} {
 }
 
 # VT SWAPS
+# Margins of the swap rounds in ps, the same before and after routing: setup is repaired to eco_setup_margin at the
+# slow corner, a cell moves faster only with eco_hold_guard of hold left, and slower only with eco_setup_guard of
+# setup left.
+set ::eco_setup_margin 5.0
+set ::eco_hold_guard 10.0
+set ::eco_setup_guard 30.0
 # The cells that drive the worst path to each endpoint that find_timing_paths gives with these arguments. They are
 # collected before any swap, since a swap frees the paths that the timer found.
 proc eco_path_cells {args} {
@@ -104,8 +110,8 @@ proc eco_swap_pass {cells check guard steps made other_made} {
 }
 # Rounds of Vt swaps on the paths under eco_setup_margin at the slow corner and under zero hold at the fast corner,
 # until a round changes nothing (at most 20). A cell moves one way only, so that the two repairs cannot undo each
-# other. Returns the numbers of cells moved faster and slower. The caller sets eco_setup_margin, eco_hold_guard,
-# eco_setup_guard and clock_cell_names (the clock network, which keeps its flavour).
+# other. Returns the numbers of cells moved faster and slower. The caller sets clock_cell_names (the clock network,
+# which keeps its flavour).
 proc eco_swap_rounds {prefix} {
   set faster_cells 0
   set slower_cells 0

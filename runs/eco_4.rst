@@ -204,3 +204,6 @@ b803882, whose base-flow inputs equal ae06c2e's (``git diff b803882 ae06c2e`` ch
 target in ``flow/flow.mk``, comments in ``flow/config.mk`` and a probe script), and the checkout was moved between commits while the earlier
 ``make signoff`` of dab01e6 was finishing its views. The clean run takes about 2 h 15 min to the base database and
 35 minutes for the ECO stage at these thread counts, plus sign-off.
+
+Since signoff-r9f, the swap margins are set once in ``flow/eco_lib.tcl`` in place of a copy in each of ``eco.tcl``
+and ``eco_check.tcl``, with the same values; that form of the stage has only been sourced, not run on a database.

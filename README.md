@@ -81,6 +81,8 @@ Open (nothing stands in `signoff/pending`; the weaknesses below are in `runs/eco
   checkout moved to ae06c2e, with the base database found up to date (sha1 95632172cc98, as route-9 wrote it), and its
   pending list emptied in that checkout's working tree before sign-off, as it is committed now.
 - Hold at FF passes by 1.2 ps and setup at SS by 5.3 ps: thin margins for the clean run.
+- The ECO stage on main differs from ae06c2e, which signoff-r9f ran, by one refactor (the swap margins set once in
+  `flow/eco_lib.tcl` in place of two copies), which has not been through a run; the clean run will be its first.
 - The ECO's detailed route stops on DRT-1231 on a pin of an untouched net (route-9: `fill_beat_data[23]/SE`), and
   starts again with that net's wires destroyed, which costs about seven minutes. The pins cannot be found before
   routing: the router's pin access gave every signal pin an access point.
