@@ -562,6 +562,28 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
      - -
      - -
      - -
+   * - ci-land-15
+     - f4216a2
+     - placement, CI passed in 9.9 minutes (593 s): the landing CI run of that commit, ``.ci/run`` in a clean clone
+       with an empty HOME, as the CI report of that landing gives it
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ci-land-16
+     - 24834e8
+     - placement, CI passed in 11.2 minutes (669 s): the landing CI run of that commit, ``.ci/run`` in a clean clone
+       with an empty HOME, as the CI report of that landing gives it
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records
 =======

@@ -107,6 +107,16 @@ files), it stopped before writing a database and exited with status 2:
 
    Error: eco_apply.tcl, 23 eco_apply: place10624 is BUFx10_ASAP7_75t_L, and BUFx16f_ASAP7_75t_L is not a Vt swap of it
 
+The swap code moved into ``flow/eco_lib.tcl`` (procedure ``eco_apply_swaps``, shared by ``eco_apply.tcl`` and
+``eco_final.tcl``) after that test. At 24834e8 the procedure was run again on the same list, in an OpenROAD session
+that read route-9's routed base database (sha1 95632172cc98), sourced ``flow/eco_lib.tcl`` and called it; there
+``place10624`` is a BUFx2, and the session stopped with status 2 before any swap:
+
+.. code-block:: text
+
+   place10624 is BUFx2_ASAP7_75t_L
+   Error: eco: place10624 is BUFx2_ASAP7_75t_L, and BUFx16f_ASAP7_75t_L is not a Vt swap of it
+
 The first session's guard on timing was seen to stop the stage in ECO-2 (eco8, setup -8.6 ps after the edits). Its
 guard against added, moved or resized cells has not been seen to fail.
 
