@@ -9,12 +9,9 @@ bottom edge, and the ring, ``mismatch`` and scan pins are on the left edge.
 
 These notes give what the chip must provide around the block. The ports and registers are specified in the
 Madikeri-L1C interface document, and the budgets are derived in the Madikeri-L1C specification. Figures from a layout
-come from route-6 (``make signoff`` of commit 5f8d355) with the ECO stage of commit 5790c98 (variant eco6s) unless they
-name another run. It is **not signed off**, and its figures will be replaced by those of the released run. The files in
-``doc/handoff``, the clock-arrival table among them, now come from a later layout, route-9 with the ECO stage of commit
-ae06c2e (signoff-r9f, SIGNOFF PASS: skew 71.6 ps and insertion 297.5 ps at SS, 60.7 ps and 213.8 ps at FF), so where
-a figure below differs from that table, the table is the newer one; the figures below were not written again from
-that run.
+come from the released layout of release 1.0: route-10, one ``make signoff`` from a clean checkout of commit 24834e8
+(variant eco, the ECO stage's output), whose sign-off run signoff-r10 reads **SIGNOFF PASS**. The files in
+``doc/handoff``, the clock-arrival table among them, come from the same database.
 
 Outline and orientation
 =======================
@@ -48,7 +45,7 @@ R180        lower left      top               left edge of the upper arm   botto
 Pins
 ====
 
-The table gives the pins in R0, as the route-6 abstract has them. The pins of each span alternate between its two layers
+The table gives the pins in R0, as the released abstract (route-10) has them. The pins of each span alternate between its two layers
 and are spread evenly over it. ``clk`` and ``rst_n`` sit on the bottom edge just left and right of the inner corner's x.
 
 =================================== ======= ====================== ===========
@@ -74,67 +71,73 @@ M9 mesh, and the block's supply pins are the straps of that mesh. The chip's gri
 cross the block on those layers, because the abstract obstructs them over the whole L.
 
 ======= ======= ======================================================================
-Layer   Net     Straps (R0)
+Layer   Net     Straps (R0), as the released abstract has them
 ======= ======= ======================================================================
-M9      VSS     12, vertical, 1.6 um wide, left edges at x = 4.28 + 21.6 k um
-M9      VDD     12, vertical, 1.6 um wide, left edges at x = 7.48 + 21.6 k um
-M8      VSS     11, horizontal, 1.6 um wide, lower edges at y = 4.28 + 21.6 k um
-M8      VDD     11, horizontal, 1.6 um wide, lower edges at y = 7.48 + 21.6 k um
+M9      VSS     23, vertical, 1.6 um wide, left edges at x = 4.28 + 10.8 k um
+M9      VDD     23, vertical, 1.6 um wide, left edges at x = 7.48 + 10.8 k um
+M8      VSS     44, horizontal, 1.2 um wide, lower edges at y = 4.48 + 5.4 k um
+M8      VDD     43, horizontal, 1.2 um wide, lower edges at y = 7.18 + 5.4 k um
 ======= ======= ======================================================================
 
-The M9 straps run from y = 1.07 um to the top of their arm (118.61 um right of the joint, 238.15 um in the left arm).
-The M8 straps run from x = 3.0 um to 243.5 um (VSS) or 246.7 um (VDD) in the lower arm and to about 95 um in the left
-arm.
+The M9 straps run from y = 1.07 um to the top of their arm: the ten of each net in the left arm to 238.15 um, the
+thirteen right of the joint to 118.61 um. The M8 straps run from x = 4.28 um (VSS) or 7.48 um (VDD) to 243.48 um (VSS)
+or 246.68 um (VDD) in the lower arm, and to 108.48 um (VSS) or 106.28 um (VDD) in the left arm.
 
-The macros draw 3.0 mW per data macro, 1.0 mW per check macro and 0.5 mW per tag macro, 36 mW for the 24 of one
-instance. With the workload run's cell power, sign-off read 123.7 mW for the whole block, about 177 mA per
-rail at 0.7 V, so the four instances draw about 0.7 A.
+The macros' power is what their Liberty models and the specification's per-macro figures give (3.0 mW per data
+macro, 1.0 mW per check macro and 0.5 mW per tag macro), so it is an estimate. On the workload run at TT, sign-off
+(signoff-r10) read 125.4 mW for the whole block, 108.1 mW of it in the macros, about 179 mA per rail at 0.7 V, so the
+four instances draw about 0.72 A.
 
 The static drop limit of 2.5% per rail covers the whole path from the chip's supply to the cells, and the drops of the
-chip's grid and of the block add. Sign-off judges the block alone, fed at its own M9 pins, against 2.5%. The share that
-the block uses is therefore its sign-off figure d, and the chip's grid may add at most 2.5% - d from its supply to the
-block's pins.
+chip's grid and of the block add. Sign-off judges the block alone, fed at its own M9 pins as ideal supplies, against
+2.5%. The share that the block uses is therefore its sign-off figure d, and the chip's grid may add at most 2.5% - d
+from its supply to the block's pins.
 
-* Route-4 reads d = 13.2% on VDD and 31.3% on VSS, both at cache A's tag macros. That is more than the whole limit, so
-  the block leaves the chip no share at all. The cause is not yet found, and the block is not signed off on it.
-* The chip's grid must be planned for the share that the released block leaves. Until then there is no figure that the
-  chip can rely on.
+=========== ==================================== ======================================
+Rail        Block's drop d (signoff-r10)         Left to the chip's grid
+=========== ==================================== ======================================
+VDD         1.18% (8.27 mV), at A's way-1 tag      1.32% (about 9.2 mV at 0.7 V)
+VSS         1.31% (9.17 mV), at A's way-1 tag      1.19% (about 8.3 mV at 0.7 V)
+=========== ==================================== ======================================
+
+The chip's grid must bring each rail to the block's M9 pins with no more than that drop, at the four instances' 0.72 A.
 
 Clock
 =====
 
 ``clk`` runs at 800 MHz (1.25 ns) in functional mode and at 10 ns in shift mode. ``ring_clk`` runs at 200 MHz, is
 asynchronous to ``clk``, and also runs at 10 ns in shift mode. The block builds its own core tree from the ``clk`` pin
-to about 10,900 flops and the 32 macro clock pins (each check macro has ``rclk`` and ``wclk``).
+to 12,137 flops and the 32 macro clock pins (each check macro has ``rclk`` and ``wclk``).
 
 The specification's limits are 350 ps of insertion delay from the ``clk`` pin to every sink and 80 ps of skew over the
-core-domain flops and the macro clock pins. Route-6 with the ECO stage of 5790c98 (variant eco6s), whose register tree
-is in SLVT, meets both at SS and FF on sign-off's extraction (signoff-r6s):
+core-domain flops and the macro clock pins. The released layout meets both at SS and FF on sign-off's extraction
+(route-10, own clock table in ``make signoff``):
 
 ====== ================= ================== ================= ============= ==============
 Corner Flops (ps)        Macro pins (ps)    Mean of flops     Skew (ps)     Insertion (ps)
 ====== ================= ================== ================= ============= ==============
-SS     228.6 to 305.7    234.2 to 280.3     260.2             77.1          305.7
-FF     154.0 to 220.7    148.7 to 190.4     180.3             72.0          220.7
+SS     239.4 to 297.5    225.9 to 290.3     265.3             71.6          297.5
+FF     162.6 to 213.8    153.1 to 202.1     184.9             60.7          213.8
 ====== ================= ================== ================= ============= ==============
 
 These are late arrivals with the constraints' derates, from the clock-arrival table of the hand-off
 (``doc/handoff/clock_arrival.rst``), which lists every macro clock pin and the flops that exchange data with it at both
-corners. The SRAM models are typical only, so the figures at the macro pins are estimates. The three latest flops
-(305.7 ps at SS) are the far check-byte flops of cache A's store-buffer row 0, which the clock tree stage now moves
-next to their leaf buffer in new runs.
+corners; the flop range and mean are taken from the same run's full table of sinks. The SRAM models are typical only,
+so the figures at the macro pins are estimates. The latest flops (297.5 ps at SS) are two slot-match flops of cache
+A's D stage; the earliest sink is the ``wclk`` pin of cache A's check macro of way 2.
 
-The chip must treat the ``clk`` pin as a sink whose own insertion is the block's mean arrival, 260.2 ps at SS and
-180.3 ps at FF over the flops. It delivers ``clk`` to the pin that much earlier than to its own registers that exchange
+The chip must treat the ``clk`` pin as a sink whose own insertion is the block's mean arrival, 265.3 ps at SS and
+184.9 ps at FF over the flops. It delivers ``clk`` to the pin that much earlier than to its own registers that exchange
 data with the block (the core pair, the fabric port and the safety island). The Liberty view carries the block's range
-as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` (200.2 and 284.2 ps at SS, 134.1 and 206.7 ps at FF,
-rising edge). The chip's tree adds its own skew to the pin on top of the block's.
+as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` (209.2 and 276.4 ps at SS, 140.6 and 200.1 ps at FF,
+rising edge; the Liberty view is timed without the derates). The chip's tree adds its own skew to the pin on top of
+the block's.
 
 The macros were planned to be clocked about 30 ps earlier than the flops around them, so that the flop-to-macro paths
-meet the macros' 55 ps input hold without buffers. With the register tree in SLVT and the SRAM clock chains not, a
-macro clock pin is on average 13.7 ps earlier than the mean of its exchanging flops at SS (from 21.5 ps later to
-30.4 ps earlier over the 32 pins) and 19.2 ps at FF (from 10.0 ps later to 36.6 ps earlier); sign-off's hold check
-passes at every corner (+4.5 ps at FF). This offset is internal and needs nothing from the chip.
+meet the macros' 55 ps input hold without buffers. Counted against the mean arrival of the flops that exchange data
+with it, a macro clock pin is on average 19.2 ps earlier at SS (from 22.8 ps later to 44.3 ps earlier over the 32
+pins) and 17.6 ps earlier at FF (from 19.2 ps later to 35.4 ps earlier); sign-off's hold check passes at every corner,
+by 1.2 ps at FF (signoff-r10). This offset is internal and needs nothing from the chip.
 
 Port budgets
 ============
@@ -271,7 +274,7 @@ Scan
 ====
 
 The block has 16 core-domain chains (``scan_in[15:0]`` to ``scan_out[15:0]``) and one ring-domain chain
-(``scan_ring_in`` to ``scan_ring_out``), all on the left edge. In route-6 eleven core chains hold 758 flops and five
+(``scan_ring_in`` to ``scan_ring_out``), all on the left edge. In the released layout (route-10) eleven core chains hold 758 flops and five
 hold 759 (12,133 in all), and the ring chain holds 64. The chain report of the build gives each chain's length, first
 and last flop.
 
@@ -287,9 +290,9 @@ Views
 
 ``make views`` writes every view from the final database of the variant that ``make signoff`` judged, into
 ``build/views``, with a manifest naming the run, the database and its checksum, and the commit of the scripts. ``make
-handoff`` copies the small text views into ``doc/handoff``, where they are committed. Those in ``doc/handoff`` now come
-from route-9 with the ECO stage of ae06c2e (signoff-r9f, variant eco2) and will be written again from the released
-run.
+handoff`` copies the small text views into ``doc/handoff``, where they are committed. Those in ``doc/handoff`` come from
+the released run, route-10 (``make signoff`` from a clean checkout of 24834e8, variant eco, signoff-r10); its
+manifest gives the database's checksum and a short checksum of every view.
 
 =============================== ======================================= ============================================
 View                            File                                    Notes
@@ -314,7 +317,7 @@ Liberty at SS and FF            ``build/views/l1c_pair_slow.lib``,      the bloc
 
 * The Liberty views are written without any driving cell on the inputs, because the timing model counts a port's
   driving cell into its arcs and the chip times its own driver as well. With the ``BUFx2_ASAP7_75t_L`` of the
-  constraints, the hold arcs of the ``clk`` inputs of route-4 read 10.8 ps less on average at SS (3.9 to 88.1 ps) and
+  constraints, the hold arcs of the ``clk`` inputs of route-4 (an earlier layout, the one measured for this) read 10.8 ps less on average at SS (3.9 to 88.1 ps) and
   4.4 ps less at FF, so that much hold would have been hidden. The setup and hold arcs are single values taken at an
   ideal input slew, and the output arcs are tables over the load.
 * The macros' Liberty is typical only and derated by 10%, so the block's Liberty figures on macro paths are estimates.

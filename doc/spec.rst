@@ -597,16 +597,17 @@ Following the plan's sizing rule, the block is built with the setting nearest th
 cache, the low end of the accepted range, so no accepted setting comes nearer. At RTL freeze (7522606) synthesis gave
 58,978 cells, 13% above the estimate. The block's planned size is therefore about 59,000 cells at synthesis, not 52,000.
 
-The layout adds buffers to that. Route-4's final database (RTL 7522606) holds 69,983 standard cells as placed, of which
-8,486 are hold buffers. The other 2,519 come from the later steps of the flow (clock tree, port buffers, timing repair),
-which were not counted apart. The count is that of ``scripts/cell_shares.py``, every instance of a core cell with fill, decap, tap and
-end cells left out, and without the 24 macros. Most hold buffers sat on shift hops between clock gates, which the chain
-order now avoids (see Scan), so the next layout is expected to hold fewer.
+At the released commit synthesis gives 63,145 standard cells (sign-off's count in signoff-r10; the flow's report
+gives 63,169 with the 24 macros), after the RTL changes that followed the freeze; the growth from 58,978 was not
+broken down by cause. The layout adds buffers to that: the released layout (route-10) holds 69,992 standard cells as
+placed, 10,497.1 um2, of which 2,176 are hold buffers (the ECO stage's 17 among them). The count is that of
+``scripts/cell_shares.py``, every instance of a core cell with fill, decap, tap and end cells left out, and without the
+24 macros.
 
 The plan's flop count of about 11,000 at four entries left out the replay slots, which hold the address, data and
 strobes of every core id (about 1,000 flops per cache), because an accepted request never stalls and a miss parks.
-With four entries synthesis gives 13,357 flops, with two about 11,000. These figures move by a few percent with the
-timing work on the RTL.
+With four entries synthesis gave 13,357 flops, with two about 11,000. The released layout has 12,205 registers in
+sign-off's count, 12,137 of them flops on the core clock's tree.
 
 Outline
 -------
@@ -1034,31 +1035,34 @@ has a bad input in ``tests/cases`` on which it must fail.
 Known gaps
 ----------
 
+Figures of the released layout are those of route-10 (``make signoff`` from a clean checkout of 24834e8, sign-off
+run signoff-r10, Release 1.0 record).
+
 * The mode-change bound holds with about 10 cycles to spare at two line-buffer entries (1,090 cycles at the ports in
   the mode run), and would be missed by about one cycle with six entries and six store misses with dirty victims (see
   Mode-change bound).
 * ``bresp`` is not checked, so a failed WriteBack is not reported.
-* The mode walk's state read was the worst placed path at SS in place-3 (-64.5 ps with ideal clocks). With the walk
-  beside the drain, place-6 meets every path with ideal clocks (+25.2 ps).
-* Route-6 (commit 5f8d355, the last signed database) meets setup and hold in both modes at SS, TT and FF once the ECO
-  stage of 5790c98 has moved its register tree to SLVT (+7.4 ps of setup at SS, +4.5 ps of hold at FF, signoff-r6s).
-  The ECO stage makes Vt swaps only, since its detailed route on the routed database failed (ECO-2 record), so a hold
-  miss found after routing can only be mended by a new run.
-* With the register tree in SLVT, route-6's clock table reads 77.1 ps of skew and 305.7 ps of insertion at SS and
-  72.0 ps of skew at FF, within the limits (ECO-3 record). The clock slew at TT is still 110.0 ps on 9 pins against
-  60 ps: the nine registers lie 36 to 134 um from their leaf buffers on three leaf nets, and the three far check-byte
-  flops also set the latest arrival. The clock tree stage now moves such registers next to their leaf buffer; route-7
-  moved nine and placed three repeaters, and has not yet been signed off.
-* The tree stage plans the SRAM clock chains with every clock wire estimated on M5, while most routed clock wire lies
-  on M2 to M4. On route-7 a chain of 152 um arrived 73 ps later at global route than planned and set the worst setup
-  path, -9.1 ps at global route (route-7 record).
-* Signal slew exceeds 320 ps on 5 pins at SS and 18 at FF in route-6: a 130 um wire from a BUFx2 port buffer, and one
-  net of 94 loads on a BUFx10 routed on M2. The tree stage now splits buffer-driven nets of more than 64 loads between
-  the buffer and clones beside it (route-7). Sizing the long port buffers after global route stopped that stage and was
-  removed, so the long port wire has no repair.
-* The grid of Layers and power meets the drop limit on route-6 (1.18% on VDD and 1.31% on VSS in sign-off) with no DRC
-  class beyond a stock block's. It took more signal tracks on M3 and M5 to M7, and the detailed route's first pass
-  left 32,966 violations against route-5's 26,468, most of them metal spacing on M3 beside the grid's via stacks.
+* The released layout meets setup and hold in both modes at SS, TT and FF with thin margins: +5.3 ps of setup at SS
+  (from the read data of cache A's data macro of way 2 to a row data flop of cache A's pipeline) and +1.2 ps of hold at FF (a T-stage
+  to D-stage write-data hop). The ECO stage's Vt swaps and hold buffers set both (ECO-4 record); a change to the
+  layout may need them chosen again.
+* The flow's estimate reads long wires short. Route-9 and route-10 read +30.0 ps of setup at global route and
+  -43.2 ps on sign-off's extraction before the ECO stage, on an SRAM output wire of 48 fF; the ECO stage's swaps on
+  the routed extraction take it to +5.3 ps. The tree stage likewise plans the SRAM clock chains on an M5 wire estimate,
+  while most routed clock wire lies on M2 to M4 (route-7 record).
+* Clock slew at TT, signal slew and hold at FF are met only after the ECO stage's routed edits: a copy of the leaf
+  buffer beside three clock pins, a repeater on five signal nets, and 17 hold buffers. The flow before it has no
+  repair for the long port wire (sizing the long port buffers after global route stopped that stage and was removed).
+* The ECO stage's detailed route stops on DRT-1231 on a pin of a net it did not touch (route-10: the scan-enable pin
+  of a line-buffer flop) and starts again with that net's wires destroyed; the pin cannot be found before routing.
+  It also takes the tree's non-default rule (double spacing) off the root nets for that route, so the wires it
+  reroutes on them keep only the default rules. Its analysis session cannot see what its new cells do to the wires
+  they load; the swaps after routing mend that only where a Vt is left (ECO-4 record).
+* The grid of Layers and power meets the drop limit in the released layout (1.18% on VDD and 1.31% on VSS in
+  sign-off, with ideal supplies at the M9 pins) with no DRC class beyond a stock block's. It takes signal tracks on M3
+  and M5 to M7, and the detailed route's first pass leaves 42,144 violations, which the router clears.
+* The SRAM models are typical only, with no internal clock path, and their power is what Liberty and the
+  per-macro figures give, so clock arrivals at the macro pins, the macro paths' timing, power and drop are estimates.
 * The cell count exceeds the requirements' estimate at every setting of ``LINE_BUFFERS`` (see Size).
 * The RTL's forms of three pipeline rules are covered by directed cases only (see Pipeline model), and the mode change is
   not model-checked.

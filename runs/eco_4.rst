@@ -207,3 +207,7 @@ target in ``flow/flow.mk``, comments in ``flow/config.mk`` and a probe script), 
 
 Since signoff-r9f, the swap margins are set once in ``flow/eco_lib.tcl`` in place of a copy in each of ``eco.tcl``
 and ``eco_check.tcl``, with the same values; that form of the stage has only been sourced, not run on a database.
+
+Route-10 (``runs/release_1_0.rst``), one ``make signoff`` from a clean checkout of 24834e8, is that form's first run:
+it wrote the same swap lists, the same edit list and the same final DEF and netlist as signoff-r9f, with the same
+DRT-1231 restart, and its sign-off (signoff-r10) reads the same figures.
