@@ -81,7 +81,8 @@ M8      VDD     43, horizontal, 1.2 um wide, lower edges at y = 7.18 + 5.4 k um
 
 The M9 straps run from y = 1.07 um to the top of their arm: the ten of each net in the left arm to 238.15 um, the
 thirteen right of the joint to 118.61 um. The M8 straps run from x = 4.28 um (VSS) or 7.48 um (VDD) to 243.48 um (VSS)
-or 246.68 um (VDD) in the lower arm, and to 108.48 um (VSS) or 106.28 um (VDD) in the left arm.
+or 246.68 um (VDD) in the lower arm, and to 108.48 um (VSS) or 106.28 um (VDD) in the left arm; the VSS strap at
+y = 117.88 um, 1.7 um below the notch, also stops at 108.48 um.
 
 The macros' power is what their Liberty models and the specification's per-macro figures give (3.0 mW per data
 macro, 1.0 mW per check macro and 0.5 mW per tag macro), so it is an estimate. On the workload run at TT, sign-off

@@ -584,6 +584,41 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
      - -
      - -
      - -
+   * - route-10
+     - 24834e8 in a clean clone (``make signoff``); ``runs/release_1_0.rst``, picture ``runs/release_1_0.png``
+     - GDS in 2 h 20 min (detailed route 1 h 28 min, 0 violations); global route setup +30.0 ps, hold +1.0 ps; final
+       report setup -43.2 ps on the flow's extraction; the same DEF and netlist as route-9; ECO stage 28.4 min (53
+       swaps, 25 cells routed with one DRT-1231 restart, 11 swaps after routing), the same result as signoff-r9f
+     - -43.2
+     - -0.18
+     - -0.3
+     - 0
+     - 0
+     - 10,494.8
+     - 58.1%
+   * - signoff-r10
+     - route-10, variant eco, RTL ffe513e (``make signoff`` at 24834e8 from a clean clone, 3 h 18 min in all)
+     - sign-off: **PASS**, 28 passed; setup SS +5.3 ps, hold FF +1.2 ps, clock slew 38.6 ps, signal slew 270.5 ps, IR
+       1.18% / 1.31%; clock table 71.6 / 60.7 ps skew, 297.5 / 213.8 ps insertion; own checks, scan shift (17
+       chains), xcheck and views passed; the released database of 1.0
+     - +5.3
+     - 0
+     - +1.2
+     - -
+     - 0 beyond stock classes
+     - 10,497.1
+     - 58.1%
+   * - signoff-rel
+     - route-10, variant eco, the released state (``signoff run ... --release``)
+     - release bars: **PASS**, 29 passed (the record check among them: 19 figures within 2% of ``runs/signoff.csv``);
+       21.6 minutes
+     - +5.3
+     - 0
+     - +1.2
+     - -
+     - 0 beyond stock classes
+     - 10,497.1
+     - 58.1%
 
 Records
 =======
@@ -623,3 +658,5 @@ Records
 * ``route_r9.rst``: route-9, far leaf buffers moved up a level and a slew repair after the global-route repairs.
 * ``eco_4.rst``: the ECO stage with routing on route-9: its edits, the DRT-1231 stops, the non-default rule that kept
   the route from closing, signoff-r9e, the Vt swaps after routing and signoff-r9f (SIGNOFF PASS).
+* ``release_1_0.rst``: release 1.0: route-10, one ``make signoff`` from a clean checkout of 24834e8, its sign-off
+  (signoff-r10, SIGNOFF PASS), the release bars, the views and what is open.

@@ -7,42 +7,43 @@ cache B runs two cycles behind cache A on copies of its inputs, and a comparator
 eviction beats on `mismatch`. A mode change writes back every dirty line and is bounded by the line count. The block is
 `l1c_pair`, one flat level with 24 SRAM macros, implemented in ASAP7 at 800 MHz with OpenROAD-flow-scripts.
 
-![Layout of l1c_pair after detailed routing and the ECO stage (signoff-r9e; signoff-r9f differs by 11 Vt swaps only); macros hatched, cells coloured by unit, fill left out](runs/route_r9e.png)
+![Layout of l1c_pair, release 1.0 (route-10 with the ECO stage); macros hatched, cells coloured by unit, fill left out](runs/release_1_0.png)
 
-**SIGNOFF PASS** (signoff-r9f, 28 checks passed, none open): `make signoff` at ae06c2e in the checkout of route-9,
-whose routed base database (built from a clean checkout of b803882 in 2 hours 14 minutes on eight threads, detailed
-routing on twelve) make found up to date, so that the target ran the ECO stage, sign-off and the own checks on it. The
-ECO stage now adds cells and routes them, then swaps Vt once more on the routed result (`runs/eco_4.rst`). The own
-checks, the scan-shift simulation of all 17 chains and the four-state simulation pass on the same run. Still to do:
-one `make signoff` from a clean checkout of a single commit, which has not yet run with this ECO stage (the base
-flow's inputs are unchanged since b803882 apart from comments, and route-9's base database is the one signed off
-here), and release 1.0.
+**Release 1.0, tag `v1.0`: SIGNOFF PASS** (signoff-r10, 28 checks passed, none open), from one `make signoff` in a
+clean checkout of 24834e8 (route-10: synthesis to GDS in 2 hours 20 minutes on eight threads with detailed routing on
+twelve, the ECO stage in 28 minutes, then sign-off, the own checks, the scan-shift and four-state simulations and the
+hand-off views, 3 hours 18 minutes in all). The release bars (`signoff run signoff/l1c_pair.toml --release`) read
+**SIGNOFF PASS** (29 passed, the record check among them). The release is recorded in `runs/release_1_0.rst`; the
+hand-off files are in [doc/handoff](doc/handoff) and the notes for chip integration in `doc/integration.rst`.
 
 ## Targets and results
 
-Figures name the run that gave them. Runs are listed in `runs/README.rst`; route-9 is recorded in `runs/route_r9.rst`,
-the ECO stage with routing, signoff-r9e and signoff-r9f in `runs/eco_4.rst`, the earlier runs in their own records.
+Figures name the run that gave them. Runs are listed in `runs/README.rst`. The released run, route-10, and its
+sign-off run signoff-r10 are recorded in `runs/release_1_0.rst`, the ECO stage with routing in `runs/eco_4.rst`, the
+earlier runs in their own records. Route-10 is `make signoff` from a clean checkout of 24834e8 (RTL ffe513e); its
+own checks, scan-shift and four-state simulations ran inside that `make signoff`.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Load hit latency | 5 cycles | 4 | signoff-r9f (bench on RTL ffe513e) | met |
+| Load hit latency | 5 cycles | 4 | signoff-r10 (bench on RTL ffe513e) | met |
 | Hits per cycle (workload) | 1.0 | 1.0 | same | met |
 | Mismatch latency | 6 cycles | 5 | same | met |
 | Mode change, idle fabric | 1,100 cycles | 1,090 with five store misses with dirty victims per cache outstanding | same | met in simulation of the RTL |
-| Setup at SS, 5% OCV | 0 ps | +5.3 ps in `func` (+189.2 ps at TT, +245.2 ps at FF); `shift` +1,018.6 ps | signoff-r9f (`make signoff` at ae06c2e on route-9, RTL ffe513e) | met |
-| Hold at SS, TT and FF | 0 ps | +21.8 ps at SS, +12.5 ps at TT, +1.2 ps at FF, both modes | signoff-r9f | met |
-| Clock skew, flops and macro clock pins | 80 ps | 71.6 ps at SS, 60.7 ps at FF on sign-off's extraction (own clock table; the hand-off copy is [doc/handoff/clock_arrival.rst](doc/handoff/clock_arrival.rst)); sign-off's own clock_skew figure 61.0 ps | route-9 with the ECO stage of ae06c2e (`make own-checks` in `make signoff`, signoff-r9f) | met |
-| Insertion delay | 350 ps | 297.5 ps at SS, 213.8 ps at FF | same | met |
-| Hold buffers | 10% of cell area | 1.51% (2,176 buffers, 158.6 um2, the ECO stage's 17 among them) | route-9 with the ECO stage of ae06c2e (`scripts/cell_shares.py` of 60a29e4 on its database; the own check inside that `make signoff` did not yet count the ECO's buffers and read 2,159) | met |
-| SLVT cells | 28% | 12.17% (8,517 cells) | route-9 with the ECO stage of ae06c2e (`make own-checks` in `make signoff`) | met |
-| Static IR drop per rail | 2.5% | 1.18% on VDD (8.3 mV), 1.31% on VSS (9.2 mV) | signoff-r9f | met |
-| Starting utilization over the L | 54% | 54.0% at floorplan (outline 247.32 x 239.22 um); 58.1% at the end of route-9 with the ECO stage of ae06c2e | synthesis at RTL freeze 7522606; signoff-r9f's `make own-checks` (`scripts/utilization.py`) | met |
-| Clock slew (sign-off clocks check) | 60 ps at TT | 38.6 ps, 0 of 12,205 clock pins over | signoff-r9f | met |
-| Signal slew (sign-off electrical check) | 320 ps | 270.5 ps at SS, 257.2 ps at TT, 257.7 ps at FF, 0 pins over | signoff-r9f | met |
-| Scan shift through every chain | all chains | 17 of 17 chains pass | `make scan-shift` in `make signoff` on route-9 with the ECO stage of ae06c2e | met |
-| No control output unknown after reset (Icarus) | none | no unknown control output | `make xcheck` in the same `make signoff` (RTL ffe513e) | met |
-| Die area (bounding box of the L) | 59,164 um2 | 59,164 um2 (247.32 x 239.22 um) | outline at RTL freeze; signoff-r9f goals | met |
-| Cells as placed | about 52,000 (an estimate) | 69,992 standard cells without fill, decap and tap cells (10,497.1 um2), 2,176 of them hold buffers, and 24 macros; 63,145 cells at synthesis in sign-off's count | route-9 with the ECO stage of ae06c2e; signoff-r9f | above the estimate, with `LINE_BUFFERS` at 2, the low end of its range (specification, Size) |
+| Setup at SS, 5% OCV | 0 ps | +5.3 ps in `func` (+189.2 ps at TT, +245.2 ps at FF); `shift` +1,018.6 ps | signoff-r10 | met |
+| Hold at SS, TT and FF | 0 ps | +21.8 ps at SS, +12.5 ps at TT, +1.2 ps at FF, both modes | signoff-r10 | met |
+| Clock skew, flops and macro clock pins | 80 ps | 71.6 ps at SS, 60.7 ps at FF on sign-off's extraction (own clock table; the hand-off copy is [doc/handoff/clock_arrival.rst](doc/handoff/clock_arrival.rst)); sign-off's own clock_skew figure 61.0 ps | route-10 (`make own-checks` in `make signoff`); signoff-r10 | met |
+| Insertion delay | 350 ps | 297.5 ps at SS, 213.8 ps at FF | route-10 | met |
+| Hold buffers | 10% of cell area | 1.51% (2,176 buffers, 158.6 um2, the ECO stage's 17 among them) | route-10 (`make own-checks`) | met |
+| SLVT cells | 28% | 12.17% (8,517 cells) | route-10 (`make own-checks`) | met |
+| Static IR drop per rail | 2.5% | 1.18% on VDD (8.3 mV), 1.31% on VSS (9.2 mV), with ideal supplies at the block's M9 pins | signoff-r10 | met |
+| Starting utilization over the L | 54% | 54.0% at floorplan (outline 247.32 x 239.22 um); 58.1% in the released layout | synthesis at RTL freeze 7522606; route-10 (`make own-checks`, `scripts/utilization.py`) | met |
+| Clock slew (sign-off clocks check) | 60 ps at TT | 38.6 ps, 0 of 12,205 clock pins over | signoff-r10 | met |
+| Signal slew (sign-off electrical check) | 320 ps | 270.5 ps at SS, 257.2 ps at TT, 257.7 ps at FF, 0 pins over | signoff-r10 | met |
+| Scan shift through every chain | all chains | 17 of 17 chains pass | `make scan-shift` in route-10's `make signoff` | met |
+| No control output unknown after reset (Icarus) | none | no unknown control output | `make xcheck` in route-10's `make signoff` (RTL ffe513e) | met |
+| Die area (bounding box of the L) | 59,164 um2 | 59,164 um2 (247.32 x 239.22 um) | outline at RTL freeze; signoff-r10 goals | met |
+| Cells as placed | about 52,000 (an estimate) | 69,992 standard cells without fill, decap and tap cells (10,497.1 um2), 2,176 of them hold buffers, and 24 macros; 63,145 cells at synthesis in sign-off's count | route-10; signoff-r10 | above the estimate, with `LINE_BUFFERS` at 2, the low end of its range (specification, Size) |
+| CI time | about 20 minutes | 11.2 minutes (669 s) | landing CI run of 24834e8 (ci-land-16); the CI path is unchanged since | met |
 
 ## Status
 
@@ -58,41 +59,52 @@ Done:
   select is registered once per 16-bit slice (df73618, route-4's worst setup path). A third rewrote that select's
   decode so that Icarus compiles it (ffe513e), with the same logic.
 - The testbench passes its 15 runs. Coverage is 99.41% of lines and 99.29% of branches, and the mutant check catches
-  28 of 30 over all modules and 20 of 20 in control logic (signoff-r9f). All three run in CI, which took 13.6 minutes
-  (818 s) in the landing CI run of 2c776de (run table in `runs/README.rst`, causes in `runs/ci_time.rst`).
+  28 of 30 over all modules and 20 of 20 in control logic (signoff-r10). All three run in CI, which took 11.2 minutes
+  (669 s) in the landing CI run of 24834e8 (run table in `runs/README.rst`, causes in `runs/ci_time.rst`).
 - The two Murphi models pass (`make model`, about 5 minutes). Their findings are in the specification.
-- Route-9 is `make signoff` from a clean checkout: synthesis to GDS in 2 hours 14 minutes on eight threads with
-  detailed routing on twelve (1 hour 29 minutes of it), no router violation. Its tree stage hangs leaf buffers that
-  lie more than 60 um from their parent on the parent's input net, which took the clock table's skew from about 95 ps
-  on route-8's global-route estimate to 71.0 ps at SS on sign-off's extraction.
+- Route-10, the released run, is one `make signoff` from a clean checkout of 24834e8: synthesis to GDS in 2 hours 20
+  minutes on eight threads with detailed routing on twelve (1 hour 28 minutes of it), no router violation, the ECO
+  stage in 28 minutes, and sign-off, own checks, simulations and views in 30 minutes. Its base layout is the same DEF
+  and netlist as route-9's, and its ECO result the same as signoff-r9f's: the flow repeated itself at the same thread
+  counts. The tree stage hangs leaf buffers that lie more than 60 um from their parent on the parent's input net,
+  which took the clock table's skew from about 95 ps on route-8's global-route estimate to 71.0 ps at SS on sign-off's
+  extraction (route-9).
 - The ECO stage repairs the routed database in three steps (`runs/eco_4.rst`): Vt swaps that it picks path by path and
   makes with `replace_cell` (`repair_timing` crashed at its first swap on the routed databases of route-7 and route-9);
   new cells, chosen on the routed extraction (a copy of the leaf buffer beside each clock pin over the slew target, a
   repeater on each net over the signal slew target, an RVT buffer in front of each endpoint under 5 ps of hold at FF),
-  placed with every other cell locked and routed by the incremental global router and detailed routing; and, since
-  ae06c2e, Vt swaps again on the routed result. On route-9 the routed edits took clock slew, signal slew and hold from
-  misses to passes (signoff-r9e), and the swaps after routing took setup at SS from -1.25 to +5.3 ps (signoff-r9f).
+  placed with every other cell locked and routed by the incremental global router and detailed routing; and Vt swaps
+  again on the routed result. On route-9 the routed edits took clock slew, signal slew and hold from misses to passes
+  (signoff-r9e), and the swaps after routing took setup at SS from -1.25 to +5.3 ps (signoff-r9f); route-10 repeats
+  both.
 - `make views` writes the hand-off views, and `make handoff` copies the abstract, both modes' SDC and the
-  clock-arrival table into `doc/handoff/`, now from signoff-r9f's database (variant eco2).
+  clock-arrival table into `doc/handoff/`, from the released database (route-10, variant eco; its manifest names the
+  database's checksum). The integration notes give the outline, orientations, pins, supply straps, the drop left to
+  the chip's grid, the clock arrival and the port budgets from the same run.
 
-Open (nothing stands in `signoff/pending`; the weaknesses below are in `runs/eco_4.rst`):
+Open at release 1.0 (nothing stands in `signoff/pending`; the specification's Known gaps and `runs/eco_4.rst` give
+the details):
 
-- No `make signoff` from a clean checkout of one commit has yet run the whole ECO stage. signoff-r9f ran in route-9's
-  checkout moved to ae06c2e, with the base database found up to date (sha1 95632172cc98, as route-9 wrote it), and its
-  pending list emptied in that checkout's working tree before sign-off, as it is committed now.
-- Hold at FF passes by 1.2 ps and setup at SS by 5.3 ps: thin margins for the clean run.
-- The ECO stage on main differs from ae06c2e, which signoff-r9f ran, by one refactor (the swap margins set once in
-  `flow/eco_lib.tcl` in place of two copies), which has not been through a run; the clean run will be its first.
-- The ECO's detailed route stops on DRT-1231 on a pin of an untouched net (route-9: `fill_beat_data[23]/SE`), and
-  starts again with that net's wires destroyed, which costs about seven minutes. The pins cannot be found before
-  routing: the router's pin access gave every signal pin an access point.
+- `bresp` is not checked, so a failed WriteBack goes unreported (a listed gap of the specification for 1.0).
+- Hold at FF passes by 1.2 ps and setup at SS by 5.3 ps, both set by the ECO stage's edits; a change to the layout may
+  need them chosen again.
+- The ECO's detailed route stops on DRT-1231 on a pin of an untouched net (route-9 and route-10:
+  `fill_beat_data[23]/SE`), and starts again with that net's wires destroyed, which costs about seven minutes. The pins
+  cannot be found before routing: the router's pin access gave every signal pin an access point.
 - The ECO route takes the tree's non-default rule (double spacing) off the root nets, since the routed wires read back
   against it broke it in 348 places. Wires that the ECO reroutes on those nets keep the default rules only.
 - The analysis session cannot see what its new cells do to the wires they load (the D-stage clock copy cost 6.6 ps of
   setup); the swaps after routing mend that only where a Vt is left.
 - The flow's estimate reads long wires short: setup at global route read +30.0 ps and sign-off -43.2 ps before the
   ECO stage, on an SRAM output wire of 48 fF (173.5 ps), the class of `runs/timing_correlation.rst`.
-- Release 1.0 waits for the clean run.
+- The SRAM models are typical only, so the clock arrival at the macro pins, the macro paths, power and drop are
+  estimates.
+- Limits of what sign-off ran, from its notes on signoff-r10 and the release run: the DRC deck ran on 120 of the
+  die's 600 windows; the RTL-to-netlist comparison holds 2,150 of 40,569 compare points on 20,000 random cycles
+  rather than a proof, with `scan_en` at 0 and the scan outputs not compared; the SRAMs are black boxes in DRC and
+  LVS, and ASAP7 has no LVS deck, so LVS traced metal and vias to the cells' pins (`runs/release_1_0.rst`).
+- The mode-change bound is met with about 10 cycles to spare, in simulation of the RTL; the mode change is not
+  model-checked. Two of 30 mutants survive (the bar is met).
 
 ## Use
 
@@ -103,6 +115,7 @@ Open (nothing stands in `signoff/pending`; the weaknesses below are in `runs/eco
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | Flow stages, from `flow/flow.mk` (`FLOW_CORES`, `FLOW_VARIANT`) |
 | `make own-checks` | Clock-arrival table at SS and FF, cell shares and utilization on the final database |
 | `make signoff` | The flow to the final database, the ECO stage, the whole sign-off run and the own checks |
+| `signoff run signoff/l1c_pair.toml --release -D variant=eco --out build/signoff/release` | The release bars on the database that `make signoff` judged (nothing may be open) |
 | `make views` | Hand-off views from the final database of the variant that `make signoff` judged (or `FLOW_VARIANT`) into `build/views` |
 | `make handoff` | Copies the abstract, both SDCs and the clock-arrival table into `doc/handoff/` |
 | `make eco` | The scripted ECO on a routed database: Vt swaps, new cells for clock slew, signal slew and hold with their routing, and Vt swaps after routing (`ECO_SOURCE`, `FLOW_VARIANT`) |
