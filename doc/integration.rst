@@ -131,8 +131,9 @@ The chip must treat the ``clk`` pin as a sink whose own insertion is the block's
 184.9 ps at FF over the flops. It delivers ``clk`` to the pin that much earlier than to its own registers that exchange
 data with the block (the core pair, the fabric port and the safety island). The Liberty view carries the block's range
 as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` (209.2 and 276.4 ps at SS, 140.6 and 200.1 ps at FF,
-rising edge; the Liberty view is timed without the derates). The chip's tree adds its own skew to the pin on top of
-the block's.
+rising edge). The Liberty view is written without a driving cell on the ports (see Views), so its range does not
+equal the table's, which counts the constraints' ``BUFx2_ASAP7_75t_L`` driver. The chip's tree adds its own skew to
+the pin on top of the block's.
 
 The macros were planned to be clocked about 30 ps earlier than the flops around them, so that the flop-to-macro paths
 meet the macros' 55 ps input hold without buffers. Counted against the mean arrival of the flops that exchange data

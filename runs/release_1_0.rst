@@ -96,6 +96,11 @@ took 21.6 minutes and read:
 
    SIGNOFF PASS l1c_pair: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+The same command ran again, into ``build/signoff/release_v1``, in the same checkout moved to 02521b1, the commit
+that first carried this record (23.7 minutes): ``SIGNOFF PASS l1c_pair: 29 passed`` with the same checks passed and
+not applicable. The tagged commit differs from 02521b1 only in a sentence of the integration notes (the Liberty
+view's clock-tree range) and in this paragraph.
+
 Every check that the block's make judges passed at the release bars, and the record check, which a ``--record`` run
 does not judge, passed too: 19 of 19 main figures equal those in ``runs/signoff.csv`` within 2%. Not applicable, with
 the command's reasons: frozen (the configuration freezes nothing), antenna (the kit has no antenna rules), rebuilt (no
