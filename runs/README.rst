@@ -619,6 +619,17 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
      - 0 beyond stock classes
      - 10,497.1
      - 58.1%
+   * - ci-dry-14
+     - f7f2ef7 (tag ``v1.0``)
+     - placement, CI passed in 10.0 minutes (600 s): ``.ci/run`` in a clean clone with an empty HOME on the idle
+       machine (load 0.00 at its start), exit 0; bench 15 of 15, coverage and mutants pass, floorplan check clean
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records
 =======

@@ -139,6 +139,8 @@ CI
 
 The CI path (function checks, flow to placement, placement check, early sign-off, floorplan check) is the same at the
 release as at 24834e8, whose landing CI run took 669 s (ci-land-16 in the run table); the aim is 20 minutes.
+A clean clone of the tagged commit ran ``.ci/run`` with an empty HOME on the idle machine in 600 s, exit 0
+(ci-dry-14).
 
 Open at the release
 -------------------

@@ -43,7 +43,7 @@ own checks, scan-shift and four-state simulations ran inside that `make signoff`
 | No control output unknown after reset (Icarus) | none | no unknown control output | `make xcheck` in route-10's `make signoff` (RTL ffe513e) | met |
 | Die area (bounding box of the L) | 59,164 um2 | 59,164 um2 (247.32 x 239.22 um) | outline at RTL freeze; signoff-r10 goals | met |
 | Cells as placed | about 52,000 (an estimate) | 69,992 standard cells without fill, decap and tap cells (10,497.1 um2), 2,176 of them hold buffers, and 24 macros; 63,145 cells at synthesis in sign-off's count | route-10; signoff-r10 | above the estimate, with `LINE_BUFFERS` at 2, the low end of its range (specification, Size) |
-| CI time | about 20 minutes | 11.2 minutes (669 s) | landing CI run of 24834e8 (ci-land-16); the CI path is unchanged since | met |
+| CI time | about 20 minutes | 10.0 minutes (600 s) on a clean clone with an empty HOME, idle machine; 11.2 minutes (669 s) in the landing CI run of 24834e8 | ci-dry-14 (tag `v1.0`); ci-land-16 | met |
 
 ## Status
 
