@@ -276,9 +276,9 @@ Scan
 ====
 
 The block has 16 core-domain chains (``scan_in[15:0]`` to ``scan_out[15:0]``) and one ring-domain chain
-(``scan_ring_in`` to ``scan_ring_out``), all on the left edge. In the released layout (route-10) eleven core chains hold 758 flops and five
-hold 759 (12,133 in all), and the ring chain holds 64. The chain report of the build gives each chain's length, first
-and last flop.
+(``scan_ring_in`` to ``scan_ring_out``), all on the left edge. In the released layout (route-10) eleven core chains
+hold 758 flops and five hold 759 (12,133 in all), and the ring chain holds 64. The chain report of the build gives
+each chain's length, first and last flop.
 
 * Every flop is an SDFH flop that shifts through its inverting output, so a chain of odd length delivers its input
   inverted. The test program must take each chain's parity from the chain report.

@@ -1043,8 +1043,8 @@ run signoff-r10, Release 1.0 record).
   Mode-change bound).
 * ``bresp`` is not checked, so a failed WriteBack is not reported.
 * The released layout meets setup and hold in both modes at SS, TT and FF with thin margins: +5.3 ps of setup at SS
-  (from the read data of cache A's data macro of way 2 to a row data flop of cache A's pipeline) and +1.2 ps of hold at FF (a T-stage
-  to D-stage write-data hop). The ECO stage's Vt swaps and hold buffers set both (ECO-4 record); a change to the
+  (from the read data of cache A's data macro of way 2 to a row data flop of cache A's pipeline) and +1.2 ps of hold
+  at FF (a T-stage to D-stage write-data hop). The ECO stage's Vt swaps and hold buffers set both (ECO-4 record); a change to the
   layout may need them chosen again.
 * The flow's estimate reads long wires short. Route-9 and route-10 read +30.0 ps of setup at global route and
   -43.2 ps on sign-off's extraction before the ECO stage, on an SRAM output wire of 48 fF; the ECO stage's swaps on

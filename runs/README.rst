@@ -585,7 +585,8 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
      - -
      - -
    * - route-10
-     - 24834e8 in a clean clone (``make signoff``); ``runs/release_1_0.rst``, picture ``runs/release_1_0.png``
+     - 24834e8 in a clean clone (``make signoff``); ``runs/release_1_0.rst``; its picture is byte for byte
+       ``runs/route_r9e.png``
      - GDS in 2 h 20 min (detailed route 1 h 28 min, 0 violations); global route setup +30.0 ps, hold +1.0 ps; final
        report setup -43.2 ps on the flow's extraction; the same DEF and netlist as route-9; ECO stage 28.4 min (53
        swaps, 25 cells routed with one DRT-1231 restart, 11 swaps after routing), the same result as signoff-r9f
@@ -609,9 +610,10 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
      - 10,497.1
      - 58.1%
    * - signoff-rel
-     - route-10, variant eco, the released state (``signoff run ... --release``)
+     - route-10, variant eco, at 24834e8 with route-10's hand-off files (``signoff run ... --release``); again at
+       02521b1
      - release bars: **PASS**, 29 passed (the record check among them: 19 figures within 2% of ``runs/signoff.csv``);
-       21.6 minutes
+       21.6 minutes; again at 02521b1: PASS, 29 passed, 23.7 minutes
      - +5.3
      - 0
      - +1.2
@@ -620,7 +622,8 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
      - 10,497.1
      - 58.1%
    * - ci-dry-14
-     - f7f2ef7 (tag ``v1.0``)
+     - f7f2ef7 (the first ``v1.0`` commit; the tag now names a later commit that changes records and
+       documents only)
      - placement, CI passed in 10.0 minutes (600 s): ``.ci/run`` in a clean clone with an empty HOME on the idle
        machine (load 0.00 at its start), exit 0; bench 15 of 15, coverage and mutants pass, floorplan check clean
      - -

@@ -3,7 +3,8 @@ Release 1.0 of l1c_pair
 
 Release 1.0 is the commit tagged ``v1.0``. Its design state (RTL, constraints, flow, ECO stage, sign-off
 configuration and own checks) is that of commit 24834e8; the commits from 24834e8 to the tag add records, documents
-and the hand-off files written from the run below, and change no input of the flow, of sign-off or of CI.
+and the hand-off files written from the run below, and change no input of the flow, of sign-off or of CI. The runs
+below name the commit each ran on.
 
 The released run: route-10
 --------------------------
@@ -98,14 +99,13 @@ took 21.6 minutes and read:
 
 The same command ran again, into ``build/signoff/release_v1``, in the same checkout moved to 02521b1, the commit
 that first carried this record (23.7 minutes): ``SIGNOFF PASS l1c_pair: 29 passed`` with the same checks passed and
-not applicable. The tagged commit differs from 02521b1 only in a sentence of the integration notes (the Liberty
-view's clock-tree range) and in this paragraph.
+not applicable. The commits after 02521b1 change only the integration notes (a sentence on the Liberty view's
+clock-tree range), this record, the run table and the README, and remove a second copy of the layout picture.
 
-Every check that the block's make judges passed at the release bars, and the record check, which a ``--record`` run
-does not judge, passed too: 19 of 19 main figures equal those in ``runs/signoff.csv`` within 2%. Not applicable, with
-the command's reasons: frozen (the configuration freezes nothing), antenna (the kit has no antenna rules), rebuilt (no
-committed view is listed for comparison), levels (no macro is a hardened block with its own layout), faults (no
-project fault is listed).
+Every check passed at the release bars, among them the record check, which a ``--record`` run does not judge: 19 of 19
+main figures equal those in ``runs/signoff.csv`` within 2%. Not applicable, with the command's reasons: frozen (the
+configuration freezes nothing), antenna (the kit has no antenna rules), rebuilt (no committed view is listed for
+comparison), levels (no macro is a hardened block with its own layout), faults (no project fault is listed).
 
 What the command says it left out or estimated, in its notes on this run:
 
@@ -130,17 +130,17 @@ each corner; ``make handoff`` copied the abstract, both SDCs, the manifest and t
 SDC files hold the same lines as signoff-r9f's in another order: ``write_sdc`` lists the macros' derates in an order
 that changed between the two runs. The GDS and SPEF files differ in their date stamps.
 
-The layout picture of the released database is ``runs/release_1_0.png`` (``scripts/layout_image.py`` on it); it is
-the same file as ``runs/route_r9e.png``, since the picture colours cells by unit and the last swaps change no cell's
-place.
+``scripts/layout_image.py`` on the released database wrote a picture that is byte for byte ``runs/route_r9e.png``
+(signoff-r9e's), since the picture colours cells by unit and the swaps after signoff-r9e move no cell; that file is
+the README's picture of the release, and no second copy is kept.
 
 CI
 --
 
 The CI path (function checks, flow to placement, placement check, early sign-off, floorplan check) is the same at the
 release as at 24834e8, whose landing CI run took 669 s (ci-land-16 in the run table); the aim is 20 minutes.
-A clean clone of the tagged commit ran ``.ci/run`` with an empty HOME on the idle machine in 600 s, exit 0
-(ci-dry-14).
+A clean clone of f7f2ef7, the first commit tagged ``v1.0``, ran ``.ci/run`` with an empty HOME on the idle machine in
+600 s, exit 0 (ci-dry-14); the commits after it change records and documents only.
 
 Open at the release
 -------------------
@@ -160,3 +160,5 @@ ECO-4 record:
 * The mode-change bound has about 10 cycles to spare in the bench's worst case at two line-buffer entries, and is met
   in simulation of the RTL, not model-checked.
 * Two of 30 mutants over all modules survive (bar met: 28 of 30; 20 of 20 in control logic).
+* The committed SDC files change line order between runs of ``make views`` on the same layout (the macros' derates,
+  as ``write_sdc`` lists them), so their diff shows moves that are not changes.

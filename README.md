@@ -7,7 +7,7 @@ cache B runs two cycles behind cache A on copies of its inputs, and a comparator
 eviction beats on `mismatch`. A mode change writes back every dirty line and is bounded by the line count. The block is
 `l1c_pair`, one flat level with 24 SRAM macros, implemented in ASAP7 at 800 MHz with OpenROAD-flow-scripts.
 
-![Layout of l1c_pair, release 1.0 (route-10 with the ECO stage); macros hatched, cells coloured by unit, fill left out](runs/release_1_0.png)
+![Layout of l1c_pair, release 1.0: route-10 with the ECO stage, whose picture is byte for byte the one of signoff-r9e kept here; macros hatched, cells coloured by unit, fill left out](runs/route_r9e.png)
 
 **Release 1.0, tag `v1.0`: SIGNOFF PASS** (signoff-r10, 28 checks passed, none open), from one `make signoff` in a
 clean checkout of 24834e8 (route-10: synthesis to GDS in 2 hours 20 minutes on eight threads with detailed routing on
@@ -25,25 +25,25 @@ own checks, scan-shift and four-state simulations ran inside that `make signoff`
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Load hit latency | 5 cycles | 4 | signoff-r10 (bench on RTL ffe513e) | met |
+| Load hit latency | 5 cycles | 4 | signoff-r10 at 24834e8 (bench on RTL ffe513e) | met |
 | Hits per cycle (workload) | 1.0 | 1.0 | same | met |
 | Mismatch latency | 6 cycles | 5 | same | met |
 | Mode change, idle fabric | 1,100 cycles | 1,090 with five store misses with dirty victims per cache outstanding | same | met in simulation of the RTL |
-| Setup at SS, 5% OCV | 0 ps | +5.3 ps in `func` (+189.2 ps at TT, +245.2 ps at FF); `shift` +1,018.6 ps | signoff-r10 | met |
-| Hold at SS, TT and FF | 0 ps | +21.8 ps at SS, +12.5 ps at TT, +1.2 ps at FF, both modes | signoff-r10 | met |
-| Clock skew, flops and macro clock pins | 80 ps | 71.6 ps at SS, 60.7 ps at FF on sign-off's extraction (own clock table; the hand-off copy is [doc/handoff/clock_arrival.rst](doc/handoff/clock_arrival.rst)); sign-off's own clock_skew figure 61.0 ps | route-10 (`make own-checks` in `make signoff`); signoff-r10 | met |
-| Insertion delay | 350 ps | 297.5 ps at SS, 213.8 ps at FF | route-10 | met |
-| Hold buffers | 10% of cell area | 1.51% (2,176 buffers, 158.6 um2, the ECO stage's 17 among them) | route-10 (`make own-checks`) | met |
-| SLVT cells | 28% | 12.17% (8,517 cells) | route-10 (`make own-checks`) | met |
-| Static IR drop per rail | 2.5% | 1.18% on VDD (8.3 mV), 1.31% on VSS (9.2 mV), with ideal supplies at the block's M9 pins | signoff-r10 | met |
-| Starting utilization over the L | 54% | 54.0% at floorplan (outline 247.32 x 239.22 um); 58.1% in the released layout | synthesis at RTL freeze 7522606; route-10 (`make own-checks`, `scripts/utilization.py`) | met |
-| Clock slew (sign-off clocks check) | 60 ps at TT | 38.6 ps, 0 of 12,205 clock pins over | signoff-r10 | met |
-| Signal slew (sign-off electrical check) | 320 ps | 270.5 ps at SS, 257.2 ps at TT, 257.7 ps at FF, 0 pins over | signoff-r10 | met |
-| Scan shift through every chain | all chains | 17 of 17 chains pass | `make scan-shift` in route-10's `make signoff` | met |
-| No control output unknown after reset (Icarus) | none | no unknown control output | `make xcheck` in route-10's `make signoff` (RTL ffe513e) | met |
-| Die area (bounding box of the L) | 59,164 um2 | 59,164 um2 (247.32 x 239.22 um) | outline at RTL freeze; signoff-r10 goals | met |
-| Cells as placed | about 52,000 (an estimate) | 69,992 standard cells without fill, decap and tap cells (10,497.1 um2), 2,176 of them hold buffers, and 24 macros; 63,145 cells at synthesis in sign-off's count | route-10; signoff-r10 | above the estimate, with `LINE_BUFFERS` at 2, the low end of its range (specification, Size) |
-| CI time | about 20 minutes | 10.0 minutes (600 s) on a clean clone with an empty HOME, idle machine; 11.2 minutes (669 s) in the landing CI run of 24834e8 | ci-dry-14 (tag `v1.0`); ci-land-16 | met |
+| Setup at SS, 5% OCV | 0 ps | +5.3 ps in `func` (+189.2 ps at TT, +245.2 ps at FF); `shift` +1,018.6 ps | signoff-r10 at 24834e8 | met |
+| Hold at SS, TT and FF | 0 ps | +21.8 ps at SS, +12.5 ps at TT, +1.2 ps at FF, both modes | signoff-r10 at 24834e8 | met |
+| Clock skew, flops and macro clock pins | 80 ps | 71.6 ps at SS, 60.7 ps at FF on sign-off's extraction (own clock table; the hand-off copy is [doc/handoff/clock_arrival.rst](doc/handoff/clock_arrival.rst)); sign-off's own clock_skew figure 61.0 ps | route-10 at 24834e8 (`make own-checks` in `make signoff`); signoff-r10 | met |
+| Insertion delay | 350 ps | 297.5 ps at SS, 213.8 ps at FF | route-10 at 24834e8 | met |
+| Hold buffers | 10% of cell area | 1.51% (2,176 buffers, 158.6 um2, the ECO stage's 17 among them) | route-10 at 24834e8 (`make own-checks`) | met |
+| SLVT cells | 28% | 12.17% (8,517 cells) | route-10 at 24834e8 (`make own-checks`) | met |
+| Static IR drop per rail | 2.5% | 1.18% on VDD (8.3 mV), 1.31% on VSS (9.2 mV), with ideal supplies at the block's M9 pins | signoff-r10 at 24834e8 | met |
+| Starting utilization over the L | 54% | 54.0% at floorplan (outline 247.32 x 239.22 um); 58.1% in the released layout | synthesis at RTL freeze 7522606; route-10 at 24834e8 (`make own-checks`, `scripts/utilization.py`) | met |
+| Clock slew (sign-off clocks check) | 60 ps at TT | 38.6 ps, 0 of 12,205 clock pins over | signoff-r10 at 24834e8 | met |
+| Signal slew (sign-off electrical check) | 320 ps | 270.5 ps at SS, 257.2 ps at TT, 257.7 ps at FF, 0 pins over | signoff-r10 at 24834e8 | met |
+| Scan shift through every chain | all chains | 17 of 17 chains pass | `make scan-shift` in route-10's `make signoff` at 24834e8 | met |
+| No control output unknown after reset (Icarus) | none | no unknown control output | `make xcheck` in route-10's `make signoff` at 24834e8 (RTL ffe513e) | met |
+| Die area (bounding box of the L) | 59,164 um2 | 59,164 um2 (247.32 x 239.22 um) | outline at RTL freeze 7522606; signoff-r10 goals at 24834e8 | met |
+| Cells as placed | about 52,000 (an estimate) | 69,992 standard cells without fill, decap and tap cells (10,497.1 um2), 2,176 of them hold buffers, and 24 macros; 63,145 cells at synthesis in sign-off's count | route-10 and signoff-r10 at 24834e8 | above the estimate, with `LINE_BUFFERS` at 2, the low end of its range (specification, Size) |
+| CI time | about 20 minutes | 10.0 minutes (600 s) on a clean clone with an empty HOME, idle machine; 11.2 minutes (669 s) in the landing CI run of 24834e8 | ci-dry-14 at f7f2ef7; ci-land-16 at 24834e8 | met |
 
 ## Status
 
@@ -103,6 +103,9 @@ the details):
   die's 600 windows; the RTL-to-netlist comparison holds 2,150 of 40,569 compare points on 20,000 random cycles
   rather than a proof, with `scan_en` at 0 and the scan outputs not compared; the SRAMs are black boxes in DRC and
   LVS, and ASAP7 has no LVS deck, so LVS traced metal and vias to the cells' pins (`runs/release_1_0.rst`).
+- The committed SDC files change between runs of `make views` on the same layout: `write_sdc` lists the macros'
+  derates in an order that differs from run to run (route-10 against signoff-r9f), so a diff of them shows moved lines
+  that are not changes.
 - The mode-change bound is met with about 10 cycles to spare, in simulation of the RTL; the mode change is not
   model-checked. Two of 30 mutants survive (the bar is met).
 
