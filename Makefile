@@ -11,6 +11,7 @@ all: ci
 include flow/flow.mk
 include flow/own_checks.mk
 include flow/views.mk
+include flow/function_eco.mk
 
 # CI
 # The function checks run beside the flow. Once the design is placed, its placement check, the early sign-off and

@@ -117,7 +117,7 @@ Port                     Dir   Width Meaning
 ``axi_x_bvalid``         in    1     write response valid
 ``axi_x_bready``         out   1     tied high (low only in reset)
 ``axi_x_bid``            in    4
-``axi_x_bresp``          in    2     not checked
+``axi_x_bresp``          in    2     SLVERR and DECERR fail the WriteBack (Write responses)
 ``axi_x_arvalid``        out   1     read address valid
 ``axi_x_arready``        in    1
 ``axi_x_arid``           out   4     line-buffer entry index
@@ -265,8 +265,35 @@ Acknowledgements
 ----------------
 
 ``axi_x_rack`` is high for one cycle in the cycle after the last R beat of each read is accepted, errored reads included.
-``axi_x_wack`` is high for one cycle in the cycle after each B handshake. ``bresp`` is not checked, so a failed
-WriteBack is not reported by this block.
+``axi_x_wack`` is high for one cycle in the cycle after each B handshake, failed WriteBacks included.
+
+Write responses
+---------------
+
+A WriteBack whose response carries ``bresp`` SLVERR (2'b10) or DECERR (2'b11) has failed, and memory may not hold the
+line. OKAY and EXOKAY are successes. The block retries nothing. A victim's entry is released as after OKAY, and the
+walk counts the response like any other, so the mode change completes in the same cycles. The line's dirty data may
+therefore be lost, and the failure is reported to software in the cache's WriteBack error record and to the safety
+island on ``mismatch``.
+
+========================================================== =========
+Event                                                      Cycle
+========================================================== =========
+B handshake with SLVERR or DECERR at the port              h
+record updated (a ring read performed from h + 2 sees it)  h + 1
+``mismatch`` high                                          h + 3
+========================================================== =========
+
+The record of each cache holds a flag (STATUS bit 3 for cache A, bit 4 for cache B), a count saturating at 255
+(WB_ERROR_A, WB_ERROR_B) and the first failure since the last clear (WB_LINE_A, WB_LINE_B). For a victim the first
+failure is given by its line. The walk's WriteBacks share one id and up to 256 of them can be outstanding, so the block
+does not keep the line of each. A failed walk WriteBack is recorded with the walk bit set and the line field zero.
+
+In lockstep, cache B gets two-cycle copies of port A's B transfers, ``bresp`` included, so B's record takes each
+failure two cycles after A's, and its registers then read the same as A's. Only cache A's failures pulse ``mismatch``
+while lockstep is in force, so one failed WriteBack gives one pulse. During a change into lockstep each cache walks to
+its own port and each pulses for its own failures. Leaving lockstep, cache B walks on copies of A's inputs until the
+swap, and only A's failures pulse.
 
 Snoops
 ------
@@ -327,7 +354,8 @@ While lockstep is in force, the ports behave as follows.
   ``acready`` is high while no answer is pending, and ``crvalid`` rises in the cycle after the AC handshake and stays
   high until ``crready``. Port B thus takes at most one snoop every two cycles.
 * ``mismatch`` pulses for one cycle for each compare that finds a difference between A's and B's fill beats, eviction
-  beats or channel valids, and for each uncorrectable data error or tag error in either cache.
+  beats or channel valids, for each uncorrectable data error or tag error in either cache, and for each failed
+  WriteBack (section Write responses).
 
 The mismatch pulse comes 5 cycles after the R handshake of A's beat at the port, and 4 cycles after a W or CD handshake
 (the specification's limit is 6).
@@ -383,7 +411,8 @@ Address Name             Access          Content
 0x01    CTRL             RW              bit 0 target mode (1 lockstep). A write sends a mode request with
                                          this target. A read returns the last value written.
 0x02    STATUS           RO              bit 0 mode in force (1 lockstep), bit 1 mode change busy, bit 2
-                                         mismatch seen since the last clear
+                                         mismatch seen since the last clear, bit 3 failed WriteBack of cache A
+                                         since the last clear, bit 4 the same for cache B
 0x03    MISMATCH_COUNT   RO, write       bits 15:0 count of mismatch pulses, saturating at 65,535. A write
                          clears          clears the count, STATUS bit 2 and MISMATCH_ADDR.
 0x04    MISMATCH_ADDR    RO              {line, 6'b0} of the first mismatching compare since the last clear,
@@ -403,6 +432,13 @@ Address Name             Access          Content
                                          cache (0 A, 1 B). The next array write of that kind in that cache has
                                          the bit inverted as stored. Arm reads 0 once done.
 0x0B    MODE_CYCLES      RO              bits 15:0 core cycles of the last completed mode change, saturating
+0x0C    WB_ERROR_A       RO, write       cache A: bits 7:0 count of failed WriteBacks, saturating at 255. A
+                         clears          write clears the count, STATUS bit 3 and WB_LINE_A.
+0x0D    WB_LINE_A        RO              {line, 4'b0, walk, valid} of cache A's first failed WriteBack since
+                                         the last clear. For a walk WriteBack the line field is zero.
+0x0E    WB_ERROR_B       RO, write       the same for cache B, with STATUS bit 4 and WB_LINE_B
+                         clears
+0x0F    WB_LINE_B        RO              the same for cache B
 ======= ================ =============== ======================================================================
 
 Unknown addresses read 0, ignore writes, and still get a response.
@@ -495,6 +531,22 @@ Ring write during a mode change
 Counter update against a clear
    The clearing write wins. A mismatch, ECC or poison event in the cycle of the write is lost.
 
+Failed WriteBack against a clear
+   A write of WB_ERROR_x performed in the cycle in which the record takes a failure (h + 1) clears the record and then
+   records that failure, so the count reads 1, the STATUS bit is set and WB_LINE_x holds that WriteBack. No failed
+   WriteBack is lost to a clear, because its data may be lost. Its ``mismatch`` pulse follows the rule above.
+
+Failed WriteBack against a ring read
+   A read performed in the cycle in which the record takes a failure returns the value before it. The next read sees
+   the failure.
+
+Failed WriteBacks of both caches in one cycle
+   Each cache's record takes its own failure. ``mismatch`` pulses once for the cycle, so MISMATCH_COUNT counts one.
+
+Failed WriteBack at saturation
+   With the count at 255 a further failure leaves the count, the STATUS bit and WB_LINE_x as they are, and still
+   pulses ``mismatch``. A failure while the STATUS bit is set counts and leaves WB_LINE_x as it is.
+
 Resets
 ======
 
@@ -510,14 +562,15 @@ Core reset alone
    ``rst_n``. The ring keeps passing frames. A ring request that reaches the core domain during the reset is performed
    when the reset ends, and its response is then sent. A request that the core domain performed just before the reset,
    but whose acknowledge the ring node had not yet seen, is performed a second time after the reset, so a CTRL write in
-   that window starts its mode change again.
+   that window starts its mode change again. The WriteBack error records clear with the other core-domain registers,
+   and a WriteBack that the reset abandons is not recorded, since its response never comes.
 
 Ring reset alone
    The ring node returns to idle and CTRL reads 0. A request that the core domain has not yet seen is dropped without a
    response and does not change CTRL. A request that it has seen is performed, and its response is lost. Frames that
    arrive during the reset are lost, and a reset that cuts a passing frame makes the node take the rest of that frame
    as a new frame, so the ring must be idle when ``ring_rst_n`` is released. The core domain, the caches and the mode in
-   force are not affected.
+   force are not affected. A failed WriteBack during a ring reset is recorded, and a read after the reset returns it.
 
 End of a reset
    Each reset is released by its synchronizer at the second rising edge of the domain's clock after the reset input

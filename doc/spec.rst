@@ -136,6 +136,26 @@ that line until its write response. Clean victims are dropped silently.
   to wait again keeps its place.
 * ``rready`` and ``bready`` stay high, because every outstanding transaction owns its entry.
 
+Write responses
+---------------
+
+Release 1.0 took every write response as a success. From release 1.1 a response with ``bresp[1]`` set (SLVERR or
+DECERR) is a failed WriteBack. The response still releases its victim entry or counts against the walk, so the
+entries, the walk and the mode-change bound behave exactly as before, and nothing is retried. A retry could repeat for
+ever against a slave that answers DECERR, and the line's owner has in any case lost it by then.
+
+* The line buffer registers ``bresp[1]`` with ``bid`` in the cycle after the B handshake. A failure then gives a
+  one-cycle event with the victim entry's line, or with the walk bit when ``bid`` is 4'hF.
+* Each cache's record sits in the core-domain registers: a flag, an 8-bit saturating count and the first failure since
+  the last clear. A clear in the cycle of a failure clears first and then records it, so no failure is lost to a clear.
+* The walk's WriteBacks share one id and can all be outstanding at once. Keeping the line of each would need a queue of
+  256 lines per cache, so a failed walk WriteBack is recorded by the walk bit alone.
+* The event also feeds the comparator's error input, which drives ``mismatch`` two cycles later. In lockstep cache B
+  records its copy of each failure, and only cache A's event reaches the comparator, so one failure gives one pulse.
+
+The registers, the cycle of each step and the outcomes where a failure meets a read, a clear, saturation or a failure
+of the other cache are given in the interface document, sections Write responses and Where requests meet.
+
 Coherence
 =========
 
@@ -339,9 +359,10 @@ while the logic behind it is in reset.
 * A core reset alone empties both caches (all lines I), the line buffers, the store buffers, the snoop queues and the
   pipelines, clears the comparator and delay lines, resets every core-domain register, returns to split mode and aborts a
   mode change. It abandons the outstanding AXI and ACE transactions, so the fabric's port for this block is reset with
-  ``rst_n``. The ring node keeps its request up and is answered when the reset ends.
+  ``rst_n``. The ring node keeps its request up and is answered when the reset ends. The WriteBack error records
+  clear, and a WriteBack that the reset abandons is never recorded.
 * A ring reset alone resets the ring node and CTRL's readback, and drops a request that the core domain has not yet seen.
-  The core domain runs on.
+  The core domain runs on, and a failed WriteBack in the ring reset is recorded as usual.
 
 The port-level outcomes, and the first cycle after each reset, are given in the interface document, section Resets.
 
@@ -1041,7 +1062,6 @@ run signoff-r10, Release 1.0 record).
 * The mode-change bound holds with about 10 cycles to spare at two line-buffer entries (1,090 cycles at the ports in
   the mode run), and would be missed by about one cycle with six entries and six store misses with dirty victims (see
   Mode-change bound).
-* ``bresp`` is not checked, so a failed WriteBack is not reported.
 * The released layout meets setup and hold in both modes at SS, TT and FF with thin margins: +5.3 ps of setup at SS
   (from the read data of cache A's data macro of way 2 to a row data flop of cache A's pipeline) and +1.2 ps of hold
   at FF (a T-stage to D-stage write-data hop). The ECO stage's Vt swaps and hold buffers set both (ECO-4 record); a change to the
