@@ -167,7 +167,7 @@ Safety and register ring
 ======================== ===== ===== ==========================================================================
 Port                     Dir   Width Meaning
 ======================== ===== ===== ==========================================================================
-``mismatch``             out   1     one-cycle pulse per mismatching compare, from a flop
+``mismatch``             out   1     one-cycle pulse per mismatching compare or failed WriteBack
 ``ring_in_valid``        in    1     ring byte valid
 ``ring_in_data``         in    8     ring byte
 ``ring_out_valid``       out   1     ring byte valid
@@ -274,7 +274,7 @@ A WriteBack whose response carries ``bresp`` SLVERR (2'b10) or DECERR (2'b11) ha
 line. OKAY and EXOKAY are successes. The block retries nothing. A victim's entry is released as after OKAY, and the
 walk counts the response like any other, so the mode change completes in the same cycles. The line's dirty data may
 therefore be lost, and the failure is reported to software in the cache's WriteBack error record and to the safety
-island on ``mismatch``.
+island on ``mismatch``, in either mode.
 
 ========================================================== =========
 Event                                                      Cycle
@@ -284,16 +284,22 @@ record updated (a ring read performed from h + 2 sees it)  h + 1
 ``mismatch`` high                                          h + 3
 ========================================================== =========
 
-The record of each cache holds a flag (STATUS bit 3 for cache A, bit 4 for cache B), a count saturating at 255
-(WB_ERROR_A, WB_ERROR_B) and the first failure since the last clear (WB_LINE_A, WB_LINE_B). For a victim the first
-failure is given by its line. The walk's WriteBacks share one id and up to 256 of them can be outstanding, so the block
-does not keep the line of each. A failed walk WriteBack is recorded with the walk bit set and the line field zero.
+The record of each cache holds a flag (STATUS bit 3 for cache A, bit 4 for cache B), a count saturating at 127
+(WB_ERROR_A, WB_ERROR_B) and the first failure since the last clear (WB_LINE_A, WB_LINE_B). A victim's failure is
+recorded with its line, which the entry still holds in cycle h + 1 (the entry is free from h + 2). The walk's
+WriteBacks share one id, and the walk does not bound how many of them are outstanding, so the block keeps no line for
+them. A failed walk WriteBack is recorded with the walk bit set and the line field zero.
 
-In lockstep, cache B gets two-cycle copies of port A's B transfers, ``bresp`` included, so B's record takes each
-failure two cycles after A's, and its registers then read the same as A's. Only cache A's failures pulse ``mismatch``
-while lockstep is in force, so one failed WriteBack gives one pulse. During a change into lockstep each cache walks to
-its own port and each pulses for its own failures. Leaving lockstep, cache B walks on copies of A's inputs until the
-swap, and only A's failures pulse.
+Each record takes only the failures of its own port. In lockstep, cache B's B transfers are copies of port A's, and
+those copies are neither recorded in B's record nor pulsed, so a failure in lockstep is reported once, by cache A. The
+source is taken in the cycle of B's handshake. During a change into lockstep each cache walks to its own port and
+reports its own failures, even when the pulse comes after the swap. Leaving lockstep, cache B walks on copies of A's
+inputs until the swap, and only A reports.
+
+A clearing write must carry the count that it clears. Software reads WB_ERROR_x and WB_LINE_x, writes the count back
+to WB_ERROR_x, and reads WB_ERROR_x again. A failure after the read leaves the count unequal, so the write is ignored
+and the next read shows the failure. The mismatch records (STATUS bit 2, MISMATCH_COUNT and MISMATCH_ADDR) count
+compares and lockstep errors only, and a failed WriteBack's pulse joins them at the pin.
 
 Snoops
 ------
@@ -354,8 +360,8 @@ While lockstep is in force, the ports behave as follows.
   ``acready`` is high while no answer is pending, and ``crvalid`` rises in the cycle after the AC handshake and stays
   high until ``crready``. Port B thus takes at most one snoop every two cycles.
 * ``mismatch`` pulses for one cycle for each compare that finds a difference between A's and B's fill beats, eviction
-  beats or channel valids, for each uncorrectable data error or tag error in either cache, and for each failed
-  WriteBack (section Write responses).
+  beats or channel valids, and for each uncorrectable data error or tag error in either cache. It also pulses for
+  each failed WriteBack, in lockstep and in split mode (section Write responses).
 
 The mismatch pulse comes 5 cycles after the R handshake of A's beat at the port, and 4 cycles after a W or CD handshake
 (the specification's limit is 6).
@@ -407,13 +413,14 @@ when the core domain acknowledges the write.
 ======= ================ =============== ======================================================================
 Address Name             Access          Content
 ======= ================ =============== ======================================================================
-0x00    ID               RO              32'h4C314301
+0x00    ID               RO              32'h4C314302 (release 1.0 read 32'h4C314301)
 0x01    CTRL             RW              bit 0 target mode (1 lockstep). A write sends a mode request with
                                          this target. A read returns the last value written.
 0x02    STATUS           RO              bit 0 mode in force (1 lockstep), bit 1 mode change busy, bit 2
                                          mismatch seen since the last clear, bit 3 failed WriteBack of cache A
                                          since the last clear, bit 4 the same for cache B
-0x03    MISMATCH_COUNT   RO, write       bits 15:0 count of mismatch pulses, saturating at 65,535. A write
+0x03    MISMATCH_COUNT   RO, write       bits 15:0 count of mismatch pulses, failed WriteBacks' pulses not
+                                         counted, saturating at 65,535. A write
                          clears          clears the count, STATUS bit 2 and MISMATCH_ADDR.
 0x04    MISMATCH_ADDR    RO              {line, 6'b0} of the first mismatching compare since the last clear,
                                          the line of A's fill beat, else B's fill beat, else A's eviction
@@ -432,8 +439,9 @@ Address Name             Access          Content
                                          cache (0 A, 1 B). The next array write of that kind in that cache has
                                          the bit inverted as stored. Arm reads 0 once done.
 0x0B    MODE_CYCLES      RO              bits 15:0 core cycles of the last completed mode change, saturating
-0x0C    WB_ERROR_A       RO, write       cache A: bits 7:0 count of failed WriteBacks, saturating at 255. A
-                         clears          write clears the count, STATUS bit 3 and WB_LINE_A.
+0x0C    WB_ERROR_A       RO, write       cache A: bits 6:0 count of failed WriteBacks, saturating at 127. A
+                         clears          write whose bits 6:0 equal the count clears the count, STATUS bit 3
+                                         and WB_LINE_A. Other writes change nothing.
 0x0D    WB_LINE_A        RO              {line, 4'b0, walk, valid} of cache A's first failed WriteBack since
                                          the last clear. For a walk WriteBack the line field is zero.
 0x0E    WB_ERROR_B       RO, write       the same for cache B, with STATUS bit 4 and WB_LINE_B
@@ -532,19 +540,24 @@ Counter update against a clear
    The clearing write wins. A mismatch, ECC or poison event in the cycle of the write is lost.
 
 Failed WriteBack against a clear
-   A write of WB_ERROR_x performed in the cycle in which the record takes a failure (h + 1) clears the record and then
-   records that failure, so the count reads 1, the STATUS bit is set and WB_LINE_x holds that WriteBack. No failed
-   WriteBack is lost to a clear, because its data may be lost. Its ``mismatch`` pulse follows the rule above.
+   A clearing write of WB_ERROR_x compares its bits 6:0 with the count in the cycle in which it is performed, before
+   that cycle's failure. If they are equal the record is cleared and that failure is then recorded, so the count reads
+   1, the STATUS bit is set and WB_LINE_x holds that WriteBack. A failure in an earlier cycle after software's read
+   makes the count unequal, and the write is ignored. No failed WriteBack is therefore lost to a clear.
 
 Failed WriteBack against a ring read
    A read performed in the cycle in which the record takes a failure returns the value before it. The next read sees
    the failure.
 
 Failed WriteBacks of both caches in one cycle
-   Each cache's record takes its own failure. ``mismatch`` pulses once for the cycle, so MISMATCH_COUNT counts one.
+   Each cache's record takes its own failure, and ``mismatch`` pulses once for the cycle.
+
+Failed WriteBack against a mismatching compare
+   If a failure's pulse falls in the cycle of a compare's pulse, ``mismatch`` pulses once. MISMATCH_COUNT counts the
+   compare and WB_ERROR_x the failure, so neither is lost in the records.
 
 Failed WriteBack at saturation
-   With the count at 255 a further failure leaves the count, the STATUS bit and WB_LINE_x as they are, and still
+   With the count at 127 a further failure leaves the count, the STATUS bit and WB_LINE_x as they are, and still
    pulses ``mismatch``. A failure while the STATUS bit is set counts and leaves WB_LINE_x as it is.
 
 Resets

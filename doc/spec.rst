@@ -142,16 +142,22 @@ Write responses
 Release 1.0 took every write response as a success. From release 1.1 a response with ``bresp[1]`` set (SLVERR or
 DECERR) is a failed WriteBack. The response still releases its victim entry or counts against the walk, so the
 entries, the walk and the mode-change bound behave exactly as before, and nothing is retried. A retry could repeat for
-ever against a slave that answers DECERR, and the line's owner has in any case lost it by then.
+ever against a slave that answers DECERR.
 
 * The line buffer registers ``bresp[1]`` with ``bid`` in the cycle after the B handshake. A failure then gives a
-  one-cycle event with the victim entry's line, or with the walk bit when ``bid`` is 4'hF.
-* Each cache's record sits in the core-domain registers: a flag, an 8-bit saturating count and the first failure since
-  the last clear. A clear in the cycle of a failure clears first and then records it, so no failure is lost to a clear.
-* The walk's WriteBacks share one id and can all be outstanding at once. Keeping the line of each would need a queue of
-  256 lines per cache, so a failed walk WriteBack is recorded by the walk bit alone.
-* The event also feeds the comparator's error input, which drives ``mismatch`` two cycles later. In lockstep cache B
-  records its copy of each failure, and only cache A's event reaches the comparator, so one failure gives one pulse.
+  one-cycle event with the victim entry's line, which the entry still holds in that cycle, or with the walk bit when
+  ``bid`` is 4'hF.
+* Each cache's record sits in the core-domain registers: a flag, a 7-bit saturating count and the first failure since
+  the last clear. A clear carries the count it clears and is ignored otherwise, so a failure between software's read
+  and its clear is never wiped. A clear in the cycle of a failure clears first and then records it.
+* The walk's WriteBacks share one id, and the walk counts them without bound, so a line queue would have to be as
+  deep as the walk is long to hold every failure. A failed walk WriteBack is recorded by the walk bit alone.
+* Cache B takes ``bresp`` from port B itself. Its event counts only if B's B channel came from port B in the cycle of
+  the handshake (one flop holds the select), so a lockstep failure is reported once, by cache A, and a failure on
+  port B just before the swap into lockstep is still reported.
+* Two flops beside the comparator delay the events to cycle h + 3, and their output is ORed with the mismatch flop
+  at the pin. The mismatch records take only compares and lockstep errors, as in release 1.0.
+* The ID register reads 32'h4C314302, so software can tell release 1.1 from release 1.0.
 
 The registers, the cycle of each step and the outcomes where a failure meets a read, a clear, saturation or a failure
 of the other cache are given in the interface document, sections Write responses and Where requests meet.
@@ -887,6 +893,11 @@ with ``-O2 -mcx16``. A run that finds an error, crashes or passes 300 s fails th
 invariants, a liveness property (every transaction completes, or the cache drains), and cover properties that show
 that the colliding cases are reached.
 
+The message model's write response carries no response code. Release 1.1 adds no state and no message: a failed
+response releases the entry and answers the waiting snoops exactly as a good one does, and the model's error for a
+response that no entry expects stands as before. The models are therefore unchanged, and ``make model`` was not run
+again for release 1.1.
+
 ============= ===================================================== ========== =========== ========
 Model         Size                                                  States     Rules fired Run time
 ============= ===================================================== ========== =========== ========
@@ -1087,3 +1098,9 @@ run signoff-r10, Release 1.0 record).
 * The RTL's forms of three pipeline rules are covered by directed cases only (see Pipeline model), and the mode change is
   not model-checked.
 * The error handling of SharedDirty on ReadNotSharedDirty and IsShared on ReadUnique rests on the random runs alone.
+* A failed WriteBack is reported only in this block's record and on ``mismatch``. A snoop that waited for the
+  WriteBack's response (ReadUnique, CleanInvalid, CleanShared or MakeInvalid) is then answered as if memory held the
+  line, and a core access that waited for it refetches the line from memory without ``rsp_error``. Telling those
+  requesters would need changes in the snoop unit and the replay slots, which the release 1.1 ECO leaves out.
+* A failed walk WriteBack is recorded without its line, so software cannot tell which dirty line of the mode change
+  was lost.
