@@ -294,3 +294,80 @@ that plan in hand. Its faults are rows B1 to B7.
      - FF hold is repaired and reported at every stage. The 58 ps was not confirmed from the Liberty and the
        derates, so the macro hold is judged on sign-off's timing, not on the plan's figure.
      - route-6 (sign-off hold at FF, +2.2 ps)
+
+Release 1.1 change
+==================
+
+The reporting of failed WriteBacks was reviewed before its RTL was committed, by a reviewer who had no part in it and
+read only the requirements, the specification, the interface document and the change. The table keeps the findings
+(W1 to W9). The RTL patch of release 1.1 carries the fixes, and two findings stand as known gaps of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - A failure between software's read of WB_ERROR_A and its clearing write (about 150 core cycles over the ring)
+       is wiped by the clear, so a second failed line is neither counted nor located.
+     - serious
+     - A clearing write must carry the count it clears (bits 6:0), and is ignored otherwise. The count is 7 bits
+       wide, because the ring passes write data bits 6:0 and 10:8 to the core domain.
+     - ``+test=wb_error`` in the patched bench (clear with a stale count, clear in the cycle of a failure)
+   * - W2
+     - The port table and the lockstep list of pulse causes said that ``mismatch`` only reports compares, so split
+       mode was specified two ways.
+     - serious
+     - The interface document states that failed WriteBacks pulse ``mismatch`` in either mode. The two flops that
+       delay the pulse run on the ungated clock.
+     - ``+test=wb_error`` (split-mode pulse at h + 3)
+   * - W3
+     - Failure pulses counted in MISMATCH_COUNT and STATUS bit 2 would invent lockstep mismatches (300 failures read
+       as 45 failed compares) or hide one (a failure pulse in the cycle of a compare pulse).
+     - serious
+     - The pulse joins the mismatch flop's output at the pin, and the mismatch records take compares and lockstep
+       errors only.
+     - ``+test=wb_error`` (MISMATCH_COUNT unchanged by failures)
+   * - W4
+     - The lockstep gate on cache B's pulse had no defined cycle, so B's last walk failure entering lockstep could be
+       dropped and B's copy leaving lockstep could pulse a second time.
+     - serious
+     - B's event counts only if its B channel came from port B in the cycle of the handshake (one flop holds the
+       select).
+     - ``+test=wb_error`` (lockstep failure reported once)
+   * - W5
+     - A snoop or a core access that waited for a failed WriteBack's response is answered as if memory held the
+       line.
+     - serious
+     - None in release 1.1: telling those requesters needs the snoop unit and the replay slots, which the ECO does
+       not touch. Listed in the specification's known gaps.
+     - Not covered
+   * - W6
+     - The victim's line could be read from an entry that the handshake had already released.
+     - minor
+     - The line is taken in the cycle after the handshake, while the entry still holds it (an entry is free from
+       h + 2), as the interface document now states.
+     - ``+test=wb_error`` (victim line recorded)
+   * - W7
+     - A failed walk WriteBack cannot be located, and the reason first given (a queue of 256 lines) was wrong: on
+       the idle fabric at most three walk WriteBacks are outstanding.
+     - minor
+     - The reason is corrected (the walk does not bound its outstanding WriteBacks, so a short queue would locate
+       failures on a fast fabric only). No queue was added; listed in the known gaps.
+     - Not covered
+   * - W8
+     - Cache B's record in lockstep would count A's failures again, and its registers would read the same as A's only
+       while the two were cleared together.
+     - minor
+     - Each record takes the failures of its own port only. Cache B takes ``bresp`` from port B, so the delay line's
+       response bits stay unused.
+     - ``+test=wb_error`` (B's record unchanged by a lockstep failure)
+   * - W9
+     - Software for release 1.1 cannot tell a release 1.0 part, which reads zeros at the new addresses.
+     - minor
+     - ID reads 32'h4C314302.
+     - ``+test=ring`` and ``+test=wb_error`` in the patched bench

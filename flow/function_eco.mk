@@ -1,14 +1,19 @@
 # FUNCTIONAL ECO OF RELEASE 1.1
-# The frozen design's RTL and bench stay as they are. The change is a patch in eco/, applied here to a copy, and the
-# copy is synthesised into variant $(FUNCTION_ECO_VARIANT), whose netlist the ECO stage copies into the released
-# database.
+# The frozen design's RTL and bench stay as they are. The change is a patch in eco/, applied here to a copy. The copy
+# is synthesised into variant wberr_rtl, whose netlist is files.synth of the ECO's sign-off. Variant wberr_edit is
+# release 1.0's routed database with the patched netlist's new and changed cones copied in and routed, and variant
+# wberr is that database after the timing ECO stage (make eco), which repairs only what the change left short.
 FUNCTION_ECO_VARIANT = wberr
-FUNCTION_ECO_SOURCE = eco
+FUNCTION_ECO_RELEASE = eco
 FUNCTION_ECO_COPY = build/eco/src
-FUNCTION_ECO_RESULTS = $(FLOW_WORK)/results/asap7/l1c_pair/$(FUNCTION_ECO_VARIANT)
 FUNCTION_ECO_CONFIG = signoff/l1c_pair_wberr.toml
+FUNCTION_ECO_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+RELEASE_RESULTS = $(FLOW_WORK)/results/asap7/l1c_pair/$(FUNCTION_ECO_RELEASE)
+RTL_RESULTS = $(FLOW_WORK)/results/asap7/l1c_pair/wberr_rtl
+EDIT_RESULTS = $(FLOW_WORK)/results/asap7/l1c_pair/wberr_edit
+EDIT_REPORTS = $(FLOW_WORK)/reports/asap7/l1c_pair/wberr_edit
 
-.PHONY: eco-sources eco-synth eco-function
+.PHONY: eco-sources eco-synth eco-edit eco-function
 
 eco-sources:
 	rm -rf $(FUNCTION_ECO_COPY)
@@ -18,5 +23,31 @@ eco-sources:
 	  patch -p1 --forward --no-backup-if-mismatch --reject-file=- <$$patch || exit 1; done
 
 eco-synth: eco-sources
-	$(ORFS) synth FLOW_VARIANT=$(FUNCTION_ECO_VARIANT) \
+	$(ORFS) synth FLOW_VARIANT=wberr_rtl \
 	  VERILOG_FILES="$(sort $(wildcard $(CURDIR)/$(FUNCTION_ECO_COPY)/rtl/*.sv))"
+
+# The cones of the patched netlist copied into release 1.0's routed database, placed with every release cell locked
+# and routed incrementally (flow/eco_apply.tcl with the edits of flow/function_eco_lib.tcl and no Vt swaps)
+eco-edit:
+	rm -rf $(EDIT_RESULTS) $(EDIT_REPORTS)
+	mkdir -p $(EDIT_RESULTS) $(EDIT_REPORTS)
+	cp $(RELEASE_RESULTS)/6_final.odb $(EDIT_RESULTS)/6_0_eco_in.odb
+	cp $(RELEASE_RESULTS)/6_final.sdc $(EDIT_RESULTS)/6_0_eco_in.sdc
+	cp $(RTL_RESULTS)/1_2_yosys.v $(EDIT_RESULTS)/1_2_yosys.v
+	$(PYTHON_EXE) flow/eco_cones.py --old $(RELEASE_RESULTS)/1_2_yosys.v --new $(RTL_RESULTS)/1_2_yosys.v \
+	  --liberty $(wildcard $(FUNCTION_ECO_LIBERTY)/asap7sc7p5t_*_SS_*.lib*) $(wildcard $(FUNCTION_ECO_LIBERTY)/fake*.lib) \
+	  --output $(EDIT_RESULTS)/6_0_function_cones.tcl | tee $(EDIT_REPORTS)/6_0_function_cones.txt
+	echo "source $(CURDIR)/flow/function_eco_lib.tcl" >$(EDIT_RESULTS)/6_0_eco_edits.tcl
+	echo "eco_function $(CURDIR)/$(EDIT_RESULTS)/6_0_function_cones.tcl $(CURDIR)/$(SIGNOFF_CHAINS) $(CURDIR)/$(EDIT_REPORTS)/scan_chains.txt $(CURDIR)/$(EDIT_REPORTS)/6_0_function_removed.txt" \
+	  >>$(EDIT_RESULTS)/6_0_eco_edits.tcl
+	: >$(EDIT_RESULTS)/6_0_eco_swaps.txt
+	$(ORFS) run FLOW_VARIANT=wberr_edit RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=6_0_eco_apply \
+	  NUM_CORES=$(ROUTE_CORES)
+	cp $(EDIT_RESULTS)/6_1_fill.sdc $(EDIT_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=wberr_edit do-6_report
+
+eco-function: eco-synth
+	$(MAKE) eco-edit
+	$(MAKE) eco ECO_SOURCE=wberr_edit FLOW_VARIANT=$(FUNCTION_ECO_VARIANT)
+	mkdir -p $(FLOW_WORK)/reports/asap7/l1c_pair/$(FUNCTION_ECO_VARIANT)
+	cp $(EDIT_REPORTS)/scan_chains.txt $(EDIT_REPORTS)/6_0_function_*.txt $(FLOW_WORK)/reports/asap7/l1c_pair/$(FUNCTION_ECO_VARIANT)/
