@@ -172,6 +172,11 @@ proc eco_function {cones chains_in chains_out removed_file} {
     }
   }
   puts "function_eco: [llength $::function_eco_added] cells made, [dict size $::function_eco_nets] nets"
+  set added [open [file join [file dirname $removed_file] 6_0_function_added.txt] w]
+  foreach inst $::function_eco_added {
+    puts $added [$inst getName]
+  }
+  close $added
 
   # DEAD LOGIC
   # The old cones of the rewired registers and ports lose their loads. Every cell left without a load is removed,
@@ -338,7 +343,7 @@ proc eco_function {cones chains_in chains_out removed_file} {
       lappend candidates $inst
     }
   }
-  # A chain takes at most eight new registers, so the chains stay within about 1% of each other.
+  # A chain takes at most 16 new registers, so the chains stay within about 2% of each other.
   set joined [dict create]
   foreach inst $::function_eco_registers {
     lassign [$inst getLocation] x y
@@ -346,7 +351,7 @@ proc eco_function {cones chains_in chains_out removed_file} {
     set best_distance 1e30
     foreach other $candidates {
       set index [dict get $chain_of [$other getName]]
-      if {[dict exists $joined $index] && [dict get $joined $index] >= 8} {
+      if {[dict exists $joined $index] && [dict get $joined $index] >= 16} {
         continue
       }
       lassign [$other getLocation] ox oy
