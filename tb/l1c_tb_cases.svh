@@ -127,6 +127,10 @@
         fields = $sscanf(line, "%s %s %d", command, word, count);
         set_knob(word, count);
       end
+      "id": begin
+        fields = $sscanf(line, "%s %s %d", command, word, count);
+        core_next_id[port_of(word)] = count;
+      end
       "wait": begin
         fields = $sscanf(line, "%s %d", command, count);
         repeat (count) @(posedge clk);

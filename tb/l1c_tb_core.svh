@@ -291,6 +291,8 @@
     end
   endtask
 
+  int core_next_id [2] = '{-1, -1};      // id of the next request when free, else random
+
   task automatic core_advance();
     int start_id;
     int id;
@@ -299,7 +301,8 @@
         continue;
       if (!chance(core_valid_percent[core]))
         continue;
-      start_id = random_below(8);
+      start_id = core_next_id[core] >= 0 ? core_next_id[core] : random_below(8);
+      core_next_id[core] = -1;
       id = -1;
       for (int step = 0; step < 8; step++)
         if (id < 0 && !flight[core][(start_id + step) % 8].busy)
