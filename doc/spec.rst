@@ -830,9 +830,9 @@ these rules (filled with PassDirty, or stored to since its fill) and only once, 
 has written back every dirty line of each walking cache.
 
 CI also runs the sign-off command's coverage and mutant checks on these runs. The bars are 90% of lines and branches,
-26 of 30 mutants over all modules and 14 of 20 in control logic. The run of the bench with the tests of the deferred
-sets, the clear and the short core reset reached 99.4% of lines, 99.3% of branches, 28 of 30 mutants and 20 of 20. The
-lines that no test reaches are these:
+26 of 30 mutants over all modules and 14 of 20 in control logic. The run of the bench with the case of the walk that
+meets an uncorrectable tag reached 99.4% of lines, 99.3% of branches, 29 of 30 mutants and 20 of 20. The lines that no
+test reaches are these:
 
 * The default arms of the sequencer's and the snoop's step registers. Each register uses fewer codes than it has and
   is reset to IDLE.
@@ -840,15 +840,23 @@ lines that no test reaches are these:
 * The snoop intake queue accepting while it pops full. ``acready`` is registered from the next queue count and is low
   while both entries are valid.
 
-Two mutants survive, and neither changes what the ports see:
+One mutant survives, and the simulator never runs it. It inverts bit 3 of the part-select index in the victim's
+dirty test (``state_read[victim_way*2 +: 2]``), which makes the index 2 x way - 8. By the language rules that index
+is out of range and the select reads X, but Verilator reduces the index of a part-select of the 8-bit state to its
+three low bits. The inverted bit is dropped when the model is built, and the model of this mutant is the original
+design, so no test can catch it in this simulator. A four-state simulator would read X there.
 
-* A negative part-select index (2 x way - 8) in the victim's dirty test. The simulator folds it back into range, so
-  the simulated design is the original.
-* The walk's uncorrectable-tag decoder. A tag is written only by a fill or a scrub, and each write is followed by a
-  lookup of its set before the core domain is idle, so the walk never reads an uncorrectable tag. The walk's rule for
-  an uncorrectable tag is therefore not tested.
+Three mutants that earlier runs left alive are now caught:
 
-Two mutants that the earlier run left alive are now caught:
+* Cache B's walk taking an uncorrectable tag as clean (the uncorrectable flag of B's scrub decoder stuck at 0).
+  Every tag write is followed by a lookup of its set, but leaving lockstep cache B takes its second walk pass from
+  A's sequencer, two cycles late, and not from its own idle flags. A lookup that B alone delays can then fall after
+  that pass has started. The case ``errors_walk_meets_an_uncorrectable_tag`` of the cases run loads a line into set
+  60 with a double tag error in B, while B has two misses of its own (lines that B alone has lost) that need both
+  entries for a dirty victim. These replay first and read their victims when the fill ends, so B's walk reaches the
+  line while the scrub of its tag is under way. The walk drops the line and counts the tag a second time, and the
+  case reads that count in ECC_B, where the mutant leaves it one short. The walk's rule for a correctable tag is
+  still not tested, because the scrub of a correctable tag rewrites it before such a walk reads it.
 
 * The clear of way 3 taking the value in the state write register instead of I. That register holds what the T stage
   computed in the cycle before, which at a mode change is always I, because T then holds no lookup, snoop or fill. A
