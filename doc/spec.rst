@@ -840,7 +840,7 @@ test reaches are these:
 * The snoop intake queue accepting while it pops full. ``acready`` is registered from the next queue count and is low
   while both entries are valid.
 
-One mutant survives, and the simulator never runs it. It inverts bit 3 of the part-select index in the victim's
+One mutant survives, and the model that the simulator builds does not contain it. It inverts bit 3 of the part-select index in the victim's
 dirty test (``state_read[victim_way*2 +: 2]``), which makes the index 2 x way - 8. By the language rules that index
 is out of range and the select reads X, but Verilator reduces the index of a part-select of the 8-bit state to its
 three low bits. The inverted bit is dropped when the model is built, and the model of this mutant is the original
@@ -856,8 +856,7 @@ Three mutants that earlier runs left alive are now caught:
   entries for a dirty victim. These replay first and read their victims when the fill ends, so B's walk reaches the
   line while the scrub of its tag is under way. The walk drops the line and counts the tag a second time, and the
   case reads that count in ECC_B, where the mutant leaves it one short. The walk's rule for a correctable tag is
-  still not tested, because the scrub of a correctable tag rewrites it before such a walk reads it.
-
+  still not tested. With a single tag error in the same case, the scrub rewrites the tag before the walk reads it.
 * The clear of way 3 taking the value in the state write register instead of I. That register holds what the T stage
   computed in the cycle before, which at a mode change is always I, because T then holds no lookup, snoop or fill. A
   core reset pulse that spans no clock edge leaves the core domain in reset for two edges only, and with a load hit in
