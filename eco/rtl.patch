@@ -266,17 +266,7 @@ diff -ruN a/rtl/l1c_ring_regs.sv b/rtl/l1c_ring_regs.sv
  
    assign write_strobe = access & command_write;
    assign write_ctrl = write_strobe & (command_address == ADDR_CTRL);
-@@ -120,6 +132,9 @@
-   assign clear_poison_b = write_strobe & (command_address == ADDR_POISON_B);
-   assign write_inject_fill = write_strobe & (command_address == ADDR_INJECT_FILL);
-   assign write_inject_array = write_strobe & (command_address == ADDR_INJECT_ARRAY);
-+  // A clear must carry the count it clears, so failures after software's read survive its clear.
-+  assign clear_write_error_a = write_strobe & (command_address == ADDR_WB_ERROR_A) & (command_bit == write_error_count_a);
-+  assign clear_write_error_b = write_strobe & (command_address == ADDR_WB_ERROR_B) & (command_bit == write_error_count_b);
- 
-   // MODE REQUEST
-   assign mode_request = write_ctrl;
-@@ -190,6 +205,67 @@
+@@ -190,6 +202,71 @@
      end
    end
  
@@ -290,6 +280,10 @@ diff -ruN a/rtl/l1c_ring_regs.sv b/rtl/l1c_ring_regs.sv
 +  logic        write_error_first_walk_b;
 +  logic [25:0] write_error_first_line_a;
 +  logic [25:0] write_error_first_line_b;
++
++  // A clear must carry the count it clears, so failures after software's read survive its clear.
++  assign clear_write_error_a = write_strobe & (command_address == ADDR_WB_ERROR_A) & (command_bit == write_error_count_a);
++  assign clear_write_error_b = write_strobe & (command_address == ADDR_WB_ERROR_B) & (command_bit == write_error_count_b);
 +
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
@@ -344,7 +338,7 @@ diff -ruN a/rtl/l1c_ring_regs.sv b/rtl/l1c_ring_regs.sv
    // FILL INJECTION
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -232,7 +308,7 @@
+@@ -232,7 +309,7 @@
      if (access) begin
        case (command_address)
          ADDR_ID: rdata <= BLOCK_ID;
@@ -353,7 +347,7 @@ diff -ruN a/rtl/l1c_ring_regs.sv b/rtl/l1c_ring_regs.sv
          ADDR_MISMATCH_COUNT: rdata <= {16'd0, mismatch_count};
          ADDR_MISMATCH_ADDR: rdata <= {mismatch_first_line, 6'd0};
          ADDR_ECC_A: rdata <= {ecc_count[3], ecc_count[2], ecc_count[1], ecc_count[0]};
-@@ -242,6 +318,10 @@
+@@ -242,6 +319,10 @@
          ADDR_INJECT_FILL: rdata <= {23'd0, inject_fill_arm, 1'b0, inject_fill_bit};
          ADDR_INJECT_ARRAY: rdata <= {21'd0, inject_cache_b, inject_tag, inject_array_arm, 1'b0, inject_bit};
          ADDR_MODE_CYCLES: rdata <= {16'd0, mode_cycles};
