@@ -787,6 +787,30 @@ placement into 16 balanced core-domain chains (``scan_in[i]`` to ``scan_out[i]``
 * In shift mode both clocks run at 10 ns and ``scan_en`` is 1. The scan ports have 3.0 ns input and output budgets, 30%
   of the period, against ``clk`` for the core chains and ``ring_clk`` for the ring chain.
 
+Release 1.1 ECO
+===============
+
+Release 1.1 adds the WriteBack error records (section Write responses) to release 1.0's routed database, whose RTL,
+constraints and flow stay frozen, so that ``make signoff`` still rebuilds release 1.0 first. The change is an RTL and
+bench patch in ``eco/``, which make applies to a copy. The design has no spare cells, so the ECO changes every layer
+and keeps the placement: each release cell stays where it is, and the new cells are placed in the free sites around
+them.
+
+* The patched copy is synthesised with the flow's own script. A bit-parallel random simulation of both netlists
+  (65,536 patterns from the register, macro and port outputs, in blocks with different densities of ones) finds the
+  register inputs and outputs whose function changed: the 32 read-data flops of the ring registers and the
+  ``mismatch`` output. These are compared by name with release 1.0's netlist, and the 77 registers that release 1.0
+  lacks are new.
+* Their cones, back to registers, macros and ports, are copied into the database as new cells. The old cones lose
+  their loads and are removed. The new registers are scan flops, clocked from the leaf net of the nearest release
+  register on the ungated core clock, and each enters the scan chain of a nearby register right after it, at most 16
+  to a chain.
+* The cells are placed at the mean of the pins they connect to, legalised with every release cell locked, and routed
+  by the incremental global router and the detailed router. The timing ECO stage then runs on the result as on
+  release 1.0, and repairs only what the change left short.
+* The random comparison can miss a change behind a wide compare, so it is not the proof. Sign-off's equivalence check
+  compares the final netlist with the patched copy's, register by register.
+
 Verification
 ============
 

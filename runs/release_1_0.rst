@@ -1,9 +1,9 @@
 Release 1.0 of l1c_pair
 =======================
 
-Release 1.0 is the commit tagged ``v1.0``. Its design state (RTL, constraints, flow, ECO stage, sign-off
-configuration and own checks) is that of commit 24834e8; the commits from 24834e8 to the tag add records, documents
-and the hand-off files written from the run below, and change no input of the flow, of sign-off or of CI. The runs
+Release 1.0 is commit 01a284c on main. Its design state (RTL, constraints, flow, ECO stage, sign-off configuration
+and own checks) is that of commit 24834e8; the commits from 24834e8 to 01a284c add records, documents and the
+hand-off files written from the run below, and change no input of the flow, of sign-off or of CI. The runs
 below name the commit each ran on.
 
 The released run: route-10
@@ -139,7 +139,7 @@ CI
 
 The CI path (function checks, flow to placement, placement check, early sign-off, floorplan check) is the same at the
 release as at 24834e8, whose landing CI run took 669 s (ci-land-16 in the run table); the aim is 20 minutes.
-A clean clone of f7f2ef7, the first commit tagged ``v1.0``, ran ``.ci/run`` with an empty HOME on the idle machine in
+A clean clone of f7f2ef7, the first commit of the release records, ran ``.ci/run`` with an empty HOME on the idle machine in
 600 s, exit 0 (ci-dry-14); the commits after it change records and documents only.
 
 Open at the release

@@ -23,6 +23,47 @@ sdc = ["constraints/shift.sdc"]
 [frozen]
 start = "build/flow/results/asap7/l1c_pair/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
+# The cells of the old cones that the patched logic replaces (the ring registers' read data and the mismatch
+# output), as the ECO stage lists them in 6_0_function_removed.txt of variant wberr_edit. Every other release cell
+# keeps its place.
+except = [
+          "place14134", "_088860_", "_088802_", "_088794_", "_088789_", "_088784_", "_088778_", "_088770_",
+          "_088762_", "_088757_", "_088753_", "_088749_", "_088852_", "_088745_", "_088740_", "_088735_", "_088731_",
+          "_088727_", "_088723_", "_088719_", "_088712_", "_088706_", "_088702_", "_088846_", "_088691_", "_106989_",
+          "_088840_", "_088836_", "_088832_", "_088828_", "_088821_", "_088816_", "_088808_", "_104413_", "_088859_",
+          "_088801_", "_088793_", "_088788_", "_088783_", "_088777_", "_088769_", "place14166", "_088761_",
+          "_088756_", "_088752_", "_088748_", "_088851_", "_088744_", "_088739_", "_088734_", "_088730_", "_088726_",
+          "_088722_", "_088718_", "_088711_", "_088705_", "_088701_", "_088845_", "_088690_", "_106988_", "_088839_",
+          "_088835_", "_088831_", "place12505", "_088827_", "_088820_", "_088815_", "_088807_", "_088853_",
+          "_088855_", "_088857_", "_088858_", "_088797_", "_088800_", "_088790_", "_088791_", "_088792_", "_088785_",
+          "_088786_", "_088787_", "_088779_", "_088781_", "_088782_", "_088773_", "_088774_", "_088775_", "_088776_",
+          "_088764_", "_088767_", "_088768_", "_088758_", "_088760_", "_088754_", "_088755_", "_088750_", "_088751_",
+          "_088746_", "_088747_", "_088847_", "_088849_", "_088850_", "_088741_", "_088743_", "_088736_", "_088738_",
+          "_088732_", "_088733_", "_088728_", "_088729_", "_088724_", "_088725_", "_088720_", "_088721_", "_088713_",
+          "_088717_", "_088707_", "_088710_", "_088703_", "_088704_", "_088697_", "_088700_", "_088841_", "_088843_",
+          "_088844_", "_088671_", "_088685_", "_106986_", "_106987_", "_088837_", "_088838_", "_088833_", "_088834_",
+          "_088829_", "_088830_", "_088688_", "_088822_", "_088825_", "_088826_", "_088817_", "_088818_", "_088819_",
+          "_088812_", "_088813_", "_088814_", "_088803_", "_088805_", "_088806_", "_088854_", "_088842_", "_088798_",
+          "_088799_", "place12504", "_088759_", "_088742_", "_088737_", "_088716_", "_088709_", "_088684_",
+          "_088687_", "_088823_", "_088824_", "_088810_", "_088811_", "place12793", "_088804_", "_088680_",
+          "place12791", "place12792", "_088765_", "_088686_", "_088809_", "_088675_", "_088679_", "_088681_",
+          "_088673_"
+]
+reason = "the ECO removes the gates of the old read-data and mismatch cones, which no longer drive anything"
+
+# Targets of the change, from the patch's cones before the run: 985 cells made and 175 removed by the edit, and
+# 1,426 nets that it routes again, with room for the repair of the timing ECO stage that follows.
+[[goal]]
+figure = "cells_added"
+max = 1050
+
+[[goal]]
+figure = "cells_removed"
+max = 175
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1700
 
 [[macro]]
 name = "fakeram_256x128"

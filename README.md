@@ -9,7 +9,7 @@ eviction beats on `mismatch`. A mode change writes back every dirty line and is 
 
 ![Layout of l1c_pair, release 1.0: route-10 with the ECO stage, whose picture is byte for byte the one of signoff-r9e kept here; macros hatched, cells coloured by unit, fill left out](runs/route_r9e.png)
 
-**Release 1.0, tag `v1.0`: SIGNOFF PASS** (signoff-r10, 28 checks passed, none open), from one `make signoff` in a
+**Release 1.0, commit 01a284c: SIGNOFF PASS** (signoff-r10, 28 checks passed, none open), from one `make signoff` in a
 clean checkout of 24834e8 (route-10: synthesis to GDS in 2 hours 20 minutes on eight threads with detailed routing on
 twelve, the ECO stage in 28 minutes, then sign-off, the own checks, the scan-shift and four-state simulations and the
 hand-off views, 3 hours 18 minutes in all). The release bars (`signoff run signoff/l1c_pair.toml --release`) read
@@ -117,10 +117,13 @@ the details):
 | `make model` | The Murphi models (outside CI; needs Debian's `rumur`) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | Flow stages, from `flow/flow.mk` (`FLOW_CORES`, `FLOW_VARIANT`) |
 | `make own-checks` | Clock-arrival table at SS and FF, cell shares and utilization on the final database |
-| `make signoff` | The flow to the final database, the ECO stage, the whole sign-off run and the own checks |
+| `make signoff` | Release 1.0: the flow to the final database, the ECO stage, the whole sign-off run and the own checks; then release 1.1: the functional ECO, its sign-off run, its own checks and the hand-off views |
 | `signoff run signoff/l1c_pair.toml --release -D variant=eco --out build/signoff/release` | The release bars on the database that `make signoff` judged (nothing may be open) |
 | `make views` | Hand-off views from the final database of the variant that `make signoff` judged (or `FLOW_VARIANT`) into `build/views` |
 | `make handoff` | Copies the abstract, both SDCs and the clock-arrival table into `doc/handoff/` |
+| `make eco-sources` | Copies `rtl/`, `tb/` and `tests/` to `build/eco/src` and applies the release 1.1 patches in `eco/` there |
+| `make eco-function` | Release 1.1's functional ECO on release 1.0's routed database: synthesis of the patched copy (variant `wberr_rtl`), its changed cones copied in and routed (`wberr_edit`), then `make eco` on the result (`wberr`) |
+| `signoff run signoff/l1c_pair_wberr.toml` | Sign-off of release 1.1 (the ECO's configuration, with the frozen checks against release 1.0's database) |
 | `make eco` | The scripted ECO on a routed database: Vt swaps, new cells for clock slew, signal slew and hold with their routing, and Vt swaps after routing (`ECO_SOURCE`, `FLOW_VARIANT`) |
 
 Tools: the machine's `signoff` command (the project's sign-off, used as installed), OpenROAD-flow-scripts with
