@@ -147,6 +147,77 @@ def mode_change_bound(misses):
     return sum(phase(misses) for _, phase in MODE_CHANGE_PHASES)
 
 
+# WriteBack error records, from the B handshake at the port.
+RECORD_STAGES = 1
+PULSE_STAGES = 2
+WALK_ID = 0xF
+WRITE_ERROR_COUNT_LIMIT = 127
+
+
+def write_failed(bresp):
+    """SLVERR and DECERR fail a WriteBack, OKAY and EXOKAY do not."""
+    return bool(bresp & 0x2)
+
+
+class WriteBackRecord:
+    """One cache's record: STATUS flag, saturating WB_ERROR count and the first failure since the last clear."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.seen = False
+        self.count = 0
+        self.walk = False
+        self.line = 0
+
+    def cycle(self, failure=None, clear=None):
+        """One core cycle. A failure is (bid, line), a clear the value written to WB_ERROR_x.
+
+        The clear compares its bits 6:0 with the count before this cycle's failure and is ignored unless they are
+        equal, so a failure after software's read survives its clear. An accepted clear goes first.
+        """
+        if clear is not None and clear & 0x7F == self.count:
+            self.reset()
+        if failure is None or self.count == WRITE_ERROR_COUNT_LIMIT:
+            return
+        bid, line = failure
+        self.count += 1
+        if not self.seen:
+            self.seen = True
+            self.walk = bid == WALK_ID
+            self.line = 0 if self.walk else line
+
+    def wb_line(self):
+        return (self.line << 6) | (int(self.walk) << 1) | int(self.seen)
+
+
+def recorded_by(port, lockstep):
+    """Caches whose records take a failed B handshake at a port. Cache B's lockstep copies of port A's B transfers
+    are neither recorded nor pulsed, so a failure in lockstep is reported once, by cache A."""
+    return [port] if not (lockstep and port == 1) else []
+
+
+def write_failure_pulses(failures_a, failures_b, compares=()):
+    """Cycles of mismatch high for failed B handshakes at either port and for compare pulses, one pulse per cycle.
+
+    Returns the pulse cycles and the count that MISMATCH_COUNT takes, which holds the compares only.
+    """
+    pulses = {cycle + RECORD_STAGES + PULSE_STAGES for cycle in set(failures_a) | set(failures_b)}
+    pulses |= set(compares)
+    return sorted(pulses), len(set(compares))
+
+
+def ring_outcome(handshake, access, write):
+    """What a ring access in core cycle `access` meets of a failure handshaken at `handshake`, with the record
+    holding a count that the clear carries. Returns "after" when the failure shows in the read or survives the
+    clear as the record's only failure, "before" when the read misses it or the clear is ignored."""
+    record = handshake + RECORD_STAGES
+    if write:
+        return "after" if access <= record else "before"
+    return "after" if access > record else "before"
+
+
 class CacheModel:
     """Line states of one cache, each a set of the states that the free choices allow."""
 
@@ -445,9 +516,57 @@ def scenario_faults(table):
             faults.append(f"mismatch latency {mismatch_latency()}, the specification plans 5")
         if mode_change_bound(5) != 1091 or mode_change_bound(5) > 1100:
             faults.append(f"mode change bound {mode_change_bound(5)} with five misses, the specification derives 1,091")
+        faults.extend(write_record_faults())
     finally:
         SNOOP_TABLE.clear()
         SNOOP_TABLE.update(saved)
+    return faults
+
+
+def write_record_faults():
+    faults = []
+    victim, other = 0x200041, 0x200082
+    if [write_failed(bresp) for bresp in range(4)] != [False, False, True, True]:
+        faults.append("OKAY or EXOKAY fails a WriteBack, or SLVERR or DECERR does not")
+    record = WriteBackRecord()
+    record.cycle((1, victim))
+    record.cycle((WALK_ID, 0))
+    if (record.count, record.wb_line()) != (2, (victim << 6) | 1):
+        faults.append("a second failure changes the first failure's record")
+    record.cycle(clear=1)
+    record.cycle(clear=0x83)
+    if record.count != 2:
+        faults.append("a clear that does not carry the count changes the record")
+    record.cycle((0, other), clear=0x102)
+    if (record.count, record.wb_line()) != (1, (other << 6) | 1):
+        faults.append("a clear carrying the count in the cycle of a failure does not clear first and then record it")
+    record.cycle((0, victim))
+    record.cycle((0, other), clear=1)
+    if (record.count, record.wb_line()) != (3, (other << 6) | 1):
+        faults.append("a clear carrying the count from before an earlier failure is not ignored")
+    record.cycle(clear=3)
+    record.cycle((WALK_ID, victim))
+    if (record.count, record.wb_line()) != (1, 0b11):
+        faults.append("a failed walk WriteBack is not recorded with the walk bit and a zero line")
+    for _ in range(300):
+        record.cycle((0, other))
+    if (record.count, record.wb_line(), record.seen) != (WRITE_ERROR_COUNT_LIMIT, 0b11, True):
+        faults.append("the count does not stop at 127 with the first failure kept")
+    record.cycle((0, other), clear=WRITE_ERROR_COUNT_LIMIT)
+    if (record.count, record.wb_line()) != (1, (other << 6) | 1):
+        faults.append("a saturated record is not cleared by a write of 127")
+    if recorded_by(1, True) or recorded_by(0, True) != [0] or recorded_by(1, False) != [1]:
+        faults.append("lockstep copies are recorded, or a port's failure misses its own cache")
+    if write_failure_pulses([10, 20], [10, 30]) != ([13, 23, 33], 0):
+        faults.append("failures of both caches in one cycle do not give one pulse, or MISMATCH_COUNT counts them")
+    if write_failure_pulses([10], [], compares=[13]) != ([13], 1):
+        faults.append("a failure's pulse in the cycle of a compare's pulse is not one pulse counted once")
+    outcomes = [ring_outcome(100, access, write=True) for access in (100, 101, 102)]
+    if outcomes != ["after", "after", "before"]:
+        faults.append(f"clear against a failure gives {outcomes}")
+    outcomes = [ring_outcome(100, access, write=False) for access in (101, 102)]
+    if outcomes != ["before", "after"]:
+        faults.append(f"read against a failure gives {outcomes}")
     return faults
 
 
