@@ -98,7 +98,7 @@ diff -ruN a/tb/l1c_tb_tests.svh b/tb/l1c_tb_tests.svh
 diff -ruN a/tb/l1c_tb_wb.svh b/tb/l1c_tb_wb.svh
 --- /dev/null
 +++ b/tb/l1c_tb_wb.svh
-@@ -0,0 +1,770 @@
+@@ -0,0 +1,775 @@
 +  // WRITE-BACK ERROR REGISTERS
 +  localparam logic [7:0] REG_WB_ERROR_A = 8'h0C;
 +  localparam logic [7:0] REG_WB_LINE_A = 8'h0D;
@@ -628,15 +628,14 @@ diff -ruN a/tb/l1c_tb_wb.svh b/tb/l1c_tb_wb.svh
 +      fail($sformatf("MODE_CYCLES %0d %s, the limit is 1,100", value, when));
 +  endtask
 +
-+  // Every line of both caches dirty and every walk WriteBack failed: 257 failures per cache with a victim's
-+  // first, so the count stops at 127 and the victim stays the first failure.
++  // Every line of both caches dirty and every walk WriteBack failed, so both counts stop at 127. Cache A
++  // has a victim's failure first, which stays its first failure, and cache B's first is a walk WriteBack.
 +  task automatic walk_into_lockstep_all_failed();
 +    longint walked [2];
 +    int     failures [2];
 +    clear_record(CORE_A);
 +    clear_record(CORE_B);
 +    victim_response(CORE_A, RESP_DECERR);
-+    victim_response(CORE_B, RESP_SLVERR);
 +    fabric_hold_b = 1'b0;
 +    fabric_idle = 1'b1;
 +    write_fail_percent = 100;
@@ -652,9 +651,10 @@ diff -ruN a/tb/l1c_tb_wb.svh b/tb/l1c_tb_wb.svh
 +      if (fabric_walk_write_backs[port] - walked[port] != 256 || write_failures[port] - failures[port] != 256)
 +        fail($sformatf("port %s: %0d walk WriteBacks and %0d failures into lockstep, expected 256 of each", port ? "B" : "A",
 +                       fabric_walk_write_backs[port] - walked[port], write_failures[port] - failures[port]));
-+    if (write_expected[CORE_A].count != WRITE_COUNT_LIMIT || write_expected[CORE_B].count != WRITE_COUNT_LIMIT)
-+      fail("the walk into lockstep did not take both counts to their limit");
-+    check_records("after 257 failures per cache");
++    if (write_expected[CORE_A].count != WRITE_COUNT_LIMIT || write_expected[CORE_B].count != WRITE_COUNT_LIMIT
++        || write_expected[CORE_A].walk || !write_expected[CORE_B].walk)
++      fail("the walk into lockstep did not take both counts to their limit over the first failures arranged");
++    check_records("after 257 and 256 failures");
 +    check_mismatch_count("after the walk into lockstep");
 +    check_mode_cycles("with every walk WriteBack failed");
 +
@@ -681,14 +681,17 @@ diff -ruN a/tb/l1c_tb_wb.svh b/tb/l1c_tb_wb.svh
 +    for (int index = 0; index < 40; index++)
 +      write_forced[CORE_A].push_back(RESP_OKAY);
 +    write_forced[CORE_A].push_back(RESP_DECERR);
++
++    // the rest fail at random, so the last ones meet the swap while cache B's copies are still delayed
++    write_fail_percent = 30;
 +    change_mode(1'b0);
 +    wait_quiet(2000);
-+    write_forced[CORE_A] = {};
++    write_fail_percent = 0;
 +    fabric_idle = 1'b0;
-+    if (write_failures[0] - failures[0] != 4 || write_failures[1] != failures[1])
-+      fail($sformatf("%0d failures on port A and %0d on port B out of lockstep, expected 4 and 0",
++    if (write_failures[0] - failures[0] < 8 || write_failures[1] != failures[1])
++      fail($sformatf("%0d failures on port A and %0d on port B out of lockstep, expected some on A alone",
 +                     write_failures[0] - failures[0], write_failures[1] - failures[1]));
-+    if (write_expected[CORE_A].count != 4 || !write_expected[CORE_A].walk || write_expected[CORE_B].seen)
++    if (!write_expected[CORE_A].walk || write_expected[CORE_B].seen)
 +      fail("the walk out of lockstep was not recorded by cache A alone");
 +    check_records("after failed walk WriteBacks out of lockstep");
 +    check_mismatch_count("after the walk out of lockstep");
@@ -737,6 +740,8 @@ diff -ruN a/tb/l1c_tb_wb.svh b/tb/l1c_tb_wb.svh
 +      @(posedge clk);
 +      waited++;
 +    end
++    if (waited >= 50)
++      fail("no failed WriteBack just before the core reset");
 +    write_fail_percent = 0;
 +    core_reset_pulse(6);
 +    ring_expect(REG_WB_ERROR_A, 32'd0, 32'hFFFFFFFF, "WB_ERROR_A after a core reset");
