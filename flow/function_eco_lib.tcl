@@ -109,6 +109,31 @@ proc function_eco_chain_load {net} {
   return $port
 }
 
+# The net on pin `pin` of the register in `flops` nearest to x y whose net has taken fewer than `most` new loads.
+# `added` is the name of the caller's count of new loads per net.
+proc function_eco_nearest_net {x y flops pin added most} {
+  upvar $added count
+  set best ""
+  set best_distance 1e30
+  foreach flop $flops {
+    set net [[$flop findITerm $pin] getNet]
+    if {[dict exists $count [$net getName]] && [dict get $count [$net getName]] >= $most} {
+      continue
+    }
+    lassign [$flop getLocation] fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "function_eco: no $pin net left for a new register at ($x, $y)"
+  }
+  dict incr count [$best getName]
+  return $best
+}
+
 proc eco_function {cones chains_in chains_out removed_file} {
   set block [ord::get_db_block]
   set input [open $cones]
@@ -343,10 +368,17 @@ proc eco_function {cones chains_in chains_out removed_file} {
       lappend candidates $inst
     }
   }
-  # A chain takes at most 16 new registers, so the chains stay within about 2% of each other.
+  # A chain takes at most 16 new registers, so the chains stay within about 2% of each other. A clock leaf net and a
+  # scan enable net take at most four each: on their first run, 20 new registers on two leaf nets read clock slews up
+  # to 87 ps, and the scan enable nets of their far chain neighbours up to 378 ps.
+  set release_flops $candidates
   set joined [dict create]
+  set clock_added [dict create]
+  set enable_added [dict create]
   foreach inst $::function_eco_registers {
     lassign [$inst getLocation] x y
+    function_eco_connect $inst CLK [function_eco_nearest_net $x $y $release_flops CLK clock_added 4]
+    function_eco_connect $inst SE [function_eco_nearest_net $x $y $release_flops SE enable_added 4]
     set best ""
     set best_distance 1e30
     foreach other $candidates {
@@ -361,8 +393,6 @@ proc eco_function {cones chains_in chains_out removed_file} {
         set best_distance $distance
       }
     }
-    function_eco_connect $inst CLK [[$best findITerm CLK] getNet]
-    function_eco_connect $inst SE [[$best findITerm SE] getNet]
     set net [[$best findITerm QN] getNet]
     set found [function_eco_chain_load $net]
     lassign $found load -
