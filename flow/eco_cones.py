@@ -189,6 +189,8 @@ def main():
     parser.add_argument("--new", required=True, help="netlist of the patched RTL")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--renamed", help="the patched netlist, written again with its unnamed registers named as "
+                                          "their twins in the release")
     args = parser.parse_args()
 
     outputs = output_pins(args.liberty)
@@ -221,6 +223,23 @@ def main():
             print(f"eco_cones: unnamed register {names[0]} is the release's {olds[0]}")
         elif olds:
             fail(f"unnamed registers {names} cannot be paired with {olds}")
+
+    if args.renamed:
+        # Equivalence pairs registers by name, so an unnamed register takes its twin's name, and a gate of the
+        # patched netlist that already has that name takes a suffix.
+        renames = {}
+        for name, twin in new.alias.items():
+            renames[name] = twin
+            if twin in new.instances and twin not in new.alias:
+                renames[twin] = twin + "r"
+
+        def rename(match):
+            return match.group(1) + renames.get(match.group(2), match.group(2)) + match.group(3)
+
+        text = Path(args.new).read_text()
+        text = re.sub(r"^(\s*\w+\s+)(_\d+_)(\s*\()", rename, text, flags=re.M)
+        Path(args.renamed).write_text(text)
+        print(f"eco_cones: {len(new.alias)} unnamed registers renamed in {args.renamed}")
 
     old_registers = {old.register_key(n): n for n in old.instances if old.is_sequential(n)}
     new_registers = {new.register_key(n): n for n in new.instances if new.is_sequential(n)}

@@ -1,6 +1,7 @@
 # FUNCTIONAL ECO OF RELEASE 1.1
 # The frozen design's RTL and bench stay as they are. The change is a patch in eco/, applied here to a copy. The copy
-# is synthesised into variant wberr_rtl, whose netlist is files.synth of the ECO's sign-off. Variant wberr_edit is
+# is synthesised into variant wberr_rtl. Its netlist, with its unnamed registers named as their twins in release 1.0,
+# is files.synth of the ECO's sign-off (1_2_yosys.v of variants wberr_edit and wberr). Variant wberr_edit is
 # release 1.0's routed database with the patched netlist's new and changed cones copied in and routed, and variant
 # wberr is that database after the timing ECO stage (make eco), which repairs only what the change left short.
 FUNCTION_ECO_VARIANT = wberr
@@ -33,8 +34,8 @@ eco-edit:
 	mkdir -p $(EDIT_RESULTS) $(EDIT_REPORTS)
 	cp $(RELEASE_RESULTS)/6_final.odb $(EDIT_RESULTS)/6_0_eco_in.odb
 	cp $(RELEASE_RESULTS)/6_final.sdc $(EDIT_RESULTS)/6_0_eco_in.sdc
-	cp $(RTL_RESULTS)/1_2_yosys.v $(EDIT_RESULTS)/1_2_yosys.v
 	$(PYTHON_EXE) flow/eco_cones.py --old $(RELEASE_RESULTS)/1_2_yosys.v --new $(RTL_RESULTS)/1_2_yosys.v \
+	  --renamed $(EDIT_RESULTS)/1_2_yosys.v \
 	  --liberty $(wildcard $(FUNCTION_ECO_LIBERTY)/asap7sc7p5t_*_SS_*.lib*) $(wildcard $(FUNCTION_ECO_LIBERTY)/fake*.lib) \
 	  --output $(EDIT_RESULTS)/6_0_function_cones.tcl | tee $(EDIT_REPORTS)/6_0_function_cones.txt
 	echo "source $(CURDIR)/flow/function_eco_lib.tcl" >$(EDIT_RESULTS)/6_0_eco_edits.tcl

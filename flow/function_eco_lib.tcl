@@ -81,8 +81,9 @@ proc function_eco_master {name} {
   return $master
 }
 
-# A chain's next stage after `net`: the load that leads, through buffers only, to a flop's SI pin, or else to a
-# port. Returns the load and the flop, with an empty flop for a port, or nothing.
+# A chain's next stage after `net`, through buffers only: the SI pin of the next flop, or at a chain's end the input
+# of the buffer that drives the scan port. Returns that pin and the flop (empty at a port), or nothing. A new register
+# enters the chain at that pin, since a buffer on the way can also drive functional loads.
 proc function_eco_chain_load {net} {
   set port ""
   foreach iterm [$net getITerms] {
@@ -97,10 +98,10 @@ proc function_eco_chain_load {net} {
     }
     set found [function_eco_chain_load [eco_output_net $inst]]
     if {$found ne "" && [lindex $found 1] ne ""} {
-      return [list $iterm [lindex $found 1]]
+      return $found
     }
     if {$found ne "" && $port eq ""} {
-      set port [list $iterm ""]
+      set port [expr {[lindex $found 0] eq "" ? [list $iterm ""] : $found}]
     }
   }
   if {$port eq "" && [llength [$net getBTerms]]} {
@@ -393,12 +394,12 @@ proc eco_function {cones chains_in chains_out removed_file} {
         set best_distance $distance
       }
     }
-    set net [[$best findITerm QN] getNet]
-    set found [function_eco_chain_load $net]
+    set found [function_eco_chain_load [[$best findITerm QN] getNet]]
     lassign $found load -
     if {$load eq ""} {
       error "function_eco: the chain after [$best getName] leaves by a port directly"
     }
+    set net [$load getNet]
     eco_touch $net
     $load disconnect
     $load connect [[$inst findITerm QN] getNet]

@@ -51,11 +51,12 @@ except = [
 ]
 reason = "the ECO removes the gates of the old read-data and mismatch cones, which no longer drive anything"
 
-# Targets of the change, from the patch's cones before the run: 985 cells made and 175 removed by the edit, and
-# 1,426 nets that it routes again, with room for the repair of the timing ECO stage that follows.
+# Targets of the change, from the patch's cones before the run: 985 cells made and 175 removed by the edit, with
+# about a tenth more for the timing ECO stage that follows. The edit routes 1,449 nets again, and the detailed router
+# also rips up neighbours: a trial of the edit alone read 2,448 rerouted nets.
 [[goal]]
 figure = "cells_added"
-max = 1050
+max = 1100
 
 [[goal]]
 figure = "cells_removed"
@@ -63,7 +64,7 @@ max = 175
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1700
+max = 3000
 
 [[macro]]
 name = "fakeram_256x128"
@@ -109,6 +110,11 @@ reason = "snoops address whole lines, and core accesses are doubleword aligned, 
 what = "unread_input"
 names = ["ace_*_acprot"]
 reason = "snoop protection is ignored, as the interface document states"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_*_bresp[0]"]
+reason = "OKAY and EXOKAY differ only in bit 0 and both mean success, so only bit 1 of a write response is read"
 
 [[crossing]]
 scheme = "reset"
