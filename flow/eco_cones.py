@@ -316,7 +316,9 @@ def main():
         name = new_registers[key]
         cell, pins = new.instances[name]
         data = source(pins["D"])
-        lines.append(f"register {{{name}}} {cell} {tcl(data)} {{{pins['QN']}}}")
+        if new.ports.get(pins["CLK"]) != "input":
+            fail(f"new register {name} is clocked by {pins['CLK']}, not by a port")
+        lines.append(f"register {{{name}}} {cell} {tcl(data)} {{{pins['QN']}}} {{{pins['CLK']}}}")
     for key in changed:
         if key[0] == "port":
             lines.append(f"port {{{key[1]}}} {tcl(source(key[1]))}")

@@ -1,7 +1,9 @@
 # FUNCTIONAL ECO OF RELEASE 1.1
 # The frozen design's RTL and bench stay as they are. The change is a patch in eco/, applied here to a copy. The copy
-# is synthesised into variant wberr_rtl. Its netlist, with its unnamed registers named as their twins in release 1.0,
-# is files.synth of the ECO's sign-off (1_2_yosys.v of variants wberr_edit and wberr). Variant wberr_edit is
+# is synthesised into variant wberr_rtl. Its changed cones are copied both into release 1.0's synthesised netlist,
+# which gives files.synth of the ECO's sign-off (1_2_yosys.v of variants wberr_edit and wberr), and into release
+# 1.0's routed database. Compared with the fresh synthesis instead, sign-off's equivalence left 2,356 points of the
+# ECC datapaths undecided after an hour, because the two syntheses map that logic differently. Variant wberr_edit is
 # release 1.0's routed database with the patched netlist's new and changed cones copied in and routed, and variant
 # wberr is that database after the timing ECO stage (make eco), which repairs only what the change left short.
 FUNCTION_ECO_VARIANT = wberr
@@ -31,16 +33,20 @@ eco-synth: eco-sources
 # and routed incrementally (flow/eco_apply.tcl with the edits of flow/function_eco_lib.tcl and no Vt swaps)
 eco-edit:
 	rm -rf $(EDIT_RESULTS) $(EDIT_REPORTS)
-	mkdir -p $(EDIT_RESULTS) $(EDIT_REPORTS)
+	mkdir -p $(EDIT_RESULTS) $(EDIT_REPORTS)/synthesis
 	cp $(RELEASE_RESULTS)/6_final.odb $(EDIT_RESULTS)/6_0_eco_in.odb
 	cp $(RELEASE_RESULTS)/6_final.sdc $(EDIT_RESULTS)/6_0_eco_in.sdc
 	$(PYTHON_EXE) flow/eco_cones.py --old $(RELEASE_RESULTS)/1_2_yosys.v --new $(RTL_RESULTS)/1_2_yosys.v \
-	  --renamed $(EDIT_RESULTS)/1_2_yosys.v \
+	  --renamed $(EDIT_RESULTS)/1_2_yosys_rtl.v \
 	  --liberty $(wildcard $(FUNCTION_ECO_LIBERTY)/asap7sc7p5t_*_SS_*.lib*) $(wildcard $(FUNCTION_ECO_LIBERTY)/fake*.lib) \
 	  --output $(EDIT_RESULTS)/6_0_function_cones.tcl | tee $(EDIT_REPORTS)/6_0_function_cones.txt
 	echo "source $(CURDIR)/flow/function_eco_lib.tcl" >$(EDIT_RESULTS)/6_0_eco_edits.tcl
 	echo "eco_function $(CURDIR)/$(EDIT_RESULTS)/6_0_function_cones.tcl $(CURDIR)/$(SIGNOFF_CHAINS) $(CURDIR)/$(EDIT_REPORTS)/scan_chains.txt $(CURDIR)/$(EDIT_REPORTS)/6_0_function_removed.txt" \
 	  >>$(EDIT_RESULTS)/6_0_eco_edits.tcl
+	RELEASE_SYNTH_ODB=$(FLOW_WORK)/results/asap7/l1c_pair/base/1_synth.odb \
+	FUNCTION_ECO_CONES=$(EDIT_RESULTS)/6_0_function_cones.tcl FUNCTION_ECO_NETLIST=$(EDIT_RESULTS)/1_2_yosys.v \
+	FUNCTION_ECO_NETLIST_REMOVED=$(EDIT_REPORTS)/synthesis/6_0_function_removed.txt \
+	  openroad -exit -no_splash -log $(EDIT_REPORTS)/6_0_function_netlist.log flow/function_eco_netlist.tcl
 	: >$(EDIT_RESULTS)/6_0_eco_swaps.txt
 	$(ORFS) run FLOW_VARIANT=wberr_edit RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=6_0_eco_apply \
 	  NUM_CORES=$(ROUTE_CORES)

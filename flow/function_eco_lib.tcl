@@ -6,6 +6,11 @@
 set ::function_eco_nets [dict create]
 set ::function_eco_added {}
 set ::function_eco_registers {}
+# Set to 1 to patch the synthesised netlist instead of the routed database: registers stay plain flops, output ports
+# have no buffer, and nothing is placed, clocked or stitched.
+if {![info exists ::function_eco_synthesis]} {
+  set ::function_eco_synthesis 0
+}
 
 # Instance names as the database spells them
 proc function_eco_name {name} {
@@ -155,8 +160,11 @@ proc eco_function {cones chains_in chains_out removed_file} {
         }
       }
       register {
-        lassign $line - name cell data output
-        regsub {^DFFHQN(x\d)} $cell {SDFH\1} scan_cell
+        lassign $line - name cell data output clock
+        set scan_cell $cell
+        if {!$::function_eco_synthesis} {
+          regsub {^DFFHQN(x\d)} $cell {SDFH\1} scan_cell
+        }
         if {[$block findInst [function_eco_name $name]] ne "NULL"} {
           error "function_eco: the database already has a cell $name"
         }
@@ -165,6 +173,10 @@ proc eco_function {cones chains_in chains_out removed_file} {
         lappend ::function_eco_registers $inst
         function_eco_connect $inst D [function_eco_source $data]
         function_eco_connect $inst QN [function_eco_new_net $output]
+        # In the database the clock comes from a leaf of the tree, chosen below once the register has a place.
+        if {$::function_eco_synthesis} {
+          function_eco_connect $inst CLK [[$block findBTerm $clock] getNet]
+        }
       }
       rewire {
         lassign $line - name pin source
@@ -182,6 +194,24 @@ proc eco_function {cones chains_in chains_out removed_file} {
           if {[$iterm isOutputSignal]} {
             set driver [$iterm getInst]
           }
+        }
+        if {$::function_eco_synthesis && $driver ne ""} {
+          # The synthesised netlist has no output buffer: the new cone's net becomes the port's net, and the old
+          # driver keeps a net of its own, which the sweep below removes with its cone.
+          set old_net [odb::dbNet_create $block "wb_old_$port"]
+          foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+              $iterm disconnect
+              $iterm connect $old_net
+            }
+          }
+          lappend old_nets $old_net
+          set new_net [function_eco_source $source]
+          foreach iterm [$new_net getITerms] {
+            $iterm disconnect
+            $iterm connect $net
+          }
+          continue
         }
         if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
           error "function_eco: output $port has no output buffer"
@@ -247,6 +277,9 @@ proc eco_function {cones chains_in chains_out removed_file} {
   }
   close $removed
   puts "function_eco: $count cells of the old cones removed"
+  if {$::function_eco_synthesis} {
+    return
+  }
 
   # PLACES
   # Each new cell starts at the mean of the pins it connects to, new cells included, for 40 rounds. Pins on nets of
