@@ -5,7 +5,8 @@
 # 1.0's routed database. Compared with the fresh synthesis instead, sign-off's equivalence left 2,356 points of the
 # ECC datapaths undecided after an hour, because the two syntheses map that logic differently. Variant wberr_edit is
 # release 1.0's routed database with the patched netlist's new and changed cones copied in and routed, and variant
-# wberr is that database after the timing ECO stage (make eco), which repairs only what the change left short.
+# wberr is that database after two rounds of the timing ECO stage (make eco, variant wberr_eco1 between them), which
+# repair only what the change left short.
 FUNCTION_ECO_VARIANT = wberr
 FUNCTION_ECO_RELEASE = eco
 FUNCTION_ECO_COPY = build/eco/src
@@ -53,8 +54,12 @@ eco-edit:
 	cp $(EDIT_RESULTS)/6_1_fill.sdc $(EDIT_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=wberr_edit do-6_report
 
+# Two rounds of the timing ECO stage: on feco-3 the first left four long nets of the new cones over the slew target
+# (375 to 381 ps), since its repeaters sit at one point of a wire that the weak synthesised driver still had to
+# charge.
 eco-function: eco-synth
 	$(MAKE) eco-edit
-	$(MAKE) eco ECO_SOURCE=wberr_edit FLOW_VARIANT=$(FUNCTION_ECO_VARIANT)
+	$(MAKE) eco ECO_SOURCE=wberr_edit FLOW_VARIANT=wberr_eco1
+	$(MAKE) eco ECO_SOURCE=wberr_eco1 FLOW_VARIANT=$(FUNCTION_ECO_VARIANT)
 	mkdir -p $(FLOW_WORK)/reports/asap7/l1c_pair/$(FUNCTION_ECO_VARIANT)
 	cp $(EDIT_REPORTS)/scan_chains.txt $(EDIT_REPORTS)/6_0_function_*.txt $(FLOW_WORK)/reports/asap7/l1c_pair/$(FUNCTION_ECO_VARIANT)/
