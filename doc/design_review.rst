@@ -240,7 +240,8 @@ that plan in hand. Its faults are rows B1 to B7.
      - minor
      - Two tests: a core reset pulse that spans no clock edge during a stream of hits, and busy sets 59 and 61 left
        for the end of the walk with the order of its WriteBacks checked.
-     - ``+test=reset_core``, ``+test=mode``, mutants in CI
+     - ``+test=reset_core``, ``+test=mode``, mutants in CI; later ``+test=cases`` catches
+       mutant 4, and mutant 26 cannot be caught in Verilator (specification, Verification)
    * - B1
      - B's data macros, upright under the top edge, have their clock pins at their top corners, about 310 um from the
        clock port, further than any other sink. Fed from a tap at the joint over 190 um of wire, they arrived at

@@ -98,7 +98,7 @@ diff -ruN a/tb/l1c_tb_tests.svh b/tb/l1c_tb_tests.svh
 diff -ruN a/tb/l1c_tb_wb.svh b/tb/l1c_tb_wb.svh
 --- /dev/null
 +++ b/tb/l1c_tb_wb.svh
-@@ -0,0 +1,775 @@
+@@ -0,0 +1,781 @@
 +  // WRITE-BACK ERROR REGISTERS
 +  localparam logic [7:0] REG_WB_ERROR_A = 8'h0C;
 +  localparam logic [7:0] REG_WB_LINE_A = 8'h0D;
@@ -720,6 +720,7 @@ diff -ruN a/tb/l1c_tb_wb.svh b/tb/l1c_tb_wb.svh
 +  task automatic core_reset_in_failures();
 +    int waited;
 +    int failures;
++    dirty_victim_sets(40);
 +    write_fail_percent = 30;
 +    fabric_hold_b = 1'b0;
 +    traffic_on[0] = 1'b1;
@@ -727,8 +728,13 @@ diff -ruN a/tb/l1c_tb_wb.svh b/tb/l1c_tb_wb.svh
 +    repeat (1500) @(posedge clk);
 +    if (write_failures[0] + write_failures[1] == 0)
 +      fail("no failed WriteBack in the traffic before the core reset");
++    // The traffic is random, and under another seed a port can go 200 cycles without a dirty victim.
 +    fabric_hold_b = 1'b1;
-+    repeat (200) @(posedge clk);
++    waited = 0;
++    while ((b_order[0].size() == 0 || b_order[1].size() == 0) && waited < 5000) begin
++      @(posedge clk);
++      waited++;
++    end
 +    if (b_order[0].size() == 0 || b_order[1].size() == 0)
 +      fail($sformatf("%0d and %0d WriteBacks outstanding before the core reset, expected some on each port", b_order[0].size(),
 +                     b_order[1].size()));

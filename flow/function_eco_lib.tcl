@@ -56,14 +56,24 @@ proc function_eco_source {source} {
         error "function_eco: no port [lindex $source 1]"
       }
       set net [$bterm getNet]
-      set loads [$net getITerms]
-      if {[llength $loads] == 1} {
-        set buffer [[lindex $loads 0] getInst]
-        if {[string match input* [$buffer getName]] && [string match BUF* [[$buffer getMaster] getName]]} {
+      if {$::function_eco_synthesis} {
+        return $net
+      }
+      # Every input port meets logic through a buffer. The new cells read the port's buffer, a hold buffer
+      # included, and a port that release 1.0 did not read gets a buffer of its own beside its pin.
+      foreach iterm [$net getITerms] {
+        set buffer [$iterm getInst]
+        if {[string match BUF* [[$buffer getMaster] getName]]} {
           return [eco_output_net $buffer]
         }
       }
-      return $net
+      set name "wb_input_[string map {[ _ ] {}} [lindex $source 1]]"
+      set buffer [odb::dbInst_create $block [function_eco_master BUFx2_ASAP7_75t_L] $name]
+      lappend ::function_eco_added $buffer
+      function_eco_connect $buffer A $net
+      set output [odb::dbNet_create $block "${name}_net"]
+      function_eco_connect $buffer Y $output
+      return $output
     }
   }
   error "function_eco: unknown source $source"

@@ -622,10 +622,67 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
      - 10,497.1
      - 58.1%
    * - ci-dry-14
-     - f7f2ef7 (the first ``v1.0`` commit; the tag now names a later commit that changes records and
-       documents only)
+     - f7f2ef7 (the first commit of the release 1.0 records, which change records and documents only)
      - placement, CI passed in 10.0 minutes (600 s): ``.ci/run`` in a clean clone with an empty HOME on the idle
        machine (load 0.00 at its start), exit 0; bench 15 of 15, coverage and mutants pass, floorplan check clean
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
+   * - feco-1
+     - 82d095f to 2fbd041, on route-10's database (variant eco)
+     - functional ECO edit of the first synthesis of the release 1.1 patch; stopped in detailed routing when the
+       patch changed (ECO-5 record)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - feco-2
+     - 2fbd041 to 9622901, on route-10's database
+     - edit routed to 0 violations (985 cells added, 175 removed); timing round stopped at its clock slew edits (20
+       clock pins on two leaf nets, up to 87 ps); sign-off of the edit: frozen pass, equiv 273 registers differing
+       (chain splice through a shared buffer), 2,448 rerouted nets
+     - +1.7
+     - -
+     - -9.8
+     - -
+     - 0 (router)
+     - -
+     - -
+   * - feco-3
+     - 786168f (edit) and bbe376f (second timing round), on route-10's database
+     - edit and two timing rounds routed to 0 violations; 1,017 cells added, 175 removed, 34 resized, none moved
+     - +5.5
+     - 0
+     - +4.3
+     - -
+     - 0 (router)
+     - 10,590.1
+     - 58.3%
+   * - signoff-w1
+     - feco-3, variant wberr, patched RTL of 2fbd041 (``signoff run signoff/l1c_pair_wberr.toml -j 12 --record``)
+     - sign-off of the release 1.1 ECO: **FAIL**, 27 passed, electrical (port buffers of five ports read by the new
+       cones) and gatesim (``wb_error`` on both netlists, a bench precondition) failed, both in ``signoff/pending``
+       with the fixes made since; equiv, rtl, frozen, slack, clocks, drc and lvs pass; clock table 69.1 / 60.4 ps
+       skew, 302.2 / 217.3 ps insertion; own checks, scan shift (17 chains) and xcheck of the patched RTL pass
+     - +5.5
+     - 0
+     - +4.3
+     - -
+     - 0 beyond stock classes
+     - 10,590.1
+     - 58.3%
+   * - ci-dry-15
+     - bbe376f
+     - placement, CI passed in 9.5 minutes (571 s): ``.ci/run`` in a clean clone with an empty HOME while the ECO
+       ran beside it; the patched copy's bench (16 of 16) added
      - -
      - -
      - -
@@ -672,5 +729,7 @@ Records
 * ``route_r9.rst``: route-9, far leaf buffers moved up a level and a slew repair after the global-route repairs.
 * ``eco_4.rst``: the ECO stage with routing on route-9: its edits, the DRT-1231 stops, the non-default rule that kept
   the route from closing, signoff-r9e, the Vt swaps after routing and signoff-r9f (SIGNOFF PASS).
+* ``eco_5.rst``: the functional ECO of release 1.1 on release 1.0's routed database: the trials, the equivalence
+  and chain findings, feco-3 and its sign-off signoff-w1.
 * ``release_1_0.rst``: release 1.0: route-10, one ``make signoff`` from a clean checkout of 24834e8, its sign-off
   (signoff-r10, SIGNOFF PASS), the release bars, the views and what is open.

@@ -16,6 +16,19 @@ hand-off views, 3 hours 18 minutes in all). The release bars (`signoff run signo
 **SIGNOFF PASS** (29 passed, the record check among them). The release is recorded in `runs/release_1_0.rst`; the
 hand-off files are in [doc/handoff](doc/handoff) and the notes for chip integration in `doc/integration.rst`.
 
+**Release 1.1, in progress: not signed off.** Release 1.1 reports failed WriteBacks (`bresp` SLVERR or DECERR) in
+per-cache records read over the ring and on `mismatch` (interface document, Write responses). It is an ECO on
+release 1.0's routed database: the RTL and bench changes are patches in `eco/`, the changed cones are copied into
+the database with every release cell kept in place, and the ECO has its own sign-off configuration,
+`signoff/l1c_pair_wberr.toml`, with release 1.0's database as its frozen start. Its first whole run (feco-3, made
+step by step on route-10's database, not yet one `make signoff` from a clean checkout) read **SIGNOFF FAIL** with 27
+checks passed, equivalence, the frozen checks, timing, DRC and LVS among them (signoff-w1, `runs/eco_5.rst`). Two
+items failed, the port buffers of five ports that the new cones read and a bench precondition under gate-level
+simulation; both are fixed in the scripts and the bench patch and stand in `signoff/pending` until a run confirms
+them. The hand-off files are still release 1.0's.
+
+![Layout of the release 1.1 ECO (feco-3): the ECO's cells in black, around the register ring and along the way to cache A's line buffers](runs/release_1_1.png)
+
 ## Targets and results
 
 Figures name the run that gave them. Runs are listed in `runs/README.rst`. The released run, route-10, and its
@@ -23,27 +36,27 @@ sign-off run signoff-r10 are recorded in `runs/release_1_0.rst`, the ECO stage w
 earlier runs in their own records. Route-10 is `make signoff` from a clean checkout of 24834e8 (RTL ffe513e); its
 own checks, scan-shift and four-state simulations ran inside that `make signoff`.
 
-| Target | Limit | Measured | Run | Status |
-|---|---|---|---|---|
-| Load hit latency | 5 cycles | 4 | signoff-r10 at 24834e8 (bench on RTL ffe513e) | met |
-| Hits per cycle (workload) | 1.0 | 1.0 | same | met |
-| Mismatch latency | 6 cycles | 5 | same | met |
-| Mode change, idle fabric | 1,100 cycles | 1,090 with five store misses with dirty victims per cache outstanding | same | met in simulation of the RTL |
-| Setup at SS, 5% OCV | 0 ps | +5.3 ps in `func` (+189.2 ps at TT, +245.2 ps at FF); `shift` +1,018.6 ps | signoff-r10 at 24834e8 | met |
-| Hold at SS, TT and FF | 0 ps | +21.8 ps at SS, +12.5 ps at TT, +1.2 ps at FF, both modes | signoff-r10 at 24834e8 | met |
-| Clock skew, flops and macro clock pins | 80 ps | 71.6 ps at SS, 60.7 ps at FF on sign-off's extraction (own clock table; the hand-off copy is [doc/handoff/clock_arrival.rst](doc/handoff/clock_arrival.rst)); sign-off's own clock_skew figure 61.0 ps | route-10 at 24834e8 (`make own-checks` in `make signoff`); signoff-r10 | met |
-| Insertion delay | 350 ps | 297.5 ps at SS, 213.8 ps at FF | route-10 at 24834e8 | met |
-| Hold buffers | 10% of cell area | 1.51% (2,176 buffers, 158.6 um2, the ECO stage's 17 among them) | route-10 at 24834e8 (`make own-checks`) | met |
-| SLVT cells | 28% | 12.17% (8,517 cells) | route-10 at 24834e8 (`make own-checks`) | met |
-| Static IR drop per rail | 2.5% | 1.18% on VDD (8.3 mV), 1.31% on VSS (9.2 mV), with ideal supplies at the block's M9 pins | signoff-r10 at 24834e8 | met |
-| Starting utilization over the L | 54% | 54.0% at floorplan (outline 247.32 x 239.22 um); 58.1% in the released layout | synthesis at RTL freeze 7522606; route-10 at 24834e8 (`make own-checks`, `scripts/utilization.py`) | met |
-| Clock slew (sign-off clocks check) | 60 ps at TT | 38.6 ps, 0 of 12,205 clock pins over | signoff-r10 at 24834e8 | met |
-| Signal slew (sign-off electrical check) | 320 ps | 270.5 ps at SS, 257.2 ps at TT, 257.7 ps at FF, 0 pins over | signoff-r10 at 24834e8 | met |
-| Scan shift through every chain | all chains | 17 of 17 chains pass | `make scan-shift` in route-10's `make signoff` at 24834e8 | met |
-| No control output unknown after reset (Icarus) | none | no unknown control output | `make xcheck` in route-10's `make signoff` at 24834e8 (RTL ffe513e) | met |
-| Die area (bounding box of the L) | 59,164 um2 | 59,164 um2 (247.32 x 239.22 um) | outline at RTL freeze 7522606; signoff-r10 goals at 24834e8 | met |
-| Cells as placed | about 52,000 (an estimate) | 69,992 standard cells without fill, decap and tap cells (10,497.1 um2), 2,176 of them hold buffers, and 24 macros; 63,145 cells at synthesis in sign-off's count | route-10 and signoff-r10 at 24834e8 | above the estimate, with `LINE_BUFFERS` at 2, the low end of its range (specification, Size) |
-| CI time | about 20 minutes | 10.0 minutes (600 s) on a clean clone with an empty HOME, idle machine; 11.2 minutes (669 s) in the landing CI run of 24834e8 | ci-dry-14 at f7f2ef7; ci-land-16 at 24834e8 | met |
+| Target | Limit | Measured, release 1.0 | Run | Status | Release 1.1 ECO, feco-3 and signoff-w1 (not signed off) |
+|---|---|---|---|---|---|
+| Load hit latency | 5 cycles | 4 | signoff-r10 at 24834e8 (bench on RTL ffe513e) | met | 4 (bench of the patched copy) |
+| Hits per cycle (workload) | 1.0 | 1.0 | same | met | 1.0 |
+| Mismatch latency | 6 cycles | 5 | same | met | 5 |
+| Mode change, idle fabric | 1,100 cycles | 1,090 with five store misses with dirty victims per cache outstanding | same | met in simulation of the RTL | 1,090; 1,040 with every walk WriteBack failed (`+test=wb_error`) |
+| Setup at SS, 5% OCV | 0 ps | +5.3 ps in `func` (+189.2 ps at TT, +245.2 ps at FF); `shift` +1,018.6 ps | signoff-r10 at 24834e8 | met | +5.5 ps (+187.5 at TT, +243.6 at FF); `shift` +1,020.3 ps |
+| Hold at SS, TT and FF | 0 ps | +21.8 ps at SS, +12.5 ps at TT, +1.2 ps at FF, both modes | signoff-r10 at 24834e8 | met | +21.6, +11.2, +4.3 ps |
+| Clock skew, flops and macro clock pins | 80 ps | 71.6 ps at SS, 60.7 ps at FF on sign-off's extraction (own clock table; the hand-off copy is [doc/handoff/clock_arrival.rst](doc/handoff/clock_arrival.rst)); sign-off's own clock_skew figure 61.0 ps | route-10 at 24834e8 (`make own-checks` in `make signoff`); signoff-r10 | met | 69.1 ps at SS, 60.4 ps at FF (own clock table); sign-off 61.2 ps |
+| Insertion delay | 350 ps | 297.5 ps at SS, 213.8 ps at FF | route-10 at 24834e8 | met | 302.2 ps at SS, 217.3 ps at FF |
+| Hold buffers | 10% of cell area | 1.51% (2,176 buffers, 158.6 um2, the ECO stage's 17 among them) | route-10 at 24834e8 (`make own-checks`) | met | 1.51% (2,187 buffers) |
+| SLVT cells | 28% | 12.17% (8,517 cells) | route-10 at 24834e8 (`make own-checks`) | met | 12.37% (8,763 cells) |
+| Static IR drop per rail | 2.5% | 1.18% on VDD (8.3 mV), 1.31% on VSS (9.2 mV), with ideal supplies at the block's M9 pins | signoff-r10 at 24834e8 | met | 1.18% on VDD, 1.31% on VSS |
+| Starting utilization over the L | 54% | 54.0% at floorplan (outline 247.32 x 239.22 um); 58.1% in the released layout | synthesis at RTL freeze 7522606; route-10 at 24834e8 (`make own-checks`, `scripts/utilization.py`) | met | 58.3% in the ECO layout |
+| Clock slew (sign-off clocks check) | 60 ps at TT | 38.6 ps, 0 of 12,205 clock pins over | signoff-r10 at 24834e8 | met | 40.7 ps, 0 of 12,306 clock pins over |
+| Signal slew (sign-off electrical check) | 320 ps | 270.5 ps at SS, 257.2 ps at TT, 257.7 ps at FF, 0 pins over | signoff-r10 at 24834e8 | met | 271.8 ps at SS, 252.3 ps at TT, 252.7 ps at FF; port buffers failed (pending) |
+| Scan shift through every chain | all chains | 17 of 17 chains pass | `make scan-shift` in route-10's `make signoff` at 24834e8 | met | 17 of 17 chains pass (chains 2% longer at most) |
+| No control output unknown after reset (Icarus) | none | no unknown control output | `make xcheck` in route-10's `make signoff` at 24834e8 (RTL ffe513e) | met | no unknown control output (patched RTL) |
+| Die area (bounding box of the L) | 59,164 um2 | 59,164 um2 (247.32 x 239.22 um) | outline at RTL freeze 7522606; signoff-r10 goals at 24834e8 | met | 59,164 um2 (frozen outline) |
+| Cells as placed | about 52,000 (an estimate) | 69,992 standard cells without fill, decap and tap cells (10,497.1 um2), 2,176 of them hold buffers, and 24 macros; 63,145 cells at synthesis in sign-off's count | route-10 and signoff-r10 at 24834e8 | above the estimate, with `LINE_BUFFERS` at 2, the low end of its range (specification, Size) | 70,834 (1,017 added, 175 removed by the ECO) |
+| CI time | about 20 minutes | 10.0 minutes (600 s) on a clean clone with an empty HOME, idle machine; 11.2 minutes (669 s) in the landing CI run of 24834e8 | ci-dry-14 at f7f2ef7; ci-land-16 at 24834e8 | met | 9.5 minutes (571 s), ci-dry-15 at bbe376f, with the patched bench |
 
 ## Status
 
@@ -82,10 +95,24 @@ Done:
   database's checksum). The integration notes give the outline, orientations, pins, supply straps, the drop left to
   the chip's grid, the clock arrival and the port budgets from the same run.
 
-Open at release 1.0 (nothing stands in `signoff/pending`; the specification's Known gaps and `runs/eco_4.rst` give
-the details):
+Open for release 1.1 (`runs/eco_5.rst`):
 
-- `bresp` is not checked, so a failed WriteBack goes unreported (a listed gap of the specification for 1.0).
+- One `make signoff` from a clean checkout, which rebuilds release 1.0 and then the ECO and signs off both, has not
+  run. Its ECO part has not run with the two fixes of `signoff/pending` (port buffers, the bench's core reset case).
+- The views and hand-off files of the ECO database were not taken into `doc/handoff`, since the ECO is not signed
+  off; the integration notes still describe release 1.0.
+- A snoop or a core access that waited for a failed WriteBack's response is answered as if memory held the line, and
+  a failed walk WriteBack is recorded without its line (specification, Known gaps; design review W5 and W7).
+- The ECO's timing repairs only what the change left short; setup at SS (+5.5 ps) and hold at FF (+4.3 ps) stay thin.
+- The old `+test=ring` writes 0x0C as an unknown address; in the patched copy that is WB_ERROR_A, and the write is
+  ignored only because it does not carry the count.
+- Mutant 26 (a constant bit in cache A's victim-dirty select) cannot be caught in Verilator, which cuts the index of
+  the part-select to its low bits (specification, Verification). Exploratory draws with seeds 1 and 3 over the
+  patched copy stopped before drawing, with `+test=reset_core` failing on the RTL as Yosys reads it; not followed up.
+
+Open at release 1.0 (the specification's Known gaps and `runs/eco_4.rst` give the details):
+
+- `bresp` is not checked, so a failed WriteBack goes unreported (closed by release 1.1).
 - Hold at FF passes by 1.2 ps and setup at SS by 5.3 ps, both set by the ECO stage's edits; a change to the layout may
   need them chosen again.
 - The ECO's detailed route stops on DRT-1231 on a pin of an untouched net (route-9 and route-10:
@@ -107,7 +134,8 @@ the details):
   derates in an order that differs from run to run (route-10 against signoff-r9f), so a diff of them shows moved lines
   that are not changes.
 - The mode-change bound is met with about 10 cycles to spare, in simulation of the RTL; the mode change is not
-  model-checked. Two of 30 mutants survive (the bar is met).
+  model-checked. Two of 30 mutants survived at signoff-r10; a case of `+test=cases` now catches mutant 4, and 29 of 30
+  are caught on the frozen bench and on the patched copy's (signoff-w1).
 
 ## Use
 
