@@ -680,9 +680,9 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
      - 10,590.1
      - 58.3%
    * - ci-dry-15
-     - bbe376f
+     - bbe376f; again at 2e97a8d
      - placement, CI passed in 9.5 minutes (571 s): ``.ci/run`` in a clean clone with an empty HOME while the ECO
-       ran beside it; the patched copy's bench (16 of 16) added
+       ran beside it; the patched copy's bench (16 of 16) added; at 2e97a8d 10.9 minutes (651 s), exit 0
      - -
      - -
      - -
