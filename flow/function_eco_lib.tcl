@@ -125,29 +125,35 @@ proc function_eco_chain_load {net} {
   return $port
 }
 
-# The net on pin `pin` of the register in `flops` nearest to x y whose net has taken fewer than `most` new loads.
-# `added` is the name of the caller's count of new loads per net.
-proc function_eco_nearest_net {x y flops pin added most} {
-  upvar $added count
+# The register of `flops` nearest to x y whose key, the result of the command `key` with the register appended, the
+# caller's dict `counts` holds fewer than `most` times. The key is counted for the register returned.
+proc function_eco_nearest {x y flops key counts most} {
+  upvar $counts count
   set best ""
+  set best_key ""
   set best_distance 1e30
   foreach flop $flops {
-    set net [[$flop findITerm $pin] getNet]
-    if {[dict exists $count [$net getName]] && [dict get $count [$net getName]] >= $most} {
+    set name [{*}$key $flop]
+    if {[dict exists $count $name] && [dict get $count $name] >= $most} {
       continue
     }
     lassign [$flop getLocation] fx fy
     set distance [expr {abs($fx - $x) + abs($fy - $y)}]
     if {$distance < $best_distance} {
-      set best $net
+      set best $flop
+      set best_key $name
       set best_distance $distance
     }
   }
   if {$best eq ""} {
-    error "function_eco: no $pin net left for a new register at ($x, $y)"
+    error "function_eco: no register with room left near ($x, $y)"
   }
-  dict incr count [$best getName]
+  dict incr count $best_key
   return $best
+}
+
+proc function_eco_net_name {pin flop} {
+  return [[[$flop findITerm $pin] getNet] getName]
 }
 
 proc eco_function {cones chains_in chains_out removed_file} {
@@ -421,22 +427,12 @@ proc eco_function {cones chains_in chains_out removed_file} {
   set enable_added [dict create]
   foreach inst $::function_eco_registers {
     lassign [$inst getLocation] x y
-    function_eco_connect $inst CLK [function_eco_nearest_net $x $y $release_flops CLK clock_added 4]
-    function_eco_connect $inst SE [function_eco_nearest_net $x $y $release_flops SE enable_added 4]
-    set best ""
-    set best_distance 1e30
-    foreach other $candidates {
-      set index [dict get $chain_of [$other getName]]
-      if {[dict exists $joined $index] && [dict get $joined $index] >= 16} {
-        continue
-      }
-      lassign [$other getLocation] ox oy
-      set distance [expr {abs($ox - $x) + abs($oy - $y)}]
-      if {$distance < $best_distance} {
-        set best $other
-        set best_distance $distance
-      }
-    }
+    set clock [function_eco_nearest $x $y $release_flops {function_eco_net_name CLK} clock_added 4]
+    function_eco_connect $inst CLK [[$clock findITerm CLK] getNet]
+    set enable [function_eco_nearest $x $y $release_flops {function_eco_net_name SE} enable_added 4]
+    function_eco_connect $inst SE [[$enable findITerm SE] getNet]
+    set chain_index [list apply {{chains flop} {dict get $chains [$flop getName]}} $chain_of]
+    set best [function_eco_nearest $x $y $candidates $chain_index joined 16]
     set found [function_eco_chain_load [[$best findITerm QN] getNet]]
     lassign $found load -
     if {$load eq ""} {
@@ -450,10 +446,10 @@ proc eco_function {cones chains_in chains_out removed_file} {
     set index [dict get $chain_of [$best getName]]
     dict set chain_of [$inst getName] $index
     dict incr lengths $index
-    dict incr joined $index
     lappend candidates $inst
+    lassign [$best getLocation] bx by
     puts [format "function_eco: %s joins chain %s after %s, %.1f um away" [$inst getName] $index [$best getName] \
-            [expr {$best_distance / 1000.0}]]
+            [expr {(abs($bx - $x) + abs($by - $y)) / 1000.0}]]
   }
 
   set output [open $chains_out w]

@@ -667,7 +667,8 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
      - 10,590.1
      - 58.3%
    * - signoff-w1
-     - feco-3, variant wberr, patched RTL of 2fbd041 (``signoff run signoff/l1c_pair_wberr.toml -j 12 --record``)
+     - feco-3, variant wberr, at b62f876 with the patched RTL of 2fbd041 (``signoff run
+       signoff/l1c_pair_wberr.toml -j 12 --record``)
      - sign-off of the release 1.1 ECO: **FAIL**, 27 passed, electrical (port buffers of five ports read by the new
        cones) and gatesim (``wb_error`` on both netlists, a bench precondition) failed, both in ``signoff/pending``
        with the fixes made since; equiv, rtl, frozen, slack, clocks, drc and lvs pass; clock table 69.1 / 60.4 ps

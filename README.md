@@ -36,7 +36,7 @@ sign-off run signoff-r10 are recorded in `runs/release_1_0.rst`, the ECO stage w
 earlier runs in their own records. Route-10 is `make signoff` from a clean checkout of 24834e8 (RTL ffe513e); its
 own checks, scan-shift and four-state simulations ran inside that `make signoff`.
 
-| Target | Limit | Measured, release 1.0 | Run | Status | Release 1.1 ECO, feco-3 and signoff-w1 (not signed off) |
+| Target | Limit | Measured, release 1.0 | Run | Status | Release 1.1 ECO: feco-3 (edit at 786168f, timing rounds at bbe376f) and signoff-w1 (at b62f876); not signed off, 2 items pending |
 |---|---|---|---|---|---|
 | Load hit latency | 5 cycles | 4 | signoff-r10 at 24834e8 (bench on RTL ffe513e) | met | 4 (bench of the patched copy) |
 | Hits per cycle (workload) | 1.0 | 1.0 | same | met | 1.0 |
@@ -56,7 +56,7 @@ own checks, scan-shift and four-state simulations ran inside that `make signoff`
 | No control output unknown after reset (Icarus) | none | no unknown control output | `make xcheck` in route-10's `make signoff` at 24834e8 (RTL ffe513e) | met | no unknown control output (patched RTL) |
 | Die area (bounding box of the L) | 59,164 um2 | 59,164 um2 (247.32 x 239.22 um) | outline at RTL freeze 7522606; signoff-r10 goals at 24834e8 | met | 59,164 um2 (frozen outline) |
 | Cells as placed | about 52,000 (an estimate) | 69,992 standard cells without fill, decap and tap cells (10,497.1 um2), 2,176 of them hold buffers, and 24 macros; 63,145 cells at synthesis in sign-off's count | route-10 and signoff-r10 at 24834e8 | above the estimate, with `LINE_BUFFERS` at 2, the low end of its range (specification, Size) | 70,834 (1,017 added, 175 removed by the ECO) |
-| CI time | about 20 minutes | 10.0 minutes (600 s) on a clean clone with an empty HOME, idle machine; 11.2 minutes (669 s) in the landing CI run of 24834e8 | ci-dry-14 at f7f2ef7; ci-land-16 at 24834e8 | met | 9.5 minutes (571 s), ci-dry-15 at bbe376f, with the patched bench |
+| CI time | about 20 minutes | 10.0 minutes (600 s) on a clean clone with an empty HOME, idle machine; 11.2 minutes (669 s) in the landing CI run of 24834e8 | ci-dry-14 at f7f2ef7; ci-land-16 at 24834e8 | met | 9.5 minutes (571 s), ci-dry-15 at bbe376f; 10.9 minutes (651 s) at 2e97a8d; both with the patched bench |
 
 ## Status
 
