@@ -245,7 +245,7 @@ def main():
     new_registers = {new.register_key(n): n for n in new.instances if new.is_sequential(n)}
     gone = sorted(set(old_registers) - set(new_registers))
     if gone:
-        print("WARN gone " + " ".join(gone[:20]))
+        fail("registers of the release are missing from the patched netlist: " + " ".join(gone[:20]))
     added = sorted(set(new_registers) - set(old_registers))
 
     old_points = old.endpoints()
@@ -256,12 +256,12 @@ def main():
             changed.append(key)
             continue
         if key not in old_points:
-            print(f"WARN endpoint {key} not in release"); changed.append(key); continue
+            fail(f"endpoint {key} is not in the released netlist")
         if old.signature(old_points[key]) != new.signature(net):
             changed.append(key)
     for key in changed:
         if key[0] != "port" and key[0] not in added and not new.instances[new_registers[key[0]]][0].startswith("DFF"):
-            print(f"WARN the ECO changes an input of {key[0]} {key[1]}, which is not a plain register")
+            fail(f"the ECO changes input {key[1]} of {key[0]}, which is not a plain register")
 
     # Gates of the changed cones, back to registers, macros, input ports and tie cells
     gates = []
