@@ -691,6 +691,27 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
      - -
      - -
      - -
+   * - mut-s1
+     - 498171b (release 1.0's RTL and bench; ``signoff run signoff/l1c_pair.toml --only mutants --seed 1``)
+     - review draw of mutants: stopped before drawing, ``+test=reset_core`` failing with no mutant on; cause traced
+       to the draw's switch on a reset synchronizer pin (mutant draws record)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - mut-s3
+     - 498171b (``--seed 3``)
+     - the same stop, switch on the synchronizer's other stage (mutant draws record)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records
 =======
@@ -734,3 +755,5 @@ Records
   and chain findings, feco-3 and its sign-off signoff-w1.
 * ``release_1_0.rst``: release 1.0: route-10, one ``make signoff`` from a clean checkout of 24834e8, its sign-off
   (signoff-r10, SIGNOFF PASS), the release bars, the views and what is open.
+* ``mutant_draws.rst``: two review draws of mutants (``--seed 1`` and ``3``) that stopped on their baseline, and the
+  cause traced to the draw's switch on a reset synchronizer pin.

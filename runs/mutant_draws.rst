@@ -1,0 +1,56 @@
+Mutant draws with other seeds
+=============================
+
+Sign-off's mutants check draws its mutants from each expression's text; ``--seed N`` gives another draw, for a
+review. Two such draws over release 1.0's configuration stopped before any mutant ran, because the bench's
+``+test=reset_core`` failed on the RTL as Yosys reads it with no mutant switched on. This record gives the cause
+found. Both runs were made at 498171b, whose RTL and bench are release 1.0's.
+
+Runs
+----
+
+.. code-block:: text
+
+   mut-s1: signoff run signoff/l1c_pair.toml --only mutants --seed 1 -j 3 --out build/signoff/mut_s1
+   ERROR mutants      0 of 1 items passed, 89 s
+           error run: with no mutant on, run test=reset_core of l1c_pair_tb does not pass on the RTL as Yosys
+           reads it: BENCH FAIL, after: BENCH ERROR at cycle 123: port A: a valid or ready output is not low
+           during core reset
+
+   mut-s3: signoff run signoff/l1c_pair.toml --only mutants --seed 3 -j 3 --out build/signoff/mut_s3
+   ERROR mutants      0 of 1 items passed, 83 s
+           error run: with no mutant on, run test=reset_core of l1c_pair_tb does not pass on the RTL as Yosys
+           reads it: BENCH FAIL, after: BENCH ERROR at cycle 126: core A: request taken before req_ready may rise
+           after a reset pulse between two edges
+
+The default draw (no ``--seed``) passes the same baseline in every sign-off run so far (signoff-r10, signoff-w1).
+
+What was run to find the cause
+------------------------------
+
+* The bench built by hand from the RTL itself (Verilator with the same options as the check's build, and the
+  check's cell models for the reset synchronizer's flops and the clock gates) passes ``+test=reset_core`` with the
+  check's arguments (``+verilator+seed+1``, and also with seeds 0 and 3): 20,670 cycles, 0 errors.
+* The check's instrumented netlist (``mutated.v``) puts each mutant behind a switch, ``net ^ on[k]`` or
+  ``net & ~on[k]``, with every switch off in the baseline. In the seed-1 draw one switch sits on the
+  asynchronous reset pin (RESETN) of the core reset synchronizer's second stage, ``u_core_reset.u_second``; in the
+  seed-3 draw one sits on the same pin of its first stage, ``u_core_reset.u_first``. The seed-1 draw also puts
+  switches on the clock pins of a clock gate (``u_cache_b.u_pipe.u_gate_response``), of a register file's read
+  clock and of a ring synchroniser, the seed-3 draw on the last of these.
+* With every switch left in place except the one on the reset pin (that pin joined straight to ``rst_n``, which is
+  what the switch gives when off), the baseline passes: 20,670 cycles, 0 errors, for both draws. With only the clock
+  pins' switches removed, seed 1 still fails with the same 20 errors.
+
+So with its switch off, the netlist is the same logic as the RTL, and the bench fails only in Verilator's run of
+the instrumented netlist: the core reset asserted between clock edges does not reach the stage behind the switch
+(seed 1: the outputs stay up during every core reset; seed 3: the synchronizer releases one edge early). A
+20-line reduction (the same flop model, a switch module and an asserted pulse between edges) did not reproduce the
+missed edge, so the exact event-ordering cause inside Verilator was not found.
+
+What follows
+------------
+
+The finding concerns review draws only; the sign-off's own draw is not affected. Listing the reset synchronizer
+under ``[[mutants.keep]]`` would keep switches off its pins, but it changes the sign-off configuration of a released
+design and its mutant draw, so it was not done for release 1.0 or 1.1. Mutants on the reset synchronizer's pins are
+therefore tested only as far as the default draw reaches them.

@@ -107,8 +107,11 @@ Open for release 1.1 (`runs/eco_5.rst`):
 - The old `+test=ring` writes 0x0C as an unknown address; in the patched copy that is WB_ERROR_A, and the write is
   ignored only because it does not carry the count.
 - Mutant 26 (a constant bit in cache A's victim-dirty select) cannot be caught in Verilator, which cuts the index of
-  the part-select to its low bits (specification, Verification). Exploratory draws with seeds 1 and 3 over the
-  patched copy stopped before drawing, with `+test=reset_core` failing on the RTL as Yosys reads it; not followed up.
+  the part-select to its low bits (specification, Verification). Review draws with seeds 1 and 3 stopped before
+  drawing, with `+test=reset_core` failing on the RTL as Yosys reads it. The cause is the draw's switch on an
+  asynchronous reset pin of the core reset synchronizer: with that one switch joined straight to `rst_n` (what it
+  gives when off) the baseline passes, as does the bench on the RTL itself; Verilator's exact event order behind it
+  was not found (`runs/mutant_draws.rst`, runs mut-s1 and mut-s3 at 498171b).
 
 Open at release 1.0 (the specification's Known gaps and `runs/eco_4.rst` give the details):
 
