@@ -4,7 +4,7 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_CONFIG := signoff/l1c_pair.toml
 
-.PHONY: all ci ci-function ci-eco-bench ci-early check-floorplan model signoff scan-shift xcheck clean
+.PHONY: all ci ci-function ci-eco-bench ci-early check-floorplan model signoff signoff-eco scan-shift xcheck clean
 
 all: ci
 
@@ -61,7 +61,18 @@ signoff:
 	$(MAKE) own-checks FLOW_VARIANT=$$variant || failed="$$failed own-checks"; \
 	$(MAKE) scan-shift FLOW_VARIANT=$$variant || failed="$$failed scan-shift"; \
 	$(MAKE) xcheck || failed="$$failed xcheck"; \
-	if $(MAKE) eco-function FUNCTION_ECO_RELEASE=$$variant $(SIGNOFF_CORES); then \
+	$(MAKE) signoff-eco FUNCTION_ECO_RELEASE=$$variant || failed="$$failed signoff-eco"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
+	echo "make signoff passed"
+
+# The release 1.1 half of make signoff, on the release 1.0 database that the first half left in this checkout's build
+# folder (variant FUNCTION_ECO_RELEASE). It runs alone where that database is kept from an earlier make signoff of
+# the same commit: on a machine that needs longer than one working session for both halves, they can run in two.
+signoff-eco:
+	@test -s $(FLOW_WORK)/results/asap7/l1c_pair/$(FUNCTION_ECO_RELEASE)/6_final.odb || \
+	  { echo "signoff-eco: release 1.0's database (variant $(FUNCTION_ECO_RELEASE)) is missing; run make signoff"; exit 1; }
+	@failed=""; \
+	if $(MAKE) eco-function FUNCTION_ECO_RELEASE=$(FUNCTION_ECO_RELEASE) $(SIGNOFF_CORES); then \
 	  echo $(FUNCTION_ECO_VARIANT) >$(JUDGED_VARIANT_FILE); \
 	  signoff run $(FUNCTION_ECO_CONFIG) -j 12 $(SIGNOFF_RECORD) || failed="$$failed signoff-$(FUNCTION_ECO_VARIANT)"; \
 	  $(MAKE) own-checks FLOW_VARIANT=$(FUNCTION_ECO_VARIANT) OWN_CHECKS_DIR=build/own_checks/$(FUNCTION_ECO_VARIANT) \
@@ -75,8 +86,8 @@ signoff:
 	else \
 	  failed="$$failed eco-function"; \
 	fi; \
-	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
-	echo "make signoff passed"
+	if [ -n "$$failed" ]; then echo "make signoff-eco failed:$$failed"; exit 1; fi; \
+	echo "make signoff-eco passed"
 
 # Shift through every chain of the final netlist
 SCAN_SHIFT_WORK = build/own_checks/scan_shift

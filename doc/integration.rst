@@ -198,7 +198,11 @@ Each cache is an ACE master with its own port, and the interconnect treats the t
 * The fabric must accept the W beats of a started write burst without waiting for a snoop response from the same cache,
   because a cache sends no CD beat while one of its W bursts is open.
 * The first W beat of a write-back follows its AW handshake.
-* ``bresp`` is not checked, so write errors must be reported by the fabric itself.
+* ``bresp`` is checked from release 1.1. A WriteBack answered with SLVERR or DECERR is not retried: its line's dirty
+  data may be lost, and the failure is counted in the cache's WriteBack error record, read over the ring, and pulses
+  ``mismatch`` three cycles after the B handshake, in either mode (interface document, Write responses). A snoop or a
+  core access that waited for the failed WriteBack is answered as if memory held the line (specification, Known
+  gaps), so the fabric should still report write errors of its own to the safety island.
 * Snoops of both ports are answered in AC order, and DVM snoops get CRRESP 0 at once.
 * ``crready`` must not wait for a WriteBack of the same line from the same port. The block holds the AW of a WriteBack
   while the CR of a snoop to its line waits, so that the WriteBack cannot pass older dirty data in the snoop's answer.
@@ -261,6 +265,9 @@ master must follow these rules:
   again, and bit 0 then gives the mode in force. A write to CTRL during a change is answered but ignored.
 * After a mismatch in lockstep, the safety software reads MISMATCH_ADDR and MISMATCH_COUNT and leaves lockstep by
   writing CTRL to 0. The change does not depend on cache B, so it completes even when B has diverged.
+* After a ``mismatch`` pulse, the safety software also reads STATUS bits 3 and 4, since a failed WriteBack pulses the
+  same pin. It clears a cache's WriteBack error record by writing back the count that it read from WB_ERROR_A or
+  WB_ERROR_B; a write that carries another count is ignored, so a failure between the read and the write is not lost.
 
 Frames for other nodes pass with one ``ring_clk`` cycle of delay. A request to this node is answered after the crossing
 into the core domain and back, a few ring cycles.
@@ -268,9 +275,11 @@ into the core domain and back, a few ring cycles.
 Safety output
 =============
 
-``mismatch`` is a pulse of one core cycle for each mismatching compare, launched from a flop. The safety island at the die
-edge must capture it on ``clk`` within the 680 ps output budget. The flag comes 5 cycles after A's beat at the port. The
-count, the sticky flag and the first line stay readable over the ring until cleared.
+``mismatch`` is a pulse of one core cycle for each mismatching compare and, from release 1.1, for each failed
+WriteBack of either cache's own port, launched from a flop. The safety island at the die
+edge must capture it on ``clk`` within the 680 ps output budget. The flag comes 5 cycles after A's beat at the port, and 3 cycles after
+the B handshake of a failed WriteBack. The counts, the sticky flags and the first lines of both kinds of record stay
+readable over the ring until cleared.
 
 Scan
 ====
