@@ -712,6 +712,31 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
      - -
      - -
      - -
+   * - route-11
+     - 498171b (``make signoff`` from a clean clone, on a machine about half as fast)
+     - release 1.0 half: base layout to GDS with route-10's figures at every stage read (global route +30.03 / +1.04
+       ps, detailed route 42,144 ... 0 violations, final -43.19 ps before the ECO stage), detailed route 3 h 8 min;
+       ECO stage as route-10's; stopped at the landing, in the own checks before the release 1.1 half (route-11
+       record)
+     - +5.3
+     - 0
+     - +1.2
+     - -
+     - 0 (router)
+     - 10,497.1
+     - -
+   * - signoff-r11
+     - route-11, variant eco, at 498171b (``signoff run signoff/l1c_pair.toml -D variant=eco -j 12 --record``,
+       signoff 1.6d)
+     - sign-off: **PASS**, 28 passed; every figure as signoff-r10's (setup SS +5.3 ps, hold FF +1.2 ps, clock skew
+       61.0 ps, IR 1.31%) apart from mutants 29 of 30; 46 minutes
+     - +5.3
+     - 0
+     - +1.2
+     - -
+     - 0 beyond stock classes
+     - 10,497.1
+     - -
 
 Records
 =======
@@ -757,3 +782,5 @@ Records
   (signoff-r10, SIGNOFF PASS), the release bars, the views and what is open.
 * ``mutant_draws.rst``: two review draws of mutants (``--seed 1`` and ``3``) that stopped on their baseline, and the
   cause traced to the draw's switch on a reset synchronizer pin.
+* ``route_r11.rst``: route-11, ``make signoff`` from a clean clone of 498171b on a machine about half as fast, its
+  stage times against route-10's, and ``make signoff-eco``.

@@ -98,7 +98,13 @@ Done:
 Open for release 1.1 (`runs/eco_5.rst`):
 
 - One `make signoff` from a clean checkout, which rebuilds release 1.0 and then the ECO and signs off both, has not
-  run. Its ECO part has not run with the two fixes of `signoff/pending` (port buffers, the bench's core reset case).
+  run to its end. Route-11 (a clean clone of 498171b) repeated route-10's release 1.0 flow figure for figure on a
+  machine that ran it at about half the speed (detailed route 3 h 8 min against 1 h 28 min), so both halves would
+  take about 12 hours, longer than a working session. Its release 1.0 sign-off (signoff-r11, signoff 1.6d) read
+  **SIGNOFF PASS** with 28 passed and signoff-r10's figures; the run was stopped in the own checks that follow,
+  before the release 1.1 half, when this work landed (`runs/route_r11.rst`).
+  `make signoff-eco` now runs the second half alone on a kept release 1.0 database. The ECO part has not run with the
+  two fixes of `signoff/pending` (port buffers, the bench's core reset case).
 - The views and hand-off files of the ECO database were not taken into `doc/handoff`, since the ECO is not signed
   off; the integration notes still describe release 1.0.
 - A snoop or a core access that waited for a failed WriteBack's response is answered as if memory held the line, and
@@ -149,6 +155,7 @@ Open at release 1.0 (the specification's Known gaps and `runs/eco_4.rst` give th
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | Flow stages, from `flow/flow.mk` (`FLOW_CORES`, `FLOW_VARIANT`) |
 | `make own-checks` | Clock-arrival table at SS and FF, cell shares and utilization on the final database |
 | `make signoff` | Release 1.0: the flow to the final database, the ECO stage, the whole sign-off run and the own checks; then release 1.1: the functional ECO, its sign-off run, its own checks and the hand-off views |
+| `make signoff-eco` | The release 1.1 half of `make signoff` alone, on the release 1.0 database that an earlier `make signoff` of the same commit left in `build/` (about 12 hours for both halves on the slower machine of route-11, `runs/route_r11.rst`) |
 | `signoff run signoff/l1c_pair.toml --release -D variant=eco --out build/signoff/release` | The release bars on the database that `make signoff` judged (nothing may be open) |
 | `make views` | Hand-off views from the final database of the variant that `make signoff` judged (or `FLOW_VARIANT`) into `build/views` |
 | `make handoff` | Copies the abstract, both SDCs and the clock-arrival table into `doc/handoff/` |
