@@ -276,9 +276,9 @@ Safety output
 =============
 
 ``mismatch`` is a pulse of one core cycle for each mismatching compare and, from release 1.1, for each failed
-WriteBack of either cache's own port, launched from a flop. The safety island at the die
-edge must capture it on ``clk`` within the 680 ps output budget. The flag comes 5 cycles after A's beat at the port, and 3 cycles after
-the B handshake of a failed WriteBack. The counts, the sticky flags and the first lines of both kinds of record stay
+WriteBack of either cache's own port, launched from a flop. The safety island at the die edge must capture it on
+``clk`` within the 680 ps output budget. The flag comes 5 cycles after A's beat at the port, and 3 cycles after the B
+handshake of a failed WriteBack. The counts, the sticky flags and the first lines of both kinds of record stay
 readable over the ring until cleared.
 
 Scan

@@ -52,5 +52,5 @@ What follows
 
 The finding concerns review draws only; the sign-off's own draw is not affected. Listing the reset synchronizer
 under ``[[mutants.keep]]`` would keep switches off its pins, but it changes the sign-off configuration of a released
-design and its mutant draw, so it was not done for release 1.0 or 1.1. Mutants on the reset synchronizer's pins are
-therefore tested only as far as the default draw reaches them.
+design and its mutant draw, so it was not done for release 1.0 or 1.1. The review draws of seeds 1 and 3 therefore
+judged no mutant at all; the sign-off's own draw is the only one that has run to its end.

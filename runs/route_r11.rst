@@ -41,7 +41,8 @@ its check on sign-off's extraction method read the same lines as route-10's:
    eco_final: 11 Vt swaps
 
 The GDS's checksum (ed02d17928bd7bd5...) differs from the one in release 1.0's manifest; whether only the file's
-dates differ was not looked at.
+dates differ was not looked at. No layout picture was made of route-11: its figures equal route-10's, whose picture
+is ``runs/route_r9e.png``, but the two layouts were not compared file by file.
 
 The release 1.0 sign-off inside the run (``signoff run signoff/l1c_pair.toml -D variant=eco -j 12 --record``,
 signoff 1.6d, 03:33 to 04:19, the rtl check 2,709 s of it) read:
