@@ -34,7 +34,10 @@ them. The hand-off files are still release 1.0's.
 Figures name the run that gave them. Runs are listed in `runs/README.rst`. The released run, route-10, and its
 sign-off run signoff-r10 are recorded in `runs/release_1_0.rst`, the ECO stage with routing in `runs/eco_4.rst`, the
 earlier runs in their own records. Route-10 is `make signoff` from a clean checkout of 24834e8 (RTL ffe513e); its
-own checks, scan-shift and four-state simulations ran inside that `make signoff`.
+own checks, scan-shift and four-state simulations ran inside that `make signoff`. Route-11 (`make signoff` from a
+clean clone of 498171b, stopped after its release 1.0 sign-off) and its sign-off signoff-r11 repeated every release
+1.0 figure of the table below except mutants (29 of 30); their own checks did not run (`runs/route_r11.rst`). The
+release 1.1 column is open: its ECO has not been signed off.
 
 | Target | Limit | Measured, release 1.0 | Run | Status | Release 1.1 ECO: feco-3 (edit at 786168f, timing rounds at bbe376f) and signoff-w1 (at b62f876); not signed off, 2 items pending |
 |---|---|---|---|---|---|
