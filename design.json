@@ -72,7 +72,8 @@
       "+test=reset_ring",
       "+test=backpressure",
       "+test=ring",
-      "+test=cases"
+      "+test=cases",
+      "+test=wb_error"
     ]
   },
   "spec": "doc/spec.rst",

@@ -114,7 +114,10 @@ module l1c_cache #(
   output logic         ecc_tag_uncorrected,
   output logic         lockstep_error,
   output logic         poison_valid,
-  output logic [25:0]  poison_line
+  output logic [25:0]  poison_line,
+  output logic         write_error,
+  output logic         write_error_walk,
+  output logic [25:0]  write_error_line
 );
 
   localparam int LB = LINE_BUFFERS;
@@ -507,7 +510,11 @@ module l1c_cache #(
     .wlast              (wlast),
     .bvalid             (bvalid),
     .bid                (bid),
+    .bresp_error        (bresp[1]),
     .wack               (wack),
+    .write_error        (write_error),
+    .write_error_walk   (write_error_walk),
+    .write_error_line   (write_error_line),
     .entry_busy         (entry_busy),
     .entry_fill         (entry_fill),
     .entry_line         (entry_line),

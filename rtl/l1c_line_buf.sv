@@ -31,7 +31,11 @@ module l1c_line_buf #(
   output logic                         wlast,
   input  logic                         bvalid,
   input  logic [3:0]                   bid,
+  input  logic                         bresp_error,          // bresp[1], SLVERR or DECERR
   output logic                         wack,
+  output logic                         write_error,          // failed WriteBack, the cycle after its B handshake
+  output logic                         write_error_walk,
+  output logic [25:0]                  write_error_line,
 
   // ENTRIES
   output logic [LINE_BUFFERS-1:0]      entry_busy,
@@ -320,6 +324,7 @@ module l1c_line_buf #(
   // ========================================================================
   logic       b_valid;
   logic [3:0] b_id;
+  logic       b_error;
   logic [LB-1:0] b_release;
 
   always_ff @(posedge clk) begin
@@ -334,10 +339,16 @@ module l1c_line_buf #(
   always_ff @(posedge clk) begin
     if (bvalid) begin
       b_id <= bid;
+      b_error <= bresp_error;
     end
   end
 
   assign wack = b_valid;
+
+  // The victim entry still holds its line in this cycle. Walk write-backs all use id 4'hF and keep no line.
+  assign write_error = b_valid && b_error;
+  assign write_error_walk = (b_id == 4'hF);
+  assign write_error_line = write_error_walk ? 26'd0 : line[b_id[INDEX_BITS-1:0]];
 
   always_comb begin
     for (int k = 0; k < LB; k++) begin

@@ -83,6 +83,12 @@ module l1c_lockstep (
   input  logic [6:0]   b_channels,
   input  logic         b_lockstep_error,
 
+  // FAILED WRITE-BACKS
+  input  logic         a_write_error,
+  input  logic         b_write_error,
+  output logic         b_write_error_own,    // B's failure, from its own port
+  output logic         write_error_pulse,    // two cycles after the failure, beside the mismatch flop
+
   output logic         mismatch,
   output logic [25:0]  mismatch_line
 );
@@ -448,5 +454,26 @@ module l1c_lockstep (
       mismatch_line <= candidate_line;
     end
   end
+
+  // WRITE-BACK FAILURE PULSE
+  // Cache B's response in lockstep is A's copy, which A has already reported. The source is taken from the cycle of
+  // B's handshake, so a failure on port B just before the swap into lockstep still counts, and a copy still in the
+  // delay line when lockstep ends does not. The pulse bypasses the mismatch records.
+  logic b_own_port;
+  logic write_error_stage;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      b_own_port <= 1'b1;
+      write_error_stage <= 1'b0;
+      write_error_pulse <= 1'b0;
+    end else begin
+      b_own_port <= ~lockstep;
+      write_error_stage <= a_write_error | b_write_error_own;
+      write_error_pulse <= write_error_stage;
+    end
+  end
+
+  assign b_write_error_own = b_write_error & b_own_port;
 
 endmodule

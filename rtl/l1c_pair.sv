@@ -242,6 +242,9 @@ module l1c_pair #(
   logic         lockstep_error_a;
   logic         poison_valid_a;
   logic [25:0]  poison_line_a;
+  logic         write_error_a;
+  logic         write_error_walk_a;
+  logic [25:0]  write_error_line_a;
 
   // CACHE B WIRES
   logic         b_req_valid;
@@ -302,6 +305,11 @@ module l1c_pair #(
   logic         lockstep_error_b;
   logic         poison_valid_b;
   logic [25:0]  poison_line_b;
+  logic         write_error_b;
+  logic         write_error_own_b;
+  logic         write_error_pulse;
+  logic         write_error_walk_b;
+  logic [25:0]  write_error_line_b;
 
   // SHARED INJECTION AND COMPARATOR WIRES
   logic         inject_tag;
@@ -417,7 +425,10 @@ module l1c_pair #(
     .ecc_tag_uncorrected  (ecc_events_a[3]),
     .lockstep_error       (lockstep_error_a),
     .poison_valid         (poison_valid_a),
-    .poison_line          (poison_line_a)
+    .poison_line          (poison_line_a),
+    .write_error          (write_error_a),
+    .write_error_walk     (write_error_walk_a),
+    .write_error_line     (write_error_line_a)
   );
 
   // CACHE B
@@ -459,7 +470,7 @@ module l1c_pair #(
     .bvalid               (b_bvalid),
     .bready               (cache_b_bready),
     .bid                  (b_bid),
-    .bresp                (b_bresp),
+    .bresp                (axi_b_bresp),            // cache B records failures of its own port only
     .arvalid              (cache_b_arvalid),
     .arready              (b_arready),
     .arid                 (axi_b_arid),
@@ -522,7 +533,10 @@ module l1c_pair #(
     .ecc_tag_uncorrected  (ecc_events_b[3]),
     .lockstep_error       (lockstep_error_b),
     .poison_valid         (poison_valid_b),
-    .poison_line          (poison_line_b)
+    .poison_line          (poison_line_b),
+    .write_error          (write_error_b),
+    .write_error_walk     (write_error_walk_b),
+    .write_error_line     (write_error_line_b)
   );
 
   // LOCKSTEP COPY AND COMPARATOR
@@ -596,6 +610,10 @@ module l1c_pair #(
     .b_evict_data       (evict_data_b),
     .b_channels         ({cache_b_arvalid, cache_b_awvalid, cache_b_wvalid, cache_b_crvalid, cache_b_cdvalid, cache_b_rack, cache_b_wack}),
     .b_lockstep_error   (lockstep_error_b),
+    .a_write_error      (write_error_a),
+    .b_write_error      (write_error_b),
+    .b_write_error_own  (write_error_own_b),
+    .write_error_pulse  (write_error_pulse),
     .mismatch           (compare_mismatch),
     .mismatch_line      (mismatch_line)
   );
@@ -652,6 +670,12 @@ module l1c_pair #(
     .poison_line_a    (poison_line_a),
     .poison_valid_b   (poison_valid_b),
     .poison_line_b    (poison_line_b),
+    .write_error_a      (write_error_a),
+    .write_error_walk_a (write_error_walk_a),
+    .write_error_line_a (write_error_line_a),
+    .write_error_b      (write_error_own_b),
+    .write_error_walk_b (write_error_walk_b),
+    .write_error_line_b (write_error_line_b),
     .mode_request     (mode_request),
     .mode_target      (mode_target),
     .inject_fill_arm  (inject_fill_arm),
@@ -697,7 +721,7 @@ module l1c_pair #(
   assign ace_b_cdvalid = cache_b_cdvalid & ~lockstep & core_rst_n;
 
   // SAFETY AND RING OUTPUTS
-  assign mismatch = compare_mismatch & core_rst_n;
+  assign mismatch = (compare_mismatch | write_error_pulse) & core_rst_n;
   assign ring_out_valid = ring_out_valid_node & ring_rst_n_sync;
 
 endmodule

@@ -23,6 +23,12 @@ module l1c_ring_regs (
   input  logic [25:0] poison_line_a,
   input  logic        poison_valid_b,
   input  logic [25:0] poison_line_b,
+  input  logic        write_error_a,        // failed WriteBack
+  input  logic        write_error_walk_a,
+  input  logic [25:0] write_error_line_a,
+  input  logic        write_error_b,
+  input  logic        write_error_walk_b,
+  input  logic [25:0] write_error_line_b,
 
   // CONTROL
   output logic        mode_request,
@@ -50,7 +56,11 @@ module l1c_ring_regs (
   localparam logic [7:0] ADDR_INJECT_FILL = 8'h09;
   localparam logic [7:0] ADDR_INJECT_ARRAY = 8'h0A;
   localparam logic [7:0] ADDR_MODE_CYCLES = 8'h0B;
-  localparam logic [31:0] BLOCK_ID = 32'h4C314301;
+  localparam logic [7:0] ADDR_WB_ERROR_A = 8'h0C;
+  localparam logic [7:0] ADDR_WB_LINE_A = 8'h0D;
+  localparam logic [7:0] ADDR_WB_ERROR_B = 8'h0E;
+  localparam logic [7:0] ADDR_WB_LINE_B = 8'h0F;
+  localparam logic [31:0] BLOCK_ID = 32'h4C314302;
 
   // REQUEST CROSSING
   logic        request_sync;
@@ -110,6 +120,8 @@ module l1c_ring_regs (
   logic clear_poison_b;
   logic write_inject_fill;
   logic write_inject_array;
+  logic clear_write_error_a;
+  logic clear_write_error_b;
 
   assign write_strobe = access & command_write;
   assign write_ctrl = write_strobe & (command_address == ADDR_CTRL);
@@ -190,6 +202,71 @@ module l1c_ring_regs (
     end
   end
 
+  // WRITE-BACK ERROR RECORDS
+  // A failure in the cycle of a clear is recorded after the clear, so that no failed WriteBack goes unreported.
+  logic        write_error_seen_a;
+  logic        write_error_seen_b;
+  logic [6:0]  write_error_count_a;
+  logic [6:0]  write_error_count_b;
+  logic        write_error_first_walk_a;
+  logic        write_error_first_walk_b;
+  logic [25:0] write_error_first_line_a;
+  logic [25:0] write_error_first_line_b;
+
+  // A clear must carry the count it clears, so failures after software's read survive its clear.
+  assign clear_write_error_a = write_strobe & (command_address == ADDR_WB_ERROR_A) & (command_bit == write_error_count_a);
+  assign clear_write_error_b = write_strobe & (command_address == ADDR_WB_ERROR_B) & (command_bit == write_error_count_b);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_error_seen_a <= 1'b0;
+      write_error_count_a <= '0;
+      write_error_first_walk_a <= 1'b0;
+      write_error_first_line_a <= '0;
+    end else if (write_error_a) begin
+      write_error_seen_a <= 1'b1;
+      if (clear_write_error_a) begin
+        write_error_count_a <= 7'd1;
+      end else if (write_error_count_a != 7'h7F) begin
+        write_error_count_a <= write_error_count_a + 7'd1;
+      end
+      if (~write_error_seen_a | clear_write_error_a) begin
+        write_error_first_walk_a <= write_error_walk_a;
+        write_error_first_line_a <= write_error_line_a;
+      end
+    end else if (clear_write_error_a) begin
+      write_error_seen_a <= 1'b0;
+      write_error_count_a <= '0;
+      write_error_first_walk_a <= 1'b0;
+      write_error_first_line_a <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_error_seen_b <= 1'b0;
+      write_error_count_b <= '0;
+      write_error_first_walk_b <= 1'b0;
+      write_error_first_line_b <= '0;
+    end else if (write_error_b) begin
+      write_error_seen_b <= 1'b1;
+      if (clear_write_error_b) begin
+        write_error_count_b <= 7'd1;
+      end else if (write_error_count_b != 7'h7F) begin
+        write_error_count_b <= write_error_count_b + 7'd1;
+      end
+      if (~write_error_seen_b | clear_write_error_b) begin
+        write_error_first_walk_b <= write_error_walk_b;
+        write_error_first_line_b <= write_error_line_b;
+      end
+    end else if (clear_write_error_b) begin
+      write_error_seen_b <= 1'b0;
+      write_error_count_b <= '0;
+      write_error_first_walk_b <= 1'b0;
+      write_error_first_line_b <= '0;
+    end
+  end
+
   // FILL INJECTION
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -232,7 +309,7 @@ module l1c_ring_regs (
     if (access) begin
       case (command_address)
         ADDR_ID: rdata <= BLOCK_ID;
-        ADDR_STATUS: rdata <= {29'd0, mismatch_sticky, mode_busy, lockstep};
+        ADDR_STATUS: rdata <= {27'd0, write_error_seen_b, write_error_seen_a, mismatch_sticky, mode_busy, lockstep};
         ADDR_MISMATCH_COUNT: rdata <= {16'd0, mismatch_count};
         ADDR_MISMATCH_ADDR: rdata <= {mismatch_first_line, 6'd0};
         ADDR_ECC_A: rdata <= {ecc_count[3], ecc_count[2], ecc_count[1], ecc_count[0]};
@@ -242,6 +319,10 @@ module l1c_ring_regs (
         ADDR_INJECT_FILL: rdata <= {23'd0, inject_fill_arm, 1'b0, inject_fill_bit};
         ADDR_INJECT_ARRAY: rdata <= {21'd0, inject_cache_b, inject_tag, inject_array_arm, 1'b0, inject_bit};
         ADDR_MODE_CYCLES: rdata <= {16'd0, mode_cycles};
+        ADDR_WB_ERROR_A: rdata <= {25'd0, write_error_count_a};
+        ADDR_WB_LINE_A: rdata <= {write_error_first_line_a, 4'd0, write_error_first_walk_a, write_error_seen_a};
+        ADDR_WB_ERROR_B: rdata <= {25'd0, write_error_count_b};
+        ADDR_WB_LINE_B: rdata <= {write_error_first_line_b, 4'd0, write_error_first_walk_b, write_error_seen_b};
         default: rdata <= '0;
       endcase
     end

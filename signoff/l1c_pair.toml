@@ -65,8 +65,8 @@ reason = "snoop protection is ignored, as the interface document states"
 
 [[allow]]
 what = "unread_input"
-names = ["axi_*_bresp"]
-reason = "write responses are not checked, so a failed WriteBack is not reported; a known gap of the specification"
+names = ["axi_*_bresp[0]"]
+reason = "OKAY and EXOKAY differ only in bit 0 and both mean success, so only bit 1 of a write response is read"
 
 [[crossing]]
 scheme = "reset"

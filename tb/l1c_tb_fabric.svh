@@ -1213,7 +1213,7 @@
       axi_bvalid[port] = b_present[port];
       if (b_present[port] && b_active[port] != null) begin
         axi_bid[port] = b_active[port].id;
-        axi_bresp[port] = 2'b00;
+        axi_bresp[port] = write_response(port, b_active[port]);
       end else begin
         axi_bid[port] = 4'($urandom);
         axi_bresp[port] = 2'($urandom);

@@ -418,6 +418,7 @@
       "reset_ring":   test_reset_ring();
       "ring":         test_ring();
       "cases":        test_cases();
+      "wb_error":     test_wb_error();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -1311,7 +1312,7 @@
     build_pool(32, 4, 3);
     traffic_on[0] = 1'b1;
     traffic_on[1] = 1'b1;
-    ring_expect(REG_ID, 32'h4C314301, 32'hFFFFFFFF, "ID");
+    ring_expect(REG_ID, 32'h4C314302, 32'hFFFFFFFF, "ID");
     ring_write(REG_INJECT_FILL, 32'h0000_0005);
 
     // ring reset in the middle of a read frame
@@ -1323,7 +1324,7 @@
     join_none
     repeat (3) @(posedge ring_clk);
     ring_reset_pulse(14);
-    ring_expect(REG_ID, 32'h4C314301, 32'hFFFFFFFF, "ID in the first frame after a ring reset");
+    ring_expect(REG_ID, 32'h4C314302, 32'hFFFFFFFF, "ID in the first frame after a ring reset");
     ring_expect(REG_CTRL, 32'h0, 32'hFFFFFFFF, "CTRL after a ring reset");
     ring_expect(REG_INJECT_FILL, 32'h5, 32'h1FF, "INJECT_FILL kept over a ring reset");
 
@@ -1362,7 +1363,7 @@
     traffic_on[1] = 1'b1;
     fork
       for (int index = 0; index < 12; index++) begin
-        ring_expect(REG_ID, 32'h4C314301, 32'hFFFFFFFF, "ID under traffic");
+        ring_expect(REG_ID, 32'h4C314302, 32'hFFFFFFFF, "ID under traffic");
         ring_expect(REG_STATUS, 32'h0, 32'h3, "STATUS under traffic");
       end
       repeat (1500) @(posedge clk);
@@ -1387,7 +1388,7 @@
     traffic_on[1] = 1'b1;
 
     // reset values
-    ring_expect(REG_ID, 32'h4C314301, 32'hFFFFFFFF, "ID");
+    ring_expect(REG_ID, 32'h4C314302, 32'hFFFFFFFF, "ID");
     ring_expect(REG_CTRL, 32'h0, 32'hFFFFFFFF, "CTRL");
     ring_expect(REG_STATUS, 32'h0, 32'hFFFFFFFF, "STATUS");
     ring_expect(REG_MISMATCH_COUNT, 32'h0, 32'hFFFFFFFF, "MISMATCH_COUNT");
@@ -1402,7 +1403,7 @@
 
     // read-only registers ignore writes
     ring_write(REG_ID, 32'h12345678);
-    ring_expect(REG_ID, 32'h4C314301, 32'hFFFFFFFF, "ID after a write");
+    ring_expect(REG_ID, 32'h4C314302, 32'hFFFFFFFF, "ID after a write");
     ring_write(REG_STATUS, 32'hFFFFFFFF);
     ring_expect(REG_STATUS, 32'h0, 32'hFFFFFFFF, "STATUS after a write");
     ring_write(REG_MISMATCH_ADDR, 32'hFFFFFFFF);
@@ -1435,7 +1436,7 @@
       if (round % 4 == 1)
         ring_foreign(ring_frame(2'b11, 6'd1, 8'h01, 32'h0));
       if (round % 2 == 0)
-        ring_expect(REG_ID, 32'h4C314301, 32'hFFFFFFFF, "ID after passing frames");
+        ring_expect(REG_ID, 32'h4C314302, 32'hFFFFFFFF, "ID after passing frames");
       ring_wait_sent();
     end
     ring_gap_max = 3;
@@ -1478,7 +1479,7 @@
       end
     join_none
     ring_access(1'b0, REG_ID, 32'd0, 1'b1, value);
-    if (value !== 32'h4C314301)
+    if (value !== 32'h4C314302)
       fail($sformatf("ID reads %h in the request before the core clock stopped", value));
     if (!clk_stopped)
       fail("the core clock did not stop while the core domain held its acknowledge");
