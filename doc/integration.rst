@@ -229,8 +229,9 @@ inputs. The fabric sees this sequence:
 
 1. The walk starts in the fourth cycle and issues up to 256 WriteBacks on port A, and on port B too when lockstep is
    entered, beside the reads that are still draining.
-2. Snoops are answered until both caches have no read outstanding. A snoop accepted while the walk runs is answered
-   only after every WriteBack that the walk has issued has its write response.
+2. Snoops are answered until both caches have no read outstanding. A snoop accepted while the walk runs, other than
+   DVM and the unused codes, which get 0 at once, is answered only after every WriteBack that the walk has issued has
+   its write response.
 3. Then ``acready`` stays low on both ports until the new mode is in force.
 
 **During a mode change the fabric must complete this block's write-backs without snooping this block**, since those

@@ -413,7 +413,7 @@ when the core domain acknowledges the write.
 ======= ================ =============== ======================================================================
 Address Name             Access          Content
 ======= ================ =============== ======================================================================
-0x00    ID               RO              32'h4C314302 (release 1.0 read 32'h4C314301)
+0x00    ID               RO              32'h4C314302
 0x01    CTRL             RW              bit 0 target mode (1 lockstep). A write sends a mode request with
                                          this target. A read returns the last value written.
 0x02    STATUS           RO              bit 0 mode in force (1 lockstep), bit 1 mode change busy, bit 2
@@ -424,7 +424,9 @@ Address Name             Access          Content
                          clears          clears the count, STATUS bit 2 and MISMATCH_ADDR.
 0x04    MISMATCH_ADDR    RO              {line, 6'b0} of the first mismatching compare since the last clear,
                                          the line of A's fill beat, else B's fill beat, else A's eviction
-                                         beat, else B's, and zero when the compare held no beat
+                                         beat, else B's, and zero when the compare held no beat. A lockstep
+                                         error counts as a compare of its cycle: the line of a beat compared
+                                         in that cycle, or zero.
 0x05    ECC_A            RO, write       cache A: bits 7:0 data corrected, 15:8 data uncorrectable, 23:16 tag
                          clears          corrected, 31:24 tag uncorrectable, each saturating at 255
 0x06    ECC_B            RO, write       the same for cache B
@@ -528,9 +530,10 @@ Core request against a mode change
 Snoops against a mode change
    Snoops are answered until both caches have no read outstanding. From then on ``acready`` stays low until the new
    mode is in force. Snoops accepted before that are answered. The walk starts in the fourth cycle of the change, so
-   its WriteBacks run beside the reads that drain. A snoop accepted meanwhile is answered only after every WriteBack
-   that the walk has issued has its write response, so the fabric must return those responses without waiting for a
-   snoop answer from this block (Madikeri-L1C integration, section Mode change).
+   its WriteBacks run beside the reads that drain. A snoop accepted meanwhile, other than DVM and the unused codes,
+   which get 0 at once, is answered only after every WriteBack that the walk has issued has its write response, so
+   the fabric must return those responses without waiting for a snoop answer from this block (Madikeri-L1C
+   integration, section Mode change).
 
 Ring write during a mode change
    The response frame is sent and CTRL takes the new value, but the sequencer ignores the mode request. Software reads

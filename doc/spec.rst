@@ -139,9 +139,9 @@ that line until its write response. Clean victims are dropped silently.
 Write responses
 ---------------
 
-Release 1.0 took every write response as a success. From release 1.1 a response with ``bresp[1]`` set (SLVERR or
-DECERR) is a failed WriteBack. The response still releases its victim entry or counts against the walk, so the
-entries, the walk and the mode-change bound behave exactly as before, and nothing is retried. A retry could repeat for
+A write response with ``bresp[1]`` set (SLVERR or DECERR) is a failed WriteBack. It still releases its victim entry or
+counts against the walk, so the entries, the walk and the mode-change bound behave as for a good response, and nothing
+is retried. A retry could repeat for
 ever against a slave that answers DECERR.
 
 * The line buffer registers ``bresp[1]`` with ``bid`` in the cycle after the B handshake. A failure then gives a
@@ -156,8 +156,8 @@ ever against a slave that answers DECERR.
   the handshake (one flop holds the select), so a lockstep failure is reported once, by cache A, and a failure on
   port B just before the swap into lockstep is still reported.
 * Two flops beside the comparator delay the events to cycle h + 3, and their output is ORed with the mismatch flop
-  at the pin. The mismatch records take only compares and lockstep errors, as in release 1.0.
-* The ID register reads 32'h4C314302, so software can tell release 1.1 from release 1.0.
+  at the pin. The mismatch records take only compares and lockstep errors.
+* The ID register reads 32'h4C314302, so software can tell this design from one that does not check ``bresp``.
 
 The registers, the cycle of each step and the outcomes where a failure meets a read, a clear, saturation or a failure
 of the other cache are given in the interface document, sections Write responses and Where requests meet.
@@ -211,8 +211,9 @@ the two reserved bits. In split mode these rules apply:
   bit on a snoop, and records the line in the cache's POISON register when the row is read.
 
 Counting is one event for each array row read in which a doubleword was corrected, or was uncorrectable, whoever reads
-it (core access, victim, snoop or walk). Rows taken from the store buffer are not checked. The counts saturate at 255 in
-the ECC register. INJECT_ARRAY makes single errors in either array of either cache. A double tag error is made in one
+it (core access, victim, snoop or walk). A store's row read counts a correctable error in its other doubleword too,
+though it writes that doubleword back as read. Rows taken from the store buffer are not checked. The counts saturate at
+255 in the ECC register. INJECT_ARRAY makes single errors in either array of either cache. A double tag error is made in one
 tag write with its double bit (bit 6), and a double data error by two injections into one doubleword, the second on a
 store to the other doubleword of the row. In lockstep the rules change as the next section says.
 
@@ -343,7 +344,8 @@ the change (mode run at commit 7522606) and after it.
    at the ports                                            1,135    1,090
    ======================================================= ======== ========
 
-The phases add up to MODE_CYCLES, and the ports see two cycles more because ``req_ready`` is registered. Before, the
+The phases add up to MODE_CYCLES. The row at the ports is the bench's count (``FIGURE mode_change_cycles``, from the
+first ``clk`` edge after the CTRL frame to ``core_a_req_ready`` high again), which is MODE_CYCLES + 2. Before, the
 five misses took about 18 cycles each in a row. After the change the drain ends 105 cycles into the change, and the walk takes 1,083 cycles from its start. Its W channel is idle
 in 43 of them, mostly in the pipeline cycles that the drain takes from it (four victim reads, a tag write and a replay
 or two for each miss). With every line dirty the change therefore costs about 1,041 cycles plus 10 for each store miss
@@ -787,30 +789,6 @@ placement into 16 balanced core-domain chains (``scan_in[i]`` to ``scan_out[i]``
 * In shift mode both clocks run at 10 ns and ``scan_en`` is 1. The scan ports have 3.0 ns input and output budgets, 30%
   of the period, against ``clk`` for the core chains and ``ring_clk`` for the ring chain.
 
-Release 1.1 ECO
-===============
-
-Release 1.1 adds the WriteBack error records (section Write responses) to release 1.0's routed database, whose RTL,
-constraints and flow stay frozen, so that ``make signoff`` still rebuilds release 1.0 first. The change is an RTL and
-bench patch in ``eco/``, which make applies to a copy. The design has no spare cells, so the ECO changes every layer
-and keeps the placement: each release cell stays where it is, and the new cells are placed in the free sites around
-them.
-
-* The patched copy is synthesised with the flow's own script. A bit-parallel random simulation of both netlists
-  (65,536 patterns from the register, macro and port outputs, in blocks with different densities of ones) finds the
-  register inputs and outputs whose function changed: the 32 read-data flops of the ring registers and the
-  ``mismatch`` output. These are compared by name with release 1.0's netlist, and the 77 registers that release 1.0
-  lacks are new.
-* Their cones, back to registers, macros and ports, are copied into the database as new cells. The old cones lose
-  their loads and are removed. The new registers are scan flops, clocked from the leaf net of the nearest release
-  register on the ungated core clock, and each enters the scan chain of a nearby register right after it, at most 16
-  to a chain.
-* The cells are placed at the mean of the pins they connect to, legalised with every release cell locked, and routed
-  by the incremental global router and the detailed router. The timing ECO stage then runs on the result as on
-  release 1.0, and repairs only what the change left short.
-* The random comparison can miss a change behind a wide compare, so it is not the proof. Sign-off's equivalence check
-  compares the final netlist with the patched copy's, register by register.
-
 Verification
 ============
 
@@ -843,9 +821,9 @@ sampled high.
 
 ``FIGURE mode_change_cycles``
    From the first rising edge of ``clk`` after ``ring_in_valid`` falls at the end of the CTRL write frame to the first
-   cycle in which ``core_a_req_ready`` is high again. This overstates the sequencer's count by the ring node, the
-   synchronizer and the register block, about 5 to 10 cycles, so MODE_CYCLES read over the ring must be no larger. The
-   worst over the run is printed, and the limit is 1,100.
+   cycle in which ``core_a_req_ready`` is high again. This is MODE_CYCLES + 2, and an idle core sees
+   ``core_a_req_ready`` low for MODE_CYCLES - 1 cycles of the change. The bench fails a change whose MODE_CYCLES, read
+   over the ring, is larger than its own count. The worst over the run is printed, and the limit is 1,100.
 
 Runs
 ----
@@ -924,10 +902,9 @@ with ``-O2 -mcx16``. A run that finds an error, crashes or passes 300 s fails th
 invariants, a liveness property (every transaction completes, or the cache drains), and cover properties that show
 that the colliding cases are reached.
 
-The message model's write response carries no response code. Release 1.1 adds no state and no message: a failed
-response releases the entry and answers the waiting snoops exactly as a good one does, and the model's error for a
-response that no entry expects stands as before. The models are therefore unchanged, and ``make model`` was not run
-again for release 1.1.
+The message model's write response carries no response code. A failed response needs no state and no message of its
+own, since it releases the entry and answers the waiting snoops exactly as a good one does, and the model's error for a
+response that no entry expects covers both.
 
 ============= ===================================================== ========== =========== ========
 Model         Size                                                  States     Rules fired Run time
@@ -1132,6 +1109,6 @@ run signoff-r10, Release 1.0 record).
 * A failed WriteBack is reported only in this block's record and on ``mismatch``. A snoop that waited for the
   WriteBack's response (ReadUnique, CleanInvalid, CleanShared or MakeInvalid) is then answered as if memory held the
   line, and a core access that waited for it refetches the line from memory without ``rsp_error``. Telling those
-  requesters would need changes in the snoop unit and the replay slots, which the release 1.1 ECO leaves out.
+  requesters would need changes in the snoop unit and the replay slots, which the design leaves out.
 * A failed walk WriteBack is recorded without its line, so software cannot tell which dirty line of the mode change
   was lost.
