@@ -233,6 +233,7 @@
     end
     $fclose(handle);
     wait_quiet(10000);
+    store_stream();
     if (case_count == 0)
       fail("no directed case ran");
     $display("%0d directed cases", case_count);
