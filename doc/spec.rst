@@ -107,14 +107,19 @@ from the buffer, so a store to a buffered row needs no array read. Victim, snoop
 from the buffer in the same way.
 
 The check byte is read one cycle before the data (in Q to T, against T to D), so a drain between the two reads would
-pair new data with old check bits. The buffer therefore writes a row, data and check bytes on one edge, only in a cycle
-in which T does not read that way's data macro and Q does not read the check row of the same set. An access then either
-finds the row still in the buffer or reads both arrays after the drain, and a drained row is not matched after its
+pair new data with old check bits, and a check read on the write edge gets no defined word from the written way. The
+buffer therefore writes a row, data and check bytes on one edge, only in a cycle in which T does not read that way's
+data macro and Q reads the check row of the same set for no new request to the row's line, replayed request or row
+read. A new request to another line cannot hit the row's way, because a fill of that way writes its rows only after
+the buffered rows of its set and way, so it never selects that way's word. An access to the row's line then takes the
+row from the buffer or reads both arrays on one side of the write edge, and a drained row is not matched after its
 write edge. The check macro model returns X on a read of an address written on the same edge, so a breach of this rule
 shows in simulation.
 
-Load hits stream at one per cycle, and so do stores to rows of different ways. ``req_ready`` drops while both buffer
-rows are valid. A store that still finds both rows busy in D is parked and replayed, so its response comes later than
+Load hits stream at one per cycle. Stores stream at one per cycle while no store goes to the way of the second or the
+third store before it, as stores that cycle over the four ways of a set do. Each row then drains in the cycle after it
+is buffered, while the second store after it is in T and the third is in Q. ``req_ready`` drops while both buffer rows
+are valid. A store that still finds both rows busy in D is parked and replayed, so its response comes later than
 cycle 4.
 
 Misses and line buffers
@@ -1008,9 +1013,8 @@ where it differs.
      - The same.
    * - A row written to the arrays stays valid for matching one more cycle (second review case 4).
      - A load whose check read falls in the write cycle reads an unknown check byte with the new data (12 cycles).
-     - A row is written only in a cycle in which no check read of its set and no data read of its way is under way, so
-       the check-row write never meets a check read of the same set, and a written row is not matched again (see
-       Store buffer).
+     - A written row is not matched again. The drain waits instead while T reads the row's way or Q reads its check
+       row for an access to its line (see Store buffer).
    * - A snoop that needs data reserves its way from its lookup to its data read.
      - A miss takes the way that the snoop's lookup invalidated and fills it first, and the snoop data carry an unknown
        check byte (17 cycles).

@@ -911,10 +911,12 @@ module l1c_pipe #(
   logic [15:0]  row_check_q [2];
   logic [1:0]   row_dirty_q [2];
   logic [1:0]   row_poison_q [2];
+  logic [19:0]  row_tag_q [2];
   logic [1:0]   row_usable;
   logic         drain_candidate;
   logic         drain_pick;
   logic         drain_row;
+  logic         drain_other_line;
   logic         fill_pick;
   logic [1:0]   write_way;
   logic [5:0]   write_set;
@@ -929,7 +931,8 @@ module l1c_pipe #(
   logic [127:0] data_flip;
 
   // The row to drain is chosen from flops, so that the write data select does not wait for the arbitration.
-  // A chosen row that meets a check-row read in Q waits, and so does the fill behind it.
+  // A check read on the write edge returns an unknown word for the row's way, so the chosen row waits while Q reads
+  // its set's check row for a new request to its own line, a replay or a row read, and the fill waits behind it.
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       row_usable[i] = row_valid_q[i] && !(d_may_write && (d_row_target == 1'(i)));
@@ -947,7 +950,9 @@ module l1c_pipe #(
 
   assign drain_candidate = |row_usable;
   assign drain_row = !row_usable[0];
-  assign drain_pick = drain_candidate && !q_check_row(row_set_q[drain_row]);
+  // A new request to another line cannot hit the row's way, since a fill of that way waits for the row to drain
+  assign drain_other_line = port_valid && (port_address[28:9] != row_tag_q[drain_row]);
+  assign drain_pick = drain_candidate && (drain_other_line || !q_check_row(row_set_q[drain_row]));
   assign fill_pick = !drain_candidate && fill_write_valid && !fill_conflict
                      && !q_check_row(fill_write_set);
   assign write_way = drain_candidate ? row_way_q[drain_row] : fill_write_way;
@@ -1248,6 +1253,7 @@ module l1c_pipe #(
     logic [1:0]   way_q;
     logic [5:0]   set_q;
     logic [1:0]   beat_q;
+    logic [19:0]  tag_q;
 
     always_ff @(posedge row_clk[i]) begin
       data_q <= merged_data;
@@ -1257,6 +1263,7 @@ module l1c_pipe #(
       way_q <= d_way;
       set_q <= d_set;
       beat_q <= d_beat;
+      tag_q <= d_address[28:9];
     end
 
     assign row_data_q[i] = data_q;
@@ -1266,6 +1273,7 @@ module l1c_pipe #(
     assign row_way_q[i] = way_q;
     assign row_set_q[i] = set_q;
     assign row_beat_q[i] = beat_q;
+    assign row_tag_q[i] = tag_q;
 
     always_ff @(posedge clk) begin
       if (rst) begin
