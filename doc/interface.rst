@@ -510,7 +510,9 @@ WriteBack against a waiting snoop response
 Snoop against a buffered store or a store hit in flight
    The state of a line is read and written in one pipeline stage, so a snoop and a core access to the same line take
    effect in the order in which they reach that stage. A store that gets there first is in the snoop's data (the
-   snoop's row reads take a buffered row from the buffer). While a snoop that returns data from the array reads its
+   snoop's row reads take a buffered row from the buffer). A store that finds both store-buffer rows busy takes effect
+   only when it is replayed, so a snoop that reaches that stage before the replay finds the line as it was before the
+   store (a UC line answers without PassDirty). While a snoop that returns data from the array reads its
    rows, the line is locked, stores to it wait and loads go ahead. A store that gets there after an invalidating snoop
    misses and issues ReadUnique. Which of the two goes first is free.
 

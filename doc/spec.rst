@@ -91,9 +91,10 @@ The hit latency is therefore 4 cycles against the specification's limit of 5. Th
 
 The state flops are read and written in T only, so two operations in a row on one line never see stale state. A state
 or pseudo-LRU update decided in T is registered and lands one cycle later, and the T read of the same set takes the
-pending value, so the next operation sees it as if it had been written in T. An
-accepted core request never waits. Every other user of the macros takes a free cycle of the macro it needs, or a forced
-cycle, which the pipeline makes by dropping ``req_ready`` two cycles ahead, so that no accepted request is in its way.
+pending value, so the next operation sees it as if it had been written in T. The one exception is the state update of
+a store that parks in D, which is withdrawn before it lands (see Store buffer). An accepted core request never waits.
+Every other user of the macros takes a free cycle of the macro it needs, or a forced cycle, which the pipeline makes by
+dropping ``req_ready`` two cycles ahead, so that no accepted request is in its way.
 Forced cycles serve a fill's tag write, snoop lookups and snoop data reads, the mode walk, and the drain of a full store
 buffer. A fill writes its data rows in free cycles of its way's data macro and its check row through the check macro's
 write port.
@@ -115,7 +116,9 @@ shows in simulation.
 
 Load hits stream at one per cycle, and so do stores to rows of different ways. ``req_ready`` drops while both buffer
 rows are valid. A store that still finds both rows busy in D is parked and replayed, so its response comes later than
-cycle 4.
+cycle 4. Its hit wrote UD in T, and in D that write is still pending, so the parking store withdraws it. The line keeps
+its state until the replayed store takes a buffer row, and a snoop or a victim choice that reads it in between finds
+it as it was before the store.
 
 Misses and line buffers
 =======================
@@ -877,8 +880,9 @@ The model replays every directed case and rejects a snoop response that its own 
 
 Every run also checks the protocol at both ports, the data of every load against the golden memory, and ownership: a
 store must be acknowledged only by a cache that owns its line, a WriteBack is issued only for a line that is dirty by
-these rules (filled with PassDirty, or stored to since its fill) and only once, and after every mode change the walk
-has written back every dirty line of each walking cache.
+these rules (filled with PassDirty, or stored to since its fill) and only once, a snoop is answered with PassDirty only
+for such a line, and after every mode change the walk has written back every dirty line of each walking cache. A
+store acknowledged while a snoop passes its line dirty keeps the line dirty when the snoop data lack its bytes.
 
 CI also runs the sign-off command's coverage and mutant checks on these runs. The bars are 90% of lines and branches,
 26 of 30 mutants over all modules and 14 of 20 in control logic. The run of the bench with the case of the walk that
@@ -1128,6 +1132,8 @@ run signoff-r10, Release 1.0 record).
 * The cell count exceeds the requirements' estimate at every setting of ``LINE_BUFFERS`` (see Size).
 * The RTL's forms of three pipeline rules are covered by directed cases only (see Pipeline model), and the mode change is
   not model-checked.
+* The pipeline model keeps ``req_ready`` low before a store could find the buffer full, so a store that parks in D and
+  the withdrawal of its state update are covered by directed cases only (``tests/cases/parked_store.txt``).
 * The error handling of SharedDirty on ReadNotSharedDirty and IsShared on ReadUnique rests on the random runs alone.
 * A failed WriteBack is reported only in this block's record and on ``mismatch``. A snoop that waited for the
   WriteBack's response (ReadUnique, CleanInvalid, CleanShared or MakeInvalid) is then answered as if memory held the

@@ -217,6 +217,7 @@ module l1c_cache #(
   logic [1:0]       state_write_way;
   logic [1:0]       state_write_value;
   logic [2:0]       plru_write_value;
+  logic             state_write_cancel;
   logic             lock_valid;
   logic [5:0]       lock_set;
   logic [1:0]       lock_way;
@@ -364,6 +365,7 @@ module l1c_cache #(
     .state_write_way      (state_write_way),
     .state_write_value    (state_write_value),
     .plru_write_value     (plru_write_value),
+    .state_write_cancel   (state_write_cancel),
     .lock_valid           (lock_valid),
     .lock_set             (lock_set),
     .lock_way             (lock_way),
@@ -474,6 +476,7 @@ module l1c_cache #(
     .write_way        (state_write_way),
     .write_value      (state_write_value),
     .write_plru_value (plru_write_value),
+    .cancel_state     (state_write_cancel),
     .clear_valid      (clear_valid),
     .reserve_valid    (entry_fill),
     .reserve_set      (reserve_set),

@@ -54,6 +54,7 @@ module l1c_pipe #(
   output logic [1:0]                   state_write_way,
   output logic [1:0]                   state_write_value,
   output logic [2:0]                   plru_write_value,
+  output logic                         state_write_cancel,
   output logic                         lock_valid,
   output logic [5:0]                   lock_set,
   output logic [1:0]                   lock_way,
@@ -1220,6 +1221,10 @@ module l1c_pipe #(
   assign d_row_write = d_store_row || d_scrub_row;
   assign d_row_target = d_forward ? d_forward_row : d_free_index;
   assign d_store_parks = d_lookup && d_respond && d_write && !d_store_row;
+
+  // The UD that T wrote for a store hit is still pending in D, so a store that parks withdraws it. The line then keeps
+  // its state until the replayed store takes a buffer row.
+  assign state_write_cancel = d_store_parks;
 
   // ========================================================================
   // STORE BUFFER

@@ -21,6 +21,7 @@ module l1c_state #(
   input  logic [1:0]                  write_way,
   input  logic [1:0]                  write_value,
   input  logic [2:0]                  write_plru_value,
+  input  logic                        cancel_state,   // drops the pending state write before it lands
   input  logic                        clear_valid,
 
   // RESERVATIONS
@@ -37,13 +38,15 @@ module l1c_state #(
 
   // WRITE REGISTER
   // A write lands one cycle after the T stage asks for it, so the T-stage decision does not drive the
-  // decoders of 768 flops. Reads of the set in the meantime take the pending value.
+  // decoders of 768 flops. Reads of the set in the meantime take the pending value, unless the D stage cancels
+  // the write in that cycle.
   logic       pending_state;
   logic       pending_plru;
   logic [5:0] pending_set;
   logic [1:0] pending_way;
   logic [1:0] pending_value;
   logic [2:0] pending_plru_value;
+  logic       pending_lands;
 
   always_ff @(posedge clk) begin
     if (rst || clear_valid) begin
@@ -63,6 +66,8 @@ module l1c_state #(
     pending_plru_value <= write_plru_value;
   end
 
+  assign pending_lands = pending_state && !cancel_state;
+
   // STATE FLOPS
   // One array per way, written whole, so no tool has to resolve a part-select with a variable index.
   for (genvar way = 0; way < 4; way++) begin : g_way
@@ -72,7 +77,7 @@ module l1c_state #(
           way_state[way][s] <= '0;
         end
       end
-      else if (pending_state && (pending_way == way)) begin
+      else if (pending_lands && (pending_way == way)) begin
         way_state[way][pending_set] <= pending_value;
       end
     end
@@ -114,7 +119,7 @@ module l1c_state #(
   end
 
   for (genvar way = 0; way < 4; way++) begin : g_read
-    assign read_state[way*2 +: 2] = (pending_state && pending_hit && (pending_way == way)) ? pending_value : selected_state[way];
+    assign read_state[way*2 +: 2] = (pending_lands && pending_hit && (pending_way == way)) ? pending_value : selected_state[way];
     assign walk_state[way*2 +: 2] = way_state[way][walk_set];
   end
 

@@ -328,7 +328,8 @@
 
   // DIRTY LINES
   // A line is dirty from a PassDirty fill or an acknowledged store until its WriteBack, a snoop answer
-  // with PassDirty, or an invalidating snoop. Only dirty lines may be written back, each once.
+  // with PassDirty, or an invalidating snoop. Only dirty lines may be written back, each once, or passed
+  // dirty to a snoop.
   function automatic void mark_dirty(int port, logic [25:0] line);
     logic [26:0] key;
     key = {port[0], line};
@@ -346,6 +347,22 @@
     foreach (line_dirty[key])
       if (key[26] == port[0] && line_dirty[key])
         fail($sformatf("cache %s: dirty line %h was not written back by the mode walk", port ? "B" : "A", {key[25:0], 6'b0}));
+  endfunction
+
+  // A store acknowledged while a snoop is under way may have reached the line after the snoop's lookup, and
+  // then its bytes are not in the snoop data. A line passed dirty stays dirty when its data lack the latest
+  // acknowledged value of a doubleword.
+  function automatic bit newer_than_snoop_data(logic [25:0] line, logic [127:0] beats [4]);
+    logic [28:0] dword_address;
+    logic [63:0] value;
+    for (int dword = 0; dword < 8; dword++) begin
+      dword_address = {line, 3'(dword)};
+      value = dword[0] ? beats[dword / 2][127:64] : beats[dword / 2][63:0];
+      if (golden_history.exists(dword_address) && !golden_poison[dword_address]
+          && value !== golden_history[dword_address][golden_acked[dword_address]])
+        return 1'b1;
+    end
+    return 1'b0;
   endfunction
 
   function automatic bit snoop_invalidates(logic [3:0] code);
@@ -366,9 +383,10 @@
       fail($sformatf("cache %s answered snoop %b to line %h with %b but holds no copy", port ? "B" : "A", code, {line, 6'b0}, response));
     if (response[CR_PASS_DIRTY] && !(owned.exists(key) && owned[key]) && !(lost_at.exists(key) && lost_at[key] + 2 >= cycle))
       fail($sformatf("cache %s passed dirty data of line %h that it did not own", port ? "B" : "A", {line, 6'b0}));
-    if (response[CR_PASS_DIRTY] || snoop_invalidates(code))
-      line_dirty[key] = 1'b0;
+    if (response[CR_PASS_DIRTY] && !is_dirty(port, line))
+      fail($sformatf("cache %s passed dirty data of line %h, which is not dirty", port ? "B" : "A", {line, 6'b0}));
     if (snoop_invalidates(code)) begin
+      line_dirty[key] = 1'b0;
       may_hold[key] = 1'b0;
       lose_ownership(port, line, response[CR_DATA] || response[CR_PASS_DIRTY]);
     end else if (snoop_downgrades(code)) begin
@@ -819,6 +837,9 @@
       for (int beat = 0; beat < 4; beat++)
         txn.snoop_data[port][beat] = group[beat*128 +: 128];
       txn.data_in[port] = 1'b1;
+      if (txn.response[port][CR_PASS_DIRTY] && !snoop_invalidates(txn.code) && !txn.no_line)
+        line_dirty[{port[0], txn.line}] = owned.exists({port[0], txn.line}) && owned[{port[0], txn.line}]
+                                          && newer_than_snoop_data(txn.line, txn.snoop_data[port]);
       if (txn.response[port] == 5'b01001 && (txn.entry_case || txn.entry_data_due[port])) begin
         entry_snoop_data[{port[0], txn.line}] = group;
         compare_entry_data(port, txn.line);
