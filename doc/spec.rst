@@ -197,7 +197,9 @@ the two reserved bits. In split mode these rules apply:
 
 * A hit needs a zero tag syndrome. Tags are checked on the valid ways of the looked-up set only.
 * A lookup or snoop that finds a nonzero syndrome in any valid way of its set parks and schedules a scrub of that way,
-  one at a time. A correctable tag is rewritten corrected, counted once, and the waiting requests replay.
+  one at a time. A correctable tag is rewritten corrected, counted once, and the waiting requests replay. A lookup
+  whose Q stage falls in the cycle before the scrub's reads the tag as it was, and reaches D while the scrub is in T.
+  It schedules no second scrub of that way and is treated as a request that waited for the scrub.
 * An uncorrectable tag invalidates its way and is counted once. The line's data are lost with it, dirty or not.
   Requests to that set that waited for the scrub get ``rsp_error``, and a waiting snoop looks up again.
 * The walk uses the corrected tag of each line it writes back. A line whose tag is uncorrectable is not written back

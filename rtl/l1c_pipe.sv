@@ -1331,6 +1331,7 @@ module l1c_pipe #(
   logic          park_scrub_wait;
   logic          scrub_push;
   logic          scrub_pending;
+  logic          scrub_meets_d;
   logic          fill_error_now;
 
   assign park_now = (d_lookup && d_park) || d_store_parks;
@@ -1361,7 +1362,7 @@ module l1c_pipe #(
         slot_entry_wait[i] <= park_entry_wait;
         slot_snoop_wait[i] <= park_snoop_wait;
         slot_scrub_wait[i] <= park_scrub_wait;
-        slot_error[i] <= slot_error[i] && !d_fresh;
+        slot_error[i] <= (slot_error[i] && !d_fresh) || (d_scrub_wait && scrub_meets_d && t_aux[0]);
       end
       else begin
         if (replay_done && (d_id == 3'(i))) begin
@@ -1430,7 +1431,10 @@ module l1c_pipe #(
     .uncorrectable (scrub_uncorrectable)
   );
 
-  assign scrub_push = d_valid && d_tag_error && !scrub_valid;
+  // A lookup whose Q stage came in the cycle before the scrub's read the tag as it was, and reaches D with the scrub
+  // in T. It takes the scrub's outcome instead of scheduling that way again.
+  assign scrub_meets_d = scrub_done && (t_set == d_set);
+  assign scrub_push = d_valid && d_tag_error && !scrub_valid && !(scrub_meets_d && (t_way == d_tag_way));
 
   always_ff @(posedge clk) begin
     if (rst) begin

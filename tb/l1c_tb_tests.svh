@@ -1150,6 +1150,7 @@
     golden_history[(address + 8) >> 3].push_back(memory_dword((address + 8) >> 3));
     golden_acked[(address + 8) >> 3] = 0;
     golden_poison[(address + 8) >> 3] = 1'b0;
+    scrub_meets_lookups();
     read_back(8);
   endtask
 
