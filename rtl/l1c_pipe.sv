@@ -54,6 +54,7 @@ module l1c_pipe #(
   output logic [1:0]                   state_write_way,
   output logic [1:0]                   state_write_value,
   output logic [2:0]                   plru_write_value,
+  output logic                         state_write_cancel,
   output logic                         lock_valid,
   output logic [5:0]                   lock_set,
   output logic [1:0]                   lock_way,
@@ -1226,6 +1227,10 @@ module l1c_pipe #(
   assign d_row_target = d_forward ? d_forward_row : d_free_index;
   assign d_store_parks = d_lookup && d_respond && d_write && !d_store_row;
 
+  // The UD that T wrote for a store hit is still pending in D, so a store that parks withdraws it. The line then keeps
+  // its state until the replayed store takes a buffer row.
+  assign state_write_cancel = d_store_parks;
+
   // ========================================================================
   // STORE BUFFER
   // ========================================================================
@@ -1334,6 +1339,7 @@ module l1c_pipe #(
   logic          park_scrub_wait;
   logic          scrub_push;
   logic          scrub_pending;
+  logic          scrub_meets_d;
   logic          fill_error_now;
 
   assign park_now = (d_lookup && d_park) || d_store_parks;
@@ -1364,7 +1370,7 @@ module l1c_pipe #(
         slot_entry_wait[i] <= park_entry_wait;
         slot_snoop_wait[i] <= park_snoop_wait;
         slot_scrub_wait[i] <= park_scrub_wait;
-        slot_error[i] <= slot_error[i] && !d_fresh;
+        slot_error[i] <= (slot_error[i] && !d_fresh) || (d_scrub_wait && scrub_meets_d && t_aux[0]);
       end
       else begin
         if (replay_done && (d_id == 3'(i))) begin
@@ -1433,7 +1439,10 @@ module l1c_pipe #(
     .uncorrectable (scrub_uncorrectable)
   );
 
-  assign scrub_push = d_valid && d_tag_error && !scrub_valid;
+  // A lookup whose Q stage came in the cycle before the scrub's read the tag as it was, and reaches D with the scrub
+  // in T. It takes the scrub's outcome instead of scheduling that way again.
+  assign scrub_meets_d = scrub_done && (t_set == d_set);
+  assign scrub_push = d_valid && d_tag_error && !scrub_valid && !(scrub_meets_d && (t_way == d_tag_way));
 
   always_ff @(posedge clk) begin
     if (rst) begin

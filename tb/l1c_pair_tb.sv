@@ -351,6 +351,7 @@ module l1c_pair_tb;
   `include "l1c_tb_cases.svh"
   `include "l1c_tb_wb.svh"
   `include "l1c_tb_stream.svh"
+  `include "l1c_tb_scrub.svh"
 
   // CLOCKS
   initial begin
