@@ -503,6 +503,11 @@ Snoop against a write-back entry
    snoop of the line waits for the WriteBack's write response, so the fabric must complete that WriteBack while the
    snoop waits.
 
+Write response against a waiting snoop's lookup
+   The write response may come in any cycle around the lookup of a snoop that must wait for it, and a new miss may
+   take the freed entry in the next cycle, for the same line or another. The snoop's wait still ends with that write
+   response. The snoop then looks the line up again, and a new fill of the line without read data gives ``crresp`` 00.
+
 WriteBack against a waiting snoop response
    ``awvalid`` of a WriteBack does not rise while the CR transfer of a snoop to the same line waits for ``crready``.
    Once raised, it stays high until ``awready``.

@@ -127,7 +127,10 @@ that line until its write response. Clean victims are dropped silently.
 
 * Each entry holds exactly one line, and ``arid`` or ``awid`` is its index.
 * The victim choice skips reserved ways, so two misses never get the same way.
-* A lookup of a line held in an entry waits for that entry.
+* A lookup of a line held in an entry waits for that entry's release. A new miss reads the busy flags, so a released
+  entry stays free for at least one cycle. The replay slots and the snoop unit check the entry once more in the cycle
+  after the lookup. An entry that is free by then was released in the lookup's cycle, and the request looks up again
+  instead of waiting on whatever miss takes the entry next.
 * With no free entry the pipeline stops accepting requests. A miss that finds no free entry is parked in a replay slot
   for its id and replayed when an entry frees. At most ``LINE_BUFFERS`` fills and victims are outstanding on the
   fabric, but up to eight misses can be outstanding at the core port.

@@ -297,9 +297,16 @@ module l1c_snoop #(
         RESULT: begin
           if (result_valid) begin
             case (result_code)
+              // An entry already free was released in the lookup's cycle, and a new miss can take it in the next
+              // one. Look up again rather than wait on an entry that may then hold another transaction.
               SNOOP_WAIT_ENTRY: begin
                 wait_entry <= result_entry;
-                step <= WAIT_ENTRY;
+                if (entry_busy[result_entry]) begin
+                  step <= WAIT_ENTRY;
+                end
+                else begin
+                  step <= LOOKUP;
+                end
               end
               SNOOP_WAIT_SCRUB: begin
                 step <= WAIT_SCRUB;

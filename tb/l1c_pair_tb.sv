@@ -350,6 +350,7 @@ module l1c_pair_tb;
   `include "l1c_tb_tests.svh"
   `include "l1c_tb_cases.svh"
   `include "l1c_tb_wb.svh"
+  `include "l1c_tb_entry_wait.svh"
 
   // CLOCKS
   initial begin

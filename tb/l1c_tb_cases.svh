@@ -233,6 +233,7 @@
     end
     $fclose(handle);
     wait_quiet(10000);
+    snoop_release_sweep();
     if (case_count == 0)
       fail("no directed case ran");
     $display("%0d directed cases", case_count);
