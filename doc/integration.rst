@@ -176,9 +176,10 @@ Port            Use
 =============== ================================================================================================
 
 Each reset may be applied alone. Both must be low together at power-up, and a reset pulse must last at least two cycles
-of its domain's clock, so that the synchronizer and the synchronous resets behind it act. While a reset is low, every
-valid and ready output of its domain is low at once, so no port accepts a transfer while the logic behind it is in
-reset. The interface document, section Resets, gives the outcome at every port and the first cycle after each reset.
+of its domain's clock, so that the synchronizer and the synchronous resets behind it act. The two releases may come in
+either order, and before or after the other domain's clock starts. While a reset is low, every valid and ready output of
+its domain is low at once, so no port accepts a transfer while the logic behind it is in reset. The interface document,
+section Resets, gives the outcome at every port and the first cycle after each reset.
 
 * A core reset alone empties both caches, the line buffers and the store buffers, returns to split mode and abandons a
   mode change in progress. It also abandons every outstanding AXI and ACE transaction, so **the fabric's side of both

@@ -590,6 +590,11 @@ Ring reset alone
    as a new frame, so the ring must be idle when ``ring_rst_n`` is released. The core domain, the caches and the mode in
    force are not affected. A failed WriteBack during a ring reset is recorded, and a read after the reset returns it.
 
+Both resets at power-up
+   Both resets are low together at power-up, and either may be released first, before or after the other domain's
+   clock has started. No ring command is performed until a request frame for this node arrives, and the registers
+   then read their reset values.
+
 End of a reset
    Each reset is released by its synchronizer at the second rising edge of the domain's clock after the reset input
    rises. ``core_x_req_ready`` rises at the third rising edge of ``clk``, so a core request held valid through the reset

@@ -372,6 +372,10 @@ while the logic behind it is in reset.
   clear, and a WriteBack that the reset abandons is never recorded.
 * A ring reset alone resets the ring node and CTRL's readback, and drops a request that the core domain has not yet seen.
   The core domain runs on, and a failed WriteBack in the ring reset is recorded as usual.
+* The request that the ring node sends to the core domain is a valid of the ring domain, so the ring reset's
+  asynchronous output forces it low as well. Its flop clears only at a ``ring_clk`` edge and powers up at random, so a
+  core domain released before the ring clock's first edge could otherwise take a command that no frame carried.
+  Either reset may be released first, before or after the other domain's clock starts.
 
 The port-level outcomes, and the first cycle after each reset, are given in the interface document, section Resets.
 
@@ -381,7 +385,11 @@ Clocks
 ``clk`` (1.25 ns) clocks about 11,000 flops (about 13,400 with four entries), 32 clock gates (36 with four) and the 32
 clock pins of the 24 macros (each check macro has ``rclk`` and ``wclk``). ``ring_clk`` (5.0 ns) clocks the ring node,
 and the two are asynchronous. Every crossing goes through ``l1c_sync`` with the data held stable and qualified by the
-handshake.
+handshake. The request passes one AND gate with the ring reset before its synchronizer. Both inputs are launched by
+ring-domain flops, and the reset is released only after a ``ring_clk`` edge has cleared the request flop, so the gate
+never raises the synchronizer's input. An assertion that meets the request's rising edge can at worst leave a short
+pulse, which the synchronizer takes as a request seen or not seen, the same two outcomes as a reset just after that
+edge.
 
 Clock tree
 ----------

@@ -57,6 +57,7 @@ module l1c_ring_node #(
 
   state_t      state;
   logic        request;
+  logic        request_out;
   logic        acknowledge;
   logic        acknowledge_sync;
   logic [31:0] core_rdata;
@@ -172,6 +173,11 @@ module l1c_ring_node #(
     .sync_out (acknowledge_sync)
   );
 
+  // The ring reset withdraws the request at once, because the flop clears only at a ring_clk edge and the core
+  // domain may already be running. The reset is released only after an edge has cleared the flop, so the gate
+  // never raises the synchronizer's input by itself.
+  assign request_out = request & ~ring_rst;
+
   // RESPONSE FRAME
   // The frame waits for a gap on ring_in. Nothing can arrive to pass while it is sent, because only one
   // request is outstanding on the ring.
@@ -213,7 +219,7 @@ module l1c_ring_node #(
   l1c_ring_regs u_regs (
     .clk              (clk),
     .rst              (rst),
-    .ring_request     (request),
+    .ring_request     (request_out),
     .ring_write       (command_write),
     .ring_address     (command_address),
     .ring_wdata       ({command_data[10:8], command_data[6:0]}),

@@ -77,7 +77,8 @@ reason = "port resets, asserted asynchronously and released through l1c_reset_sy
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.request", "u_ring.u_regs.acknowledge"]
-reason = "four-phase handshake between the ring node and the core-domain registers, each level through l1c_sync"
+gated_by = ["u_ring_reset.u_second"]
+reason = "four-phase handshake between the ring node and the core-domain registers, each level through l1c_sync; the ring reset synchronizer's output clears the request at once, and it is released only after a ring_clk edge has cleared the request flop, so the gate adds no edge of its own"
 
 [[crossing]]
 scheme = "qualified"

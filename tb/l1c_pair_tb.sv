@@ -271,6 +271,7 @@ module l1c_pair_tb;
   int     mode_change_max;
   real    hits_per_cycle;
   bit     clk_stopped;
+  bit     ring_clk_stopped;
 
   function automatic int random_below(int limit);
     if (limit <= 1)
@@ -351,6 +352,7 @@ module l1c_pair_tb;
   `include "l1c_tb_cases.svh"
   `include "l1c_tb_wb.svh"
   `include "l1c_tb_entry_wait.svh"
+  `include "l1c_tb_power_up.svh"
 
   // CLOCKS
   initial begin
@@ -366,11 +368,16 @@ module l1c_pair_tb;
     end
   end
 
-  // The ring clock starts at an odd offset so that its edges wander against the core clock.
+  // The ring clock starts at an odd offset so that its edges wander against the core clock. A test may hold it
+  // low from power-up.
   initial begin
     ring_clk = 1'b0;
     #1.37;
-    forever #2.5 ring_clk = ~ring_clk;
+    forever begin
+      #2.5;
+      if (ring_clk || !ring_clk_stopped)
+        ring_clk = ~ring_clk;
+    end
   end
 
   // CYCLE LOOP OF THE CORE DOMAIN

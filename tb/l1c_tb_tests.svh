@@ -69,7 +69,7 @@
   endtask
 
   // RESETS
-  task automatic start_up();
+  task automatic start_up_state();
     traffic_defaults();
     reset_probe = 1'b0;
     mismatch_pulses = 0;
@@ -82,6 +82,10 @@
     ring_rst_n = 1'b0;
     core_reset_active = 1'b1;
     ring_reset_active = 1'b1;
+  endtask
+
+  task automatic start_up();
+    start_up_state();
     repeat (6) @(posedge clk);
     #(0.37);
     ring_rst_n = 1'b1;
@@ -1305,8 +1309,10 @@
   task automatic test_reset_ring();
     /*verilator no_inline_task*/
     logic [31:0] value;
-    start_up();
+    start_up_core_first();
     cycle_limit = 60000;
+    ring_reset_drops_request();
+    ring_request_over_core_reset();
     random_knobs();
     fabric_error_percent = 0;
     build_pool(32, 4, 3);
