@@ -1104,6 +1104,9 @@ has a bad input in ``tests/cases`` on which it must fail.
    * - ``scripts/xcheck``
      - A four-state simulation of the RTL in Icarus from both resets: no control output may be unknown from the second
        ``clk`` cycle on, through idle, split traffic, a snoop, a ring read, the change to lockstep and lockstep traffic.
+       It runs twice, once with the ring reset released first and once with the core reset released before the first
+       ``ring_clk`` edge. The ring registers' command strobe is checked too, because Icarus takes an unknown strobe as
+       no command and so hides it from the outputs.
      - One fixed sequence on the RTL, not on a netlist.
 
 Known gaps

@@ -161,9 +161,18 @@ module xcheck_tb;
     forever #(CLK_PERIOD / 2) clk = ~clk;
   end
 
+  // The core-first order starts the ring clock late, so that the core domain leaves its reset before the ring
+  // clock's first edge has cleared anything in the ring domain.
+  logic core_first;
+
   initial begin
+    core_first = $test$plusargs("core_first");
     ring_clk = 1'b0;
-    #1370;
+    if (core_first) begin
+      #(RING_PERIOD / 2);
+    end else begin
+      #1370;
+    end
     forever #(RING_PERIOD / 2) ring_clk = ~ring_clk;
   end
 
@@ -248,6 +257,10 @@ module xcheck_tb;
       expect_known("mismatch", mismatch);
       expect_known("scan_out", scan_out);
       expect_known("scan_ring_out", scan_ring_out);
+
+      // The ring registers take an unknown command strobe as no command, which hides it from every output, so
+      // the strobe itself is checked. A real part would perform a random command there.
+      expect_known("u_ring.u_regs.access", dut.u_ring.u_regs.access);
 
       // fields qualified by their valid
       if (core_a_rsp_valid === 1'b1) begin
@@ -411,14 +424,22 @@ module xcheck_tb;
     core_b_req_wdata = '0;
     core_b_req_strb = '0;
 
-    // both resets
+    // both resets, released in either order
     repeat (2) @(negedge clk);
     checking = 1'b1;
-    repeat (16) @(negedge clk);
-    @(negedge ring_clk);
-    ring_rst_n = 1'b1;
-    repeat (5) @(negedge clk);
-    rst_n = 1'b1;
+    if (core_first) begin
+      #100;
+      rst_n = 1'b1;
+      repeat (2) @(posedge ring_clk);
+      #100;
+      ring_rst_n = 1'b1;
+    end else begin
+      repeat (16) @(negedge clk);
+      @(negedge ring_clk);
+      ring_rst_n = 1'b1;
+      repeat (5) @(negedge clk);
+      rst_n = 1'b1;
+    end
 
     // idle
     repeat (300) @(negedge clk);
