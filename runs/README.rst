@@ -712,6 +712,27 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
      - -
      - -
      - -
+   * - mut-d1
+     - 90ffab4 (``signoff run signoff/l1c_pair.toml --only mutants -j 2``)
+     - the sign-off's own draw stopped before drawing, ``+test=reset_ring`` failing with no mutant on; switch on
+       the ring reset synchronizer's second stage (mutant draws record)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - mut-d2
+     - 90ffab4 with ``l1c_reset_sync`` under ``[[mutants.keep]]``
+     - mutants pass: 28 of 30 and 20 of 20, 914 s on two jobs (mutant draws record)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - route-11
      - 498171b (``make signoff`` from a clean clone, on a machine about half as fast)
      - release 1.0 half: base layout to GDS with route-10's figures at every stage read (global route +30.03 / +1.04
@@ -781,6 +802,7 @@ Records
 * ``release_1_0.rst``: release 1.0: route-10, one ``make signoff`` from a clean checkout of 24834e8, its sign-off
   (signoff-r10, SIGNOFF PASS), the release bars, the views and what is open.
 * ``mutant_draws.rst``: two review draws of mutants (``--seed 1`` and ``3``) that stopped on their baseline, and the
-  cause traced to the draw's switch on a reset synchronizer pin.
+  cause traced to the draw's switch on a reset synchronizer pin; the sign-off's own draw stopping the same way once the
+  ring reset case checked that pin, and the keep that followed.
 * ``route_r11.rst``: route-11, ``make signoff`` from a clean clone of 498171b on a machine about half as fast, its
   stage times against route-10's, and ``make signoff-eco``.

@@ -54,3 +54,39 @@ The finding concerns review draws only; the sign-off's own draw is not affected.
 under ``[[mutants.keep]]`` would keep switches off its pins, but it changes the sign-off configuration of a released
 design and its mutant draw, so it was not done for release 1.0 or 1.1. The review draws of seeds 1 and 3 therefore
 judged no mutant at all; the sign-off's own draw is the only one that has run to its end.
+
+The default draw after the ring request gate
+--------------------------------------------
+
+The ring node's request to the core domain now falls at once with the ring reset, and ``+test=reset_ring`` checks it
+with a ring reset asserted 0.1 ns after the edge that raised a request. The sign-off's own draw then stopped on its
+baseline as well. Both runs were made on the RTL and bench of 90ffab4.
+
+.. code-block:: text
+
+   mut-d1: signoff run signoff/l1c_pair.toml --only mutants -j 2 --out build/signoff/mutants
+   ERROR mutants      0 of 1 items passed, 205 s
+           error run: with no mutant on, run test=reset_ring of l1c_pair_tb does not pass on the RTL as Yosys
+           reads it: BENCH FAIL, after: BENCH ERROR at cycle 527: register 02 (STATUS after a CTRL write that a
+           ring reset dropped) reads 00000002, expected 00000000 under mask ffffffff
+
+The default draw has a switch on ``RESETN`` of the ring reset synchronizer's second stage,
+``u_ring_reset.u_second`` (``ring_rst_n & ~on[14]`` in ``mutated.v``). It was always there, but no run depended on
+that stage's asynchronous assertion until now. With that pin joined straight to ``ring_rst_n``, the same build
+passes ``+test=reset_ring`` (5,452 cycles, 0 errors), so this is the missed edge found for the review draws.
+
+``signoff/l1c_pair.toml`` therefore lists ``l1c_reset_sync`` under ``[[mutants.keep]]``, which keeps every switch off
+both synchronizers.
+
+.. code-block:: text
+
+   mut-d2: the same command with the keep
+   PASS  mutants      3 of 3 items passed, 914 s
+           all: 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent, 1 set aside)
+           control: 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+           survivor 2 (all): rtl/l1c_line_buf.sv:798: u_cache_b.u_line_buf.entry_fill[0] stuck at 1 in the logic
+           of u_cache_b.u_line_buf.fill_release
+           survivor 25 (all): rtl/l1c_pipe.sv:642: bit 3 of a constant inverted in 'state_read[victim_way*2 +: 2]'
+
+The figures equal signoff-r10's (28 of 30 and 20 of 20). The second survivor is the part-select mutant that the
+specification lists. The review draws of seeds 1 and 3 were not run again with the keep.

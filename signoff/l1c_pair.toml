@@ -90,6 +90,10 @@ scheme = "qualified"
 from = ["u_ring.u_regs.rdata"]
 reason = "the core domain holds the read data stable while its acknowledge is high, and the ring node takes it on the synchronized acknowledge"
 
+[[mutants.keep]]
+module = "l1c_reset_sync"
+reason = "in Verilator's run of the instrumented netlist, a reset asserted between clock edges does not pass a mutant switch on a kit flop's RESETN until the next clock edge, so the baseline of the ring reset run fails with such a switch off (mutant draws record); the synchronizer is two kit flops whose asynchronous assertion every reset run depends on"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*", "scan_ring_in", "scan_ring_out"]
