@@ -506,6 +506,11 @@ Snoop against a write-back entry
    snoop of the line waits for the WriteBack's write response, so the fabric must complete that WriteBack while the
    snoop waits.
 
+Write response against a waiting snoop's lookup
+   The write response may come in any cycle around the lookup of a snoop that must wait for it, and a new miss may
+   take the freed entry in the next cycle, for the same line or another. The snoop's wait still ends with that write
+   response. The snoop then looks the line up again, and a new fill of the line without read data gives ``crresp`` 00.
+
 WriteBack against a waiting snoop response
    ``awvalid`` of a WriteBack does not rise while the CR transfer of a snoop to the same line waits for ``crready``.
    Once raised, it stays high until ``awready``.
@@ -590,6 +595,11 @@ Ring reset alone
    arrive during the reset are lost, and a reset that cuts a passing frame makes the node take the rest of that frame
    as a new frame, so the ring must be idle when ``ring_rst_n`` is released. The core domain, the caches and the mode in
    force are not affected. A failed WriteBack during a ring reset is recorded, and a read after the reset returns it.
+
+Both resets at power-up
+   Both resets are low together at power-up, and either may be released first, before or after the other domain's
+   clock has started. No ring command is performed until a request frame for this node arrives, and the registers
+   then read their reset values.
 
 End of a reset
    Each reset is released by its synchronizer at the second rising edge of the domain's clock after the reset input

@@ -135,7 +135,10 @@ that line until its write response. Clean victims are dropped silently.
 
 * Each entry holds exactly one line, and ``arid`` or ``awid`` is its index.
 * The victim choice skips reserved ways, so two misses never get the same way.
-* A lookup of a line held in an entry waits for that entry.
+* A lookup of a line held in an entry waits for that entry's release. A new miss reads the busy flags, so a released
+  entry stays free for at least one cycle. The replay slots and the snoop unit check the entry once more in the cycle
+  after the lookup. An entry that is free by then was released in the lookup's cycle, and the request looks up again
+  instead of waiting on whatever miss takes the entry next.
 * With no free entry the pipeline stops accepting requests. A miss that finds no free entry is parked in a replay slot
   for its id and replayed when an entry frees. At most ``LINE_BUFFERS`` fills and victims are outstanding on the
   fabric, but up to eight misses can be outstanding at the core port.
@@ -381,6 +384,10 @@ while the logic behind it is in reset.
   clear, and a WriteBack that the reset abandons is never recorded.
 * A ring reset alone resets the ring node and CTRL's readback, and drops a request that the core domain has not yet seen.
   The core domain runs on, and a failed WriteBack in the ring reset is recorded as usual.
+* The request that the ring node sends to the core domain is a valid of the ring domain, so the ring reset's
+  asynchronous output forces it low as well. Its flop clears only at a ``ring_clk`` edge and powers up at random, so a
+  core domain released before the ring clock's first edge could otherwise take a command that no frame carried.
+  Either reset may be released first, before or after the other domain's clock starts.
 
 The port-level outcomes, and the first cycle after each reset, are given in the interface document, section Resets.
 
@@ -390,7 +397,11 @@ Clocks
 ``clk`` (1.25 ns) clocks about 11,000 flops (about 13,400 with four entries), 32 clock gates (36 with four) and the 32
 clock pins of the 24 macros (each check macro has ``rclk`` and ``wclk``). ``ring_clk`` (5.0 ns) clocks the ring node,
 and the two are asynchronous. Every crossing goes through ``l1c_sync`` with the data held stable and qualified by the
-handshake.
+handshake. The request passes one AND gate with the ring reset before its synchronizer. Both inputs are launched by
+ring-domain flops, and the reset is released only after a ``ring_clk`` edge has cleared the request flop, so the gate
+never raises the synchronizer's input. An assertion that meets the request's rising edge can at worst leave a short
+pulse, which the synchronizer takes as a request seen or not seen, the same two outcomes as a reset just after that
+edge.
 
 Clock tree
 ----------
@@ -1080,6 +1091,9 @@ has a bad input in ``tests/cases`` on which it must fail.
    * - ``scripts/xcheck``
      - A four-state simulation of the RTL in Icarus from both resets: no control output may be unknown from the second
        ``clk`` cycle on, through idle, split traffic, a snoop, a ring read, the change to lockstep and lockstep traffic.
+       It runs twice, once with the ring reset released first and once with the core reset released before the first
+       ``ring_clk`` edge. The ring registers' command strobe is checked too, because Icarus takes an unknown strobe as
+       no command and so hides it from the outputs.
      - One fixed sequence on the RTL, not on a netlist.
 
 Known gaps

@@ -77,7 +77,8 @@ reason = "port resets, asserted asynchronously and released through l1c_reset_sy
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.request", "u_ring.u_regs.acknowledge"]
-reason = "four-phase handshake between the ring node and the core-domain registers, each level through l1c_sync"
+gated_by = ["u_ring_reset.u_second"]
+reason = "four-phase handshake between the ring node and the core-domain registers, each level through l1c_sync; the ring reset synchronizer's output clears the request at once, and it is released only after a ring_clk edge has cleared the request flop, so the gate adds no edge of its own"
 
 [[crossing]]
 scheme = "qualified"
@@ -88,6 +89,10 @@ reason = "the ring node holds the command stable from the rise of its request un
 scheme = "qualified"
 from = ["u_ring.u_regs.rdata"]
 reason = "the core domain holds the read data stable while its acknowledge is high, and the ring node takes it on the synchronized acknowledge"
+
+[[mutants.keep]]
+module = "l1c_reset_sync"
+reason = "in Verilator's run of the instrumented netlist, a reset asserted between clock edges does not pass a mutant switch on a kit flop's RESETN until the next clock edge, so the baseline of the ring reset run fails with such a switch off (mutant draws record); the synchronizer is two kit flops whose asynchronous assertion every reset run depends on"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -234,6 +234,7 @@
     $fclose(handle);
     wait_quiet(10000);
     store_stream();
+    snoop_release_sweep();
     if (case_count == 0)
       fail("no directed case ran");
     $display("%0d directed cases", case_count);
