@@ -4,7 +4,7 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_CONFIG := signoff/l1c_pair.toml
 
-.PHONY: all ci ci-function ci-early check-floorplan model signoff scan-shift xcheck clean
+.PHONY: all ci ci-function ci-early check-floorplan model bench-sizes signoff scan-shift xcheck clean
 
 all: ci
 
@@ -31,6 +31,16 @@ check-floorplan: ci-place
 # MODEL CHECKING
 model:
 	$(MAKE) -C model
+
+# OTHER LINE-BUFFER COUNTS
+# The sign-off bench is built with the default LINE_BUFFERS only. This builds the same bench on copies of the RTL in
+# build/bench_sizes with the default set to each count and runs every run of design.json, or those of
+# BENCH_SIZES_RUNS (names such as test=cases).
+BENCH_SIZES = 4 6
+BENCH_SIZES_RUNS =
+
+bench-sizes:
+	$(PYTHON_EXE) scripts/bench_sizes.py --line-buffers $(BENCH_SIZES) $(addprefix --run ,$(BENCH_SIZES_RUNS))
 
 # SIGN-OFF
 # The base variant is built from the checkout to its routed database, and the ECO stage repairs that into variant

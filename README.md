@@ -155,6 +155,7 @@ Open at release 1.0 (the specification's Known gaps and `runs/eco_4.rst` give th
 |---|---|
 | `make -j4 ci` | The CI test command: `signoff run --only lock,design,bench,coverage,mutants` beside the flow through global and detailed placement, then the placement check, `signoff run --early` on the placed database and the floorplan and scan target check (`FUNCTION_JOBS`, `FLOW_CORES`) |
 | `make model` | The Murphi models (outside CI; needs Debian's `rumur`) |
+| `make bench-sizes` | The testbench's runs on copies of the RTL with `LINE_BUFFERS` at 4 and 6 (`BENCH_SIZES`, `BENCH_SIZES_RUNS`); outside CI, about 4 minutes on two cores |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | Flow stages, from `flow/flow.mk` (`FLOW_CORES`, `FLOW_VARIANT`) |
 | `make own-checks` | Clock-arrival table at SS and FF, cell shares and utilization on the final database |
 | `make signoff` | Release 1.0: the flow to the final database, the ECO stage, the whole sign-off run and the own checks; then release 1.1: the functional ECO, its sign-off run, its own checks and the hand-off views |
