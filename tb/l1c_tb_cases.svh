@@ -1,9 +1,10 @@
   // DIRECTED CASES
   // Each file named in tests/cases/list.txt holds commands, one per line, read in order. Commands run in
   // zero time except wait, quiet, mode, reset and the ring accesses, so requests written together start together.
-  int    case_count;
-  int    case_mismatch_base;
-  string case_name;
+  int     case_count;
+  int     case_mismatch_base;
+  longint case_reads_base [2];
+  string  case_name;
 
   function automatic int port_of(string text);
     if (text == "a")
@@ -75,6 +76,8 @@
       "case": begin
         fields = $sscanf(line, "%s %s", command, case_name);
         case_count++;
+        case_reads_base[CORE_A] = fabric_reads_done[CORE_A];
+        case_reads_base[CORE_B] = fabric_reads_done[CORE_B];
         $display("case %s (%s line %0d) at cycle %0d", case_name, file_name, line_number, cycle);
       end
       "load": begin
@@ -118,6 +121,13 @@
       "rresp": begin
         fields = $sscanf(line, "%s %s %h", command, word, value);
         forced_rresp[port_of(word)].push_back(int'(value[3:0]));
+      end
+      "expect_reads": begin
+        fields = $sscanf(line, "%s %s %d", command, word, count);
+        if (fabric_reads_done[port_of(word)] - case_reads_base[port_of(word)] != longint'(count))
+          fail($sformatf("case %s: %0d reads on port %s, expected %0d", case_name,
+                         fabric_reads_done[port_of(word)] - case_reads_base[port_of(word)], word, count));
+        case_reads_base[port_of(word)] = fabric_reads_done[port_of(word)];
       end
       "expect_ar": begin
         fields = $sscanf(line, "%s %s %h", command, word, value);

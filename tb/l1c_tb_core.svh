@@ -4,6 +4,7 @@
     logic [31:0] address;
     logic [63:0] data;
     logic [7:0]  strobe;
+    logic [3:0]  chosen_id;               // bit 3 set: the id in bits 2 to 0 if it is free
   } core_op_t;
 
   typedef struct {
@@ -90,6 +91,16 @@
   endfunction
 
   // QUEUEING
+  // A case's id command names the id of the next request that it queues on that port
+  int core_next_id [2] = '{-1, -1};
+
+  function automatic logic [3:0] take_chosen_id(int core);
+    logic [3:0] chosen;
+    chosen = core_next_id[core] >= 0 ? {1'b1, 3'(core_next_id[core])} : 4'b0000;
+    core_next_id[core] = -1;
+    return chosen;
+  endfunction
+
   task automatic core_load(int core, logic [31:0] address);
     /*verilator no_inline_task*/
     core_op_t op;
@@ -97,6 +108,7 @@
     op.address = {address[31:3], 3'b000};
     op.data = random_dword();
     op.strobe = 8'($urandom);
+    op.chosen_id = take_chosen_id(core);
     core_queue[core].push_back(op);
   endtask
 
@@ -107,6 +119,7 @@
     op.address = {address[31:3], 3'b000};
     op.data = data;
     op.strobe = strobe;
+    op.chosen_id = take_chosen_id(core);
     core_queue[core].push_back(op);
   endtask
 
@@ -291,8 +304,6 @@
     end
   endtask
 
-  int core_next_id [2] = '{-1, -1};      // id of the next request when free, else random
-
   task automatic core_advance();
     int start_id;
     int id;
@@ -301,8 +312,7 @@
         continue;
       if (!chance(core_valid_percent[core]))
         continue;
-      start_id = core_next_id[core] >= 0 ? core_next_id[core] : random_below(8);
-      core_next_id[core] = -1;
+      start_id = core_queue[core][0].chosen_id[3] ? int'(core_queue[core][0].chosen_id[2:0]) : random_below(8);
       id = -1;
       for (int step = 0; step < 8; step++)
         if (id < 0 && !flight[core][(start_id + step) % 8].busy)

@@ -48,6 +48,7 @@
     op.address = {line, 3'(dword), 3'b000};
     op.data = random_dword();
     op.strobe = chance(traffic_full_strobe_percent) ? 8'hFF : 8'($urandom) | (8'd1 << random_below(8));
+    op.chosen_id = 4'b0000;
     return op;
   endfunction
 
