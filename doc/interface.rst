@@ -489,6 +489,12 @@ Two misses to one line
    is replayed after the line is installed, in acceptance order, and then hits, or issues ReadUnique if it is a store and
    the line came in SC. One line never has two reads outstanding from one cache.
 
+More misses to one set than it has ways
+   Each miss reserves a way of its set, and a miss that finds every way reserved waits. No miss evicts a line that a
+   fill has just installed before every access that waited for that fill has been replayed, so each of them is
+   answered from the line that it fetched unless a snoop takes the line first. The waiting misses take the ways in
+   turn, in an order that is free.
+
 Lookup of a line held in an entry
    An access to a line held in a fill entry waits until the line is installed. An access to a line held in a write-back
    entry waits until the entry's write response and then misses.

@@ -134,6 +134,13 @@ that line until its write response. Clean victims are dropped silently.
 * Requests to one line take effect in acceptance order. A new request to a line that already has a parked request
   parks behind it, the parked requests of one line replay one at a time, oldest first, and a replayed request that has
   to wait again keeps its place.
+* A fill keeps the way of the line that it installs for every request that waited on its entry, until each of them
+  has been granted its replay, and the victim choice skips a kept way as it skips a reserved one. Otherwise a parked
+  miss of the same set that replays first takes the way and evicts the line, and with four or more entries the misses
+  of one set can evict each other's lines without end.
+* Parked requests replay lowest id first. A miss that found no way of its set to take, with at least one of them
+  kept, replays after all others. While any entry is free it is ready again every third cycle, and three such misses
+  would take every replay cycle from the requests that must use the kept lines before a way can free.
 * ``rready`` and ``bready`` stay high, because every outstanding transaction owns its entry.
 
 Write responses
@@ -869,8 +876,9 @@ reset_ring         ring reset alone in mid-traffic, then a frame in the first cy
 backpressure       every channel stalled at random
 ring               every register, frames for other nodes passing through, a request that meets the last
                    acknowledge while the core clock is stopped
-cases              directed cases, ``tests/cases/review.txt`` for the design review's findings and
-                   ``tests/cases/models.txt`` with one case for each counterexample of the models
+cases              directed cases, ``tests/cases/review.txt`` for the design review's findings,
+                   ``tests/cases/models.txt`` with one case for each counterexample of the models, and
+                   ``tests/cases/replay.txt`` with more misses to one set than it has ways
 ================== ==========================================================================================
 
 The model replays every directed case and rejects a snoop response that its own rules contradict.
@@ -1026,7 +1034,8 @@ where it differs.
      - A load accepted while the tag write is in Q hits ahead of the replayed store, and returns the old value (12
        cycles).
      - A new request to a line with a parked request parks behind it, and the parked requests of one line replay one
-       at a time, oldest first (see Misses and line buffers).
+       at a time, oldest first. The fill keeps the line's way for them until each has been granted its replay, so a
+       parked miss of the set that replays first cannot evict the line (see Misses and line buffers).
    * - A replayed request keeps its place among the waiting requests until it passes T.
      - Two loads wait on a write-back entry, and the first misses again and parks behind the second (34 cycles).
      - The same. A replayed request keeps its slot and its age.
@@ -1128,6 +1137,9 @@ run signoff-r10, Release 1.0 record).
 * The cell count exceeds the requirements' estimate at every setting of ``LINE_BUFFERS`` (see Size).
 * The RTL's forms of three pipeline rules are covered by directed cases only (see Pipeline model), and the mode change is
   not model-checked.
+* Sign-off builds the bench with the default of two entries only. ``make bench-sizes`` runs it at other counts
+  outside CI. There the case of the walk that meets an uncorrectable tag fails, because its stimulus needs both entries
+  of a two-entry cache to be busy, and with more entries the walk no longer meets the tag.
 * The error handling of SharedDirty on ReadNotSharedDirty and IsShared on ReadUnique rests on the random runs alone.
 * A failed WriteBack is reported only in this block's record and on ``mismatch``. A snoop that waited for the
   WriteBack's response (ReadUnique, CleanInvalid, CleanShared or MakeInvalid) is then answered as if memory held the

@@ -260,6 +260,10 @@ module l1c_pipe #(
   logic [7:0]    slot_error;
   logic [7:0]    slot_older [8];          // slots parked before this one
   logic [7:0]    slot_same_line [8];
+  logic [7:0]    slot_fetched;            // a fill has installed the slot's line, and the slot has not replayed since
+  logic [1:0]    slot_fetched_way [8];
+  logic [7:0]    slot_way_wait;           // parked on finding no way, with a fetched line among them
+  logic [7:0]    slot_ahead [8];          // slots that replay first when both are ready
   logic [LB-1:0] slot_entry_wait [8];
   logic [28:0]   slot_address [8];
   logic          slot_write [8];
@@ -279,16 +283,22 @@ module l1c_pipe #(
     end
   end
 
+  // The lowest id goes first, except that a miss that found no way because fetched lines hold some goes after all
+  // others. Such a miss is ready again every third cycle while any entry is free, and three of them would otherwise
+  // take every replay cycle from the requests that must use those lines before a way can free.
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      slot_ahead[i] = slot_way_wait[i] ? (((8'd1 << i) - 8'd1) | ~slot_way_wait)
+                                       : (((8'd1 << i) - 8'd1) & ~slot_way_wait);
+    end
+  end
+
   always_comb begin
     replay_valid = |slot_ready;
     replay_slot = '0;
-    for (int i = 7; i >= 0; i--) begin
-      if (slot_ready[i]) begin
-        replay_slot = 3'(i);
-      end
-    end
     for (int i = 0; i < 8; i++) begin
-      replay_pick[i] = slot_ready[i] && ((slot_ready & ((8'd1 << i) - 8'd1)) == 8'b0);
+      replay_pick[i] = slot_ready[i] && ((slot_ready & slot_ahead[i]) == 8'b0);
+      replay_slot = replay_slot | ({3{replay_pick[i]}} & 3'(i));
     end
   end
 
@@ -622,9 +632,23 @@ module l1c_pipe #(
   logic       victim_dirty;
   logic       victim_valid;
 
-  assign way_allowed = ~blocked_read;
+  // Ways of the set whose new line still waits for the requests that fetched it
+  logic [3:0] way_fetched;
+  logic       t_way_wait;
+
+  always_comb begin
+    way_fetched = '0;
+    for (int i = 0; i < 8; i++) begin
+      if (slot_fetched[i] && (slot_address[i][8:3] == t_set)) begin
+        way_fetched[slot_fetched_way[i]] = 1'b1;
+      end
+    end
+  end
+
+  assign way_allowed = ~blocked_read & ~way_fetched;
   assign way_free = way_allowed & ~way_valid;
   assign victim_ok = |way_allowed;
+  assign t_way_wait = !victim_ok && !hit && (way_fetched != 4'b0);
   assign plru_way = plru_read[0] ? {1'b1, plru_read[2]} : {1'b0, plru_read[1]};
 
   always_comb begin
@@ -1380,6 +1404,64 @@ module l1c_pipe #(
         if (fill_error_now && (t_id == 3'(i))) begin
           slot_error[i] <= 1'b1;
         end
+      end
+    end
+  end
+
+  // A fill that installs its line marks every request waiting on its entry alone, including one that parks on
+  // the entry in this cycle. The mark holds the way until the request's replay is granted.
+  logic [LB-1:0] fill_entry_select;
+  logic [7:0]    fetched_now;
+
+  assign fill_entry_select = LB'(1) << t_entry;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      if (park_now && (d_id == 3'(i))) begin
+        fetched_now[i] = t_fill_ok && (d_entry_wait == fill_entry_select);
+      end
+      else begin
+        fetched_now[i] = t_fill_ok && (slot_entry_wait[i] == fill_entry_select);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      if (rst) begin
+        slot_fetched[i] <= 1'b0;
+      end
+      else if (fetched_now[i]) begin
+        slot_fetched[i] <= 1'b1;
+      end
+      else if (grant_replay && replay_pick[i]) begin
+        slot_fetched[i] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      if (fetched_now[i]) begin
+        slot_fetched_way[i] <= t_way;
+      end
+    end
+  end
+
+  // A miss that found no way with a fetched line among them, decided again at every park
+  logic d_way_wait;
+
+  always_ff @(posedge d_clk) begin
+    d_way_wait <= t_way_wait;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      if (rst) begin
+        slot_way_wait[i] <= 1'b0;
+      end
+      else if (park_now && (d_id == 3'(i))) begin
+        slot_way_wait[i] <= d_way_wait && (d_entry_wait == '1);
       end
     end
   end
