@@ -8,10 +8,12 @@ of the lower arm and core B the top edge of the left arm. The AXI and ACE ports 
 bottom edge, and the ring, ``mismatch`` and scan pins are on the left edge.
 
 These notes give what the chip must provide around the block. The ports and registers are specified in the
-Madikeri-L1C interface document, and the budgets are derived in the Madikeri-L1C specification. Figures from a layout
-come from the released layout of release 1.0: route-10, one ``make signoff`` from a clean checkout of commit 24834e8
+Madikeri-L1C interface document, and the budgets are derived in the Madikeri-L1C specification. The rules for the
+fabric and the safety island are those of the current RTL, which checks write responses. Figures from a layout come
+from the released layout of release 1.0: route-10, one ``make signoff`` from a clean checkout of commit 24834e8
 (variant eco, the ECO stage's output), whose sign-off run signoff-r10 reads **SIGNOFF PASS**. The files in
-``doc/handoff``, the clock-arrival table among them, come from the same database.
+``doc/handoff``, the clock-arrival table among them, come from the same database. Release 1.0's RTL takes every write
+response as a success, and the current RTL has not yet been laid out.
 
 Outline and orientation
 =======================
@@ -199,7 +201,7 @@ Each cache is an ACE master with its own port, and the interconnect treats the t
 * The fabric must accept the W beats of a started write burst without waiting for a snoop response from the same cache,
   because a cache sends no CD beat while one of its W bursts is open.
 * The first W beat of a write-back follows its AW handshake.
-* ``bresp`` is checked from release 1.1. A WriteBack answered with SLVERR or DECERR is not retried: its line's dirty
+* ``bresp`` is checked. A WriteBack answered with SLVERR or DECERR is not retried: its line's dirty
   data may be lost, and the failure is counted in the cache's WriteBack error record, read over the ring, and pulses
   ``mismatch`` three cycles after the B handshake, in either mode (interface document, Write responses). A snoop or a
   core access that waited for the failed WriteBack is answered as if memory held the line (specification, Known
@@ -277,11 +279,10 @@ into the core domain and back, a few ring cycles.
 Safety output
 =============
 
-``mismatch`` is a pulse of one core cycle for each mismatching compare and, from release 1.1, for each failed
-WriteBack of either cache's own port, launched from a flop. The safety island at the die edge must capture it on
-``clk`` within the 680 ps output budget. The flag comes 5 cycles after A's beat at the port, and 3 cycles after the B
-handshake of a failed WriteBack. The counts, the sticky flags and the first lines of both kinds of record stay
-readable over the ring until cleared.
+``mismatch`` is a pulse of one core cycle for each mismatching compare and for each failed WriteBack of either cache's
+own port, launched from a flop. The safety island at the die edge must capture it on ``clk`` within the 680 ps output
+budget. The flag comes 5 cycles after A's beat at the port, and 3 cycles after the B handshake of a failed WriteBack.
+The counts, the sticky flags and the first lines of both kinds of record stay readable over the ring until cleared.
 
 Scan
 ====

@@ -1143,6 +1143,13 @@ run signoff-r10, Release 1.0 record).
 * Sign-off builds the bench with the default of two entries only. ``make bench-sizes`` runs it at other counts
   outside CI. There the case of the walk that meets an uncorrectable tag fails, because its stimulus needs both entries
   of a two-entry cache to be busy, and with more entries the walk no longer meets the tag.
+* Stores that alternate between two ways of one set, or rotate over three, stream below one per cycle: 400 such
+  stores took 1,009 and 843 cycles in trials of the store stream, because a row drains only in a cycle in which T does
+  not read its way and Q reads its check row for no access to its line (see Store buffer). Stores that rotate over the
+  four ways, or go to different sets, stream at one per cycle.
+* The reset synchronizers carry no mutants in sign-off's mutant check: its instrumented simulation does not pass a
+  reset asserted between clock edges through a mutant switch on a flop's asynchronous pin, so the ring reset run fails
+  with no mutant on (mutant draws record).
 * The error handling of SharedDirty on ReadNotSharedDirty and IsShared on ReadUnique rests on the random runs alone.
 * A failed WriteBack is reported only in this block's record and on ``mismatch``. A snoop that waited for the
   WriteBack's response (ReadUnique, CleanInvalid, CleanShared or MakeInvalid) is then answered as if memory held the

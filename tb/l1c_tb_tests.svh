@@ -481,6 +481,10 @@
     run_traffic(4000);
     wait_quiet(5000);
     read_back(12);
+
+    // No error was injected, so a count here means a check byte that does not match its data
+    ring_expect(REG_ECC_A, 32'd0, 32'hFFFFFFFF, "ECC_A after the workload, with no error injected");
+    ring_expect(REG_ECC_B, 32'd0, 32'hFFFFFFFF, "ECC_B after the workload, with no error injected");
   endtask
 
   task automatic random_knobs();
@@ -514,6 +518,10 @@
     fabric_error_percent = 0;
     hit_phase_both();
     read_back(24);
+
+    // Read errors of the fabric give uncorrectable counts, but nothing here makes a correctable error
+    ring_expect(REG_ECC_A, 32'd0, 32'h00FF00FF, "ECC_A corrected counts after random traffic");
+    ring_expect(REG_ECC_B, 32'd0, 32'h00FF00FF, "ECC_B corrected counts after random traffic");
   endtask
 
   task automatic test_backpressure();

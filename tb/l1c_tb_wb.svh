@@ -627,12 +627,20 @@
     repeat (1500) @(posedge clk);
     if (write_failures[0] + write_failures[1] == 0)
       fail("no failed WriteBack in the traffic before the core reset");
-    // The traffic is random, and under another seed a port can go 200 cycles without a dirty victim.
+    // The traffic is random, and under another seed a port can go long without a dirty victim, so a port that has
+    // none after 200 cycles gets a store miss into a set whose four lines are dirty.
     fabric_hold_b = 1'b1;
     waited = 0;
     while ((b_order[0].size() == 0 || b_order[1].size() == 0) && waited < 5000) begin
       @(posedge clk);
       waited++;
+      if (waited == 200)
+        for (int core = 0; core < 2; core++)
+          if (b_order[core].size() == 0) begin
+            core_store(core, make_address(core, 4 + victims_made[core] / 40 % 12, victims_made[core] % 40, 1),
+                       random_dword(), 8'hFF);
+            victims_made[core]++;
+          end
     end
     if (b_order[0].size() == 0 || b_order[1].size() == 0)
       fail($sformatf("%0d and %0d WriteBacks outstanding before the core reset, expected some on each port", b_order[0].size(),
