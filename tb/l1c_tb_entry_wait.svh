@@ -1,6 +1,6 @@
   // WRITE RESPONSE AROUND A SNOOP'S LOOKUP
   // A CleanInvalid meets line L in cache B's write-back entry, and the write response frees the entry around the
-  // snoop's lookup. A miss of another line takes the lower entry just ahead of the snoop, so that a load of L right
+  // snoop's lookup. Misses of other lines take every other entry just ahead of the snoop, so that a load of L right
   // behind the snoop takes the freed entry again at once. The fabric holds that load's read behind the snoop, so a
   // snoop that waits for the new fill instead of the WriteBack is never answered.
   localparam int RELEASE_SETS [9] = '{0, 1, 5, 6, 7, 17, 18, 19, 31};
@@ -8,6 +8,20 @@
 
   int release_trials;
   int release_hangs;
+  int release_entries;
+
+  // With every read response held, cache B issues one read per entry and parks the other misses.
+  task automatic count_entries_b();
+    fabric_hold_reads = 1'b1;
+    for (int set = 0; set < 8; set++)
+      core_load(CORE_B, make_address(3, 15, 48 + set, 0));
+    repeat (100) @(posedge clk);
+    release_entries = 0;
+    for (int id = 0; id < 16; id++)
+      release_entries += int'(read_id_busy[CORE_B][id]);
+    fabric_hold_reads = 1'b0;
+    wait_quiet(3000);
+  endtask
 
   task automatic wait_line_evicted(logic [25:0] line, int limit);
     int waited;
@@ -31,15 +45,25 @@
     other = make_address(release_trials < 16 ? 1 : 3, release_trials % 16, RELEASE_OTHER_SET, 0);
     release_trials++;
 
-    // L dirty with three clean lines behind it, then a fifth line evicts it and its write response is held
+    // L dirty with three clean lines behind it, then a fifth line evicts it and its write response is held. The
+    // misses go one at a time, because misses in flight together may take L's way before the fifth does.
     core_store(CORE_B, address, random_dword(), 8'hFF);
     wait_quiet(2000);
-    for (int tag = 1; tag < 4; tag++)
+    for (int tag = 1; tag < 4; tag++) begin
       core_load(CORE_B, make_address(1, tag_base + tag, set, 0));
-    wait_quiet(2000);
+      wait_quiet(2000);
+    end
     fabric_hold_b = 1'b1;
     core_load(CORE_B, make_address(1, tag_base + 4, set, 0));
     wait_line_evicted(address[31:6], 200);
+
+    // Fills held in every entry but L's and one for the other line
+    if (release_entries > 2) begin
+      fabric_hold_reads = 1'b1;
+      for (int filler = 0; filler < release_entries - 2; filler++)
+        core_load(CORE_B, make_address(2, release_trials % 16, 44 + filler, 0));
+      repeat (20) @(posedge clk);
+    end
 
     // The interconnect orders the snoop ahead of the WriteBack, as a snoop issued after its AW
     answers = fabric_snoops_done[CORE_B];
@@ -73,9 +97,11 @@
       fail($sformatf("CleanInvalid of %h not answered, write response released %0d and load queued %0d cycles after it",
                      address, response_delay, load_delay));
       release_hangs++;
+      fabric_hold_reads = 1'b0;
       core_reset_pulse(4);
       wait_ready(20);
     end
+    fabric_hold_reads = 1'b0;
     wait_quiet(3000);
   endtask
 
@@ -88,6 +114,7 @@
     fabric_dirty_percent = 0;
     release_trials = 0;
     release_hangs = 0;
+    count_entries_b();
     slot = 0;
     for (int load_delay = 1; load_delay <= 3; load_delay++)
       for (int response_delay = 1; response_delay <= 8; response_delay++) begin
@@ -95,5 +122,6 @@
         slot++;
       end
     fabric_dirty_percent = dirty_percent;
-    $display("write response around a snoop's lookup: %0d trials, %0d not answered", release_trials, release_hangs);
+    $display("write response around a snoop's lookup: %0d entries, %0d trials, %0d not answered", release_entries,
+             release_trials, release_hangs);
   endtask
