@@ -298,12 +298,12 @@ that plan in hand. Its faults are rows B1 to B7.
        derates, so the macro hold is judged on sign-off's timing, not on the plan's figure.
      - route-6 (sign-off hold at FF, +2.2 ps)
 
-Release 1.1 change
-==================
+Write-response change
+=====================
 
 The reporting of failed WriteBacks was reviewed before its RTL was committed, by a reviewer who had no part in it and
 read only the requirements, the specification, the interface document and the change. The table keeps the findings
-(W1 to W9). The RTL patch of release 1.1 carries the fixes, and two findings stand as known gaps of the specification.
+(W1 to W9). The RTL carries the fixes, and two findings stand as known gaps of the specification.
 
 .. list-table::
    :header-rows: 1
@@ -320,7 +320,7 @@ read only the requirements, the specification, the interface document and the ch
      - serious
      - A clearing write must carry the count it clears (bits 6:0), and is ignored otherwise. The count is 7 bits
        wide, because the ring passes write data bits 6:0 and 10:8 to the core domain.
-     - ``+test=wb_error`` in the patched bench (clear with a stale count, clear in the cycle of a failure)
+     - ``+test=wb_error`` (clear with a stale count, clear in the cycle of a failure)
    * - W2
      - The port table and the lockstep list of pulse causes said that ``mismatch`` only reports compares, so split
        mode was specified two ways.
@@ -346,8 +346,8 @@ read only the requirements, the specification, the interface document and the ch
      - A snoop or a core access that waited for a failed WriteBack's response is answered as if memory held the
        line.
      - serious
-     - None in release 1.1: telling those requesters needs the snoop unit and the replay slots, which the ECO does
-       not touch. Listed in the specification's known gaps.
+     - None: telling those requesters needs changes in the snoop unit and the replay slots, which the design leaves
+       out. Listed in the specification's known gaps.
      - Not covered
    * - W6
      - The victim's line could be read from an entry that the handshake had already released.
@@ -370,7 +370,8 @@ read only the requirements, the specification, the interface document and the ch
        response bits stay unused.
      - ``+test=wb_error`` (B's record unchanged by a lockstep failure)
    * - W9
-     - Software for release 1.1 cannot tell a release 1.0 part, which reads zeros at the new addresses.
+     - Software cannot tell a part that checks write responses from release 1.0, which reads zeros at the new
+       addresses.
      - minor
      - ID reads 32'h4C314302.
-     - ``+test=ring`` and ``+test=wb_error`` in the patched bench
+     - ``+test=ring`` and ``+test=wb_error``

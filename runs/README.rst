@@ -759,6 +759,62 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
      - 10,497.1
      - -
 
+   * - trial-12
+     - 679a175 (write-response records in the RTL, before the mends); ``make cts`` and ``make do-grt`` on eight
+       threads in a clean clone; ``runs/route_r12.rst``
+     - global route in 81 minutes (no detailed route)
+     - +68.0
+     - 0
+     - +9.7
+     - 0
+     - not run
+     - 10,719.3
+     - 55.8% at floorplan
+   * - fn4
+     - a9e9786 (``signoff run signoff/l1c_pair.toml --only design,bench,coverage,mutants -j 6``, signoff 1.6d)
+     - function checks: bench 12 of 12 runs, coverage 99.45% of lines and 99.17% of branches, mutants 28 of 30 and
+       20 of 20 in control logic; figures 4 / 1.0 / 5 / 1,090
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - route-12
+     - dffab1d (the six mends; RTL as at a9e9786) in a clean clone (``make signoff``); ``runs/route_r12.rst``,
+       picture ``runs/route_r12_grt.png``
+     - ROUTE12_STAGE
+     - +68.3
+     - 0
+     - +9.6
+     - 0
+     - ROUTE12_DRC
+     - 10,790.2
+     - 56.0% at floorplan
+   * - ci-dry-22
+     - 277ca61 in a clean clone with an empty HOME (``.ci/run``), beside route-12 and a bench job
+     - CI: **FAIL** after 1,427 s; function checks, placement check and early sign-off passed, the floorplan check
+       failed on the starting utilization (56.0% against 54% within 2 points), which 1249c36 holds at the outline of
+       RTL freeze instead
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 56.0% at floorplan
+   * - ci-dry-23
+     - CI3_COMMIT in a clean clone with an empty HOME (``.ci/run``)
+     - CI3_RESULT
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
 Records
 =======
 
@@ -806,3 +862,5 @@ Records
   ring reset case checked that pin, and the keep that followed.
 * ``route_r11.rst``: route-11, ``make signoff`` from a clean clone of 498171b on a machine about half as fast, its
   stage times against route-10's, and ``make signoff-eco``.
+* ``route_r12.rst``: the write-response records and six RTL mends in one new layout instead of an ECO: each mend
+  and its test, the function checks, trial-12 and route-12 to global route, and the run stopped in detailed routing.

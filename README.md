@@ -25,7 +25,7 @@ is released before the ring clock's first edge, a parked store hit that made its
 error counted twice when another lookup met its scrub, and stores to the four ways of one set that did not stream at
 one per cycle. Each mend has a test in the bench that fails on the RTL without it (`runs/route_r12.rst`). The change
 is one new layout rather than an ECO, so `make signoff` builds, repairs and signs off the current RTL. Its bench,
-coverage and mutant checks pass (run fn3). ROUTE12_SUMMARY The hand-off files are still release 1.0's.
+coverage and mutant checks pass (run fn4). Route-12, `make signoff` from a clean clone of dffab1d (the same RTL), reached detailed routing with setup +68.3 ps and hold +9.6 ps on the flow's global-route estimate and no overflow, and was stopped there ROUTE12_STOP, since the whole run takes about 7 hours on this machine. The hand-off files are still release 1.0's.
 
 The functional ECO that first carried the write-response records onto release 1.0's routed database (`eco/`,
 `flow/function_eco.mk`, `flow/eco_cones.py`, `flow/function_eco_lib.tcl`, `flow/function_eco_netlist.tcl` and
@@ -43,26 +43,26 @@ clean clone of 498171b, stopped after its sign-off) repeated every release 1.0 f
 (29 of 30; `runs/route_r11.rst`). The last column is the current RTL, which is not signed off; its layout figures are
 the flow's estimates at global route (`runs/route_r12.rst`).
 
-| Target | Limit | Measured, release 1.0 | Run | Status | Current RTL: bench run fn3 at 277ca61; layout figures are route-12's global-route estimate (not signed off) |
+| Target | Limit | Measured, release 1.0 | Run | Status | Current RTL: function checks fn4 at a9e9786; layout figures are route-12's global-route estimate (not signed off) |
 |---|---|---|---|---|---|
 | Load hit latency | 5 cycles | 4 | signoff-r10 at 24834e8 (bench on RTL ffe513e) | met | 4 |
 | Hits per cycle (workload) | 1.0 | 1.0 | same | met | 1.0 |
 | Mismatch latency | 6 cycles | 5 | same | met | 5 |
 | Mode change, idle fabric | 1,100 cycles | 1,090 with five store misses with dirty victims per cache outstanding | same | met in simulation of the RTL | 1,090; 1,041 with every walk WriteBack failed (`+test=wb_error`) |
-| Setup at SS, 5% OCV | 0 ps | +5.3 ps in `func` (+189.2 ps at TT, +245.2 ps at FF); `shift` +1,018.6 ps | signoff-r10 at 24834e8 | met | ROUTE12_SETUP |
-| Hold at SS, TT and FF | 0 ps | +21.8 ps at SS, +12.5 ps at TT, +1.2 ps at FF, both modes | signoff-r10 at 24834e8 | met | ROUTE12_HOLD |
+| Setup at SS, 5% OCV | 0 ps | +5.3 ps in `func` (+189.2 ps at TT, +245.2 ps at FF); `shift` +1,018.6 ps | signoff-r10 at 24834e8 | met | +68.3 ps on the flow's estimate at global route (route-10 read +30.0 there and +5.3 at sign-off) |
+| Hold at SS, TT and FF | 0 ps | +21.8 ps at SS, +12.5 ps at TT, +1.2 ps at FF, both modes | signoff-r10 at 24834e8 | met | +9.6 ps on the flow's estimate at global route |
 | Clock skew, flops and macro clock pins | 80 ps | 71.6 ps at SS, 60.7 ps at FF on sign-off's extraction (own clock table; the hand-off copy is [doc/handoff/clock_arrival.rst](doc/handoff/clock_arrival.rst)); sign-off's own clock_skew figure 61.0 ps | route-10 at 24834e8 (`make own-checks` in `make signoff`); signoff-r10 | met | not measured (no routed layout) |
 | Insertion delay | 350 ps | 297.5 ps at SS, 213.8 ps at FF | route-10 at 24834e8 | met | not measured |
 | Hold buffers | 10% of cell area | 1.51% (2,176 buffers, 158.6 um2, the ECO stage's 17 among them) | route-10 at 24834e8 (`make own-checks`) | met | not measured |
 | SLVT cells | 28% | 12.17% (8,517 cells) | route-10 at 24834e8 (`make own-checks`) | met | not measured |
 | Static IR drop per rail | 2.5% | 1.18% on VDD (8.3 mV), 1.31% on VSS (9.2 mV), with ideal supplies at the block's M9 pins | signoff-r10 at 24834e8 | met | not measured |
-| Starting utilization over the L | 54% | 54.0% at floorplan (outline 247.32 x 239.22 um); 58.1% in the released layout | synthesis at RTL freeze 7522606; route-10 at 24834e8 (`make own-checks`, `scripts/utilization.py`) | met | outline unchanged; ROUTE12_AREA |
+| Starting utilization over the L | 54% | 54.0% at floorplan (outline 247.32 x 239.22 um); 58.1% in the released layout | synthesis at RTL freeze 7522606; route-10 at 24834e8 (`make own-checks`, `scripts/utilization.py`) | met | 56.0% at floorplan in the outline of RTL freeze (CI's floorplan check); 10,790.2 um2 of cells at global route |
 | Clock slew (sign-off clocks check) | 60 ps at TT | 38.6 ps, 0 of 12,205 clock pins over | signoff-r10 at 24834e8 | met | not measured |
 | Signal slew (sign-off electrical check) | 320 ps | 270.5 ps at SS, 257.2 ps at TT, 257.7 ps at FF, 0 pins over | signoff-r10 at 24834e8 | met | not measured |
 | Scan shift through every chain | all chains | 17 of 17 chains pass | `make scan-shift` in route-10's `make signoff` at 24834e8 | met | not run (no final netlist) |
 | No control output unknown after reset (Icarus) | none | no unknown control output | `make xcheck` in route-10's `make signoff` at 24834e8 (RTL ffe513e) | met | no unknown control output, in both reset orders (`make xcheck` at 277ca61) |
 | Die area (bounding box of the L) | 59,164 um2 | 59,164 um2 (247.32 x 239.22 um) | outline at RTL freeze 7522606; signoff-r10 goals at 24834e8 | met | 59,164 um2 (outline unchanged) |
-| Cells as placed | about 52,000 (an estimate) | 69,992 standard cells without fill, decap and tap cells (10,497.1 um2), 2,176 of them hold buffers, and 24 macros; 63,145 cells at synthesis in sign-off's count | route-10 and signoff-r10 at 24834e8 | above the estimate, with `LINE_BUFFERS` at 2, the low end of its range (specification, Size) | ROUTE12_CELLS |
+| Cells as placed | about 52,000 (an estimate) | 69,992 standard cells without fill, decap and tap cells (10,497.1 um2), 2,176 of them hold buffers, and 24 macros; 63,145 cells at synthesis in sign-off's count | route-10 and signoff-r10 at 24834e8 | above the estimate, with `LINE_BUFFERS` at 2, the low end of its range (specification, Size) | 69,808 at global route (route-12) |
 | CI time | about 20 minutes | 10.0 minutes (600 s) on a clean clone with an empty HOME, idle machine; 11.2 minutes (669 s) in the landing CI run of 24834e8 | ci-dry-14 at f7f2ef7; ci-land-16 at 24834e8 | met | CI2_TIME |
 
 ## Status
@@ -79,8 +79,8 @@ Done:
   select is registered once per 16-bit slice (df73618, route-4's worst setup path). A third rewrote that select's
   decode so that Icarus compiles it (ffe513e), with the same logic. After release 1.0 the write-response records
   (679a175) and the six mends (merged at f8d2ac9) changed the RTL within the same outline.
-- The testbench passes its 12 runs on the current RTL. Coverage is 99.45% of lines and 99.17% of branches (fn1), and
-  the mutant check catches 28 of 30 over all modules and 20 of 20 in control logic (fn3). All three run in CI
+- The testbench passes its 12 runs on the current RTL. Coverage is 99.45% of lines and 99.17% of branches (fn4), and
+  the mutant check catches 28 of 30 over all modules and 20 of 20 in control logic (fn4). All three run in CI
   (CI2_SENTENCE; run table in `runs/README.rst`, causes in `runs/ci_time.rst`). At release 1.0 the figures were
   99.41%, 99.29% and 28 of 30 (signoff-r10).
 - The two Murphi models pass (`make model`, about 5 minutes). Their findings are in the specification.
@@ -108,16 +108,19 @@ Open for the current RTL (`runs/route_r12.rst`):
 
 - One `make signoff` from a clean checkout of the current RTL has not run to its end. On this machine, which runs the
   flow at about route-11's speed, it takes about 7 hours (route-11's stage times with a sign-off run of about 46
-  minutes), longer than a working session. ROUTE12_OPEN Timing, DRC, LVS, IR drop, power, the clock table,
+  minutes), longer than a working session. Route-12 (a clean clone of dffab1d) was stopped in detailed routing. Timing, DRC, LVS, IR drop, power, the clock table,
   gate-level simulation, equivalence and the crossing check of the gated ring request have not run on a layout of it.
+- The six mends were not reviewed by a reviewer with no part in them, as the write-response change was (design
+  review, Write-response change).
 - The sign-off configuration names the ring request's gate by the ring reset synchronizer (`gated_by` of its crossing
   entry); the configuration validates, but no crossing check has judged it yet.
 - Stores that alternate between two ways of one set, or rotate over three, stream below one per cycle (specification,
   Known gaps). The interface document states the rate only for stores that rotate over the four ways or go to
   different sets.
-- `make bench-sizes` (the bench with four and six line-buffer entries, about 3 minutes, outside CI) fails in
-  `+test=cases`: the entry-wait sweep and the case of a walk that meets an uncorrectable tag arrange their conditions
-  for two entries only. So the snoop mend is tested only at two entries, and the livelock mend only at four and six.
+- `make bench-sizes` (the bench with four and six line-buffer entries, about 4 minutes, outside CI) fails in
+  `+test=cases` on one case, a walk that meets an uncorrectable tag, whose stimulus needs both entries of a two-entry
+  cache busy. Every other run and case passes at four and six entries, the snoop sweep and the replay cases among
+  them. The livelock mend is tested only there, since two entries cannot reserve every way.
 - The reset synchronizers carry no mutants in the sign-off check, because its instrumented simulation misses an
   asynchronous reset asserted between clock edges (specification, Known gaps). Mutant survivors: the victim-dirty
   part-select bit that Verilator cuts, and `is_fill[0]` in cache B's fill release, which appears redundant.
