@@ -375,3 +375,31 @@ read only the requirements, the specification, the interface document and the ch
      - minor
      - ID reads 32'h4C314302.
      - ``+test=ring`` and ``+test=wb_error``
+
+RTL mends after release 1.0
+===========================
+
+Six defects of release 1.0's RTL were mended together with the write-response change (snoop wait for a released
+entry, a livelock of store misses to one set, a ring command at power-up, a parked store's early UD, a tag error
+counted twice, the store rate to one set). A reviewer with no part in them read the requirements, the plan, the
+specification, the interface document and the RTL change, and worked cases cycle by cycle, without simulation or
+timing tools. Five mends showed no fault. The finding below is argued from the RTL and has no bench case yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - With four or more entries, load A1 misses line A and waits on entry E, and load A2 to A parks behind A1 in
+       order, not on E. The fill installs A and marks only A1's slot, whose replay clears the mark. A parked miss of
+       the set with a lower id than A2 then takes A's way before A2 replays, and A2 fetches A again.
+     - minor (an extra fetch; no endless loop was shown)
+     - Open: mark every parked request to the filled line, including the one parking in D. The interface document
+       states the narrower guarantee.
+     - Not covered
+

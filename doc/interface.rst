@@ -494,9 +494,11 @@ Two misses to one line
 
 More misses to one set than it has ways
    Each miss reserves a way of its set, and a miss that finds every way reserved waits. No miss evicts a line that a
-   fill has just installed before every access that waited for that fill has been replayed, so each of them is
-   answered from the line that it fetched unless a snoop takes the line first. The waiting misses take the ways in
-   turn, in an order that is free.
+   fill has just installed before every access that waited on that fill's entry has been replayed, so each of them
+   is answered from the line that it fetched unless a snoop takes the line first. A later access to the same line
+   that waits behind the first in order, rather than on the entry, is not so protected: another miss of the set may
+   take the way before it replays, and it then misses and fetches the line again. The waiting misses take the ways
+   in turn, in an order that is free.
 
 Lookup of a line held in an entry
    An access to a line held in a fill entry waits until the line is installed. An access to a line held in a write-back

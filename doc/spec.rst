@@ -148,7 +148,8 @@ that line until its write response. Clean victims are dropped silently.
 * A fill keeps the way of the line that it installs for every request that waited on its entry, until each of them
   has been granted its replay, and the victim choice skips a kept way as it skips a reserved one. Otherwise a parked
   miss of the same set that replays first takes the way and evicts the line, and with four or more entries the misses
-  of one set can evict each other's lines without end.
+  of one set can evict each other's lines without end. A request that parked behind another of the same line, rather
+  than on the entry, is not marked, so it can lose the line to such a miss and fetch it again (design review R1).
 * Parked requests replay lowest id first. A miss that found no way of its set to take, with at least one of them
   kept, replays after all others. While any entry is free it is ready again every third cycle, and three such misses
   would take every replay cycle from the requests that must use the kept lines before a way can free.

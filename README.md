@@ -110,8 +110,10 @@ Open for the current RTL (`runs/route_r12.rst`):
   flow at about route-11's speed, it takes about 7 hours (route-11's stage times with a sign-off run of about 46
   minutes), longer than a working session. Route-12 (a clean clone of dffab1d) was stopped in detailed routing. Timing, DRC, LVS, IR drop, power, the clock table,
   gate-level simulation, equivalence and the crossing check of the gated ring request have not run on a layout of it.
-- The six mends were not reviewed by a reviewer with no part in them, as the write-response change was (design
-  review, Write-response change).
+- The independent review of the six mends (design review, RTL mends after release 1.0, read from the RTL without
+  simulation) found one minor fault, R1: a request that parked behind another request to the same line, not on the
+  fill's entry, is not protected by the kept way, so with four or more entries another miss can evict the line before
+  it replays and it fetches the line again. Not mended; the interface document states the narrower guarantee.
 - The sign-off configuration names the ring request's gate by the ring reset synchronizer (`gated_by` of its crossing
   entry); the configuration validates, but no crossing check has judged it yet.
 - Stores that alternate between two ways of one set, or rotate over three, stream below one per cycle (specification,
