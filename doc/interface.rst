@@ -196,7 +196,8 @@ merged data with the same latency. A store to a line held in UC or UD also respo
 both store-buffer rows busy and is replayed.
 
 Load hits stream at one per cycle. Stores stream at one per cycle while no store goes to the way of the second or the
-third store before it, as stores that cycle over the four ways of a set do.
+third store before it in the same set, as stores that alternate between two sets or cycle over the four ways of one
+set do.
 ``req_ready`` drops for single cycles when another user needs the arrays (a fill's tag write, a snoop lookup or a snoop's
 data read, a drain of a full store buffer). It stays low while every line-buffer entry is busy and while a mode change
 is in progress. An accepted request never waits for such a user.

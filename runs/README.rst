@@ -805,8 +805,9 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
      - -
      - 56.0% at floorplan
    * - ci-dry-23
-     - CI3_COMMIT in a clean clone with an empty HOME (``.ci/run``)
-     - CI3_RESULT
+     - bc0bb55 in a clean clone with an empty HOME (``.ci/run``), beside route-12's detailed route on twelve threads
+     - CI: **PASS** in 1,762 s (29.4 minutes); function checks (mutants 495 s), placement check, floorplan check
+       (56.0% reported, 54.0% at RTL freeze) and early sign-off
      - -
      - -
      - -

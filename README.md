@@ -63,7 +63,7 @@ the flow's estimates at global route (`runs/route_r12.rst`).
 | No control output unknown after reset (Icarus) | none | no unknown control output | `make xcheck` in route-10's `make signoff` at 24834e8 (RTL ffe513e) | met | no unknown control output, in both reset orders (`make xcheck` at 277ca61) |
 | Die area (bounding box of the L) | 59,164 um2 | 59,164 um2 (247.32 x 239.22 um) | outline at RTL freeze 7522606; signoff-r10 goals at 24834e8 | met | 59,164 um2 (outline unchanged) |
 | Cells as placed | about 52,000 (an estimate) | 69,992 standard cells without fill, decap and tap cells (10,497.1 um2), 2,176 of them hold buffers, and 24 macros; 63,145 cells at synthesis in sign-off's count | route-10 and signoff-r10 at 24834e8 | above the estimate, with `LINE_BUFFERS` at 2, the low end of its range (specification, Size) | 69,808 at global route (route-12) |
-| CI time | about 20 minutes | 10.0 minutes (600 s) on a clean clone with an empty HOME, idle machine; 11.2 minutes (669 s) in the landing CI run of 24834e8 | ci-dry-14 at f7f2ef7; ci-land-16 at 24834e8 | met | CI2_TIME |
+| CI time | about 20 minutes | 10.0 minutes (600 s) on a clean clone with an empty HOME, idle machine; 11.2 minutes (669 s) in the landing CI run of 24834e8 | ci-dry-14 at f7f2ef7; ci-land-16 at 24834e8 | met | 29.4 minutes (1,762 s) on a clean clone with an empty HOME at bc0bb55, beside route-12's detailed route on twelve threads (ci-dry-23) |
 
 ## Status
 
@@ -81,7 +81,7 @@ Done:
   (679a175) and the six mends (merged at f8d2ac9) changed the RTL within the same outline.
 - The testbench passes its 12 runs on the current RTL. Coverage is 99.45% of lines and 99.17% of branches (fn4), and
   the mutant check catches 28 of 30 over all modules and 20 of 20 in control logic (fn4). All three run in CI
-  (CI2_SENTENCE; run table in `runs/README.rst`, causes in `runs/ci_time.rst`). At release 1.0 the figures were
+  (29.4 minutes in the dry run ci-dry-23 at bc0bb55, beside a layout run; run table in `runs/README.rst`, causes in `runs/ci_time.rst`). At release 1.0 the figures were
   99.41%, 99.29% and 28 of 30 (signoff-r10).
 - The two Murphi models pass (`make model`, about 5 minutes). Their findings are in the specification.
 - Route-10, the released run, is one `make signoff` from a clean checkout of 24834e8: synthesis to GDS in 2 hours 20
