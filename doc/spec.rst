@@ -869,16 +869,23 @@ mode               mode changes both ways with every line dirty on an idle fabri
                    victims per cache outstanding at the hold, on an idle fabric at its slowest; then slow
                    store misses in the first sets, which the walk meets while their fills land, and a read
                    let go in the fabric during the change, whose snoop of cache B meets B's walk
-ecc                single and double errors through INJECT_ARRAY, counters, ``rsp_error``, poison, correction
+ecc                single and double errors through INJECT_ARRAY, counters, ``rsp_error``, poison, correction,
+                   and a second lookup of the set swept across the scrub of each kind of tag error
 reset_core         core reset alone in mid-traffic, then an access in the first cycle after it ends, and core
                    resets in a mode change, one while the walk runs beside slow store misses
-reset_ring         ring reset alone in mid-traffic, then a frame in the first cycle after it ends
+reset_ring         ring reset alone in mid-traffic, then a frame in the first cycle after it ends; power-up with
+                   the core domain released first, and a ring reset just after a request's edge
 backpressure       every channel stalled at random
 ring               every register, frames for other nodes passing through, a request that meets the last
                    acknowledge while the core clock is stopped
 cases              directed cases, ``tests/cases/review.txt`` for the design review's findings,
-                   ``tests/cases/models.txt`` with one case for each counterexample of the models, and
-                   ``tests/cases/replay.txt`` with more misses to one set than it has ways
+                   ``tests/cases/models.txt`` with one case for each counterexample of the models,
+                   ``tests/cases/replay.txt`` with more misses to one set than it has ways and
+                   ``tests/cases/parked_store.txt`` with snoops and victim choices around a parked store;
+                   then 400 stores over the four ways of one set, and the write response swept around a
+                   snoop's lookup of a write-back entry
+wb_error           every write response code on both ports and in the walk, records, clears and saturation,
+                   failures in lockstep, and a core reset among failures
 ================== ==========================================================================================
 
 The model replays every directed case and rejects a snoop response that its own rules contradict.
