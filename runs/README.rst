@@ -784,12 +784,13 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
    * - route-12
      - dffab1d (the six mends; RTL as at a9e9786) in a clean clone (``make signoff``); ``runs/route_r12.rst``,
        picture ``runs/route_r12_grt.png``
-     - ROUTE12_STAGE
+     - detailed route, stopped by hand after 1 h 45 min in its third pass (35,985 / 6,349 / 5,420 at 60%);
+       global route setup +68.25 ps, hold +9.55 ps on the flow's estimate; no ECO stage or sign-off
      - +68.3
      - 0
      - +9.6
      - 0
-     - ROUTE12_DRC
+     - not run
      - 10,790.2
      - 56.0% at floorplan
    * - ci-dry-22

@@ -136,7 +136,7 @@ Route-10 read +30.0 ps of setup and +1.0 ps of hold at the same stage, with 10,4
 Route-12
 --------
 
-Route-12 is ``make signoff`` from a clean clone of dffab1d (the integrated RTL, the same RTL as 277ca61), started at
+Route-12 is ``make signoff`` from a clean clone of dffab1d (the integrated RTL, unchanged since then on main), started at
 17:54 UTC on 2026-12-24 with the Makefile's thread counts.
 
 =============================== ============ ============ ============================================
@@ -147,14 +147,20 @@ clock tree stage                12.3 min     10.8 min
 global route with repair        37.4 min     44.2 min     setup +68.25 ps, hold +9.55 ps on the flow's
                                                           estimate, no overflow; 69,808 cells,
                                                           10,790.2 um2
-detailed route (twelve threads) ROUTE12_DRT  3 h 8.4 min
+detailed route (twelve threads) stopped      3 h 8.4 min  35,985 / 6,349 violations after the first
+                                after 1 h                 two passes (route-10 and route-11: 42,144 /
+                                45 min                    9,627); 5,420 at 60% of the third
 =============================== ============ ============ ============================================
 
 The mends cost little at global route against trial-12: 156 cells and 70.9 um2 more, and the same slack. Both read
 about 38 ps more setup than route-10 at this stage. Whether that survives extraction is open: route-10's +30.0 ps
 became -43.2 ps on sign-off's extraction before the ECO stage (``runs/timing_correlation.rst``).
 
-ROUTE12_STOPTEXT
+Detailed routing started at 19:14. Its first pass ended at about 20:03 with 35,985 violations and its second at
+about 20:37 with 6,349, fewer than route-10's 42,144 and 9,627 at the same passes. At the same speed the route would
+have needed about 1 h 20 min more, and the ECO stage, sign-off, own checks and views about 2 h 15 min after it, so the
+run would have ended near 00:50, past the session's end. It was stopped by hand at 20:59, in the third pass at 60%
+with 5,420 violations.
 
 The layout picture of the global-route database is ``runs/route_r12_grt.png``. Nothing after global route was read:
 no detailed-route result, ECO stage, sign-off run, own checks, scan shift or views of the current RTL exist.

@@ -16,16 +16,20 @@ hand-off views, 3 hours 18 minutes in all). The release bars (`signoff run signo
 **SIGNOFF PASS** (29 passed, the record check among them). The release is recorded in `runs/release_1_0.rst`; the
 hand-off files are in [doc/handoff](doc/handoff) and the notes for chip integration in `doc/integration.rst`.
 
-**Current RTL, not yet laid out to the end: not signed off.** The RTL on main differs from release 1.0's in two ways.
-It reports failed WriteBacks (`bresp` SLVERR or DECERR) in per-cache records read over the ring and on `mismatch`
+**Current RTL, not yet laid out to the end: not signed off.** The RTL on main differs from release 1.0's in two ways. It
+reports failed WriteBacks (`bresp` SLVERR or DECERR) in per-cache records read over the ring and on `mismatch`
 (interface document, Write responses), and it mends six defects that release 1.0's RTL has: a snoop that hung when its
-write-back entry was freed and taken again in the cycle of its lookup result, a livelock of more store misses to one
-set than it has ways with four or more line-buffer entries, a ring command performed at power-up when the core reset
-is released before the ring clock's first edge, a parked store hit that made its line UD before writing it, a tag
-error counted twice when another lookup met its scrub, and stores to the four ways of one set that did not stream at
-one per cycle. Each mend has a test in the bench that fails on the RTL without it (`runs/route_r12.rst`). The change
-is one new layout rather than an ECO, so `make signoff` builds, repairs and signs off the current RTL. Its bench,
-coverage and mutant checks pass (run fn4). Route-12, `make signoff` from a clean clone of dffab1d (the same RTL), reached detailed routing with setup +68.3 ps and hold +9.6 ps on the flow's global-route estimate and no overflow, and was stopped there ROUTE12_STOP, since the whole run takes about 7 hours on this machine. The hand-off files are still release 1.0's.
+write-back entry was freed and taken again in the cycle of its lookup result, a livelock of more store misses to one set
+than it has ways with four or more line-buffer entries, a ring command performed at power-up when the core reset is
+released before the ring clock's first edge, a parked store hit that made its line UD before writing it, a tag error
+counted twice when another lookup met its scrub, and stores to the four ways of one set that did not stream at one per
+cycle. Each mend has a test in the bench that fails on the RTL without it, the livelock's at four and six line-buffer
+entries in `make bench-sizes` (`runs/route_r12.rst`). The change is one new layout rather than an ECO, so `make signoff`
+builds, repairs and signs off the current RTL. Its bench, coverage and mutant checks pass (run fn4). Route-12, `make
+signoff` from a clean clone of dffab1d (the same RTL), reached detailed routing with setup +68.3 ps and hold +9.6 ps on
+the flow's global-route estimate and no overflow, and was stopped by hand in its third detailed-routing pass (6,349
+violations after the second), since the whole run takes about 7 hours on this machine. The hand-off files are still
+release 1.0's.
 
 The functional ECO that first carried the write-response records onto release 1.0's routed database (`eco/`,
 `flow/function_eco.mk`, `flow/eco_cones.py`, `flow/function_eco_lib.tcl`, `flow/function_eco_netlist.tcl` and
