@@ -47,8 +47,9 @@ bench-sizes:
 # eco, which sign-off, the own checks and the hand-off views take. If the ECO stage fails, they take the base variant
 # instead. Every step after the build runs, and the target fails at the end if any of them failed.
 SIGNOFF_VARIANT = eco
-# Thread counts of the recorded runs, since the router's result depends on them
-SIGNOFF_CORES = FLOW_CORES=8 ROUTE_CORES=12
+# Thread counts of the recorded runs, since the router's result depends on them. The steps up to global route keep
+# eight threads; the detailed route and the ECO stage take all fifteen cores of the build machine.
+SIGNOFF_CORES = FLOW_CORES=8 ROUTE_CORES=15
 # make signoff judges a new layout, so its sign-off run records the figures in runs/signoff.csv (commit the file
 # after the run); 'make signoff SIGNOFF_RECORD=' compares them with the recorded ones instead.
 SIGNOFF_RECORD = --record
