@@ -81,6 +81,12 @@ gated_by = ["u_ring_reset.u_second"]
 reason = "four-phase handshake between the ring node and the core-domain registers, each level through l1c_sync; the ring reset synchronizer's output clears the request at once, and it is released only after a ring_clk edge has cleared the request flop, so the gate adds no edge of its own"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_ring_reset.u_second"]
+modes = ["func"]
+reason = "the ring reset synchronizer's output, which clears the ring request at once; in the core domain it reaches only the first stage of the request's l1c_sync, as the gate of the entry above, so the core domain sees the cleared request two clk edges later like any fall of the request"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ring.command_write", "u_ring.command_data", "u_ring.command_address"]
 reason = "the ring node holds the command stable from the rise of its request until the acknowledge returns, and the core domain takes it on the synchronized request"
