@@ -1119,6 +1119,10 @@ Known gaps
 Figures of the released layout are those of route-10 (``make signoff`` from a clean checkout of 24834e8, sign-off
 run signoff-r10, Release 1.0 record).
 
+* The current RTL has no signed-off layout. Its layout run, route-13, routed clean, but the ECO stage's routed edits
+  stalled at 231 detailed-routing violations, and the base layout misses hold at FF by 2.1 ps on one scan input hop
+  and clock slew at TT on 15 ring-domain clock pins (route-13 record).
+
 * The mode-change bound holds with about 10 cycles to spare at two line-buffer entries (1,090 cycles at the ports in
   the mode run), and would be missed by about one cycle with six entries and six store misses with dirty victims (see
   Mode-change bound).

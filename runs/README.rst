@@ -816,6 +816,41 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
      - -
      - -
      - -
+   * - route-13
+     - 0ad1ab2 (RTL as at a9e9786; routing and the ECO stage on fifteen threads) in a clean clone (``make
+       signoff``); ``runs/route_r13.rst``, picture ``runs/route_r13.png``
+     - ``make signoff`` to its end in 5 h 36 min; detailed route 0 violations in 1 h 49.5 min; the ECO stage failed
+       with 231 violations left, so the base variant was judged; final report setup +6.77 ps, hold +3.56 ps
+     - +6.8
+     - 0
+     - -2.1 (FF)
+     - 0
+     - 0 router violations (base)
+     - 10,506.7
+     - 58.1%
+   * - signoff-r13
+     - route-13's base variant, inside its ``make signoff`` (``-j 12 --record``, signoff 1.6d)
+     - **SIGNOFF FAIL**, 24 passed; failed crossings (the ring reset into the request's synchronizer, no entry),
+       slack (hold at FF -2.08 ps on one scan hop) and clocks (slew at TT 114.6 ps, 15 ring-domain pins); the
+       crossing entry of b06b50b passed ``--only crossings`` on the same netlist
+     - +6.8
+     - 0
+     - -2.1 (FF)
+     - -
+     - 0 beyond the stock classes
+     - 10,506.7
+     - -
+   * - ci-dry-24
+     - b06b50b in a clean clone with an empty HOME (``.ci/run``), beside the end of route-13
+     - CI: **PASS** in 1,101 s (18.4 minutes); function checks, placement check, floorplan check (56.0% reported,
+       54.0% at RTL freeze) and early sign-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records
 =======
@@ -866,3 +901,5 @@ Records
   stage times against route-10's, and ``make signoff-eco``.
 * ``route_r12.rst``: the write-response records and six RTL mends in one new layout instead of an ECO: each mend
   and its test, the function checks, trial-12 and route-12 to global route, and the run stopped in detailed routing.
+* ``route_r13.rst``: route-13, ``make signoff`` of the current RTL on fifteen routing threads, its ECO stage's route
+  that stalled at 231 violations, the sign-off of the base variant (signoff-r13) and the crossing entry that followed.

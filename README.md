@@ -16,20 +16,23 @@ hand-off views, 3 hours 18 minutes in all). The release bars (`signoff run signo
 **SIGNOFF PASS** (29 passed, the record check among them). The release is recorded in `runs/release_1_0.rst`; the
 hand-off files are in [doc/handoff](doc/handoff) and the notes for chip integration in `doc/integration.rst`.
 
-**Current RTL, not yet laid out to the end: not signed off.** The RTL on main differs from release 1.0's in two ways. It
-reports failed WriteBacks (`bresp` SLVERR or DECERR) in per-cache records read over the ring and on `mismatch`
-(interface document, Write responses), and it mends six defects that release 1.0's RTL has: a snoop that hung when its
-write-back entry was freed and taken again in the cycle of its lookup result, a livelock of more store misses to one set
-than it has ways with four or more line-buffer entries, a ring command performed at power-up when the core reset is
-released before the ring clock's first edge, a parked store hit that made its line UD before writing it, a tag error
-counted twice when another lookup met its scrub, and stores to the four ways of one set that did not stream at one per
-cycle. Each mend has a test in the bench that fails on the RTL without it, the livelock's at four and six line-buffer
-entries in `make bench-sizes` (`runs/route_r12.rst`). The change is one new layout rather than an ECO, so `make signoff`
-builds, repairs and signs off the current RTL. Its bench, coverage and mutant checks pass (run fn4). Route-12, `make
-signoff` from a clean clone of dffab1d (the same RTL), reached detailed routing with setup +68.3 ps and hold +9.6 ps on
-the flow's global-route estimate and no overflow, and was stopped by hand in its third detailed-routing pass (6,349
-violations after the second), since the whole run takes about 7 hours on this machine. The hand-off files are still
-release 1.0's.
+**Current RTL: laid out, not signed off.** The RTL on main differs from release 1.0's in two ways. It reports failed
+WriteBacks (`bresp` SLVERR or DECERR) in per-cache records read over the ring and on `mismatch` (interface document,
+Write responses), and it mends six defects that release 1.0's RTL has: a snoop that hung when its write-back entry was
+freed and taken again in the cycle of its lookup result, a livelock of more store misses to one set than it has ways
+with four or more line-buffer entries, a ring command performed at power-up when the core reset is released before the
+ring clock's first edge, a parked store hit that made its line UD before writing it, a tag error counted twice when
+another lookup met its scrub, and stores to the four ways of one set that did not stream at one per cycle. Each mend
+has a test in the bench that fails on the RTL without it, the livelock's at four and six line-buffer entries in `make
+bench-sizes` (`runs/route_r12.rst`). The change is one new layout rather than an ECO, so `make signoff` builds,
+repairs and signs off the current RTL.
+
+Route-13, one `make signoff` from a clean clone of 0ad1ab2, ran to its end in 5 hours 36 minutes (`runs/route_r13.rst`),
+but its ECO stage stopped with 231 detailed-routing violations left, so the run judged the base variant, which reads
+**SIGNOFF FAIL** (signoff-r13, 24 passed): hold at FF misses by 2.1 ps on one scan input hop, 15 ring-domain clock pins
+exceed the clock slew limit at TT (114.6 ps against 60), and the crossing of the ring reset into the request's
+synchronizer had no entry. The configuration now lists that crossing (b06b50b); the first two are what the ECO stage
+repairs. The hand-off files are still release 1.0's.
 
 The functional ECO that first carried the write-response records onto release 1.0's routed database (`eco/`,
 `flow/function_eco.mk`, `flow/eco_cones.py`, `flow/function_eco_lib.tcl`, `flow/function_eco_netlist.tcl` and
@@ -45,29 +48,29 @@ earlier runs in their own records. Route-10 is `make signoff` from a clean check
 own checks, scan-shift and four-state simulations ran inside that `make signoff`. Route-11 (`make signoff` from a
 clean clone of 498171b, stopped after its sign-off) repeated every release 1.0 figure of the table except mutants
 (29 of 30; `runs/route_r11.rst`). The last column is the current RTL, which is not signed off; its layout figures are
-the flow's estimates at global route (`runs/route_r12.rst`).
+route-13's, on the base variant that its `make signoff` judged after the ECO stage failed (`runs/route_r13.rst`).
 
-| Target | Limit | Measured, release 1.0 | Run | Status | Current RTL: function checks fn4 at a9e9786; layout figures are route-12's global-route estimate (not signed off) |
+| Target | Limit | Measured, release 1.0 | Run | Status | Current RTL: function checks fn4 at a9e9786; layout figures from route-13's base variant (signoff-r13, own checks in its `make signoff`; not signed off) |
 |---|---|---|---|---|---|
-| Load hit latency | 5 cycles | 4 | signoff-r10 at 24834e8 (bench on RTL ffe513e) | met | 4 |
+| Load hit latency | 5 cycles | 4 | signoff-r10 at 24834e8 (bench on RTL ffe513e) | met | 4 (also signoff-r13) |
 | Hits per cycle (workload) | 1.0 | 1.0 | same | met | 1.0 |
 | Mismatch latency | 6 cycles | 5 | same | met | 5 |
 | Mode change, idle fabric | 1,100 cycles | 1,090 with five store misses with dirty victims per cache outstanding | same | met in simulation of the RTL | 1,090; 1,041 with every walk WriteBack failed (`+test=wb_error`) |
-| Setup at SS, 5% OCV | 0 ps | +5.3 ps in `func` (+189.2 ps at TT, +245.2 ps at FF); `shift` +1,018.6 ps | signoff-r10 at 24834e8 | met | +68.3 ps on the flow's estimate at global route (route-10 read +30.0 there and +5.3 at sign-off) |
-| Hold at SS, TT and FF | 0 ps | +21.8 ps at SS, +12.5 ps at TT, +1.2 ps at FF, both modes | signoff-r10 at 24834e8 | met | +9.6 ps on the flow's estimate at global route |
-| Clock skew, flops and macro clock pins | 80 ps | 71.6 ps at SS, 60.7 ps at FF on sign-off's extraction (own clock table; the hand-off copy is [doc/handoff/clock_arrival.rst](doc/handoff/clock_arrival.rst)); sign-off's own clock_skew figure 61.0 ps | route-10 at 24834e8 (`make own-checks` in `make signoff`); signoff-r10 | met | not measured (no routed layout) |
-| Insertion delay | 350 ps | 297.5 ps at SS, 213.8 ps at FF | route-10 at 24834e8 | met | not measured |
-| Hold buffers | 10% of cell area | 1.51% (2,176 buffers, 158.6 um2, the ECO stage's 17 among them) | route-10 at 24834e8 (`make own-checks`) | met | not measured |
-| SLVT cells | 28% | 12.17% (8,517 cells) | route-10 at 24834e8 (`make own-checks`) | met | not measured |
-| Static IR drop per rail | 2.5% | 1.18% on VDD (8.3 mV), 1.31% on VSS (9.2 mV), with ideal supplies at the block's M9 pins | signoff-r10 at 24834e8 | met | not measured |
-| Starting utilization over the L | 54% | 54.0% at floorplan (outline 247.32 x 239.22 um); 58.1% in the released layout | synthesis at RTL freeze 7522606; route-10 at 24834e8 (`make own-checks`, `scripts/utilization.py`) | met | 56.0% at floorplan in the outline of RTL freeze (CI's floorplan check); 10,790.2 um2 of cells at global route |
-| Clock slew (sign-off clocks check) | 60 ps at TT | 38.6 ps, 0 of 12,205 clock pins over | signoff-r10 at 24834e8 | met | not measured |
-| Signal slew (sign-off electrical check) | 320 ps | 270.5 ps at SS, 257.2 ps at TT, 257.7 ps at FF, 0 pins over | signoff-r10 at 24834e8 | met | not measured |
-| Scan shift through every chain | all chains | 17 of 17 chains pass | `make scan-shift` in route-10's `make signoff` at 24834e8 | met | not run (no final netlist) |
-| No control output unknown after reset (Icarus) | none | no unknown control output | `make xcheck` in route-10's `make signoff` at 24834e8 (RTL ffe513e) | met | no unknown control output, in both reset orders (`make xcheck` at 277ca61) |
+| Setup at SS, 5% OCV | 0 ps | +5.3 ps in `func` (+189.2 ps at TT, +245.2 ps at FF); `shift` +1,018.6 ps | signoff-r10 at 24834e8 | met | +6.8 ps in `func` (+193.0 ps at TT, +261.6 ps at FF); `shift` +991.7 ps |
+| Hold at SS, TT and FF | 0 ps | +21.8 ps at SS, +12.5 ps at TT, +1.2 ps at FF, both modes | signoff-r10 at 24834e8 | met | **missed at FF**: +3.5 ps at SS, +0.5 ps at TT, -2.1 ps at FF (one endpoint, `scan_in[0]` to `u_lockstep.stage1_rdata[52]`), both modes; the ECO stage that repairs it did not route |
+| Clock skew, flops and macro clock pins | 80 ps | 71.6 ps at SS, 60.7 ps at FF on sign-off's extraction (own clock table; the hand-off copy is [doc/handoff/clock_arrival.rst](doc/handoff/clock_arrival.rst)); sign-off's own clock_skew figure 61.0 ps | route-10 at 24834e8 (`make own-checks` in `make signoff`); signoff-r10 | met | 66.5 ps at SS, 55.6 ps at FF (own clock table); sign-off's own clock_skew figure 79.5 ps |
+| Insertion delay | 350 ps | 297.5 ps at SS, 213.8 ps at FF | route-10 at 24834e8 | met | 283.4 ps at SS, 198.7 ps at FF |
+| Hold buffers | 10% of cell area | 1.51% (2,176 buffers, 158.6 um2, the ECO stage's 17 among them) | route-10 at 24834e8 (`make own-checks`) | met | 1.11% (1,594 buffers, 116.2 um2) |
+| SLVT cells | 28% | 12.17% (8,517 cells) | route-10 at 24834e8 (`make own-checks`) | met | 12.22% (8,528 cells) |
+| Static IR drop per rail | 2.5% | 1.18% on VDD (8.3 mV), 1.31% on VSS (9.2 mV), with ideal supplies at the block's M9 pins | signoff-r10 at 24834e8 | met | 1.18% on VDD (8.28 mV), 1.31% on VSS (9.18 mV) |
+| Starting utilization over the L | 54% | 54.0% at floorplan (outline 247.32 x 239.22 um); 58.1% in the released layout | synthesis at RTL freeze 7522606; route-10 at 24834e8 (`make own-checks`, `scripts/utilization.py`) | met | 56.0% at floorplan in the outline of RTL freeze (CI's floorplan check); 58.1% in route-13's base layout |
+| Clock slew (sign-off clocks check) | 60 ps at TT | 38.6 ps, 0 of 12,205 clock pins over | signoff-r10 at 24834e8 | met | **missed**: 114.6 ps at `u_ring_reset.u_first/CLK`, 15 of 12,428 clock pins over |
+| Signal slew (sign-off electrical check) | 320 ps | 270.5 ps at SS, 257.2 ps at TT, 257.7 ps at FF, 0 pins over | signoff-r10 at 24834e8 | met | 289 ps at SS, 265.3 ps at TT, 253.3 ps at FF, 0 pins over |
+| Scan shift through every chain | all chains | 17 of 17 chains pass | `make scan-shift` in route-10's `make signoff` at 24834e8 | met | 17 of 17 chains pass (route-13) |
+| No control output unknown after reset (Icarus) | none | no unknown control output | `make xcheck` in route-10's `make signoff` at 24834e8 (RTL ffe513e) | met | no unknown control output, in both reset orders (`make xcheck` in route-13) |
 | Die area (bounding box of the L) | 59,164 um2 | 59,164 um2 (247.32 x 239.22 um) | outline at RTL freeze 7522606; signoff-r10 goals at 24834e8 | met | 59,164 um2 (outline unchanged) |
-| Cells as placed | about 52,000 (an estimate) | 69,992 standard cells without fill, decap and tap cells (10,497.1 um2), 2,176 of them hold buffers, and 24 macros; 63,145 cells at synthesis in sign-off's count | route-10 and signoff-r10 at 24834e8 | above the estimate, with `LINE_BUFFERS` at 2, the low end of its range (specification, Size) | 69,808 at global route (route-12) |
-| CI time | about 20 minutes | 10.0 minutes (600 s) on a clean clone with an empty HOME, idle machine; 11.2 minutes (669 s) in the landing CI run of 24834e8 | ci-dry-14 at f7f2ef7; ci-land-16 at 24834e8 | met | 29.4 minutes (1,762 s) on a clean clone with an empty HOME at bc0bb55, beside route-12's detailed route on twelve threads (ci-dry-23) |
+| Cells as placed | about 52,000 (an estimate) | 69,992 standard cells without fill, decap and tap cells (10,497.1 um2), 2,176 of them hold buffers, and 24 macros; 63,145 cells at synthesis in sign-off's count | route-10 and signoff-r10 at 24834e8 | above the estimate, with `LINE_BUFFERS` at 2, the low end of its range (specification, Size) | 69,808 standard cells without fill, decap and tap cells (10,506.7 um2), 1,594 of them hold buffers; 64,450 at synthesis in sign-off's count (route-13) |
+| CI time | about 20 minutes | 10.0 minutes (600 s) on a clean clone with an empty HOME, idle machine; 11.2 minutes (669 s) in the landing CI run of 24834e8 | ci-dry-14 at f7f2ef7; ci-land-16 at 24834e8 | met | 18.4 minutes (1,101 s) on a clean clone with an empty HOME at b06b50b, beside the end of route-13 (ci-dry-24) |
 
 ## Status
 
@@ -85,7 +88,7 @@ Done:
   (679a175) and the six mends (merged at f8d2ac9) changed the RTL within the same outline.
 - The testbench passes its 12 runs on the current RTL. Coverage is 99.45% of lines and 99.17% of branches (fn4), and
   the mutant check catches 28 of 30 over all modules and 20 of 20 in control logic (fn4). All three run in CI
-  (29.4 minutes in the dry run ci-dry-23 at bc0bb55, beside a layout run; run table in `runs/README.rst`, causes in `runs/ci_time.rst`). At release 1.0 the figures were
+  (18.4 minutes in the dry run ci-dry-24 at b06b50b, beside the end of a layout run; run table in `runs/README.rst`, causes in `runs/ci_time.rst`). At release 1.0 the figures were
   99.41%, 99.29% and 28 of 30 (signoff-r10).
 - The two Murphi models pass (`make model`, about 5 minutes). Their findings are in the specification.
 - Route-10, the released run, is one `make signoff` from a clean checkout of 24834e8: synthesis to GDS in 2 hours 20
@@ -108,18 +111,23 @@ Done:
   database's checksum). The integration notes give the outline, orientations, pins, supply straps, the drop left to
   the chip's grid, the clock arrival and the port budgets from the same run.
 
-Open for the current RTL (`runs/route_r12.rst`):
+Open for the current RTL (`runs/route_r13.rst`, `runs/route_r12.rst`):
 
-- One `make signoff` from a clean checkout of the current RTL has not run to its end. On this machine, which runs the
-  flow at about route-11's speed, it takes about 7 hours (route-11's stage times with a sign-off run of about 46
-  minutes), longer than a working session. Route-12 (a clean clone of dffab1d) was stopped in detailed routing. Timing, DRC, LVS, IR drop, power, the clock table,
-  gate-level simulation, equivalence and the crossing check of the gated ring request have not run on a layout of it.
+- No layout of the current RTL passes sign-off. In route-13 the ECO stage's detailed route stayed at 231 violations
+  for its last passes, after three restarts on DRT-1231 at scan-enable pins that no edit touched; most markers lie on
+  the nets of its three signal slew repeaters, two of them on the bottom edge under the AXI pins, and on the ring
+  clock leaves around its 20 clock copies. The base variant then missed hold at FF by 2.1 ps and clock slew on 15
+  ring-domain pins (the ring reset synchronizer's flops stand at the left edge, far from the ring node on the same
+  leaves). Mends not yet tried: the ring clock's far sinks on leaves of their own in the tree stage, signal slew
+  repeaters only where sign-off's limit needs them (it passed without them) or off the port channel, and a second
+  route of the nets that the markers name. Each needs a trial of the ECO stage (about 70 minutes) before another
+  `make signoff` (about 6 hours here).
+- The ring reset's crossing entry (b06b50b) passed the crossing check on route-13's netlist (`--only crossings`),
+  not yet in a whole sign-off run.
 - The independent review of the six mends (design review, RTL mends after release 1.0, read from the RTL without
   simulation) found one minor fault, R1: a request that parked behind another request to the same line, not on the
   fill's entry, is not protected by the kept way, so with four or more entries another miss can evict the line before
   it replays and it fetches the line again. Not mended; the interface document states the narrower guarantee.
-- The sign-off configuration names the ring request's gate by the ring reset synchronizer (`gated_by` of its crossing
-  entry); the configuration validates, but no crossing check has judged it yet.
 - Stores that alternate between two ways of one set, or rotate over three, stream below one per cycle (specification,
   Known gaps). The interface document states the rate only for stores that rotate over the four ways or go to
   different sets.
@@ -174,7 +182,7 @@ Open at release 1.0 (the specification's Known gaps and `runs/eco_4.rst` give th
 | `make bench-sizes` | The testbench's runs on copies of the RTL with `LINE_BUFFERS` at 4 and 6 (`BENCH_SIZES`, `BENCH_SIZES_RUNS`); outside CI, about 4 minutes on two cores |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | Flow stages, from `flow/flow.mk` (`FLOW_CORES`, `FLOW_VARIANT`) |
 | `make own-checks` | Clock-arrival table at SS and FF, cell shares and utilization on the final database |
-| `make signoff` | The flow to the final database, the ECO stage, the whole sign-off run, the own checks, the scan-shift and four-state simulations and the hand-off views (about 7 hours on route-11's machine) |
+| `make signoff` | The flow to the final database, the ECO stage, the whole sign-off run, the own checks, the scan-shift and four-state simulations and the hand-off views (5 hours 36 minutes in route-13, with an ECO stage that failed; routing on fifteen threads) |
 | `make bench-sizes` | The bench on copies of the RTL with four and six line-buffer entries (`BENCH_SIZES`; outside CI) |
 | `signoff run signoff/l1c_pair.toml --release -D variant=eco --out build/signoff/release` | The release bars on the database that `make signoff` judged (nothing may be open) |
 | `make views` | Hand-off views from the final database of the variant that `make signoff` judged (or `FLOW_VARIANT`) into `build/views` |
