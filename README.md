@@ -50,7 +50,7 @@ clean clone of 498171b, stopped after its sign-off) repeated every release 1.0 f
 (29 of 30; `runs/route_r11.rst`). The last column is the current RTL, which is not signed off; its layout figures are
 route-13's, on the base variant that its `make signoff` judged after the ECO stage failed (`runs/route_r13.rst`).
 
-| Target | Limit | Measured, release 1.0 | Run | Status | Current RTL: function checks fn4 at a9e9786; layout figures from route-13's base variant (signoff-r13, own checks in its `make signoff`; not signed off) |
+| Target | Limit | Measured, release 1.0 | Run | Status | Current RTL: function checks fn4 at a9e9786; layout figures from route-13's base variant at 0ad1ab2 (signoff-r13, own checks in its `make signoff`); not signed off, misses in bold |
 |---|---|---|---|---|---|
 | Load hit latency | 5 cycles | 4 | signoff-r10 at 24834e8 (bench on RTL ffe513e) | met | 4 (also signoff-r13) |
 | Hits per cycle (workload) | 1.0 | 1.0 | same | met | 1.0 |
