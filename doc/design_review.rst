@@ -93,7 +93,7 @@ in the run records.
        in a four-row buffer of its own, and takes the sets of busy entries last.
      - ``+test=mode`` (every line dirty, six store misses accepted before the request, five store misses with dirty
        victims per cache outstanding at the hold, and the walk beside slow misses and a peer's snoop), ``+test=reset_core``
-       (a core reset while the walk runs). The worst case takes 1,090 cycles.
+       (a core reset while the walk runs). The worst case takes 1,092 cycles.
    * - 11
      - A clock trunk of our own with the builder below each tap left 128 gated branches unbalanced, and with the macros
        aimed 20 to 40 ps early the skew reaches about 104 ps against 80.
@@ -233,7 +233,7 @@ that plan in hand. Its faults are rows B1 to B7.
        (signoff-r9e) that took hold, clock slew and signal slew to passes, with one setup endpoint at SS -1.25 ps
        left, which the stage's Vt swaps after routing (ae06c2e) address.
    * - 21
-     - The rtl check's register pairing and the mode-change figure of 1,090 cycles had not been through a layout.
+     - The rtl check's register pairing and the mode-change figure of 1,092 cycles had not been through a layout.
      - minor
      - Route-5 carries both.
      - route-6 (sign-off rtl and bench)

@@ -362,19 +362,20 @@ the change (mode run at commit 7522606) and after it.
    W idle in the walk (first beat, drain, last response)   12       43
    done flag seen, valid clear, swap and release           2        2
    MODE_CYCLES                                             1,133    1,088
-   at the ports                                            1,135    1,090
+   at the ports                                            1,137    1,092
    ======================================================= ======== ========
 
 The phases add up to MODE_CYCLES. The row at the ports is the bench's count (``FIGURE mode_change_cycles``, from the
-first ``clk`` edge after the CTRL frame to ``core_a_req_ready`` high again), which is MODE_CYCLES + 2. Before, the
+first ``clk`` edge after the ``ring_clk`` edge that takes the CTRL frame's last byte to ``core_a_req_ready`` high
+again), which is MODE_CYCLES + 4. Before, the
 five misses took about 18 cycles each in a row. After the change the drain ends 105 cycles into the change, and the walk takes 1,083 cycles from its start. Its W channel is idle
 in 43 of them, mostly in the pipeline cycles that the drain takes from it (four victim reads, a tag write and a replay
-or two for each miss). With every line dirty the change therefore costs about 1,041 cycles plus 10 for each store miss
-with a dirty victim outstanding at the hold, which gives 1,091 for the five that two entries allow, 9 below the limit.
+or two for each miss). With every line dirty the change therefore costs about 1,043 cycles plus 10 for each store miss
+with a dirty victim outstanding at the hold, which gives 1,093 for the five that two entries allow, 7 below the limit.
 The walk's one beat per cycle is the part that matters, since a single bubble per line would add 256 cycles.
 
 With more entries the misses no longer wait for each other, but each still costs the walk about 10 cycles, so six such
-misses would come to about 1,101. The margin therefore holds at ``LINE_BUFFERS`` = 2 only.
+misses would come to about 1,103. The margin therefore holds at ``LINE_BUFFERS`` = 2 only.
 
 Resets
 ======
@@ -849,8 +850,8 @@ sampled high.
    corrupts to the first cycle with ``mismatch`` high. The plan gives 5 against the limit of 6.
 
 ``FIGURE mode_change_cycles``
-   From the first rising edge of ``clk`` after ``ring_in_valid`` falls at the end of the CTRL write frame to the first
-   cycle in which ``core_a_req_ready`` is high again. This is MODE_CYCLES + 2, and an idle core sees
+   From the first rising edge of ``clk`` after the rising edge of ``ring_clk`` that takes the CTRL write frame's last
+   byte to the first cycle in which ``core_a_req_ready`` is high again. This is MODE_CYCLES + 4, and an idle core sees
    ``core_a_req_ready`` low for MODE_CYCLES - 1 cycles of the change. The bench fails a change whose MODE_CYCLES, read
    over the ring, is larger than its own count. The worst over the run is printed, and the limit is 1,100.
 
@@ -1123,8 +1124,8 @@ run signoff-r10, Release 1.0 record).
   stalled at 231 detailed-routing violations, and the base layout misses hold at FF by 2.1 ps on one scan input hop
   and clock slew at TT on 15 ring-domain clock pins (route-13 record).
 
-* The mode-change bound holds with about 10 cycles to spare at two line-buffer entries (1,090 cycles at the ports in
-  the mode run), and would be missed by about one cycle with six entries and six store misses with dirty victims (see
+* The mode-change bound holds with about 8 cycles to spare at two line-buffer entries (1,092 cycles at the ports in
+  the mode run), and would be missed by about three cycles with six entries and six store misses with dirty victims (see
   Mode-change bound).
 * The released layout meets setup and hold in both modes at SS, TT and FF with thin margins: +5.3 ps of setup at SS
   (from the read data of cache A's data macro of way 2 to a row data flop of cache A's pipeline) and +1.2 ps of hold

@@ -148,9 +148,10 @@
       if (ring_tx_index == 6) begin
         ring_tx_index = -1;
         ring_tx_gap = random_below(ring_gap_max + 1);
+        // The frame ends at the next rising edge, which takes this byte.
         if (ring_tx_frame.marked) begin
           ring_tx_gap = 1;
-          ctrl_frame_end = $realtime + 5.0;
+          ctrl_frame_end = $realtime + 2.5;
           ctrl_frame_ended = 1'b1;
         end
       end

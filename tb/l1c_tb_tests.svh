@@ -1490,7 +1490,7 @@
     fork
       begin
         wait (ctrl_frame_ended);
-        #(ctrl_frame_end + 5.5 - $realtime);
+        #(ctrl_frame_end + 8.0 - $realtime);
         clk_stopped = 1'b1;
       end
     join_none

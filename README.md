@@ -55,7 +55,7 @@ route-13's, on the base variant that its `make signoff` judged after the ECO sta
 | Load hit latency | 5 cycles | 4 | signoff-r10 at 24834e8 (bench on RTL ffe513e) | met | 4 (also signoff-r13) |
 | Hits per cycle (workload) | 1.0 | 1.0 | same | met | 1.0 |
 | Mismatch latency | 6 cycles | 5 | same | met | 5 |
-| Mode change, idle fabric | 1,100 cycles | 1,090 with five store misses with dirty victims per cache outstanding | same | met in simulation of the RTL | 1,090; 1,041 with every walk WriteBack failed (`+test=wb_error`) |
+| Mode change, idle fabric | 1,100 cycles | 1,092 with five store misses with dirty victims per cache outstanding (the run's bench, which marked the frame's end two cycles late, printed 1,090) | same | met in simulation of the RTL | 1,092; 1,043 with every walk WriteBack failed (`+test=wb_error`) |
 | Setup at SS, 5% OCV | 0 ps | +5.3 ps in `func` (+189.2 ps at TT, +245.2 ps at FF); `shift` +1,018.6 ps | signoff-r10 at 24834e8 | met | +6.8 ps in `func` (+193.0 ps at TT, +261.6 ps at FF); `shift` +991.7 ps |
 | Hold at SS, TT and FF | 0 ps | +21.8 ps at SS, +12.5 ps at TT, +1.2 ps at FF, both modes | signoff-r10 at 24834e8 | met | **missed at FF**: +3.5 ps at SS, +0.5 ps at TT, -2.1 ps at FF (one endpoint, `scan_in[0]` to `u_lockstep.stage1_rdata[52]`), both modes; the ECO stage that repairs it did not route |
 | Clock skew, flops and macro clock pins | 80 ps | 71.6 ps at SS, 60.7 ps at FF on sign-off's extraction (own clock table; the hand-off copy is [doc/handoff/clock_arrival.rst](doc/handoff/clock_arrival.rst)); sign-off's own clock_skew figure 61.0 ps | route-10 at 24834e8 (`make own-checks` in `make signoff`); signoff-r10 | met | 66.5 ps at SS, 55.6 ps at FF (own clock table); sign-off's own clock_skew figure 79.5 ps |
