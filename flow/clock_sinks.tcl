@@ -54,18 +54,68 @@ foreach net [$block getNets] {
     puts [format "cts_post: %s/%s %.1f um from its leaf buffer %s" [$sink getName] [[$iterm getMTerm] getName] \
             [expr {$distance / $microns}] [[$driver getInst] getName]]
   }
-  if {[llength $far_pins]} {
+  # Far registers within sink_limit of a group's first register share its repeater. On route-13 a single repeater
+  # at the centroid of one ring_clk leaf's far registers stood 25 um from the ring node's registers and 120 um from
+  # the ring reset synchronizer at the left edge, whose clock pin read 114.6 ps of slew at TT in sign-off.
+  set groups {}
+  foreach far $far_pins {
+    lassign $far x y
+    set joined 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      set group [lindex $groups $index]
+      lassign [lindex $group 0] first_x first_y
+      if {abs($x - $first_x) + abs($y - $first_y) <= $sink_limit} {
+        lset groups $index [linsert $group end $far]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend groups [list $far]
+    }
+  }
+  # A group's repeater is fed from the leaf buffer's own input net where a buffer drives that net, so that the
+  # leaf net keeps only its near registers. Fed from the leaf net on route-13's placement, the wire to the repeater
+  # beside the ring reset synchronizer put a register 34 um from the leaf at 64 ps of slew on the estimate.
+  set parent_net ""
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set parent_net [$iterm getNet]
+    }
+  }
+  if {$parent_net ne ""} {
+    set parent_driver ""
+    foreach iterm [$parent_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set parent_driver [$iterm getInst]
+      }
+    }
+    if {$parent_driver eq "" || ![string match BUF* [[$parent_driver getMaster] getName]]} {
+      set parent_net ""
+    }
+  }
+  foreach group $groups {
     set x 0
     set y 0
     set pins {}
-    foreach far $far_pins {
+    foreach far $group {
       set x [expr {$x + [lindex $far 0]}]
       set y [expr {$y + [lindex $far 1]}]
       lappend pins [dict get $register_pins [lindex $far 2]]
     }
     insert_buffer -load_pins $pins -buffer_cell BUFx4f_ASAP7_75t_L \
-      -location [list [expr {$x / [llength $far_pins] / $microns}] [expr {$y / [llength $far_pins] / $microns}]] \
+      -location [list [expr {$x / [llength $group] / $microns}] [expr {$y / [llength $group] / $microns}]] \
       -buffer_name clock_sink_repeater -net_name clock_sink_net
+    if {$parent_net ne ""} {
+      set repeater ""
+      foreach iterm [[[lindex $group 0 2] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set repeater [$iterm getInst]
+        }
+      }
+      [$repeater findITerm A] disconnect
+      [$repeater findITerm A] connect $parent_net
+    }
     incr sink_repeaters
   }
 }
