@@ -157,15 +157,15 @@ module l1c_cache #(
   logic [3:0]   data_ce;
   logic [3:0]   data_we;
   logic [31:0]  data_addr;
-  logic [127:0] data_wdata;
+  logic [511:0] data_wdata;
   logic [511:0] data_rdata;
   logic         check_ren;
   logic [5:0]   check_raddr;
   logic [255:0] check_rdata;
   logic [3:0]   check_wen;
-  logic [5:0]   check_waddr;
-  logic [63:0]  check_wdata;
-  logic [63:0]  check_wmask;
+  logic [23:0]  check_waddr;
+  logic [255:0] check_wdata;
+  logic [255:0] check_wmask;
   logic [3:0]   tag_ce;
   logic [3:0]   tag_we;
   logic [5:0]   tag_addr;
@@ -178,7 +178,7 @@ module l1c_cache #(
       .ce    (data_ce[w]),
       .we    (data_we[w]),
       .addr  (data_addr[w*8 +: 8]),
-      .wdata (data_wdata),
+      .wdata (data_wdata[w*128 +: 128]),
       .rdata (data_rdata[w*128 +: 128])
     );
 
@@ -188,9 +188,9 @@ module l1c_cache #(
       .raddr (check_raddr),
       .rdata (check_rdata[w*64 +: 64]),
       .wen   (check_wen[w]),
-      .waddr (check_waddr),
-      .wdata (check_wdata),
-      .wmask (check_wmask)
+      .waddr (check_waddr[w*6 +: 6]),
+      .wdata (check_wdata[w*64 +: 64]),
+      .wmask (check_wmask[w*64 +: 64])
     );
 
     l1c_tag_ram u_tag (

@@ -27,15 +27,15 @@ module l1c_pipe #(
   output logic [3:0]                   data_ce,
   output logic [3:0]                   data_we,
   output logic [31:0]                  data_addr,
-  output logic [127:0]                 data_wdata,
+  output logic [511:0]                 data_wdata,          // one row per way
   input  logic [511:0]                 data_rdata,
   output logic                         check_ren,
   output logic [5:0]                   check_raddr,
   input  logic [255:0]                 check_rdata,
   output logic [3:0]                   check_wen,
-  output logic [5:0]                   check_waddr,
-  output logic [63:0]                  check_wdata,
-  output logic [63:0]                  check_wmask,
+  output logic [23:0]                  check_waddr,         // one set per way
+  output logic [255:0]                 check_wdata,
+  output logic [255:0]                 check_wmask,
   output logic [3:0]                   tag_ce,
   output logic [3:0]                   tag_we,
   output logic [5:0]                   tag_addr,
@@ -154,6 +154,7 @@ module l1c_pipe #(
 );
 
   localparam int LB = LINE_BUFFERS;
+  localparam int ROWS = 3;                // store buffer rows
 
   localparam logic [2:0] OP_LOOKUP      = 3'd0;
   localparam logic [2:0] OP_ERROR       = 3'd1;
@@ -333,7 +334,6 @@ module l1c_pipe #(
   logic [1:0]  q_way;
   logic [INDEX_BITS-1:0] q_entry;
   logic [3:0]  q_aux;
-  logic        q_reads_check;
   logic        q_reads_tag;
 
   logic        scrub_valid;
@@ -428,23 +428,9 @@ module l1c_pipe #(
   end
 
   assign q_fresh = port_valid;
-  assign q_reads_check = port_valid || victim_read_grant || walk_read_grant || snoop_read_grant || replay_lookup;
   assign q_reads_tag = port_valid || grant_snoop || walk_read_grant || replay_lookup;
 
-  // Whether Q reads the check row of a set, compared per source so that the compare runs beside the arbitration
-  function automatic logic q_check_row(input logic [5:0] set);
-    logic found;
-    found = (port_valid && (port_address[8:3] == set))
-            || (victim_read_grant && (victim_read_line[5:0] == set))
-            || (walk_read_grant && (walk_read_set == set))
-            || (snoop_read_grant && (lock_line[5:0] == set));
-    for (int i = 0; i < 8; i++) begin
-      found = found || (grant_replay && replay_pick[i] && !slot_error[i] && (slot_address[i][8:3] == set));
-    end
-    return found;
-  endfunction
-
-  // Tag and check reads
+  // Tag read
   logic [27:0] tag_word;
   logic        tag_write;
   logic        inject_pending;
@@ -464,9 +450,6 @@ module l1c_pipe #(
       tag_ce[w] = q_reads_tag || tag_we[w];
     end
   end
-
-  assign check_ren = q_reads_check;
-  assign check_raddr = q_address[8:3];
 
   // ========================================================================
   // T STAGE REGISTER
@@ -531,9 +514,8 @@ module l1c_pipe #(
   logic          d_snoop_wait;
   logic          d_scrub_wait;
   logic          d_forward;
-  logic          d_forward_row;
-  logic [7:0][5:0] d_slice_select;       // one-hot row source in D per 16-bit slice: ways 0 to 3, buffer rows 0, 1
-  logic [15:0]   d_check [4];             // check bytes of the row in every way, selected in D
+  logic [ROWS-1:0] d_forward_rows;        // one-hot buffer row
+  logic [7:0][4+ROWS-1:0] d_slice_select; // one-hot row source in D per 16-bit slice: ways 0 to 3, then buffer rows
   logic          d_tag_error;
   logic [1:0]    d_tag_way;
   logic [27:0]   d_tag_word;
@@ -563,6 +545,10 @@ module l1c_pipe #(
 
   assign state_read_set = t_set;
   assign state_read_select = t_set_select;
+
+  // The check rows are read on the data macros' edge, so no array write can fall between the two reads of one access
+  assign check_ren = t_lookup || t_reads_row;
+  assign check_raddr = t_set;
 
   // Tag compare
   logic [27:0] tag_stored [4];
@@ -668,28 +654,32 @@ module l1c_pipe #(
   assign victim_valid = (state_read[victim_way*2 +: 2] != ST_I);
 
   // Store buffer match, resolved per way before the hit is known
-  logic [1:0]   row_valid_q;
-  logic [1:0]   row_way_q [2];
-  logic [5:0]   row_set_q [2];
-  logic [1:0]   row_beat_q [2];
-  logic         d_row_write;
-  logic         d_row_target;
-  logic         d_store_row;
-  logic         d_may_write;
-  logic [1:0]   d_way;
-  logic [28:0]  d_address;
-  logic [3:0]   buffer_match;
-  logic [3:0]   buffer_match_d;
-  logic [3:0]   buffer_match_row1;
+  logic [ROWS-1:0] row_valid_q;
+  logic [1:0]      row_way_q [ROWS];
+  logic [5:0]      row_set_q [ROWS];
+  logic [1:0]      row_beat_q [ROWS];
+  logic            d_row_write;
+  logic [ROWS-1:0] d_row_target;           // one-hot
+  logic            d_store_row;
+  logic            d_may_write;
+  logic [1:0]      d_way;
+  logic [28:0]     d_address;
+  logic [3:0]      buffer_match;
+  logic [3:0]      buffer_match_d;
+  logic [3:0]      buffer_match_row [ROWS];
+
+  for (genvar i = 0; i < ROWS; i++) begin : g_row_match
+    assign buffer_match_row[i] = {4{row_valid_q[i] && (row_set_q[i] == t_set) && (row_beat_q[i] == t_beat)}}
+                                 & (4'b0001 << row_way_q[i]);
+  end
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
       buffer_match_d[w] = d_store_row && (d_address[8:1] == t_address[8:1]) && (d_way == 2'(w));
-      buffer_match_row1[w] = row_valid_q[1] && (row_set_q[1] == t_set) && (row_beat_q[1] == t_beat)
-                             && (row_way_q[1] == 2'(w));
-      buffer_match[w] = buffer_match_d[w] || buffer_match_row1[w]
-                        || (row_valid_q[0] && (row_set_q[0] == t_set) && (row_beat_q[0] == t_beat)
-                            && (row_way_q[0] == 2'(w)));
+    end
+    buffer_match = buffer_match_d;
+    for (int i = 0; i < ROWS; i++) begin
+      buffer_match = buffer_match | buffer_match_row[i];
     end
   end
 
@@ -905,68 +895,48 @@ module l1c_pipe #(
     end
   end
 
-  // Check bytes of the row for every way
-  logic [15:0] check_pair [4];
-
-  always_comb begin
-    for (int w = 0; w < 4; w++) begin
-      check_pair[w] = check_rdata[w*64 + t_beat*16 +: 16];
-    end
-  end
-
-  logic       t_forward;
-  logic       t_forward_row;
-  logic [5:0] t_select;
+  // Row source in D: the way read, or the buffer row that T matched
+  logic              t_forward;
+  logic [ROWS-1:0]   t_forward_rows;     // one-hot
+  logic [4+ROWS-1:0] t_select;
 
   assign t_forward = buffer_match[t_final_way];
-  assign t_forward_row = buffer_match_d[t_final_way] ? d_row_target : buffer_match_row1[t_final_way];
+
+  for (genvar i = 0; i < ROWS; i++) begin : g_forward
+    assign t_forward_rows[i] = buffer_match_d[t_final_way] ? d_row_target[i] : buffer_match_row[i][t_final_way];
+  end
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
       t_select[w] = !t_forward && (t_final_way == 2'(w));
     end
-    t_select[4] = t_forward && !t_forward_row;
-    t_select[5] = t_forward && t_forward_row;
+    t_select[4 +: ROWS] = t_forward_rows;
   end
 
   // ========================================================================
   // ARRAY WRITES, STORE BUFFER DRAIN OR FILL ROW
   // ========================================================================
-  logic [127:0] row_data_q [2];
-  logic [15:0]  row_check_q [2];
-  logic [1:0]   row_dirty_q [2];
-  logic [1:0]   row_poison_q [2];
-  logic [19:0]  row_tag_q [2];
-  logic [1:0]   row_usable;
-  logic         drain_candidate;
-  logic         drain_pick;
-  logic         drain_row;
-  logic         drain_other_line;
-  logic         fill_pick;
-  logic [1:0]   write_way;
-  logic [5:0]   write_set;
-  logic [1:0]   write_beat;
-  logic [127:0] write_data;
-  logic [3:0]   data_write;
-  logic         write_done;
-  logic         drain_done;
-  logic         fill_conflict;
-  logic [15:0]  check_new [2];
-  logic [15:0]  write_check;
-  logic [127:0] data_flip;
+  logic [127:0]    row_data_q [ROWS];
+  logic [15:0]     row_check_q [ROWS];
+  logic [1:0]      row_dirty_q [ROWS];
+  logic [1:0]      row_poison_q [ROWS];
+  logic [ROWS-1:0] row_usable;
+  logic [ROWS-1:0] way_drained [4];
+  logic [ROWS-1:0] drain_done;
+  logic            drain_candidate;
+  logic            fill_pick;
+  logic [3:0]      data_write;
+  logic            write_done;
+  logic            fill_conflict;
+  logic [15:0]     check_new [ROWS];
+  logic [127:0]    data_flip;
 
-  // The row to drain is chosen from flops, so that the write data select does not wait for the arbitration.
-  // A check read on the write edge returns an unknown word for the row's way, so the chosen row waits while Q reads
-  // its set's check row for a new request to its own line, a replay or a row read, and the fill waits behind it.
-  always_comb begin
-    for (int i = 0; i < 2; i++) begin
-      row_usable[i] = row_valid_q[i] && !(d_may_write && (d_row_target == 1'(i)));
-    end
-  end
+  // A row is not written back in the cycle in which the store in D merges into it
+  assign row_usable = row_valid_q & ~({ROWS{d_may_write}} & d_row_target);
 
   always_comb begin
     fill_conflict = d_may_write && (d_address[8:3] == fill_write_set) && (d_way == fill_write_way);
-    for (int i = 0; i < 2; i++) begin
+    for (int i = 0; i < ROWS; i++) begin
       if (row_valid_q[i] && (row_set_q[i] == fill_write_set) && (row_way_q[i] == fill_write_way)) begin
         fill_conflict = 1'b1;
       end
@@ -974,29 +944,10 @@ module l1c_pipe #(
   end
 
   assign drain_candidate = |row_usable;
-  assign drain_row = !row_usable[0];
-  // A new request to another line cannot hit the row's way, since a fill of that way waits for the row to drain
-  assign drain_other_line = port_valid && (port_address[28:9] != row_tag_q[drain_row]);
-  assign drain_pick = drain_candidate && (drain_other_line || !q_check_row(row_set_q[drain_row]));
-  assign fill_pick = !drain_candidate && fill_write_valid && !fill_conflict
-                     && !q_check_row(fill_write_set);
-  assign write_way = drain_candidate ? row_way_q[drain_row] : fill_write_way;
-  assign write_set = drain_candidate ? row_set_q[drain_row] : fill_write_set;
-  assign write_beat = drain_candidate ? row_beat_q[drain_row] : fill_write_beat;
-  assign write_data = drain_candidate ? row_data_q[drain_row] : fill_write_data;
+  assign fill_pick = !drain_candidate && fill_write_valid && !fill_conflict;
 
-  always_comb begin
-    for (int w = 0; w < 4; w++) begin
-      data_write[w] = (drain_pick || fill_pick) && (write_way == 2'(w)) && !data_read[w];
-    end
-  end
-
-  assign write_done = |data_write;
-  assign drain_done = drain_pick && write_done;
-  assign fill_write_grant = fill_pick && write_done;
-
-  // Check bytes of both buffered rows, encoded ahead of the drain choice
-  for (genvar i = 0; i < 2; i++) begin : g_row_check
+  // Check bytes of every buffered row, encoded ahead of the drain choice
+  for (genvar i = 0; i < ROWS; i++) begin : g_row_check
     for (genvar h = 0; h < 2; h++) begin : g_half
       logic [7:0] encoded;
 
@@ -1020,21 +971,67 @@ module l1c_pipe #(
     end
   end
 
-  assign write_check = drain_candidate ? check_new[drain_row] : fill_write_check;
+  // An armed data injection goes into every way written in its cycle, because the enables come too late to pick one
   assign data_flip = (inject_pending && !inject_tag) ? (128'b1 << inject_bit) : '0;
-  assign data_wdata = write_data ^ data_flip;
-  assign check_waddr = write_set;
-  assign check_wdata = {4{write_check}};
-  assign check_wmask = 64'hFFFF << (write_beat * 16);
 
-  always_comb begin
-    for (int w = 0; w < 4; w++) begin
-      data_ce[w] = data_read[w] || data_write[w];
-      data_we[w] = data_write[w];
-      data_addr[w*8 +: 8] = data_read[w] ? {t_set, t_beat} : {write_set, write_beat};
-      check_wen[w] = data_write[w];
+  // Each way writes its lowest buffered row, or the fill row while no row waits, in any cycle in which T does not read
+  // it. The row and its write data are chosen from flops, and only the enable waits for the tag compare, so rows of
+  // different ways drain in the same cycle.
+  for (genvar w = 0; w < 4; w++) begin : g_write
+    logic [ROWS-1:0] candidates;           // usable rows of this way
+    logic [ROWS-1:0] pick;
+    logic            from_row;
+    logic [127:0]    buffer_data;
+    logic [15:0]     buffer_check;
+    logic [5:0]      buffer_set;
+    logic [1:0]      buffer_beat;
+    logic [5:0]      write_set;
+    logic [1:0]      write_beat;
+    logic [127:0]    write_data;
+    logic [15:0]     write_check;
+
+    always_comb begin
+      for (int i = 0; i < ROWS; i++) begin
+        candidates[i] = row_usable[i] && (row_way_q[i] == 2'(w));
+      end
     end
+
+    assign pick = candidates & (~candidates + 1'b1);
+    assign from_row = |candidates;
+
+    always_comb begin
+      buffer_data = '0;
+      buffer_check = '0;
+      buffer_set = '0;
+      buffer_beat = '0;
+      for (int i = 0; i < ROWS; i++) begin
+        buffer_data = buffer_data | ({128{pick[i]}} & row_data_q[i]);
+        buffer_check = buffer_check | ({16{pick[i]}} & check_new[i]);
+        buffer_set = buffer_set | ({6{pick[i]}} & row_set_q[i]);
+        buffer_beat = buffer_beat | ({2{pick[i]}} & row_beat_q[i]);
+      end
+    end
+
+    assign write_set = from_row ? buffer_set : fill_write_set;
+    assign write_beat = from_row ? buffer_beat : fill_write_beat;
+    assign write_data = from_row ? buffer_data : fill_write_data;
+    assign write_check = from_row ? buffer_check : fill_write_check;
+    assign data_write[w] = (from_row || (fill_pick && (fill_write_way == 2'(w)))) && !data_read[w];
+    assign way_drained[w] = {ROWS{from_row && data_write[w]}} & pick;
+
+    assign data_ce[w] = data_read[w] || data_write[w];
+    assign data_we[w] = data_write[w];
+    assign data_addr[w*8 +: 8] = data_read[w] ? {t_set, t_beat} : {write_set, write_beat};
+    assign data_wdata[w*128 +: 128] = write_data ^ data_flip;
+    assign check_wen[w] = data_write[w];
+    assign check_waddr[w*6 +: 6] = write_set;
+    assign check_wdata[w*64 +: 64] = {4{write_check}};
+    assign check_wmask[w*64 +: 64] = 64'hFFFF << (write_beat * 16);
   end
+
+  assign drain_done = way_drained[0] | way_drained[1] | way_drained[2] | way_drained[3];
+  assign write_done = |data_write;
+  assign fill_write_grant = fill_pick && write_done;
 
   // Error injection on the next array write of the chosen kind
   logic inject_applied;
@@ -1103,10 +1100,7 @@ module l1c_pipe #(
     d_snoop_wait <= t_snoop_wait;
     d_scrub_wait <= t_scrub_wait;
     d_forward <= t_forward;
-    d_forward_row <= t_forward_row;
-    for (int w = 0; w < 4; w++) begin
-      d_check[w] <= check_pair[w];
-    end
+    d_forward_rows <= t_forward_rows;
     d_tag_error <= tag_error && (t_lookup || t_snoop);
     d_tag_way <= (t_kind == OP_WALK) ? t_way : tag_error_way;
     d_tag_word <= (t_kind == OP_WALK) ? tag_stored[t_way] : tag_stored[tag_error_way];
@@ -1154,6 +1148,15 @@ module l1c_pipe #(
   assign d_reads_row = d_valid && ((d_kind == OP_VICTIM_READ) || (d_kind == OP_WALK) || (d_kind == OP_SNOOP_READ));
   assign d_row_read = (d_lookup && d_respond) || d_reads_row;
 
+  // Check bytes of the row in every way, read beside its data
+  logic [15:0] check_pair [4];
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      check_pair[w] = check_rdata[w*64 + d_beat*16 +: 16];
+    end
+  end
+
   // Buffered rows pass the decoders too, except the doublewords written by stores
   logic [127:0] decode_data;
   logic [15:0]  decode_check;
@@ -1164,22 +1167,30 @@ module l1c_pipe #(
   // directly, because synthesis would name the flops after any wire that merely repeats them. Icarus rejects a bit
   // select of a loop-indexed element inside a procedure, so each slice's copy passes a local variable first.
   always_comb begin
-    logic [5:0] slice_select;
+    logic [4+ROWS-1:0] slice_select;
     for (int s = 0; s < 8; s++) begin
       slice_select = d_slice_select[s];
-      decode_data[s*16 +: 16] = ({16{slice_select[4]}} & row_data_q[0][s*16 +: 16])
-                                | ({16{slice_select[5]}} & row_data_q[1][s*16 +: 16]);
-      decode_check[s*2 +: 2] = ({2{slice_select[4]}} & row_check_q[0][s*2 +: 2])
-                               | ({2{slice_select[5]}} & row_check_q[1][s*2 +: 2]);
+      decode_data[s*16 +: 16] = '0;
+      decode_check[s*2 +: 2] = '0;
+      for (int i = 0; i < ROWS; i++) begin
+        decode_data[s*16 +: 16] = decode_data[s*16 +: 16] | ({16{slice_select[4 + i]}} & row_data_q[i][s*16 +: 16]);
+        decode_check[s*2 +: 2] = decode_check[s*2 +: 2] | ({2{slice_select[4 + i]}} & row_check_q[i][s*2 +: 2]);
+      end
       for (int w = 0; w < 4; w++) begin
         decode_data[s*16 +: 16] = decode_data[s*16 +: 16] | ({16{slice_select[w]}} & data_rdata[w*128 + s*16 +: 16]);
-        decode_check[s*2 +: 2] = decode_check[s*2 +: 2] | ({2{slice_select[w]}} & d_check[w][s*2 +: 2]);
+        decode_check[s*2 +: 2] = decode_check[s*2 +: 2] | ({2{slice_select[w]}} & check_pair[w][s*2 +: 2]);
       end
     end
   end
 
-  assign buffer_dirty = d_forward ? row_dirty_q[d_forward_row] : 2'b00;
-  assign buffer_poison = d_forward ? row_poison_q[d_forward_row] : 2'b00;
+  always_comb begin
+    buffer_dirty = '0;
+    buffer_poison = '0;
+    for (int i = 0; i < ROWS; i++) begin
+      buffer_dirty = buffer_dirty | ({2{d_forward_rows[i]}} & row_dirty_q[i]);
+      buffer_poison = buffer_poison | ({2{d_forward_rows[i]}} & row_poison_q[i]);
+    end
+  end
 
   for (genvar h = 0; h < 2; h++) begin : g_data_dec
     l1c_secded72_dec u_dec (
@@ -1235,20 +1246,20 @@ module l1c_pipe #(
   end
 
   // Buffer row for a store hit or a split-mode correction
-  logic d_free_row;
-  logic d_free_index;
-  logic d_scrub_row;
-  logic d_store_parks;
+  logic            d_free_row;
+  logic [ROWS-1:0] d_free_rows;           // the lowest free row, one-hot
+  logic            d_scrub_row;
+  logic            d_store_parks;
 
-  assign d_free_row = !row_valid_q[0] || !row_valid_q[1];
-  assign d_free_index = row_valid_q[0];
+  assign d_free_row = !(&row_valid_q);
+  assign d_free_rows = ~row_valid_q & (row_valid_q + 1'b1);
   assign d_scrub = d_lookup && d_respond && !d_write && !lockstep && (|source_fixed);
   assign d_store_row = d_lookup && d_respond && d_write && (d_forward || d_free_row);
   // A correction is not written back when the next lookup uses the same row, so that no row is buffered twice
   assign d_scrub_row = d_scrub && (d_forward || d_free_row) && !(t_valid && (t_address[8:1] == d_address[8:1]));
   assign d_may_write = d_lookup && d_respond && (d_write || !lockstep);
   assign d_row_write = d_store_row || d_scrub_row;
-  assign d_row_target = d_forward ? d_forward_row : d_free_index;
+  assign d_row_target = d_forward ? d_forward_rows : d_free_rows;
   assign d_store_parks = d_lookup && d_respond && d_write && !d_store_row;
 
   // The UD that T wrote for a store hit is still pending in D, so a store that parks withdraws it. The line then keeps
@@ -1258,16 +1269,12 @@ module l1c_pipe #(
   // ========================================================================
   // STORE BUFFER
   // ========================================================================
-  logic [1:0] row_write;
-  logic [1:0] row_clk;
+  logic [ROWS-1:0] row_write;
+  logic [ROWS-1:0] row_clk;
 
-  always_comb begin
-    for (int i = 0; i < 2; i++) begin
-      row_write[i] = d_row_write && (d_row_target == 1'(i));
-    end
-  end
+  assign row_write = {ROWS{d_row_write}} & d_row_target;
 
-  for (genvar i = 0; i < 2; i++) begin : g_row
+  for (genvar i = 0; i < ROWS; i++) begin : g_row
     l1c_clock_gate u_gate_row (
       .clk         (clk),
       .enable      (row_write[i]),
@@ -1282,7 +1289,6 @@ module l1c_pipe #(
     logic [1:0]   way_q;
     logic [5:0]   set_q;
     logic [1:0]   beat_q;
-    logic [19:0]  tag_q;
 
     always_ff @(posedge row_clk[i]) begin
       data_q <= merged_data;
@@ -1292,7 +1298,6 @@ module l1c_pipe #(
       way_q <= d_way;
       set_q <= d_set;
       beat_q <= d_beat;
-      tag_q <= d_address[28:9];
     end
 
     assign row_data_q[i] = data_q;
@@ -1302,7 +1307,6 @@ module l1c_pipe #(
     assign row_way_q[i] = way_q;
     assign row_set_q[i] = set_q;
     assign row_beat_q[i] = beat_q;
-    assign row_tag_q[i] = tag_q;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -1311,13 +1315,13 @@ module l1c_pipe #(
       else if (row_write[i]) begin
         row_valid_q[i] <= 1'b1;
       end
-      else if (drain_done && (drain_row == 1'(i))) begin
+      else if (drain_done[i]) begin
         row_valid_q[i] <= 1'b0;
       end
     end
   end
 
-  assign store_buffer_full = row_valid_q[0] && row_valid_q[1];
+  assign store_buffer_full = &row_valid_q;
 
   // ========================================================================
   // RESPONSE
