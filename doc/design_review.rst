@@ -46,11 +46,12 @@ in the run records.
      - Fills, snoops and store writes ranked above core requests. A hit answers in cycle 8 behind a fill, in 9 behind a
        snoop with data, in 6 behind two stores, and stores stream at 0.5 per cycle.
      - serious
-     - Accepted core requests never wait. Other users take free or forced cycles, and a two-row store buffer merges and
-       forwards.
+     - Accepted core requests never wait. Other users take free or forced cycles, and a store buffer merges and
+       forwards. The plan's buffer has two rows. The RTL's has three, and each way writes back its own rows, so stores
+       that go to different ways in turn stream at one per cycle.
      - ``+test=workload`` (hits per cycle), hit latency in every run, case
-       ``review4_hit_latency_under_fills_snoops_stores``, the store stream over the four ways of one set in
-       ``+test=cases``
+       ``review4_hit_latency_under_fills_snoops_stores``, the store streams of ``+test=cases`` (four, two and three
+       ways of one set, and three sets)
    * - 5
      - Cache B copied A's raw valid. After one lost cycle in one cache, B takes one request twice and the beats never
        realign.
@@ -136,13 +137,12 @@ in the run records.
        data with the old check byte.
      - serious
      - Fixed in the plan and the RTL, and confirmed by the pipeline model, which finds the failing case in 12 cycles
-       without the fix. The plan lets a drained row match for one more cycle, and the model checks that form. A check
-       row holds the check bytes of all four rows of a line, so in the RTL a request to another row of the drained
-       line would still read an unknown word. The RTL instead drains a row only in a cycle in which T does not read its
-       way and Q reads its check row for no access to its line, so no access to the line straddles a drain. The check
-       macro model returns X on a read of an address written on the same edge.
+       without the fix. The plan lets a drained row match for one more cycle, and the model checks that form. The RTL
+       instead reads the check row on the same edge as the data row, so no write falls between the two reads of one
+       access, and writes a buffered row back only in a cycle in which T does not read its way. The check macro model
+       returns X on a read of an address written on the same edge.
      - ``model/pipeline.m`` (the plan's form), cases ``second4_store_buffer_drain_and_check_bits`` and
-       ``model_load_at_drain_cycle`` and the store stream of ``+test=cases`` (the RTL's form)
+       ``model_load_at_drain_cycle`` and the store streams of ``+test=cases`` (the RTL's form)
    * - S5
      - A snoop that waits for an outstanding read of the same line deadlocks with a fabric that orders the read behind
        the snoop.

@@ -193,11 +193,9 @@ The hit latency is 4 cycles. A load to a line held in SC, UC or UD, accepted in 
 unless the line is held in a line-buffer entry, an earlier request to the line is parked, or a tag in its set needs a
 scrub. A load whose doubleword was just written by a store, or lies in a row held in the store buffer, returns the
 merged data with the same latency. A store to a line held in UC or UD also responds in cycle 4, except when it finds
-both store-buffer rows busy and is replayed.
+every store-buffer row busy and is replayed.
 
-Load hits stream at one per cycle. Stores stream at one per cycle while no store goes to the way of the second or the
-third store before it in the same set, as stores that alternate between two sets or cycle over the four ways of one
-set do.
+Load hits stream at one per cycle. Stores stream at one per cycle while consecutive stores go to rows of different ways.
 ``req_ready`` drops for single cycles when another user needs the arrays (a fill's tag write, a snoop lookup or a snoop's
 data read, a drain of a full store buffer). It stays low while every line-buffer entry is busy and while a mode change
 is in progress. An accepted request never waits for such a user.
@@ -462,6 +460,7 @@ force (STATUS bit 0).
 INJECT_ARRAY's data target inverts bit n (bits 6:0, 0 to 127) of the 128-bit data row after its check bytes have been
 computed, so the doubleword that holds bit n reads back with a single-bit error. A store rewrites the other doubleword
 of its row as read, so a second injection into that doubleword, made on a store to its neighbour, gives a double error.
+Store-buffer rows of different ways that are written in the same cycle all take the inverted bit.
 The tag target inverts bit n (bits 4:0, 0 to 27) of the 28-bit tag word as stored, check bits included. With bit 6 set
 it also inverts bit n + 1 in the same write, which makes a double error, and bit 5 is ignored. Tag bit numbers above 27
 are reserved. INJECT_FILL acts only in lockstep and stays armed until then. Writing a register with arm 0 disarms it,
@@ -527,7 +526,7 @@ WriteBack against a waiting snoop response
 Snoop against a buffered store or a store hit in flight
    The state of a line is read and written in one pipeline stage, so a snoop and a core access to the same line take
    effect in the order in which they reach that stage. A store that gets there first is in the snoop's data (the
-   snoop's row reads take a buffered row from the buffer). A store that finds both store-buffer rows busy takes effect
+   snoop's row reads take a buffered row from the buffer). A store that finds every store-buffer row busy takes effect
    only when it is replayed, so a snoop that reaches that stage before the replay finds the line as it was before the
    store (a UC line answers without PassDirty). While a snoop that returns data from the array reads its
    rows, the line is locked, stores to it wait and loads go ahead. A store that gets there after an invalidating snoop

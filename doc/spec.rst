@@ -78,10 +78,10 @@ A request is accepted in cycle 0 when valid and ready are both high, and the hit
 Cycle Stage     Work
 ===== ========= ============================================================================================
 0     port      request registered at the port
-1     Q         arbitration, tag and check-bit addresses to the macros, set index to the state flops
+1     Q         arbitration, tag address to the macros, set index to the state flops
 2     T         tag read, four-way 20-bit compare with the tag syndrome, state read and update, store-buffer
-                match, hit way, data macro enable for the hit way only, victim choice and way reservation on
-                a miss
+                match, hit way, check-row address, data macro enable for the hit way only, victim choice and
+                way reservation on a miss
 3     D         data row and check byte (or the store-buffer row), way select, syndrome, single-bit
                 correction, store merge, response registered
 4     response  ``rsp_valid`` with data at the port
@@ -102,28 +102,32 @@ write port.
 Store buffer
 ------------
 
-A store hit reads its row in T, merges in D, and places the merged row with its check byte in a store buffer of two rows.
-A load or store that matches a buffered row, or the row that the store in D writes in the same cycle, takes the row
-from the buffer, so a store to a buffered row needs no array read. Victim, snoop and walk row reads take a buffered row
-from the buffer in the same way.
+A store hit reads its row in T, merges in D, and places the merged row with its check byte in a store buffer of three
+rows. A load or store that matches a buffered row, or the row that the store in D writes in the same cycle, takes the
+row from the buffer, so a store to a buffered row needs no array read. Victim, snoop and walk row reads take a buffered
+row from the buffer in the same way.
 
-The check byte is read one cycle before the data (in Q to T, against T to D), so a drain between the two reads would
-pair new data with old check bits, and a check read on the write edge gets no defined word from the written way. The
-buffer therefore writes a row, data and check bytes on one edge, only in a cycle in which T does not read that way's
-data macro and Q reads the check row of the same set for no new request to the row's line, replayed request or row
-read. A new request to another line cannot hit the row's way, because a fill of that way writes its rows only after
-the buffered rows of its set and way, so it never selects that way's word. An access to the row's line then takes the
-row from the buffer or reads both arrays on one side of the write edge, and a drained row is not matched after its
-write edge. The check macro model returns X on a read of an address written on the same edge, so a breach of this rule
-shows in simulation.
+The check row is read on the same edge as the data row, addressed from T, and D uses both words. No array write can
+therefore fall between the check read and the data read of one access. The data macros have one port, and a check read
+on the write edge of its row gets no defined word from the written way, so a buffered row is written back, data and
+check bytes on one edge, only in a cycle in which T does not read that way's data macro. An access that reads a way's
+arrays then never meets a write of that way, and an access that matches a buffered row takes the row from the buffer
+and ignores the arrays' words. A row is not written back in the cycle in which the store in D merges into it. The check
+macro model returns X on a read of an address written on the same edge, so a breach of this rule shows in simulation.
 
-Load hits stream at one per cycle. Stores stream at one per cycle while no store goes to the way of the second or the
-third store before it, as stores that cycle over the four ways of a set do. Each row then drains in the cycle after it
-is buffered, while the second store after it is in T and the third is in Q. ``req_ready`` drops while both buffer rows
-are valid. A store that still finds both rows busy in D is parked and replayed, so its response comes later than
-cycle 4. Its hit wrote UD in T, and in D that write is still pending, so the parking store withdraws it. The line keeps
-its state until the replayed store takes a buffer row, and a snoop or a victim choice that reads it in between finds
-it as it was before the store.
+Every way writes back the lowest buffered row of its own way, so rows of different ways are written back in the same
+cycle. The rows and their write data are chosen from flops, and only each way's write enable waits for T's hit way. A
+fill writes a row only in a cycle without a buffered row to write back, and never while a buffered row of its set and
+way remains.
+
+Load hits stream at one per cycle, and stores stream at one per cycle while consecutive stores go to rows of different
+ways. In a row's first cycle in the buffer the second store after it is in T, and in its second cycle the third. These
+two stores go to different ways, so the row is written back within two cycles. At most two rows are then valid at the
+start of a cycle, and the store in D takes the third. ``req_ready`` drops while all three rows are valid. A store that
+still finds every row busy in D is parked and replayed, so its response comes later than cycle 4. Its hit wrote UD in
+T, and in D that write is still pending, so the parking store withdraws it. The line keeps its state until the
+replayed store takes a buffer row, and a snoop or a victim choice that reads it in between finds it as it was before
+the store.
 
 Misses and line buffers
 =======================
@@ -570,7 +574,7 @@ address, so that each select bit drives only the 11 flops of its own set. Select
 multiplexers of cache A's state flops, which the placer spreads along the strip below the data macros, took about
 400 ps of buffers and wire at SS in placement (run ci-dry-2).
 
-The D stage's row select (ways 0 to 3 and the two store-buffer rows) is registered in eight equal copies, one for each
+The D stage's row select (ways 0 to 3 and the three store-buffer rows) is registered in eight equal copies, one for each
 16-bit slice of the row with its two check bits, so that each copy drives 18 loads instead of 144, and each select
 bit of the T stage drives eight flops. A single select flop was the start of the worst setup path of route-4, through
 one buffer with 43 loads and the syndrome to ``rsp_error`` (-61.5 ps at SS in the sign-off run). The copies carry the
@@ -883,8 +887,9 @@ cases              directed cases, ``tests/cases/review.txt`` for the design rev
                    ``tests/cases/models.txt`` with one case for each counterexample of the models,
                    ``tests/cases/replay.txt`` with more misses to one set than it has ways and
                    ``tests/cases/parked_store.txt`` with snoops and victim choices around a parked store;
-                   then 400 stores over the four ways of one set, and the write response swept around a
-                   snoop's lookup of a write-back entry
+                   then streams of 400 stores over four, two and three ways of one set and over three sets,
+                   consecutive stores to different ways, and the write response swept around a snoop's lookup of
+                   a write-back entry
 wb_error           every write response code on both ports and in the walk, records, clears and saturation,
                    failures in lockstep, and a core reset among failures
 ================== ==========================================================================================
@@ -1024,8 +1029,8 @@ where it differs.
      - The same.
    * - A row written to the arrays stays valid for matching one more cycle (second review case 4).
      - A load whose check read falls in the write cycle reads an unknown check byte with the new data (12 cycles).
-     - A written row is not matched again. The drain waits instead while T reads the row's way or Q reads its check
-       row for an access to its line (see Store buffer).
+     - A written row is not matched again. The check row is read on the data row's edge instead, so no write falls
+       between the two reads, and a row waits only while T reads its way (see Store buffer).
    * - A snoop that needs data reserves its way from its lookup to its data read.
      - A miss takes the way that the snoop's lookup invalidated and fills it first, and the snoop data carry an unknown
        check byte (17 cycles).
@@ -1053,8 +1058,10 @@ where it differs.
 The plan also let a snoop drain a buffered row before its data read. A variant without it passes (2,403,769 states),
 because the data read already takes the row from the buffer, so the RTL leaves it out.
 
-The RTL's forms of the drain, victim read and replay-order rules are covered by directed cases only and are not
-model-checked.
+The model keeps the plan's store buffer of two rows, written back one at a time, with the check byte read one cycle
+ahead of the data. The RTL's three rows, written back per way with the check row read beside the data, are not
+model-checked. The RTL's forms of the drain, victim read and replay-order rules are covered by directed cases and the
+store streams of the cases run only.
 
 To stay within 300 s the pipeline model leaves out the following (a run with all of it took 965 s):
 
@@ -1156,10 +1163,6 @@ run signoff-r10, Release 1.0 record).
 * Sign-off builds the bench with the default of two entries only. ``make bench-sizes`` runs it at other counts
   outside CI. There the case of the walk that meets an uncorrectable tag fails, because its stimulus needs both entries
   of a two-entry cache to be busy, and with more entries the walk no longer meets the tag.
-* Stores that alternate between two ways of one set, or rotate over three, stream below one per cycle: 400 such
-  stores took 1,009 and 843 cycles in trials of the store stream, because a row drains only in a cycle in which T does
-  not read its way and Q reads its check row for no access to its line (see Store buffer). Stores that rotate over the
-  four ways, or go to different sets, stream at one per cycle.
 * The reset synchronizers carry no mutants in sign-off's mutant check: its instrumented simulation does not pass a
   reset asserted between clock edges through a mutant switch on a flop's asynchronous pin, so the ring reset run fails
   with no mutant on (mutant draws record).

@@ -22,7 +22,7 @@ Write responses), and it mends six defects that release 1.0's RTL has: a snoop t
 freed and taken again in the cycle of its lookup result, a livelock of more store misses to one set than it has ways
 with four or more line-buffer entries, a ring command performed at power-up when the core reset is released before the
 ring clock's first edge, a parked store hit that made its line UD before writing it, a tag error counted twice when
-another lookup met its scrub, and stores to the four ways of one set that did not stream at one per cycle. Each mend
+another lookup met its scrub, and stores to different ways of one set that did not stream at one per cycle. Each mend
 has a test in the bench that fails on the RTL without it, the livelock's at four and six line-buffer entries in `make
 bench-sizes` (`runs/route_r12.rst`). The change is one new layout rather than an ECO, so `make signoff` builds,
 repairs and signs off the current RTL.
@@ -128,9 +128,10 @@ Open for the current RTL (`runs/route_r13.rst`, `runs/route_r12.rst`):
   simulation) found one minor fault, R1: a request that parked behind another request to the same line, not on the
   fill's entry, is not protected by the kept way, so with four or more entries another miss can evict the line before
   it replays and it fetches the line again. Not mended; the interface document states the narrower guarantee.
-- Stores that alternate between two ways of one set, or rotate over three, stream below one per cycle (specification,
-  Known gaps). The interface document states the rate only for stores that rotate over the four ways or go to
-  different sets.
+- The store rate's mend changes the plan's store buffer: three rows instead of two, each way writing back its own
+  rows, and the check rows read in T beside the data rows (specification, Store buffer). It adds about 1,600 cells
+  and 60 flops to each cache's pipeline in a synthesis of that module alone, and it has had neither the independent
+  review that a change of the plan needs nor a layout.
 - `make bench-sizes` (the bench with four and six line-buffer entries, about 4 minutes, outside CI) fails in
   `+test=cases` on one case, a walk that meets an uncorrectable tag, whose stimulus needs both entries of a two-entry
   cache busy. Every other run and case passes at four and six entries, the snoop sweep and the replay cases among
