@@ -930,6 +930,8 @@ module l1c_pipe #(
   logic            fill_conflict;
   logic [15:0]     check_new [ROWS];
   logic [127:0]    data_flip;
+  logic [3:0]      write_waiting;          // a row or the fill row waits for this way
+  logic [3:0]      inject_way;             // one-hot
 
   // A row is not written back in the cycle in which the store in D merges into it
   assign row_usable = row_valid_q & ~({ROWS{d_may_write}} & d_row_target);
@@ -971,8 +973,10 @@ module l1c_pipe #(
     end
   end
 
-  // An armed data injection goes into every way written in its cycle, because the enables come too late to pick one
+  // An armed data injection goes into the lowest way with a write waiting, chosen from flops, and is applied once
+  // that way writes, because the enables come too late to pick the way written
   assign data_flip = (inject_pending && !inject_tag) ? (128'b1 << inject_bit) : '0;
+  assign inject_way = write_waiting & (~write_waiting + 1'b1);
 
   // Each way writes its lowest buffered row, or the fill row while no row waits, in any cycle in which T does not read
   // it. The row and its write data are chosen from flops, and only the enable waits for the tag compare, so rows of
@@ -1016,13 +1020,14 @@ module l1c_pipe #(
     assign write_beat = from_row ? buffer_beat : fill_write_beat;
     assign write_data = from_row ? buffer_data : fill_write_data;
     assign write_check = from_row ? buffer_check : fill_write_check;
-    assign data_write[w] = (from_row || (fill_pick && (fill_write_way == 2'(w)))) && !data_read[w];
+    assign write_waiting[w] = from_row || (fill_pick && (fill_write_way == 2'(w)));
+    assign data_write[w] = write_waiting[w] && !data_read[w];
     assign way_drained[w] = {ROWS{from_row && data_write[w]}} & pick;
 
     assign data_ce[w] = data_read[w] || data_write[w];
     assign data_we[w] = data_write[w];
     assign data_addr[w*8 +: 8] = data_read[w] ? {t_set, t_beat} : {write_set, write_beat};
-    assign data_wdata[w*128 +: 128] = write_data ^ data_flip;
+    assign data_wdata[w*128 +: 128] = write_data ^ ({128{inject_way[w]}} & data_flip);
     assign check_wen[w] = data_write[w];
     assign check_waddr[w*6 +: 6] = write_set;
     assign check_wdata[w*64 +: 64] = {4{write_check}};
@@ -1038,7 +1043,7 @@ module l1c_pipe #(
   logic inject_now;
 
   assign inject_pending = inject_arm && !inject_applied;
-  assign inject_now = inject_pending && (inject_tag ? (tag_write && q_free) : write_done);
+  assign inject_now = inject_pending && (inject_tag ? (tag_write && q_free) : |(inject_way & data_write));
 
   always_ff @(posedge clk) begin
     if (rst || !inject_arm) begin
