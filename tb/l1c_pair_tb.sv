@@ -355,6 +355,7 @@ module l1c_pair_tb;
   `include "l1c_tb_scrub.svh"
   `include "l1c_tb_entry_wait.svh"
   `include "l1c_tb_power_up.svh"
+  `include "l1c_tb_refetch.svh"
 
   // CLOCKS
   initial begin

@@ -245,6 +245,7 @@
     wait_quiet(10000);
     store_stream();
     snoop_release_sweep();
+    refetch_trials();
     if (case_count == 0)
       fail("no directed case ran");
     $display("%0d directed cases", case_count);
