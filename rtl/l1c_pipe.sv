@@ -275,6 +275,7 @@ module l1c_pipe #(
   logic          replay_valid;
   logic [2:0]    replay_slot;
   logic [7:0]    replay_pick;
+  logic          snoop_line_held;         // a snoop waits for the replays of its fetched line
 
   // Requests to one line replay in the order in which they were accepted
   always_comb begin
@@ -287,11 +288,34 @@ module l1c_pipe #(
 
   // The lowest id goes first, except that a miss that found no way because fetched lines hold some goes after all
   // others. Such a miss is ready again every third cycle while any entry is free, and three of them would otherwise
-  // take every replay cycle from the requests that must use those lines before a way can free.
+  // take every replay cycle from the requests that must use those lines before a way can free. A miss that waits
+  // for a second free entry does the same, so while a snoop waits for fetched lines, the requests that their fills
+  // served replay first. That choice is registered, and a cycle late it only puts a slot already in flight first.
+  logic [7:0] slot_first;
+  logic [7:0] slot_last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_first <= '0;
+    end
+    else begin
+      slot_first <= (snoop_lookup_valid && snoop_line_held) ? slot_fetched : 8'b0;
+    end
+  end
+
+  assign slot_last = slot_way_wait & ~slot_first;
+
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      slot_ahead[i] = slot_way_wait[i] ? (((8'd1 << i) - 8'd1) | ~slot_way_wait)
-                                       : (((8'd1 << i) - 8'd1) & ~slot_way_wait);
+      if (slot_first[i]) begin
+        slot_ahead[i] = ((8'd1 << i) - 8'd1) & slot_first;
+      end
+      else if (slot_last[i]) begin
+        slot_ahead[i] = ((8'd1 << i) - 8'd1) | ~slot_last;
+      end
+      else begin
+        slot_ahead[i] = slot_first | (((8'd1 << i) - 8'd1) & ~slot_last);
+      end
     end
   end
 
@@ -348,7 +372,7 @@ module l1c_pipe #(
   // the walk is still in flight for a line whose ownership the snoop moves
   logic snoop_lookup_ready;
 
-  assign snoop_lookup_ready = snoop_lookup_valid && walk_quiet;
+  assign snoop_lookup_ready = snoop_lookup_valid && walk_quiet && !snoop_line_held;
 
   assign fill_op_grant = q_free && fill_op_valid;
   assign grant_scrub = q_free && !fill_op_valid && scrub_valid;
@@ -1468,6 +1492,28 @@ module l1c_pipe #(
       if (fetched_now[i]) begin
         slot_fetched_way[i] <= t_way;
       end
+    end
+  end
+
+  // A snoop of a line that a fill has installed waits until every request marked by the fill has been granted its
+  // replay. The hold is registered to keep the line compares out of the Q grants, so it is set from the fill op in
+  // Q and in T, before the marks exist, and it clears a cycle after the last grant.
+  logic snoop_line_fetched;
+
+  always_comb begin
+    snoop_line_fetched = (fill_op_valid && (fill_op_line == snoop_lookup_line))
+                         || (t_fill_ok && (t_line == snoop_lookup_line));
+    for (int i = 0; i < 8; i++) begin
+      snoop_line_fetched = snoop_line_fetched || (slot_fetched[i] && (slot_address[i][28:3] == snoop_lookup_line));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      snoop_line_held <= 1'b0;
+    end
+    else begin
+      snoop_line_held <= snoop_line_fetched;
     end
   end
 
