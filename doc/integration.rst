@@ -221,7 +221,8 @@ keeps them.
    Otherwise the older data overwrite the newer and a write is lost.
 3. No read data for a line go to a port while a snoop to that line is outstanding at that port, and no snoop to the line
    goes to the port from the first read beat until its ``rack``. The block answers a snoop that meets its own read
-   before any data at once from the array, and holds one that comes after the first beat until the line is installed.
+   before any data at once from the array, and holds one that comes after the first beat until the line is installed
+   and the accesses that waited on the read have been replayed (interface document, Snoop against a fill).
 4. The fabric uses the CD data whenever DataTransfer is set. A read snoop answered from a line on its way to memory
    carries DataTransfer with PassDirty 0, and memory is stale until the WriteBack lands.
 

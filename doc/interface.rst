@@ -338,8 +338,8 @@ The entry keeps the line until its write response and the last CD beat of every 
 arrives while the entry is still reading the line's rows from the array waits for them.
 
 A snoop to a line held in a fill entry that has received no read data yet is answered from the array, in which the line
-is invalid, so ``crresp`` is 0. Once the first R beat of the fill has been accepted, the snoop waits until the line is
-installed and is then answered from the new state.
+is invalid, so ``crresp`` is 0. Once the first R beat of the fill has been accepted, the snoop waits as given under
+Where requests meet, Snoop against a fill.
 
 When the snoop data hold an uncorrectable doubleword, the Error bit (1) is added to ``crresp`` and the CD beats carry the
 data as read. The line address is recorded in POISON_A or POISON_B.
@@ -495,11 +495,11 @@ Two misses to one line
 
 More misses to one set than it has ways
    Each miss reserves a way of its set, and a miss that finds every way reserved waits. No miss evicts a line that a
-   fill has just installed before every access that waited on that fill's entry has been replayed, so each of them
-   is answered from the line that it fetched unless a snoop takes the line first. A later access to the same line
-   that waits behind the first in order, rather than on the entry, is not so protected: another miss of the set may
-   take the way before it replays, and it then misses and fetches the line again. The waiting misses take the ways
-   in turn, in an order that is free.
+   fill has just installed before every access that waited on that fill's entry has been replayed, and no snoop takes
+   it before then (Snoop against a fill), so each of them is answered from the line that it fetched. A later access
+   to the same line that waits behind the first in order, rather than on the entry, is not so protected: another miss
+   of the set may take the way, or a snoop the line, before it replays, and it then misses and fetches the line again.
+   The waiting misses take the ways in turn, in an order that is free.
 
 Lookup of a line held in an entry
    An access to a line held in a fill entry waits until the line is installed. An access to a line held in a write-back
@@ -507,8 +507,12 @@ Lookup of a line held in an entry
 
 Snoop against a fill
    Before the fill's first R beat is accepted, the snoop is answered from the array (the line is invalid, ``crresp`` 0).
-   After it, the snoop waits until the line is installed. The fabric must not hold the fill's remaining beats back for
-   this snoop's response.
+   After it, the snoop waits until the line is installed and every access that waited on the fill's entry has been
+   replayed, and is then answered from the line as those accesses left it. A snoop that comes after the install waits
+   for the same replays. They need nothing from the fabric, but the fabric must not hold the fill's remaining beats
+   back for this snoop's response. A store among those accesses that finds both store-buffer rows busy is replayed
+   once more, and the snoop may take the line before that second replay (Snoop against a buffered store or a store
+   hit in flight).
 
 Snoop against a write-back entry
    A read snoop is answered from the entry as given under Snoops, and the WriteBack goes ahead unchanged. Any other

@@ -152,11 +152,14 @@ that line until its write response. Clean victims are dropped silently.
 * A fill keeps the way of the line that it installs for every request that waited on its entry, until each of them
   has been granted its replay, and the victim choice skips a kept way as it skips a reserved one. Otherwise a parked
   miss of the same set that replays first takes the way and evicts the line, and with four or more entries the misses
-  of one set can evict each other's lines without end. A request that parked behind another of the same line, rather
-  than on the entry, is not marked, so it can lose the line to such a miss and fetch it again (design review R1).
+  of one set can evict each other's lines without end. A snoop of the line waits for the same replays (see
+  Coherence). A request that parked behind another of the same line, rather than on the entry, is not marked, so it
+  can lose the line to such a miss or snoop and fetch it again (design review R1).
 * Parked requests replay lowest id first. A miss that found no way of its set to take, with at least one of them
   kept, replays after all others. While any entry is free it is ready again every third cycle, and three such misses
-  would take every replay cycle from the requests that must use the kept lines before a way can free.
+  would take every replay cycle from the requests that must use the kept lines before a way can free. A miss that
+  waits for a second free entry for its dirty victim is ready as often, so while a snoop waits for the replays of
+  kept lines, the requests that their fills marked replay ahead of all others.
 * ``rready`` and ``bready`` stay high, because every outstanding transaction owns its entry.
 
 Write responses
@@ -208,6 +211,12 @@ The snoop answers that depend on a line-buffer entry were settled with the messa
   take the WriteBack ahead of older dirty data that the snoop passed, and memory ends with the older value.
 * A snoop to a line in a fill entry is answered from the array state until the first read beat is accepted, and waits for
   the fill after that. Holding every such snoop deadlocks with a fabric that orders the read behind the snoop.
+* A snoop of a line that a fill has installed is not looked up until every request that waited on the fill's entry
+  has been granted its replay. Otherwise two caches that miss on the same lines can each give a line up to the
+  other's snoop before the request that fetched it replays, fetch it again, and never answer a request. The replays
+  need nothing from the fabric, and while the snoop waits they go ahead of the other parked requests, so the wait
+  is bounded. The hold is one flop, set from the fill in Q and in T and from the marked replay slots of the snoop's
+  line, which keeps the line compares out of the Q grants. It clears one cycle after the last of those grants.
 
 Error correction
 ================
@@ -888,8 +897,9 @@ cases              directed cases, ``tests/cases/review.txt`` for the design rev
                    ``tests/cases/replay.txt`` with more misses to one set than it has ways and
                    ``tests/cases/parked_store.txt`` with snoops and victim choices around a parked store;
                    then streams of 400 stores over four, two and three ways of one set and over three sets,
-                   consecutive stores to different ways, and the write response swept around a snoop's lookup of
-                   a write-back entry
+                   consecutive stores to different ways, the write response swept around a snoop's lookup of a
+                   write-back entry, and eight trials of both cores missing on the lines of one set, in which every
+                   request must be answered within 2,000 cycles
 wb_error           every write response code on both ports and in the walk, records, clears and saturation,
                    failures in lockstep, and a core reset among failures
 ================== ==========================================================================================
@@ -1158,6 +1168,8 @@ run signoff-r10, Release 1.0 record).
 * The cell count exceeds the requirements' estimate at every setting of ``LINE_BUFFERS`` (see Size).
 * The RTL's forms of three pipeline rules are covered by directed cases only (see Pipeline model), and the mode change is
   not model-checked.
+* Progress of two caches that miss on the same lines rests on the trials of the cases run, since the message model
+  has one line and the pipeline model one cache.
 * The pipeline model keeps ``req_ready`` low before a store could find the buffer full, so a store that parks in D and
   the withdrawal of its state update are covered by directed cases only (``tests/cases/parked_store.txt``).
 * Sign-off builds the bench with the default of two entries only. ``make bench-sizes`` runs it at other counts
