@@ -898,8 +898,9 @@ cases              directed cases, ``tests/cases/review.txt`` for the design rev
                    ``tests/cases/parked_store.txt`` with snoops and victim choices around a parked store;
                    then streams of 400 stores over four, two and three ways of one set and over three sets,
                    consecutive stores to different ways, the write response swept around a snoop's lookup of a
-                   write-back entry, and eight trials of both cores missing on the lines of one set, in which every
-                   request must be answered within 2,000 cycles
+                   write-back entry, a snoop held for a fetched line beside stores that wait for a second entry,
+                   and eight trials of both cores missing on the lines of one set, in which every request must be
+                   answered within 2,000 cycles
 wb_error           every write response code on both ports and in the walk, records, clears and saturation,
                    failures in lockstep, and a core reset among failures
 ================== ==========================================================================================

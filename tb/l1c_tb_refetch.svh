@@ -32,7 +32,17 @@
   endfunction
 
   // The ring driver draws a random number at every ring_clk edge, so the reseed is aligned to that clock as well.
-  // Together with the core reset this makes each trial independent of the cases run before it.
+  // Together with the core reset this makes what follows independent of the cases run before it.
+  task automatic refetch_start(int run_seed);
+    /*verilator no_inline_task*/
+    @(posedge ring_clk);
+    @(posedge clk);
+    void'($urandom(run_seed));
+    core_reset_pulse(4);
+    wait_ready(20);
+    wait_quiet(2000);
+  endtask
+
   task automatic refetch_trial(int trial);
     /*verilator no_inline_task*/
     longint started;
@@ -45,12 +55,7 @@
     traffic_lines = {};
     for (int tag = 0; tag < REFETCH_LINES[trial]; tag++)
       traffic_lines.push_back(line_of(2, REFETCH_TAG + tag, REFETCH_SET));
-    @(posedge ring_clk);
-    @(posedge clk);
-    void'($urandom(REFETCH_SEEDS[trial]));
-    core_reset_pulse(4);
-    wait_ready(20);
-    wait_quiet(2000);
+    refetch_start(REFETCH_SEEDS[trial]);
 
     started = cycle;
     reads[CORE_A] = fabric_reads_done[CORE_A];
@@ -86,6 +91,62 @@
     wait_quiet(5000);
   endtask
 
+  // A SNOOP HELD FOR A FETCHED LINE AGAINST MISSES THAT NEED TWO ENTRIES
+  // The four ways of set 61 are dirty in cache A. Loads of L (id 7) and M (id 6) take both entries, and the fabric
+  // holds M's read before it starts. Stores with ids 0 to 2 to three more lines of the set park, since each needs a
+  // second entry for its dirty victim. When L's fill ends one entry is free, so the three stores are ready again every
+  // third cycle, and a ReadUnique of L that waits for the replay of id 7 must still be answered while M's read is held.
+  task automatic held_snoop_against_entry_waits();
+    /*verilator no_inline_task*/
+    logic [31:0] line_l;
+    logic [31:0] line_m;
+    longint      answers;
+    int          waited;
+    int          delay_min;
+    int          delay_max;
+    delay_min = fabric_read_delay_min;
+    delay_max = fabric_read_delay_max;
+    line_l = make_address(0, REFETCH_TAG, REFETCH_SET - 2, 0);
+    line_m = make_address(0, REFETCH_TAG, REFETCH_SET - 1, 0);
+    refetch_start(1);
+    for (int tag = 0; tag < 4; tag++)
+      core_store(CORE_A, make_address(0, REFETCH_TAG + tag, REFETCH_SET, 1), random_dword(), 8'hFF);
+    wait_quiet(2000);
+
+    fabric_read_delay_min = 12;
+    fabric_read_delay_max = 12;
+    core_next_id[CORE_A] = 7;
+    core_load(CORE_A, line_l);
+    waited = 0;
+    while (!line_busy_for(CORE_A, line_l[31:6], TXN_READ) && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    @(posedge clk);
+    fabric_hold_starts = 1'b1;
+    core_next_id[CORE_A] = 6;
+    core_load(CORE_A, line_m);
+    for (int store = 0; store < 3; store++) begin
+      core_next_id[CORE_A] = store;
+      core_store(CORE_A, make_address(0, REFETCH_TAG + 4 + store, REFETCH_SET, 2), random_dword(), 8'hFF);
+    end
+    answers = fabric_snoops_done[CORE_A];
+    external_snoop(CORE_A, line_l, 4'b0111, -1);
+
+    waited = 0;
+    while (fabric_snoops_done[CORE_A] == answers && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (fabric_snoops_done[CORE_A] == answers)
+      fail($sformatf("ReadUnique of %h, held for its fetched line, not answered in 400 cycles while %s", line_l,
+                     "stores of ids 0 to 2 wait for a second entry"));
+    fabric_hold_starts = 1'b0;
+    wait_quiet(5000);
+    fabric_read_delay_min = delay_min;
+    fabric_read_delay_max = delay_max;
+  endtask
+
   task automatic refetch_trials();
     /*verilator no_inline_task*/
     int saved [14];
@@ -94,8 +155,8 @@
               fabric_dirty_percent, fabric_error_percent, traffic_store_percent, traffic_locality_percent,
               core_valid_percent[CORE_A], core_valid_percent[CORE_B]};
 
-    // First R beat 4 cycles after the read's start with random gaps, awready and crready high in most cycles,
-    // write responses up to 15 cycles after the last W beat
+    // First R beat 4 cycles after the other cache's snoop answer with random gaps, awready and crready high in most
+    // cycles, write responses up to 15 cycles after the last W beat
     fabric_ready_percent = 100;
     fabric_aw_ready_percent = 90;
     fabric_response_ready_percent = 90;
@@ -111,6 +172,7 @@
     core_valid_percent[CORE_A] = 100;
     core_valid_percent[CORE_B] = 100;
 
+    held_snoop_against_entry_waits();
     refetch_hangs = 0;
     refetch_longest = 0;
     for (int trial = 0; trial < REFETCH_TRIALS; trial++)
