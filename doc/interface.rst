@@ -510,7 +510,7 @@ Snoop against a fill
    After it, the snoop waits until the line is installed and every access that waited on the fill's entry has been
    replayed, and is then answered from the line as those accesses left it. A snoop that comes after the install waits
    for the same replays. They need nothing from the fabric, but the fabric must not hold the fill's remaining beats
-   back for this snoop's response. A store among those accesses that finds both store-buffer rows busy is replayed
+   back for this snoop's response. A store among those accesses that finds every store-buffer row busy is replayed
    once more, and the snoop may take the line before that second replay (Snoop against a buffered store or a store
    hit in flight).
 
