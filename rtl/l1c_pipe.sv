@@ -1278,6 +1278,7 @@ module l1c_pipe #(
   logic            d_free_row;
   logic [ROWS-1:0] d_free_rows;           // the lowest free row, one-hot
   logic            d_scrub_row;
+  logic            d_scrub_may;
   logic            d_store_parks;
 
   assign d_free_row = !(&row_valid_q);
@@ -1285,7 +1286,9 @@ module l1c_pipe #(
   assign d_scrub = d_lookup && d_respond && !d_write && !lockstep && (|source_fixed);
   assign d_store_row = d_lookup && d_respond && d_write && (d_forward || d_free_row);
   // A correction is not written back when the next lookup uses the same row, so that no row is buffered twice
-  assign d_scrub_row = d_scrub && (d_forward || d_free_row) && !(t_valid && (t_address[8:1] == d_address[8:1]));
+  assign d_scrub_may = d_lookup && d_respond && !d_write && !lockstep && (d_forward || d_free_row)
+                       && !(t_valid && (t_address[8:1] == d_address[8:1]));
+  assign d_scrub_row = d_scrub_may && (|source_fixed);
   assign d_may_write = d_lookup && d_respond && (d_write || !lockstep);
   assign d_row_write = d_store_row || d_scrub_row;
   assign d_row_target = d_forward ? d_forward_rows : d_free_rows;
@@ -1299,14 +1302,19 @@ module l1c_pipe #(
   // STORE BUFFER
   // ========================================================================
   logic [ROWS-1:0] row_write;
+  logic [ROWS-1:0] row_clock_enable;
   logic [ROWS-1:0] row_clk;
 
+  // The decoders decide a correction too late for a clock gate's enable, so the target row is clocked for every load
+  // that could write one back and only its valid bit waits for the decision. A row clocked for nothing is free, or is
+  // the matched row and takes its own contents again.
   assign row_write = {ROWS{d_row_write}} & d_row_target;
+  assign row_clock_enable = {ROWS{d_store_row || d_scrub_may}} & d_row_target;
 
   for (genvar i = 0; i < ROWS; i++) begin : g_row
     l1c_clock_gate u_gate_row (
       .clk         (clk),
-      .enable      (row_write[i]),
+      .enable      (row_clock_enable[i]),
       .test_enable (scan_en),
       .gated_clk   (row_clk[i])
     );
