@@ -4,6 +4,7 @@
   int     case_count;
   int     case_mismatch_base;
   longint case_reads_base [2];
+  longint case_late_base [2];
   string  case_name;
 
   function automatic int port_of(string text);
@@ -78,6 +79,8 @@
         case_count++;
         case_reads_base[CORE_A] = fabric_reads_done[CORE_A];
         case_reads_base[CORE_B] = fabric_reads_done[CORE_B];
+        case_late_base[CORE_A] = core_late_stores[CORE_A];
+        case_late_base[CORE_B] = core_late_stores[CORE_B];
         $display("case %s (%s line %0d) at cycle %0d", case_name, file_name, line_number, cycle);
       end
       "load": begin
@@ -128,6 +131,12 @@
           fail($sformatf("case %s: %0d reads on port %s, expected %0d", case_name,
                          fabric_reads_done[port_of(word)] - case_reads_base[port_of(word)], word, count));
         case_reads_base[port_of(word)] = fabric_reads_done[port_of(word)];
+      end
+      "expect_late_stores": begin
+        fields = $sscanf(line, "%s %s %d", command, word, count);
+        if (core_late_stores[port_of(word)] - case_late_base[port_of(word)] < longint'(count))
+          fail($sformatf("case %s: %0d stores on port %s answered after the hit latency, expected at least %0d", case_name,
+                         core_late_stores[port_of(word)] - case_late_base[port_of(word)], word, count));
       end
       "expect_ar": begin
         fields = $sscanf(line, "%s %s %h", command, word, value);

@@ -27,6 +27,7 @@
   int          core_in_flight [2];
   longint      core_accepted [2];
   longint      core_responded [2];
+  longint      core_late_stores [2];      // stores answered after the hit latency, such as parked ones
   bit          measure_hits;
   bit          measure_window;
   int          window_responses [2];
@@ -159,6 +160,7 @@
       core_in_flight[core] = 0;
       core_accepted[core] = 0;
       core_responded[core] = 0;
+      core_late_stores[core] = 0;
       allow_any_error[core] = 1'b0;
       for (int id = 0; id < 8; id++)
         flight[core][id].busy = 1'b0;
@@ -208,6 +210,8 @@
     core_in_flight[core]--;
     core_responded[core]++;
     latency = int'(cycle - entry.start);
+    if (entry.write && latency > 4)
+      core_late_stores[core]++;
     if (entry.windowed) begin
       if (window_responses[core] == 0)
         window_first[core] = cycle;
