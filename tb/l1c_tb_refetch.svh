@@ -1,17 +1,19 @@
   // TWO CACHES MISSING ON THE LINES OF ONE SET
   // Both cores keep eight requests outstanding, loads and stores in equal parts, to six or seven lines of one set,
   // and every read of one cache snoops the other. A cache that gives a fetched line up to the other's snoop before the
-  // request that fetched it has replayed reads the line again, and when the other cache does the same, neither
-  // answers a request again. Every request must be answered within REFETCH_BOUND cycles of its acceptance.
+  // request that fetched it has replayed reads the line again, and when the other cache does the same, the two can
+  // pass the lines back and forth with no request answered. Every request must be answered within REFETCH_BOUND
+  // cycles of its acceptance.
   localparam int REFETCH_SET = 61;
   localparam int REFETCH_TAG = 8;
   localparam int REFETCH_CYCLES = 1500;
   localparam int REFETCH_BOUND = 2000;
   localparam int REFETCH_TRIALS = 8;
 
-  // Seeds and line counts at which this traffic livelocks a pipeline that grants such a snoop ahead of the replay
-  localparam int REFETCH_SEEDS [REFETCH_TRIALS] = '{511, 623, 931, 3, 83, 702, 19, 98};
-  localparam int REFETCH_LINES [REFETCH_TRIALS] = '{7, 7, 7, 7, 7, 6, 7, 6};
+  // Seeds and line counts at which a pipeline that grants such a snoop ahead of the replay keeps a request waiting
+  // past the bound
+  localparam int REFETCH_SEEDS [REFETCH_TRIALS] = '{3972, 2868, 1268, 739, 3857, 1505, 2862, 3658};
+  localparam int REFETCH_LINES [REFETCH_TRIALS] = '{6, 6, 7, 6, 7, 7, 6, 6};
 
   int refetch_hangs;
   int refetch_longest;
