@@ -213,7 +213,8 @@ The snoop answers that depend on a line-buffer entry were settled with the messa
   the fill after that. Holding every such snoop deadlocks with a fabric that orders the read behind the snoop.
 * A snoop of a line that a fill has installed is not looked up until every request that waited on the fill's entry
   has been granted its replay. Otherwise two caches that miss on the same lines can each give a line up to the
-  other's snoop before the request that fetched it replays, fetch it again, and never answer a request. The replays
+  other's snoop before the request that fetched it replays and fetch it again, so that requests of both cores wait
+  longer than the 2,000-cycle bound of the cases run's refetch trials. The replays
   need nothing from the fabric, and while the snoop waits they go ahead of the other parked requests, so the wait
   is bounded. The hold is one flop, set from the fill in Q and in T and from the marked replay slots of the snoop's
   line, which keeps the line compares out of the Q grants. It clears one cycle after the last of those grants.

@@ -179,7 +179,7 @@
     refetch_longest = 0;
     for (int trial = 0; trial < REFETCH_TRIALS; trial++)
       refetch_trial(trial);
-    $display("two caches on set %0d: %0d trials, %0d livelocked, longest wait for a response %0d cycles", REFETCH_SET,
+    $display("two caches on set %0d: %0d trials, %0d over the bound, longest wait for a response %0d cycles", REFETCH_SET,
              REFETCH_TRIALS, refetch_hangs, refetch_longest);
 
     traffic_lines = {};
