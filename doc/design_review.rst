@@ -403,3 +403,67 @@ timing tools. Five mends showed no fault. The finding below is argued from the R
        states the narrower guarantee.
      - Not covered
 
+
+Store buffer of three rows
+==========================
+
+The store-rate mend changes the plan's store buffer: three rows, each way writing back its own rows, and the check rows
+read in T beside the data rows. A reviewer with no part in it read the requirements, the plan, the specification, the
+interface document and the change, ran the bench and generated cases with monitors of its own (a check word used in
+D that was read on its own write edge, a way read and written in one cycle, two rows for one array row), and estimated
+the timing of ``l1c_pipe`` alone. No ordering or coherence fault was found, nor a stream that misses the stated rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - B1
+     - The parked-store cases filled two rows, so with three the store took the third and never parked. With the
+       parked store's UD withdrawal (``state_write_cancel``) tied off, every run passed.
+     - serious (a fix left untested)
+     - Fixed: the cases fill all three rows, and each checks that its stores were answered late.
+     - ``tests/cases/parked_store.txt`` (``expect_late_stores``)
+   * - B2
+     - Stores alternate over ways 0 and 1 while a fill of way 2 waits, because a fill writes only when no row of any
+       way waits. ``req_ready`` then drops for six cycles (``fill_starved``). The old buffer did the same.
+     - minor
+     - Open: the specification states the rule. A fill could use its own way's write path while other ways write
+       back.
+     - Not covered
+   * - B3
+     - ``req_ready`` drops for three cycles at a fill's tag write and for up to twelve at a full buffer, where the
+       interface document said single cycles. The old buffer did the same.
+     - minor
+     - Fixed in the interface document, Core port.
+     - Not covered
+   * - B4
+     - The register table said that INJECT_ARRAY's data target goes into the next array write, but it goes into the
+       next write of the lowest way with a row waiting, after writes of other ways.
+     - minor
+     - Fixed in the interface document.
+     - Not covered
+   * - B5
+     - The write data and enables to the macros, the check read now used in D, and the T stage's select copies are
+       longer in an estimate of ``l1c_pipe`` alone.
+     - minor (timing risk)
+     - The row clock gates' enables no longer wait for the decoders (trial-14's worst path at the tree stage). The
+       rest is judged on the layout.
+     - trial-14 (``runs/README.rst``)
+   * - B6
+     - The README gave the change's size as about 1,600 cells a cache; ``l1c_pipe`` alone grows from 13,604 to
+       15,659 cells.
+     - minor
+     - Fixed in the README.
+     - -
+   * - B7
+     - The pipeline model keeps two rows, written back one at a time, with the check byte read in Q, so none of the
+       new rules is model-checked.
+     - minor
+     - Open: the specification, Pipeline model, states it. The bench's store streams and directed cases cover the
+       RTL's form.
+     - store streams of ``+test=cases``

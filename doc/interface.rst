@@ -196,8 +196,8 @@ merged data with the same latency. A store to a line held in UC or UD also respo
 every store-buffer row busy and is replayed.
 
 Load hits stream at one per cycle. Stores stream at one per cycle while consecutive stores go to rows of different ways.
-``req_ready`` drops for single cycles when another user needs the arrays (a fill's tag write, a snoop lookup or a snoop's
-data read, a drain of a full store buffer). It stays low while every line-buffer entry is busy and while a mode change
+``req_ready`` drops for a few cycles when another user needs the arrays (a fill's tag write, a snoop lookup or a snoop's
+data read, a fill whose rows have waited behind buffered stores, a drain of a full store buffer). It stays low while every line-buffer entry is busy and while a mode change
 is in progress. An accepted request never waits for such a user.
 
 A miss takes a line-buffer entry, reads the line from the fabric and is replayed once the line is installed. A miss that
@@ -438,8 +438,8 @@ Address Name             Access          Content
 0x09    INJECT_FILL      RW              bits 6:0 bit number, bit 8 arm. In lockstep the next R beat copied to
                                          cache B has that bit inverted. Arm reads 0 once done.
 0x0A    INJECT_ARRAY     RW              bits 6:0 bit number, bit 8 arm, bit 9 target (0 data, 1 tag), bit 10
-                                         cache (0 A, 1 B). The next array write of that kind in that cache has
-                                         the bit inverted as stored. Arm reads 0 once done.
+                                         cache (0 A, 1 B). The next array write of that kind in that cache, as
+                                         chosen below, has the bit inverted as stored. Arm reads 0 once done.
 0x0B    MODE_CYCLES      RO              bits 15:0 core cycles of the last completed mode change, saturating
 0x0C    WB_ERROR_A       RO, write       cache A: bits 6:0 count of failed WriteBacks, saturating at 127. A
                          clears          write whose bits 6:0 equal the count clears the count, STATUS bit 3
@@ -461,7 +461,7 @@ INJECT_ARRAY's data target inverts bit n (bits 6:0, 0 to 127) of the 128-bit dat
 computed, so the doubleword that holds bit n reads back with a single-bit error. A store rewrites the other doubleword
 of its row as read, so a second injection into that doubleword, made on a store to its neighbour, gives a double error.
 Where rows of several ways wait to be written, the bit goes into the next write of the lowest of those ways, so one row
-takes it.
+takes it, and it waits while loads and stores keep reading that way.
 The tag target inverts bit n (bits 4:0, 0 to 27) of the 28-bit tag word as stored, check bits included. With bit 6 set
 it also inverts bit n + 1 in the same write, which makes a double error, and bit 5 is ignored. Tag bit numbers above 27
 are reserved. INJECT_FILL acts only in lockstep and stays armed until then. Writing a register with arm 0 disarms it,

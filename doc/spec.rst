@@ -96,8 +96,8 @@ a store that parks in D, which is withdrawn before it lands (see Store buffer). 
 Every other user of the macros takes a free cycle of the macro it needs, or a forced cycle, which the pipeline makes by
 dropping ``req_ready`` two cycles ahead, so that no accepted request is in its way.
 Forced cycles serve a fill's tag write, snoop lookups and snoop data reads, the mode walk, and the drain of a full store
-buffer. A fill writes its data rows in free cycles of its way's data macro and its check row through the check macro's
-write port.
+buffer. A fill writes each data row and its check bytes in a cycle in which its way's data macro is free and no
+buffered row waits to be written back (see Store buffer).
 
 Store buffer
 ------------
@@ -117,8 +117,9 @@ macro model returns X on a read of an address written on the same edge, so a bre
 
 Every way writes back the lowest buffered row of its own way, so rows of different ways are written back in the same
 cycle. The rows and their write data are chosen from flops, and only each way's write enable waits for T's hit way. A
-fill writes a row only in a cycle without a buffered row to write back, and never while a buffered row of its set and
-way remains.
+fill writes a row only in a cycle without a buffered row to write back, of any way, and never while a buffered row of
+its set and way remains. A fill row that has waited four cycles drops ``req_ready`` until the fill's rows are written
+(``fill_starved``).
 
 Load hits stream at one per cycle, and stores stream at one per cycle while consecutive stores go to rows of different
 ways. In a row's first cycle in the buffer the second store after it is in T, and in its second cycle the third. These

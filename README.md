@@ -129,9 +129,11 @@ Open for the current RTL (`runs/route_r13.rst`, `runs/route_r12.rst`):
   fill's entry, is not protected by the kept way, so with four or more entries another miss can evict the line before
   it replays and it fetches the line again. Not mended; the interface document states the narrower guarantee.
 - The store rate's mend changes the plan's store buffer: three rows instead of two, each way writing back its own
-  rows, and the check rows read in T beside the data rows (specification, Store buffer). It adds about 1,600 cells
-  and 60 flops to each cache's pipeline in a synthesis of that module alone, and it has had neither the independent
-  review that a change of the plan needs nor a layout.
+  rows, and the check rows read in T beside the data rows (specification, Store buffer). A synthesis of `l1c_pipe`
+  alone grows from 13,604 to 15,659 cells and from 2,154 to 2,217 flops, and the flow's synthesis of the block
+  (trial-14, at 4171edb) has 70,403 cells against route-13's 64,474. Its review (design review, Store buffer of three
+  rows) found one serious fault, fixed, and minor ones, of which B2 (a fill waits behind rows of every way) and B7
+  (the pipeline model keeps the plan's buffer) are open. It has not been routed.
 - `make bench-sizes` (the bench with four and six line-buffer entries, about 4 minutes, outside CI) fails in
   `+test=cases` on one case, a walk that meets an uncorrectable tag, whose stimulus needs both entries of a two-entry
   cache busy. Every other run and case passes at four and six entries, the snoop sweep and the replay cases among
