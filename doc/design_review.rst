@@ -467,3 +467,32 @@ the timing of ``l1c_pipe`` alone. No ordering or coherence fault was found, nor 
      - Open: the specification, Pipeline model, states it. The bench's store streams and directed cases cover the
        RTL's form.
      - store streams of ``+test=cases``
+
+Snoop hold for a filled line
+============================
+
+The mend of two caches that take each other's lines (a snoop of a line that a fill has just installed waits until
+every request that waited on the fill's entry has had its replay granted, and those replays go first while it waits)
+was reviewed by a reviewer with no part in it, from the requirements, the plan, the specification, the interface
+document and the change, with throwaway cases and an instrumented copy of the RTL in simulation. No deadlock, early
+grant of a held snoop or coherence fault was found, and the Q-stage paths did not measurably lengthen in an estimate
+of ``l1c_pipe`` alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - L1
+     - INJECT_ARRAY corrupts the tag that a fill of line L writes. The replay of the load that fetched L is granted,
+       which ends the snoop's hold, finds the tag error and parks for the scrub. A ReadUnique of L sent after ``rack``
+       is then granted after the scrub and invalidates L before the load's second replay, which fetches L again (two
+       reads of L where one is expected).
+     - minor (one extra fetch; needs an upset or an injection on the tag just written)
+     - Open: the interface document, Snoop against a fill, names the exception. Keeping the mark of a slot that
+       parks for a scrub after its marked replay would close it.
+     - Not covered

@@ -510,9 +510,9 @@ Snoop against a fill
    After it, the snoop waits until the line is installed and every access that waited on the fill's entry has been
    replayed, and is then answered from the line as those accesses left it. A snoop that comes after the install waits
    for the same replays. They need nothing from the fabric, but the fabric must not hold the fill's remaining beats
-   back for this snoop's response. A store among those accesses that finds every store-buffer row busy is replayed
-   once more, and the snoop may take the line before that second replay (Snoop against a buffered store or a store
-   hit in flight).
+   back for this snoop's response. An access among them that is replayed once more, because it finds every
+   store-buffer row busy (Snoop against a buffered store or a store hit in flight) or a correctable error in the tag
+   that the fill wrote, can lose the line to the snoop before that second replay and fetch it again.
 
 Snoop against a write-back entry
    A read snoop is answered from the entry as given under Snoops, and the WriteBack goes ahead unchanged. Any other
