@@ -106,8 +106,10 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl
 export HOLD_SLACK_MARGIN = 10
 # The ECO stage gives a buffer of their own to clock pins over 50 ps at the slow corner (route-6 read 111 ps at
 # typical where the slow corner read 116 ps, against the typical limit of 60 ps), and a repeater to nets with signal
-# pins over 85% of the 320 ps limit.
+# pins over 95% of the 320 ps limit. Its extraction read route-13's worst signal pin at 289.0 ps, as sign-off did
+# (signoff-r13), so the three repeaters that it gave nets between 85% of the limit and that figure served no check,
+# and they stood in the port channel at the bottom edge, where route-13's ECO route stalled.
 export ECO_CLOCK_SLEW_TARGET = 50
-export ECO_SLEW_TARGET = 272
+export ECO_SLEW_TARGET = 304
 # SRAM clock pins are kept within 72 ps of the latest register, 8 ps under the skew limit.
 export ECO_CLOCK_SKEW_TARGET = 72
