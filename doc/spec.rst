@@ -1140,9 +1140,11 @@ Known gaps
 Figures of the released layout are those of route-10 (``make signoff`` from a clean checkout of 24834e8, sign-off
 run signoff-r10, Release 1.0 record).
 
-* The current RTL has no signed-off layout. Its layout run, route-13, routed clean, but the ECO stage's routed edits
-  stalled at 231 detailed-routing violations, and the base layout misses hold at FF by 2.1 ps on one scan input hop
-  and clock slew at TT on 15 ring-domain clock pins (route-13 record).
+* The current RTL has no layout. The store buffer's per-way write-data buses did not fit the floorplan in a global
+  route (trial-14 record), and a single shared write path misses the store rate once stores merge into buffered rows.
+  The last layout, route-13, of the RTL before the snoop hold and the three-row buffer, routed clean, but the ECO
+  stage's routed edits stalled at 231 detailed-routing violations, and its base layout misses hold at FF by 2.1 ps on
+  one scan input hop and clock slew at TT on 15 ring-domain clock pins (route-13 record).
 
 * The mode-change bound holds with about 8 cycles to spare at two line-buffer entries (1,092 cycles at the ports in
   the mode run), and would be missed by about three cycles with six entries and six store misses with dirty victims (see

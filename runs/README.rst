@@ -851,6 +851,50 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
      - -
      - -
      - -
+   * - eco-t1
+     - route-13's ECO inputs (35 edits) with a route repair round drafted on 213d7c0 (not committed);
+       ``runs/trial_14.rst``
+     - ECO route only: 231 violations, and 231 again after the 90 nets that the markers named were routed again;
+       stopped by hand
+     - -
+     - -
+     - -
+     - -
+     - 231 router violations
+     - -
+     - -
+   * - eco-t2
+     - route-13's ECO inputs, the 12 hold buffers only, ``flow/eco_apply.tcl`` of 213d7c0
+     - ECO route only: ``detailed routing left 170 violations``, 124 on the port net whose load took ``eco_hold_0``
+     - -
+     - -
+     - -
+     - -
+     - 170 router violations
+     - -
+     - -
+   * - cts-t2
+     - route-13's placement with the tree stage of 10e8792 (``make do-cts``, four threads)
+     - tree stage: ring_clk register clock slew at most 32.8 ps at SS on the placement estimate (route-13's tree
+       154.3 ps)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - trial-14
+     - 4171edb in a clean clone (three-row store buffer written back per way), eight threads
+     - global route did not converge: 1,264 congested gcells beside cache A's data macros on the per-way write-data
+       buses; stopped by hand. Repair after the tree ended at -29.7 ps on the row clock gates' enables
+     - -29.7 (tree stage)
+     - -
+     - +10.0 (tree stage)
+     - 1,264 gcells
+     - -
+     - 25,259 (design area after the tree)
+     - -
 
 Records
 =======
@@ -903,3 +947,5 @@ Records
   and its test, the function checks, trial-12 and route-12 to global route, and the run stopped in detailed routing.
 * ``route_r13.rst``: route-13, ``make signoff`` of the current RTL on fifteen routing threads, its ECO stage's route
   that stalled at 231 violations, the sign-off of the base variant (signoff-r13) and the crossing entry that followed.
+* ``trial_14.rst``: the ECO stage's route tried again on route-13's inputs, the tree stage's far-register groups on
+  route-13's placement, and trial-14, whose global route did not converge on the per-way write-data buses.

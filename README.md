@@ -16,7 +16,7 @@ hand-off views, 3 hours 18 minutes in all). The release bars (`signoff run signo
 **SIGNOFF PASS** (29 passed, the record check among them). The release is recorded in `runs/release_1_0.rst`; the
 hand-off files are in [doc/handoff](doc/handoff) and the notes for chip integration in `doc/integration.rst`.
 
-**Current RTL: laid out, not signed off.** The RTL on main differs from release 1.0's in two ways. It reports failed
+**Current RTL: not laid out, not signed off.** The RTL on main differs from release 1.0's in three ways. It reports failed
 WriteBacks (`bresp` SLVERR or DECERR) in per-cache records read over the ring and on `mismatch` (interface document,
 Write responses), and it mends six defects that release 1.0's RTL has: a snoop that hung when its write-back entry was
 freed and taken again in the cycle of its lookup result, a livelock of more store misses to one set than it has ways
@@ -24,15 +24,22 @@ with four or more line-buffer entries, a ring command performed at power-up when
 ring clock's first edge, a parked store hit that made its line UD before writing it, a tag error counted twice when
 another lookup met its scrub, and stores to different ways of one set that did not stream at one per cycle. Each mend
 has a test in the bench that fails on the RTL without it, the livelock's at four and six line-buffer entries in `make
-bench-sizes` (`runs/route_r12.rst`). The change is one new layout rather than an ECO, so `make signoff` builds,
-repairs and signs off the current RTL.
+bench-sizes` (`runs/route_r12.rst`). It also mends two defects found after them: two caches that miss on the same
+lines took each line from each other before the request that fetched it could use it (a snoop of a freshly filled
+line now waits for the replays of the requests that fetched it), and stores alternating over two or three ways of one
+set streamed below one per cycle (the store buffer has three rows, written back per way, with the check rows read
+beside the data rows). Each has a test in the bench that fails without it. The change is one new layout rather than
+an ECO, so `make signoff` builds, repairs and signs off the current RTL, but the store buffer's per-way write-data
+buses did not fit the floorplan in trial-14's global route (`runs/trial_14.rst`), so its write path must change
+before that run.
 
-Route-13, one `make signoff` from a clean clone of 0ad1ab2, ran to its end in 5 hours 36 minutes (`runs/route_r13.rst`),
+Route-13, one `make signoff` of the RTL before those two mends from a clean clone of 0ad1ab2, ran to its end in 5 hours 36 minutes (`runs/route_r13.rst`),
 but its ECO stage stopped with 231 detailed-routing violations left, so the run judged the base variant, which reads
 **SIGNOFF FAIL** (signoff-r13, 24 passed): hold at FF misses by 2.1 ps on one scan input hop, 15 ring-domain clock pins
 exceed the clock slew limit at TT (114.6 ps against 60), and the crossing of the ring reset into the request's
-synchronizer had no entry. The configuration now lists that crossing (b06b50b); the first two are what the ECO stage
-repairs. The hand-off files are still release 1.0's.
+synchronizer had no entry. The configuration now lists that crossing (b06b50b), the tree stage now gives the ring
+reset synchronizer its own clock repeaters (10e8792), and the hold miss stands in `signoff/pending` with the clock
+slew until a sign-off passes. The hand-off files are still release 1.0's.
 
 The functional ECO that first carried the write-response records onto release 1.0's routed database (`eco/`,
 `flow/function_eco.mk`, `flow/eco_cones.py`, `flow/function_eco_lib.tcl`, `flow/function_eco_netlist.tcl` and
@@ -47,10 +54,12 @@ sign-off run signoff-r10 are recorded in `runs/release_1_0.rst`, the ECO stage w
 earlier runs in their own records. Route-10 is `make signoff` from a clean checkout of 24834e8 (RTL ffe513e); its
 own checks, scan-shift and four-state simulations ran inside that `make signoff`. Route-11 (`make signoff` from a
 clean clone of 498171b, stopped after its sign-off) repeated every release 1.0 figure of the table except mutants
-(29 of 30; `runs/route_r11.rst`). The last column is the current RTL, which is not signed off; its layout figures are
-route-13's, on the base variant that its `make signoff` judged after the ECO stage failed (`runs/route_r13.rst`).
+(29 of 30; `runs/route_r11.rst`). The last column is route-13's RTL (a9e9786), which is not signed off; its layout
+figures are route-13's, on the base variant that its `make signoff` judged after the ECO stage failed
+(`runs/route_r13.rst`). The current RTL has no layout; its bench in ci-dry-25 at 592f852 reads a hit latency of 4
+cycles, 1.0 hits per cycle, a mismatch latency of 5 cycles and a mode change of 1,093 cycles.
 
-| Target | Limit | Measured, release 1.0 | Run | Status | Current RTL: function checks fn4 at a9e9786; layout figures from route-13's base variant at 0ad1ab2 (signoff-r13, own checks in its `make signoff`); not signed off, misses in bold |
+| Target | Limit | Measured, release 1.0 | Run | Status | Route-13's RTL: function checks fn4 at a9e9786; layout figures from route-13's base variant at 0ad1ab2 (signoff-r13, own checks in its `make signoff`); not signed off, misses in bold |
 |---|---|---|---|---|---|
 | Load hit latency | 5 cycles | 4 | signoff-r10 at 24834e8 (bench on RTL ffe513e) | met | 4 (also signoff-r13) |
 | Hits per cycle (workload) | 1.0 | 1.0 | same | met | 1.0 |
@@ -111,19 +120,30 @@ Done:
   database's checksum). The integration notes give the outline, orientations, pins, supply straps, the drop left to
   the chip's grid, the clock arrival and the port budgets from the same run.
 
-Open for the current RTL (`runs/route_r13.rst`, `runs/route_r12.rst`):
+Open for the current RTL (`runs/trial_14.rst`, `runs/route_r13.rst`, `runs/route_r12.rst`):
 
-- No layout of the current RTL passes sign-off. In route-13 the ECO stage's detailed route stayed at 231 violations
-  for its last passes, after three restarts on DRT-1231 at scan-enable pins that no edit touched; most markers lie on
-  the nets of its three signal slew repeaters, two of them on the bottom edge under the AXI pins, and on the ring
-  clock leaves around its 20 clock copies. The base variant then missed hold at FF by 2.1 ps and clock slew on 15
-  ring-domain pins (the ring reset synchronizer's flops stand at the left edge, far from the ring node on the same
-  leaves). Mends not yet tried: the ring clock's far sinks on leaves of their own in the tree stage, signal slew
-  repeaters only where sign-off's limit needs them (it passed without them) or off the port channel, and a second
-  route of the nets that the markers name. Each needs a trial of the ECO stage (about 70 minutes) before another
-  `make signoff` (about 6 hours here).
+- The store buffer's write path does not fit the floorplan. Trial-14's global route of the three-row buffer with
+  per-way write-data buses (4171edb) did not converge, with 1,264 congested gcells beside cache A's data macros on
+  those buses. A single shared write path that writes the oldest usable row, or the next when T reads the oldest's
+  way, misses the rate once stores merge into buffered rows (a cycle model and a draft in the bench: 837 cycles for
+  400 alternating stores). No routable form that meets the rate has been found yet, so no layout run of the current
+  RTL has been made, and the sign-off of the two newest mends waits for it.
+- No layout passes sign-off. `signoff/pending` holds route-13's two misses (hold at FF -2.1 ps on one scan input hop,
+  clock slew 114.6 ps on 15 ring-domain pins). The tree stage's far-register groups (10e8792) took the ring clock's
+  worst pin from 154.3 to 32.8 ps on route-13's placement estimate (cts-t2, not routed).
+- The ECO stage's route still stalls. On route-13's inputs it ended at 231 violations, at 231 again after the nets
+  that the markers named were routed again (eco-t1), and at 170 with only its 12 hold buffers (eco-t2), 124 of them on
+  the long port net whose load took a hold buffer and which the stage then routed again through the port channel at
+  the bottom edge. Signal slew repeaters now start at 95% of the limit (592f852), which removes route-13's three.
 - The ring reset's crossing entry (b06b50b) passed the crossing check on route-13's netlist (`--only crossings`),
   not yet in a whole sign-off run.
+- The review of the snoop hold (design review, Snoop hold for a filled line) found L1: a correctable error in the tag
+  that the fill wrote ends the hold at the fetching request's first replay, so a snoop can take the line before the
+  second one. Not mended; the interface document names it. The review of the three-row buffer found B2 (a fill waits
+  behind rows of every way) and B7 (the pipeline model keeps the plan's two rows), both open.
+- The refetch trials fail without the snoop hold because requests wait past their 2,000-cycle bound; with the current
+  store buffer that traffic no longer hangs for good, and the seeds were chosen against this pipeline, so a later
+  timing change can make them pass without the hold.
 - The independent review of the six mends (design review, RTL mends after release 1.0, read from the RTL without
   simulation) found one minor fault, R1: a request that parked behind another request to the same line, not on the
   fill's entry, is not protected by the kept way, so with four or more entries another miss can evict the line before
@@ -173,7 +193,7 @@ Open at release 1.0 (the specification's Known gaps and `runs/eco_4.rst` give th
 - The committed SDC files change between runs of `make views` on the same layout: `write_sdc` lists the macros'
   derates in an order that differs from run to run (route-10 against signoff-r9f), so a diff of them shows moved lines
   that are not changes.
-- The mode-change bound is met with about 10 cycles to spare, in simulation of the RTL; the mode change is not
+- The mode-change bound is met with about 8 cycles to spare, in simulation of the RTL; the mode change is not
   model-checked. Two of 30 mutants survived at signoff-r10.
 
 ## Use
