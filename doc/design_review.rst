@@ -47,7 +47,7 @@ in the run records.
        snoop with data, in 6 behind two stores, and stores stream at 0.5 per cycle.
      - serious
      - Accepted core requests never wait. Other users take free or forced cycles, and a store buffer merges and
-       forwards. The plan's buffer has two rows. The RTL's has three, and each way writes back its own rows, so stores
+       forwards. The plan's buffer has two rows. The RTL's has three, written back over two paths, so stores
        that go to different ways in turn stream at one per cycle.
      - ``+test=workload`` (hits per cycle), hit latency in every run, case
        ``review4_hit_latency_under_fills_snoops_stores``, the store streams of ``+test=cases`` (four, two and three
@@ -407,8 +407,10 @@ timing tools. Five mends showed no fault. The finding below is argued from the R
 Store buffer of three rows
 ==========================
 
-The store-rate mend changes the plan's store buffer: three rows, each way writing back its own rows, and the check rows
-read in T beside the data rows. A reviewer with no part in it read the requirements, the plan, the specification, the
+The store-rate mend changes the plan's store buffer: three rows, written back in the form reviewed here by a write path
+for each way, and the check rows read in T beside the data rows. The write-back later moved to two paths, the oldest
+usable row and the oldest usable row of another way, because the per-way buses did not fit the floorplan (trial-14);
+that form has not been reviewed. A reviewer with no part in it read the requirements, the plan, the specification, the
 interface document and the change, ran the bench and generated cases with monitors of its own (a check word used in
 D that was read on its own write edge, a way read and written in one cycle, two rows for one array row), and estimated
 the timing of ``l1c_pipe`` alone. No ordering or coherence fault was found, nor a stream that misses the stated rate.

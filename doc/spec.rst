@@ -115,8 +115,10 @@ arrays then never meets a write of that way, and an access that matches a buffer
 and ignores the arrays' words. A row is not written back in the cycle in which the store in D merges into it. The check
 macro model returns X on a read of an address written on the same edge, so a breach of this rule shows in simulation.
 
-Every way writes back the lowest buffered row of its own way, so rows of different ways are written back in the same
-cycle. The rows and their write data are chosen from flops, and only each way's write enable waits for T's hit way. A
+Two rows can be written back in a cycle, over two write paths: the oldest usable row, and the oldest usable row of
+another way. Each way takes the path whose row is its own, the rows and the write data are chosen from flops, and
+only each way's write enable waits for T's hit way. Oldest first matters: with the lowest row first, a stream of
+alternating ways leaves rows waiting longer than two cycles. A
 fill writes a row only in a cycle without a buffered row to write back, of any way, and never while a buffered row of
 its set and way remains. A fill row that has waited four cycles drops ``req_ready`` until the fill's rows are written
 (``fill_starved``).
@@ -1072,7 +1074,8 @@ The plan also let a snoop drain a buffered row before its data read. A variant w
 because the data read already takes the row from the buffer, so the RTL leaves it out.
 
 The model keeps the plan's store buffer of two rows, written back one at a time, with the check byte read one cycle
-ahead of the data. The RTL's three rows, written back per way with the check row read beside the data, are not
+ahead of the data. The RTL's three rows, written back oldest first over two paths with the check row read beside the
+data, are not
 model-checked. The RTL's forms of the drain, victim read and replay-order rules are covered by directed cases and the
 store streams of the cases run only.
 
@@ -1140,9 +1143,9 @@ Known gaps
 Figures of the released layout are those of route-10 (``make signoff`` from a clean checkout of 24834e8, sign-off
 run signoff-r10, Release 1.0 record).
 
-* The current RTL has no layout. The store buffer's per-way write-data buses did not fit the floorplan in a global
-  route (trial-14 record), and a single shared write path misses the store rate once stores merge into buffered rows.
-  The last layout, route-13, of the RTL before the snoop hold and the three-row buffer, routed clean, but the ECO
+* The current RTL has no layout. A first form of the three-row buffer, with a write path per way, did not fit the
+  floorplan in a global route (trial-14 record), and a single write path misses the store rate once stores merge into
+  buffered rows. Its two write paths have not been laid out. The last layout, route-13, of the RTL before the snoop hold and the three-row buffer, routed clean, but the ECO
   stage's routed edits stalled at 231 detailed-routing violations, and its base layout misses hold at FF by 2.1 ps on
   one scan input hop and clock slew at TT on 15 ring-domain clock pins (route-13 record).
 

@@ -945,7 +945,7 @@ module l1c_pipe #(
   logic [1:0]      row_dirty_q [ROWS];
   logic [1:0]      row_poison_q [ROWS];
   logic [ROWS-1:0] row_usable;
-  logic [ROWS-1:0] way_drained [4];
+  logic [ROWS-1:0] row_older [ROWS];      // rows buffered before this one
   logic [ROWS-1:0] drain_done;
   logic            drain_candidate;
   logic            fill_pick;
@@ -954,8 +954,6 @@ module l1c_pipe #(
   logic            fill_conflict;
   logic [15:0]     check_new [ROWS];
   logic [127:0]    data_flip;
-  logic [3:0]      write_waiting;          // a row or the fill row waits for this way
-  logic [3:0]      inject_way;             // one-hot
 
   // A row is not written back in the cycle in which the store in D merges into it
   assign row_usable = row_valid_q & ~({ROWS{d_may_write}} & d_row_target);
@@ -997,69 +995,88 @@ module l1c_pipe #(
     end
   end
 
-  // An armed data injection goes into the lowest way with a write waiting, chosen from flops, and is applied once
-  // that way writes, because the enables come too late to pick the way written
+  // Two write paths, chosen from flops: the oldest usable row (or the fill row while no row waits), and the oldest
+  // usable row of another way. Each way takes the first path if the oldest row is its own, and only the enables
+  // wait for the tag compare. Oldest first keeps every row of a stream whose consecutive stores go to different ways
+  // within two cycles, which the lowest row first does not.
+  logic [ROWS-1:0] first_pick;
+  logic [ROWS-1:0] second_pick;
+  logic [ROWS-1:0] other_way;
+  logic [127:0]    first_data;
+  logic [127:0]    second_data;
+  logic [15:0]     first_check;
+  logic [15:0]     second_check;
+  logic [9:0]      first_place;            // {way, set, beat}
+  logic [9:0]      second_place;
+  logic            second_valid;
+
+  always_comb begin
+    for (int i = 0; i < ROWS; i++) begin
+      first_pick[i] = row_usable[i] && ((row_older[i] & row_usable) == '0);
+    end
+    first_data = '0;
+    first_check = '0;
+    first_place = '0;
+    for (int i = 0; i < ROWS; i++) begin
+      first_data = first_data | ({128{first_pick[i]}} & row_data_q[i]);
+      first_check = first_check | ({16{first_pick[i]}} & check_new[i]);
+      first_place = first_place | ({10{first_pick[i]}} & {row_way_q[i], row_set_q[i], row_beat_q[i]});
+    end
+    for (int i = 0; i < ROWS; i++) begin
+      other_way[i] = row_usable[i] && (row_way_q[i] != first_place[9:8]);
+    end
+    for (int i = 0; i < ROWS; i++) begin
+      second_pick[i] = other_way[i] && ((row_older[i] & other_way) == '0);
+    end
+    second_data = '0;
+    second_check = '0;
+    second_place = '0;
+    for (int i = 0; i < ROWS; i++) begin
+      second_data = second_data | ({128{second_pick[i]}} & row_data_q[i]);
+      second_check = second_check | ({16{second_pick[i]}} & check_new[i]);
+      second_place = second_place | ({10{second_pick[i]}} & {row_way_q[i], row_set_q[i], row_beat_q[i]});
+    end
+    second_valid = |second_pick;
+  end
+
+  // An armed data injection goes into the first path's write
+  logic [3:0] first_sel;
+  logic [3:0] second_sel;
+  logic [3:0] fill_sel;
+
   assign data_flip = (inject_pending && !inject_tag) ? (128'b1 << inject_bit) : '0;
-  assign inject_way = write_waiting & (~write_waiting + 1'b1);
 
-  // Each way writes its lowest buffered row, or the fill row while no row waits, in any cycle in which T does not read
-  // it. The row and its write data are chosen from flops, and only the enable waits for the tag compare, so rows of
-  // different ways drain in the same cycle.
   for (genvar w = 0; w < 4; w++) begin : g_write
-    logic [ROWS-1:0] candidates;           // usable rows of this way
-    logic [ROWS-1:0] pick;
-    logic            from_row;
-    logic [127:0]    buffer_data;
-    logic [15:0]     buffer_check;
-    logic [5:0]      buffer_set;
-    logic [1:0]      buffer_beat;
-    logic [5:0]      write_set;
-    logic [1:0]      write_beat;
-    logic [127:0]    write_data;
-    logic [15:0]     write_check;
+    logic [5:0] write_set;
+    logic [1:0] write_beat;
+    logic [15:0] write_check;
 
-    always_comb begin
-      for (int i = 0; i < ROWS; i++) begin
-        candidates[i] = row_usable[i] && (row_way_q[i] == 2'(w));
-      end
-    end
-
-    assign pick = candidates & (~candidates + 1'b1);
-    assign from_row = |candidates;
-
-    always_comb begin
-      buffer_data = '0;
-      buffer_check = '0;
-      buffer_set = '0;
-      buffer_beat = '0;
-      for (int i = 0; i < ROWS; i++) begin
-        buffer_data = buffer_data | ({128{pick[i]}} & row_data_q[i]);
-        buffer_check = buffer_check | ({16{pick[i]}} & check_new[i]);
-        buffer_set = buffer_set | ({6{pick[i]}} & row_set_q[i]);
-        buffer_beat = buffer_beat | ({2{pick[i]}} & row_beat_q[i]);
-      end
-    end
-
-    assign write_set = from_row ? buffer_set : fill_write_set;
-    assign write_beat = from_row ? buffer_beat : fill_write_beat;
-    assign write_data = from_row ? buffer_data : fill_write_data;
-    assign write_check = from_row ? buffer_check : fill_write_check;
-    assign write_waiting[w] = from_row || (fill_pick && (fill_write_way == 2'(w)));
-    assign data_write[w] = write_waiting[w] && !data_read[w];
-    assign way_drained[w] = {ROWS{from_row && data_write[w]}} & pick;
+    assign first_sel[w] = drain_candidate && (first_place[9:8] == 2'(w));
+    assign second_sel[w] = second_valid && (second_place[9:8] == 2'(w));
+    assign fill_sel[w] = fill_pick && (fill_write_way == 2'(w));
+    assign write_set = ({6{first_sel[w]}} & first_place[7:2]) | ({6{second_sel[w]}} & second_place[7:2])
+                       | ({6{fill_sel[w]}} & fill_write_set);
+    assign write_beat = ({2{first_sel[w]}} & first_place[1:0]) | ({2{second_sel[w]}} & second_place[1:0])
+                        | ({2{fill_sel[w]}} & fill_write_beat);
+    assign write_check = ({16{first_sel[w]}} & first_check) | ({16{second_sel[w]}} & second_check)
+                         | ({16{fill_sel[w]}} & fill_write_check);
+    assign data_write[w] = (first_sel[w] || second_sel[w] || fill_sel[w]) && !data_read[w];
 
     assign data_ce[w] = data_read[w] || data_write[w];
     assign data_we[w] = data_write[w];
     assign data_addr[w*8 +: 8] = data_read[w] ? {t_set, t_beat} : {write_set, write_beat};
-    assign data_wdata[w*128 +: 128] = write_data ^ ({128{inject_way[w]}} & data_flip);
+    assign data_wdata[w*128 +: 128] = (({128{first_sel[w]}} & first_data) | ({128{second_sel[w]}} & second_data)
+                                       | ({128{fill_sel[w]}} & fill_write_data))
+                                      ^ ({128{first_sel[w] || fill_sel[w]}} & data_flip);
     assign check_wen[w] = data_write[w];
     assign check_waddr[w*6 +: 6] = write_set;
     assign check_wdata[w*64 +: 64] = {4{write_check}};
     assign check_wmask[w*64 +: 64] = 64'hFFFF << (write_beat * 16);
   end
 
-  assign drain_done = way_drained[0] | way_drained[1] | way_drained[2] | way_drained[3];
-  assign write_done = |data_write;
+  assign drain_done = ({ROWS{|(first_sel & data_write)}} & first_pick)
+                      | ({ROWS{|(second_sel & data_write)}} & second_pick);
+  assign write_done = |((first_sel | fill_sel) & data_write);
   assign fill_write_grant = fill_pick && write_done;
 
   // Error injection on the next array write of the chosen kind
@@ -1067,7 +1084,7 @@ module l1c_pipe #(
   logic inject_now;
 
   assign inject_pending = inject_arm && !inject_applied;
-  assign inject_now = inject_pending && (inject_tag ? (tag_write && q_free) : |(inject_way & data_write));
+  assign inject_now = inject_pending && (inject_tag ? (tag_write && q_free) : write_done);
 
   always_ff @(posedge clk) begin
     if (rst || !inject_arm) begin
@@ -1354,6 +1371,25 @@ module l1c_pipe #(
       end
       else if (drain_done[i]) begin
         row_valid_q[i] <= 1'b0;
+      end
+    end
+  end
+
+  // Buffer order, so that the oldest row is written back first
+  logic [ROWS-1:0] row_new;
+
+  assign row_new = row_write & ~row_valid_q;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ROWS; i++) begin
+      if (rst) begin
+        row_older[i] <= '0;
+      end
+      else if (row_new[i]) begin
+        row_older[i] <= row_valid_q;
+      end
+      else begin
+        row_older[i] <= row_older[i] & ~row_new;
       end
     end
   end

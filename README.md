@@ -27,11 +27,10 @@ has a test in the bench that fails on the RTL without it, the livelock's at four
 bench-sizes` (`runs/route_r12.rst`). It also mends two defects found after them: two caches that miss on the same
 lines took each line from each other before the request that fetched it could use it (a snoop of a freshly filled
 line now waits for the replays of the requests that fetched it), and stores alternating over two or three ways of one
-set streamed below one per cycle (the store buffer has three rows, written back per way, with the check rows read
-beside the data rows). Each has a test in the bench that fails without it. The change is one new layout rather than
-an ECO, so `make signoff` builds, repairs and signs off the current RTL, but the store buffer's per-way write-data
-buses did not fit the floorplan in trial-14's global route (`runs/trial_14.rst`), so its write path must change
-before that run.
+set streamed below one per cycle (the store buffer has three rows, written back oldest first over two write paths,
+with the check rows read beside the data rows). Each has a test in the bench that fails without it. The change is one
+new layout rather than an ECO, so `make signoff` builds, repairs and signs off the current RTL. A first form of the
+buffer, with a write path for each way, did not fit the floorplan in trial-14's global route (`runs/trial_14.rst`).
 
 Route-13, one `make signoff` of the RTL before those two mends from a clean clone of 0ad1ab2, ran to its end in 5 hours 36 minutes (`runs/route_r13.rst`),
 but its ECO stage stopped with 231 detailed-routing violations left, so the run judged the base variant, which reads
@@ -148,12 +147,12 @@ Open for the current RTL (`runs/trial_14.rst`, `runs/route_r13.rst`, `runs/route
   simulation) found one minor fault, R1: a request that parked behind another request to the same line, not on the
   fill's entry, is not protected by the kept way, so with four or more entries another miss can evict the line before
   it replays and it fetches the line again. Not mended; the interface document states the narrower guarantee.
-- The store rate's mend changes the plan's store buffer: three rows instead of two, each way writing back its own
-  rows, and the check rows read in T beside the data rows (specification, Store buffer). A synthesis of `l1c_pipe`
+- The store rate's mend changes the plan's store buffer: three rows instead of two, written back oldest first over
+  two paths, and the check rows read in T beside the data rows (specification, Store buffer). A synthesis of `l1c_pipe`
   alone grows from 13,604 to 15,659 cells and from 2,154 to 2,217 flops, and the flow's synthesis of the block
   (trial-14, at 4171edb) has 70,403 cells against route-13's 64,474. Its review (design review, Store buffer of three
   rows) found one serious fault, fixed, and minor ones, of which B2 (a fill waits behind rows of every way) and B7
-  (the pipeline model keeps the plan's buffer) are open. It has not been routed.
+  (the pipeline model keeps the plan's buffer) are open. The review saw the per-way form, not the two paths.
 - `make bench-sizes` (the bench with four and six line-buffer entries, about 4 minutes, outside CI) fails in
   `+test=cases` on one case, a walk that meets an uncorrectable tag, whose stimulus needs both entries of a two-entry
   cache busy. Every other run and case passes at four and six entries, the snoop sweep and the replay cases among
