@@ -409,8 +409,8 @@ Store buffer of three rows
 
 The store-rate mend changes the plan's store buffer: three rows, written back in the form reviewed here by a write path
 for each way, and the check rows read in T beside the data rows. The write-back later moved to two paths, the oldest
-usable row and the oldest usable row of another way, because the per-way buses did not fit the floorplan (trial-14);
-that form has not been reviewed. A reviewer with no part in it read the requirements, the plan, the specification, the
+usable row and the oldest usable row of another way, because the per-way buses did not fit the floorplan (trial-14).
+Rows T1 to T4 below come from a review of that form. A reviewer with no part in it read the requirements, the plan, the specification, the
 interface document and the change, ran the bench and generated cases with monitors of its own (a check word used in
 D that was read on its own write edge, a way read and written in one cycle, two rows for one array row), and estimated
 the timing of ``l1c_pipe`` alone. No ordering or coherence fault was found, nor a stream that misses the stated rate.
@@ -497,4 +497,29 @@ of ``l1c_pipe`` alone.
      - minor (one extra fetch; needs an upset or an injection on the tag just written)
      - Open: the interface document, Snoop against a fill, names the exception. Keeping the mark of a slot that
        parks for a scrub after its marked replay would close it.
+     - Not covered
+   * - T1
+     - The two-path form still fed the first path, the second path and the fill row to every way, so the four ways'
+       write data had three 128-bit sources spread over all four macros, not two.
+     - serious (routability)
+     - Fixed: the fill row and the injection join the first path before it fans out, and each way selects between
+       two buses.
+     - trial of the layout (not yet run on this form)
+   * - T2
+     - The select chain from the D stage through ``row_usable``, the first pick, the second pick and the way compare
+       to the write enables and addresses is longer, by about 70 to 170 ps in an estimate of ``l1c_pipe`` alone.
+     - minor (timing risk)
+     - Open: judged on the layout. The specification no longer says that only the enables wait for T.
+     - Not covered
+   * - T3
+     - The claim that the lowest row first would miss the rate was not reproduced: a model of every reachable state
+       and an RTL variant with lowest-first picks met the rate in every stream tried.
+     - minor
+     - The claim is withdrawn. The order is kept (9 flops a cache); it is not shown to be needed.
+     - Not covered
+   * - T4
+     - A fill writes while a buffered row waits when the store in D merges into that row every cycle, and then takes
+       an armed injection, against the specification and the interface document.
+     - minor
+     - Fixed in the documents, which now state both rules.
      - Not covered

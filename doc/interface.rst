@@ -460,8 +460,8 @@ force (STATUS bit 0).
 INJECT_ARRAY's data target inverts bit n (bits 6:0, 0 to 127) of the 128-bit data row after its check bytes have been
 computed, so the doubleword that holds bit n reads back with a single-bit error. A store rewrites the other doubleword
 of its row as read, so a second injection into that doubleword, made on a store to its neighbour, gives a double error.
-Where several rows wait to be written, the bit goes into the write of the oldest of them, so one row takes it, and it
-waits while loads and stores keep reading that row's way.
+Where several rows wait to be written, the bit goes into the write of the oldest of them, or of the fill row when no
+buffered row can be written, so one row takes it, and it waits while loads and stores keep reading that row's way.
 The tag target inverts bit n (bits 4:0, 0 to 27) of the 28-bit tag word as stored, check bits included. With bit 6 set
 it also inverts bit n + 1 in the same write, which makes a double error, and bit 5 is ignored. Tag bit numbers above 27
 are reserved. INJECT_FILL acts only in lockstep and stays armed until then. Writing a register with arm 0 disarms it,

@@ -115,12 +115,11 @@ arrays then never meets a write of that way, and an access that matches a buffer
 and ignores the arrays' words. A row is not written back in the cycle in which the store in D merges into it. The check
 macro model returns X on a read of an address written on the same edge, so a breach of this rule shows in simulation.
 
-Two rows can be written back in a cycle, over two write paths: the oldest usable row, and the oldest usable row of
-another way. Each way takes the path whose row is its own, the rows and the write data are chosen from flops, and
-only each way's write enable waits for T's hit way. Oldest first matters: with the lowest row first, a stream of
-alternating ways leaves rows waiting longer than two cycles. A
-fill writes a row only in a cycle without a buffered row to write back, of any way, and never while a buffered row of
-its set and way remains. A fill row that has waited four cycles drops ``req_ready`` until the fill's rows are written
+Two rows can be written back in a cycle, over two write paths: the oldest usable row (or the fill row), and the
+oldest usable row of another way. Each way takes the path whose row is its own. The rows and the write data are
+chosen from flops, and only each way's write enable and its address select wait for T's hit way. A
+fill writes a row only in a cycle in which no buffered row of any way can be written back (a row that the store in D
+merges into cannot), and never while a buffered row of its set and way remains. A fill row that has waited four cycles drops ``req_ready`` until the fill's rows are written
 (``fill_starved``).
 
 Load hits stream at one per cycle, and stores stream at one per cycle while consecutive stores go to rows of different

@@ -1039,12 +1039,17 @@ module l1c_pipe #(
     second_valid = |second_pick;
   end
 
-  // An armed data injection goes into the first path's write
-  logic [3:0] first_sel;
-  logic [3:0] second_sel;
-  logic [3:0] fill_sel;
+  // The fill row and an armed data injection go on the first path before it fans out to the ways, so that two buses
+  // reach the data macros
+  logic [3:0]   first_sel;
+  logic [3:0]   second_sel;
+  logic [3:0]   fill_sel;
+  logic [127:0] first_bus;
+  logic [15:0]  first_bus_check;
 
   assign data_flip = (inject_pending && !inject_tag) ? (128'b1 << inject_bit) : '0;
+  assign first_bus = (drain_candidate ? first_data : fill_write_data) ^ data_flip;
+  assign first_bus_check = drain_candidate ? first_check : fill_write_check;
 
   for (genvar w = 0; w < 4; w++) begin : g_write
     logic [5:0] write_set;
@@ -1058,16 +1063,13 @@ module l1c_pipe #(
                        | ({6{fill_sel[w]}} & fill_write_set);
     assign write_beat = ({2{first_sel[w]}} & first_place[1:0]) | ({2{second_sel[w]}} & second_place[1:0])
                         | ({2{fill_sel[w]}} & fill_write_beat);
-    assign write_check = ({16{first_sel[w]}} & first_check) | ({16{second_sel[w]}} & second_check)
-                         | ({16{fill_sel[w]}} & fill_write_check);
+    assign write_check = (first_sel[w] || fill_sel[w]) ? first_bus_check : second_check;
     assign data_write[w] = (first_sel[w] || second_sel[w] || fill_sel[w]) && !data_read[w];
 
     assign data_ce[w] = data_read[w] || data_write[w];
     assign data_we[w] = data_write[w];
     assign data_addr[w*8 +: 8] = data_read[w] ? {t_set, t_beat} : {write_set, write_beat};
-    assign data_wdata[w*128 +: 128] = (({128{first_sel[w]}} & first_data) | ({128{second_sel[w]}} & second_data)
-                                       | ({128{fill_sel[w]}} & fill_write_data))
-                                      ^ ({128{first_sel[w] || fill_sel[w]}} & data_flip);
+    assign data_wdata[w*128 +: 128] = (first_sel[w] || fill_sel[w]) ? first_bus : second_data;
     assign check_wen[w] = data_write[w];
     assign check_waddr[w*6 +: 6] = write_set;
     assign check_wdata[w*64 +: 64] = {4{write_check}};

@@ -58,6 +58,12 @@
       core_store(CORE_A, stream_address(index % 2, random_below(8)), random_dword(), 8'hFF);
     stream_close($sformatf("alternating between two ways of set %0d", STREAM_SET));
 
+    // The other two lines
+    stream_open();
+    for (int index = 0; index < STREAM_STORES; index++)
+      core_store(CORE_A, stream_address(2 + index % 2, random_below(8)), random_dword(), 8'hFF);
+    stream_close($sformatf("alternating between the other two ways of set %0d", STREAM_SET));
+
     stream_open();
     for (int index = 0; index < STREAM_STORES; index++)
       core_store(CORE_A, stream_address(index % 3, random_below(8)), random_dword(), 8'hFF);
