@@ -933,6 +933,11 @@ is out of range and the select reads X, but Verilator reduces the index of a par
 three low bits. The inverted bit is dropped when the model is built, and the model of this mutant is the original
 design, so no test can catch it in this simulator. A four-state simulator would read X there.
 
+A second survivor, in the draw of ci-dry-26, disables the second write path of the store buffer for one way (its way
+compare stuck at 0). Every store stream of the bench still takes 404 cycles with the compare disabled for any one
+of the four ways, and a cycle model of the drain finds no stream of up to ten stores whose rate depends on one way's
+second path, only on the second path as a whole. It has no test.
+
 Three mutants that earlier runs left alive are now caught:
 
 * Cache B's walk taking an uncorrectable tag as clean (the uncorrectable flag of B's scrub decoder stuck at 0).

@@ -895,6 +895,29 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
      - -
      - 25,259 (design area after the tree)
      - -
+   * - ci-dry-25
+     - 592f852 in a clean clone with an empty HOME (``.ci/run``), beside trial-15's synthesis and placement
+     - CI: **PASS** in 1,640 s (27.3 minutes); function checks (bench 16 of 16, FIGURE 4 / 1 / 5 / 1,093, mutants
+       387 s), placement check, floorplan check and early sign-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ci-dry-26
+     - ab6ab57 in a clean clone with an empty HOME (``.ci/run``), beside trial-15
+     - CI: **PASS** in 1,629 s (27.2 minutes); function checks (bench 16 of 16, FIGURE 4 / 1 / 5 / 1,093; mutants 28
+       of 30, 19 of 20 in control logic, survivor 91 on the second write path's way compare), placement check,
+       floorplan check (58.7% reported, 54.0% at RTL freeze) and early sign-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 58.7% at placement
 
 Records
 =======

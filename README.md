@@ -121,12 +121,10 @@ Done:
 
 Open for the current RTL (`runs/trial_14.rst`, `runs/route_r13.rst`, `runs/route_r12.rst`):
 
-- The store buffer's write path does not fit the floorplan. Trial-14's global route of the three-row buffer with
-  per-way write-data buses (4171edb) did not converge, with 1,264 congested gcells beside cache A's data macros on
-  those buses. A single shared write path that writes the oldest usable row, or the next when T reads the oldest's
-  way, misses the rate once stores merge into buffered rows (a cycle model and a draft in the bench: 837 cycles for
-  400 alternating stores). No routable form that meets the rate has been found yet, so no layout run of the current
-  RTL has been made, and the sign-off of the two newest mends waits for it.
+- The store buffer's write path has not been routed in its current form. Trial-14's global route of the first form,
+  with a write path for each way (4171edb), did not converge, with 1,264 congested gcells beside cache A's data macros
+  on those buses. The buffer now writes over two paths (ab6ab57), which halves those nets; a cycle model and the
+  bench's store streams meet the rate with it, and a single path did not. TRIAL15
 - No layout passes sign-off. `signoff/pending` holds route-13's two misses (hold at FF -2.1 ps on one scan input hop,
   clock slew 114.6 ps on 15 ring-domain pins). The tree stage's far-register groups (10e8792) took the ring clock's
   worst pin from 154.3 to 32.8 ps on route-13's placement estimate (cts-t2, not routed).
@@ -159,7 +157,9 @@ Open for the current RTL (`runs/trial_14.rst`, `runs/route_r13.rst`, `runs/route
   them. The livelock mend is tested only there, since two entries cannot reserve every way.
 - The reset synchronizers carry no mutants in the sign-off check, because its instrumented simulation misses an
   asynchronous reset asserted between clock edges (specification, Known gaps). Mutant survivors: the victim-dirty
-  part-select bit that Verilator cuts, and `is_fill[0]` in cache B's fill release, which appears redundant.
+  part-select bit that Verilator cuts, and `is_fill[0]` in cache B's fill release, which appears redundant. In
+  ci-dry-26 the draw also left control mutant 91 alive: the second write path's way compare stuck at 0, which no
+  store stream of the bench or of a cycle model slows when it hits one way only; it has no test yet.
 - A snoop or a core access that waited for a failed WriteBack's response is answered as if memory held the line, and
   a failed walk WriteBack is recorded without its line (specification, Known gaps; design review W5 and W7).
 - The old `+test=ring` writes 0x0C as an unknown address; that is now WB_ERROR_A, and the write is ignored only
