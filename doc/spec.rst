@@ -1147,9 +1147,9 @@ Known gaps
 Figures of the released layout are those of route-10 (``make signoff`` from a clean checkout of 24834e8, sign-off
 run signoff-r10, Release 1.0 record).
 
-* The current RTL has no layout. A first form of the three-row buffer, with a write path per way, did not fit the
-  floorplan in a global route (trial-14 record), and a single write path misses the store rate once stores merge into
-  buffered rows. Its two write paths have not been laid out. The last layout, route-13, of the RTL before the snoop hold and the three-row buffer, routed clean, but the ECO
+* The current RTL has no layout. With the three-row buffer, global route did not converge beside cache A's data
+  macros, in a form with a write path per way and in one with two write paths (trial-14 record, trial-15), and a
+  single write path misses the store rate once stores merge into buffered rows. The last layout, route-13, of the RTL before the snoop hold and the three-row buffer, routed clean, but the ECO
   stage's routed edits stalled at 231 detailed-routing violations, and its base layout misses hold at FF by 2.1 ps on
   one scan input hop and clock slew at TT on 15 ring-domain clock pins (route-13 record).
 

@@ -918,6 +918,29 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
      - -
      - -
      - 58.7% at placement
+   * - trial-15
+     - ab6ab57 in a clean clone (two write paths, the fill row a third source of each way), eight threads
+     - global route did not converge: 3,119 congested gcells after 10 extra iterations in the same region, most on
+       the data macros' read data; stopped by hand. The tree stage's repair ended at +50.3 ps
+     - +50.3 (tree stage)
+     - -
+     - +10.0 (tree stage)
+     - 3,119 gcells
+     - -
+     - 25,751 (design area after the tree)
+     - -
+   * - ci-dry-27
+     - 35b0f75 in a clean clone with an empty HOME (``.ci/run``), beside trial-15's global route
+     - CI: **PASS** in 1,584 s (26.4 minutes); function checks (bench 16 of 16, FIGURE 4 / 1 / 5 / 1,093; mutants 28
+       of 30, 19 of 20 in control logic, survivor 91 again), placement check, floorplan check (57.6% reported, 54.0%
+       at RTL freeze) and early sign-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 57.6% at placement
 
 Records
 =======
@@ -971,4 +994,4 @@ Records
 * ``route_r13.rst``: route-13, ``make signoff`` of the current RTL on fifteen routing threads, its ECO stage's route
   that stalled at 231 violations, the sign-off of the base variant (signoff-r13) and the crossing entry that followed.
 * ``trial_14.rst``: the ECO stage's route tried again on route-13's inputs, the tree stage's far-register groups on
-  route-13's placement, and trial-14, whose global route did not converge on the per-way write-data buses.
+  route-13's placement, and trial-14 and trial-15, whose global routes did not converge beside cache A's data macros.

@@ -1,6 +1,6 @@
-============================================================
-Trial-14 and the ECO-stage and tree-stage trials on route-13
-============================================================
+======================================================================
+Trial-14, trial-15 and the ECO-stage and tree-stage trials on route-13
+======================================================================
 
 These runs prepared the one layout run of the current RTL. None of them is a sign-off run.
 
@@ -81,5 +81,36 @@ floorplan. A single shared path that writes the oldest usable row, or the next w
 rate in a cycle model of stores without merges, but not once a store merges into a row that the store two before it
 left, and it failed the alternating stream in the bench (837 cycles for 400 stores, a draft not committed). The
 store buffer's write path is open.
+
+Trial-15: two write paths to global route
+=========================================
+
+Trial-15 ran the same steps in a clean clone of ab6ab57 (two write paths with the fill row as a third source of every
+way's select, the snoop hold, the row clock gates' early enables).
+
+* Synthesis: 74,437 cells and 23,267 um2. Design area after the tree 25,751 um2.
+* Tree stage: the repair ended at +50.3 ps of setup at SS (its margin; route-13 +50.1 ps) and +10.0 ps of hold, so
+  the row clock gates' enables no longer limit it.
+* Global route did not converge either: 3,019 congested gcells after 5 extra iterations and 3,119 after 10. Stopped
+  by hand. The gcells lie in the same region, x 100 to 140 um and y 0 to 120 um, and most of the nets that they name
+  are now the data macros' read data ``u_cache_a.g_way[*].u_data.rdata[*]`` (2,989 mentions, against 1,226 for
+  ``u_cache_a.data_wdata[*]``; in trial-14 2,379 and 1,588).
+
+.. table:: Global route beside cache A's data macros
+
+   ========= ========== ============================== ===============================
+   Run       Commit     Congested gcells                Nets named most
+   ========= ========== ============================== ===============================
+   route-13  0ad1ab2    6 after 5 extra iterations,     -
+                        converged after 10
+   trial-14  4171edb    2,014 after 5, 1,264 after 40   write data 2,379, read data 1,588
+   trial-15  ab6ab57    3,019 after 5, 3,119 after 10   read data 2,989, write data 1,226
+   ========= ========== ============================== ===============================
+
+Fewer write-data nets did not relieve the region: the three-row buffer's D-stage selects, the check read that now
+ends in D and the write logic fill the channel through which the data macros' read data reach the D stage. 35b0f75
+moves the fill row onto the first path ahead of the fan-out, which removes another 128 nets a way, but it has not
+been routed. The region needs a placement or floorplan remedy, or a leaner buffer, before the current RTL can be laid
+out.
 
 Not run: detailed routing, sign-off, a layout picture. The figures above are read from the runs' logs and reports.

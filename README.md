@@ -29,8 +29,9 @@ lines took each line from each other before the request that fetched it could us
 line now waits for the replays of the requests that fetched it), and stores alternating over two or three ways of one
 set streamed below one per cycle (the store buffer has three rows, written back oldest first over two write paths,
 with the check rows read beside the data rows). Each has a test in the bench that fails without it. The change is one
-new layout rather than an ECO, so `make signoff` builds, repairs and signs off the current RTL. A first form of the
-buffer, with a write path for each way, did not fit the floorplan in trial-14's global route (`runs/trial_14.rst`).
+new layout rather than an ECO, so `make signoff` builds, repairs and signs off the current RTL, but with the
+three-row buffer global route has not yet converged beside cache A's data macros (trial-14 and trial-15,
+`runs/trial_14.rst`).
 
 Route-13, one `make signoff` of the RTL before those two mends from a clean clone of 0ad1ab2, ran to its end in 5 hours 36 minutes (`runs/route_r13.rst`),
 but its ECO stage stopped with 231 detailed-routing violations left, so the run judged the base variant, which reads
@@ -121,10 +122,13 @@ Done:
 
 Open for the current RTL (`runs/trial_14.rst`, `runs/route_r13.rst`, `runs/route_r12.rst`):
 
-- The store buffer's write path has not been routed in its current form. Trial-14's global route of the first form,
-  with a write path for each way (4171edb), did not converge, with 1,264 congested gcells beside cache A's data macros
-  on those buses. The buffer now writes over two paths (ab6ab57), which halves those nets; a cycle model and the
-  bench's store streams meet the rate with it, and a single path did not. TRIAL15
+- The current RTL does not yet route. Global route did not converge beside cache A's data macros with the three-row
+  store buffer: trial-14 (a write path for each way, 4171edb) ended with 1,264 congested gcells, mostly on the write
+  data, and trial-15 (two write paths, ab6ab57) with 3,119 after 10 extra iterations, mostly on the data macros' read
+  data into the D stage. 35b0f75 takes a further 128 write-data nets a way out and has not been routed. A single
+  write path misses the rate once stores merge into buffered rows (a cycle model, and 837 cycles for 400 alternating
+  stores in the bench with a draft), so it was not taken. The region needs a placement or floorplan remedy, or a
+  leaner buffer, before `make signoff` of the current RTL can run.
 - No layout passes sign-off. `signoff/pending` holds route-13's two misses (hold at FF -2.1 ps on one scan input hop,
   clock slew 114.6 ps on 15 ring-domain pins). The tree stage's far-register groups (10e8792) took the ring clock's
   worst pin from 154.3 to 32.8 ps on route-13's placement estimate (cts-t2, not routed).
