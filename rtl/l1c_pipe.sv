@@ -1010,32 +1010,28 @@ module l1c_pipe #(
   logic [9:0]      second_place;
   logic            second_valid;
 
+  // A picked row's data, check bytes and place, by its one-hot pick
+  function automatic logic [153:0] picked_row(input logic [ROWS-1:0] pick);
+    logic [153:0] word;
+    word = '0;
+    for (int i = 0; i < ROWS; i++) begin
+      word = word | ({154{pick[i]}} & {row_data_q[i], check_new[i], row_way_q[i], row_set_q[i], row_beat_q[i]});
+    end
+    return word;
+  endfunction
+
   always_comb begin
     for (int i = 0; i < ROWS; i++) begin
       first_pick[i] = row_usable[i] && ((row_older[i] & row_usable) == '0);
     end
-    first_data = '0;
-    first_check = '0;
-    first_place = '0;
-    for (int i = 0; i < ROWS; i++) begin
-      first_data = first_data | ({128{first_pick[i]}} & row_data_q[i]);
-      first_check = first_check | ({16{first_pick[i]}} & check_new[i]);
-      first_place = first_place | ({10{first_pick[i]}} & {row_way_q[i], row_set_q[i], row_beat_q[i]});
-    end
+    {first_data, first_check, first_place} = picked_row(first_pick);
     for (int i = 0; i < ROWS; i++) begin
       other_way[i] = row_usable[i] && (row_way_q[i] != first_place[9:8]);
     end
     for (int i = 0; i < ROWS; i++) begin
       second_pick[i] = other_way[i] && ((row_older[i] & other_way) == '0);
     end
-    second_data = '0;
-    second_check = '0;
-    second_place = '0;
-    for (int i = 0; i < ROWS; i++) begin
-      second_data = second_data | ({128{second_pick[i]}} & row_data_q[i]);
-      second_check = second_check | ({16{second_pick[i]}} & check_new[i]);
-      second_place = second_place | ({10{second_pick[i]}} & {row_way_q[i], row_set_q[i], row_beat_q[i]});
-    end
+    {second_data, second_check, second_place} = picked_row(second_pick);
     second_valid = |second_pick;
   end
 
