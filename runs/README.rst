@@ -919,7 +919,8 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
      - -
      - 58.7% at placement
    * - trial-15
-     - ab6ab57 in a clean clone (two write paths, the fill row a third source of each way), eight threads
+     - ab6ab57 in a clean clone (two write paths, the fill row a third source of each way), eight threads;
+       placement picture ``runs/trial_15.png``
      - global route did not converge: 3,119 congested gcells after 10 extra iterations in the same region, most on
        the data macros' read data; stopped by hand. The tree stage's repair ended at +50.3 ps
      - +50.3 (tree stage)

@@ -113,4 +113,8 @@ moves the fill row onto the first path ahead of the fan-out, which removes anoth
 been routed. The region needs a placement or floorplan remedy, or a leaner buffer, before the current RTL can be laid
 out.
 
-Not run: detailed routing, sign-off, a layout picture. The figures above are read from the runs' logs and reports.
+``runs/trial_15.png`` is trial-15's placement (``scripts/layout_image.py`` on its ``3_place.odb``), drawn after the
+run was stopped: cache A's pipeline and line buffers fill the lower arm under and beside its data macros, where the
+congested gcells lie. No picture of trial-14 was made.
+
+Not run: detailed routing, sign-off. The figures above are read from the runs' logs and reports.
