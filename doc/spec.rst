@@ -738,9 +738,11 @@ joint         x 0-111, y 0-120          comparator, delay-line landing, mode seq
 
 * The data macros stand in mirrored pairs (MY, then R0) with their pins facing a channel of 10 um, in a row along the
   notch edge of their arm. The notch edges carry no pins.
-* In region A the data row starts 3 um right of the inner corner, and the tag and check macros close the row at the far
-  end, the check macros in two pairs above the tag macros in two pairs. They sit between the data macros and the T and
-  D logic.
+* In region A the tag and check macros stand 3 um right of the inner corner, the check macros in two pairs above the tag
+  macros in two pairs, and the data row closes the row 3 um inside the right edge. No wire between the joint and a data
+  pin crosses a data macro, over which M6 is the only free horizontal layer. On trial-16e's placement the store buffer
+  and the line buffers lie under the data row, and the rest of cache A's pipeline under the tag and check macros and at
+  the right edge of the joint.
 * In region B the data row stands under the top edge and ends at the vertical notch edge. The tag and check macros
   share one band below it, 28 um high, with their bottom edge 3.4 um above the joint. The check pair nearest the notch
   is centred on the data channel above it, and the other check pair and the tag macros (two pairs, one above the
@@ -1147,9 +1149,10 @@ Known gaps
 Figures of the released layout are those of route-10 (``make signoff`` from a clean checkout of 24834e8, sign-off
 run signoff-r10, Release 1.0 record).
 
-* The current RTL has no layout. With the three-row buffer, global route did not converge beside cache A's data
-  macros, in a form with a write path per way and in one with two write paths (trial-14 record, trial-15), and a
-  single write path misses the store rate once stores merge into buffered rows. The last layout, route-13, of the RTL before the snoop hold and the three-row buffer, routed clean, but the ECO
+* The current RTL has no signed-off layout. With the three-row buffer, global route did not converge while region A's
+  data macros stood next to the inner corner (trial-14 record, trial-15, trial-16a); with region A turned as in
+  Floorplan, trial-16e's global route converged (trial-16 record). A single write path misses the store rate once
+  stores merge into buffered rows. The last layout, route-13, of the RTL before the snoop hold and the three-row buffer, routed clean, but the ECO
   stage's routed edits stalled at 231 detailed-routing violations, and its base layout misses hold at FF by 2.1 ps on
   one scan input hop and clock slew at TT on 15 ring-domain clock pins (route-13 record).
 

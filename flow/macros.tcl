@@ -42,22 +42,23 @@ proc place_pairs {insts x y macro_width channel} {
 }
 
 # REGION A
-# The data macros stand against the notch edge from the inner corner. Their channels open downwards to the pipeline and
-# the line buffers, and the tag and check macros close the row at the far end.
+# The tag and check macros stand against the notch edge next to the inner corner, and the data macros close the row at
+# the far end. The data channels open downwards, and no wire between the joint and a data pin crosses a data macro,
+# over which M6 is the only free horizontal layer.
 set data_a [macros_of a fakeram_256x128]
 set check_a [macros_of a fakeregfile_64x64]
 set tag_a [macros_of a fakeram7_64x28]
 set top [expr {$core_notch_y - $snap}]
-place_pairs $data_a [expr {$inner_x + $gap}] [expr {$top - $data_height}] $data_width $data_channel
-
 set block_width [expr {2 * $tag_width + $small_channel}]
-set x [expr {$core_right - $block_width - $gap}]
+set x [expr {$inner_x + $gap}]
 set check_x [expr {$x + ($block_width - 2 * $check_width - $small_channel) / 2}]
 place_pairs [lrange $check_a 0 1] $check_x [expr {$top - $check_height}] $check_width $small_channel
 place_pairs [lrange $check_a 2 3] $check_x [expr {$top - 2 * $check_height - $gap}] $check_width $small_channel
 set y [expr {$top - 2 * $check_height - 2 * $gap - $tag_height}]
 place_pairs [lrange $tag_a 0 1] $x $y $tag_width $small_channel
 place_pairs [lrange $tag_a 2 3] $x [expr {$y - $tag_height - $gap}] $tag_width $small_channel
+set row_width [expr {4 * $data_width + 2 * $data_channel + $gap}]
+place_pairs $data_a [expr {$core_right - $gap - $row_width}] [expr {$top - $data_height}] $data_width $data_channel
 
 # REGION B
 # The data macros stand against the notch edge under the top edge, and the tag and check macros share one band below

@@ -942,6 +942,42 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
      - -
      - -
      - 57.6% at placement
+   * - trial-16a
+     - f188b8b in a clean clone (the flow of that commit), three threads to placement, four for the tree, six for
+       global route; ``runs/trial_16.rst``
+     - global route did not converge: 76 congested gcells after 5 extra iterations, 10 after 25; stopped by hand at
+       iteration 28. The tree stage's repair ended at +11.8 ps on cache B's write data
+     - +11.8 (tree stage)
+     - -
+     - +10.0 (tree stage)
+     - 10 gcells after 25 iterations
+     - -
+     - 25,202 (design area after the tree)
+     - -
+   * - trial-16b, 16c, 16d
+     - f188b8b's synthesis and floorplan: write-data drivers moved to their pins (16b), placement density 0.70 (16c),
+       no soft blockage over the left arm (16d); ``runs/trial_16.rst``
+     - dropped: 16b at the tree stage (-93.9 ps), 16c and 16d at placement (global-route probe 58 and 107 gcells
+       against 34 for 16a; 16d put cache B's pipeline across the left arm)
+     - -93.9 (16b, tree stage)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - trial-16e
+     - f188b8b's synthesis with region A turned (tag and check macros at the inner corner, data macros at the far
+       end); placement picture ``runs/trial_16.png``
+     - global route converged after 4 extra iterations with no overflow; setup +60.15 ps, hold +10.01 ps on the
+       flow's estimate after the global-route stage
+     - +60.15 (global route)
+     - -
+     - +10.01 (global route)
+     - 0
+     - -
+     - 25,438 (design area after global route)
+     - -
 
 Records
 =======
@@ -996,3 +1032,5 @@ Records
   that stalled at 231 violations, the sign-off of the base variant (signoff-r13) and the crossing entry that followed.
 * ``trial_14.rst``: the ECO stage's route tried again on route-13's inputs, the tree stage's far-register groups on
   route-13's placement, and trial-14 and trial-15, whose global routes did not converge beside cache A's data macros.
+* ``trial_16.rst``: why trial-15 did not route (its D stage in the joint, its data wires across data macro 0 on M6),
+  the placement trials of the current RTL, and region A turned (trial-16e), whose global route converged.

@@ -1,0 +1,80 @@
+==========================================================
+Trial-16: why trial-15 did not route, and region A turned
+==========================================================
+
+These runs looked for the cause of trial-15's global-route congestion and tried remedies for it on the current RTL.
+None of them is a sign-off run.
+
+Cause in trial-15
+=================
+
+The figures in this section were read from trial-15's databases (ab6ab57) with ``openroad`` scripts that were not
+committed.
+
+* 3,115 of the 3,119 congested gcells of trial-15's last congestion report were horizontal, and they lay at x 114 to
+  131 um, y 34 to 118 um: over data macro 0 of cache A, which stood next to the inner corner with its pins on its right
+  edge, facing the channel that it shared with data macro 1. The macros block M1 to M4, so M6 is the only horizontal
+  layer over them, with a capacity of 7 tracks a gcell (3 under a supply strap), and most gcells read 8.
+* Global placement had put cache A's D stage, its three store-buffer rows and the per-way write-data selects at x 80
+  to 120 um, in the joint, left of data macro 0: on its global placement, 268 of cache A's 512 read-data nets and all
+  512 of its write-data nets joined a data pin to a cell in the joint, so they crossed macro 0 on M6.
+* The same count on route-13's global placement, with one shared write bus, read 108 read-data nets and 241
+  write-data nets.
+* A probe with the M6 layer adjustment at 0.05 instead of 0.15 on trial-15's tree-stage database read 1,187
+  congested gcells after 5 extra iterations, against 2,837 with 0.15 (the same probe, no pin access, no repair). It
+  was not taken: it lowers the reserve everywhere and still did not converge.
+
+Placement trials
+================
+
+Each trial started from one synthesis and floorplan of f188b8b (69,923 cells, 22,810 um2; trial-15 74,437 and
+23,267) in a clean clone, with three threads for placement and four for the tree stage. The probe is the flow's
+global route with its layer adjustments, without pin access or repair, on each stage's database; its numbers compare
+trials with each other, not with the flow's own stage.
+
+.. table:: Placement trials of f188b8b
+
+   ======== ================================================ ============ ================= ===========================
+   Trial    Change                                           Probe at     Tree stage repair Outcome
+                                                             placement    (setup at SS)
+   ======== ================================================ ============ ================= ===========================
+   t15      trial-15's placement (ab6ab57), for comparison   1,722        +50.3 ps          did not route
+   16a      none (the flow of f188b8b)                       34           +11.8 ps          global route did not
+                                                                                            converge (below)
+   16b      each cell that drives only a data macro's        51           -93.9 ps          dropped at the tree stage
+            write-data pin moved next to that pin after
+            global placement (1,024 cells, 78.0 um on
+            average)
+   16c      placement density 0.70 instead of 0.62           58           -                 dropped at placement
+   16d      no soft blockage over the left arm               107          -                 dropped at placement:
+                                                                                            1,103 um2 of cells in the
+                                                                                            left arm (260 in 16a),
+                                                                                            B's pipeline spanning it
+   16e      region A turned: tag and check macros at the     2            +39.7 ps          taken
+            inner corner, the data row at the far end
+   ======== ================================================ ============ ================= ===========================
+
+* 16a: on its global placement, 171 of cache A's read-data nets and 172 of its write-data nets still reached the
+  joint (the fill row now joins the first write path ahead of the fan-out, 35b0f75). The tree stage's repair stopped at
+  +11.8 ps against its 50 ps margin, on cache B's write data (``u_cache_b.g_way[0].u_data.u_macro/wd_in[119]``, from
+  a line-buffer flag through the fill choice to the way's select and about 100 um of wire). The global-route stage
+  (six threads) read 76 congested gcells after 5 extra iterations, 32 after 10, 27 after 15, 13 after 20 and 10 after
+  25, and was stopped by hand at iteration 28. Route-13 had converged after 10.
+* 16b moved the selects to the pins, but the two buses and the per-way selects then crossed the arm to reach them,
+  and setup fell by 105 ps at the tree stage.
+* 16e (``flow/macros.tcl`` of the next commit): the tag and check macros stand 3 um right of the inner corner, as
+  before in the same two columns, and the data row closes the row 3 um inside the right edge, with its pairs and
+  channels unchanged. On its placement the store-buffer rows and the write-data selects lie under the data row, the
+  line buffers along the bottom edge, and the rest of cache A's pipeline under the tag and check macros and at the
+  right edge of the joint (``runs/trial_16.png``). The tree stage inserted 1,910 hold buffers (16a: 1,113).
+
+Trial-16e to global route
+=========================
+
+The global-route stage of 16e ran on six threads.
+
+* Global route converged after 4 extra iterations with no overflow. Usage: M2 34.9%, M3 48.8%, M4 30.1%, M5 32.7%,
+  M6 24.7%, M7 10.1%.
+* The stage's setup repair ended at +65.0 ps at SS (margin 70), its hold repair at +10.0 ps at FF. After the
+  flow's own slew and hold pass (``flow/grt_post.tcl``) the estimate read setup +60.15 ps and hold +10.01 ps.
+* Design area 25,438 um2 after global route (trial-15 25,751 after the tree).

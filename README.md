@@ -29,9 +29,11 @@ lines took each line from each other before the request that fetched it could us
 line now waits for the replays of the requests that fetched it), and stores alternating over two or three ways of one
 set streamed below one per cycle (the store buffer has three rows, written back oldest first over two write paths,
 with the check rows read beside the data rows). Each has a test in the bench that fails without it. The change is one
-new layout rather than an ECO, so `make signoff` builds, repairs and signs off the current RTL, but with the
-three-row buffer global route has not yet converged beside cache A's data macros (trial-14 and trial-15,
-`runs/trial_14.rst`).
+new layout rather than an ECO, so `make signoff` builds, repairs and signs off the current RTL. With the three-row
+buffer, global route did not converge beside cache A's data macros while they stood next to the inner corner
+(trial-14 and trial-15, `runs/trial_14.rst`). Region A is now turned, with the tag and check macros next to the inner
+corner and the data macros at the far end, and global route of the current RTL converges (trial-16e,
+`runs/trial_16.rst`). No `make signoff` of the current RTL has run yet.
 
 Route-13, one `make signoff` of the RTL before those two mends from a clean clone of 0ad1ab2, ran to its end in 5 hours 36 minutes (`runs/route_r13.rst`),
 but its ECO stage stopped with 231 detailed-routing violations left, so the run judged the base variant, which reads
@@ -120,15 +122,14 @@ Done:
   database's checksum). The integration notes give the outline, orientations, pins, supply straps, the drop left to
   the chip's grid, the clock arrival and the port budgets from the same run.
 
-Open for the current RTL (`runs/trial_14.rst`, `runs/route_r13.rst`, `runs/route_r12.rst`):
+Open for the current RTL (`runs/trial_16.rst`, `runs/trial_14.rst`, `runs/route_r13.rst`, `runs/route_r12.rst`):
 
-- The current RTL does not yet route. Global route did not converge beside cache A's data macros with the three-row
-  store buffer: trial-14 (a write path for each way, 4171edb) ended with 1,264 congested gcells, mostly on the write
-  data, and trial-15 (two write paths, ab6ab57) with 3,119 after 10 extra iterations, mostly on the data macros' read
-  data into the D stage. 35b0f75 takes a further 128 write-data nets a way out and has not been routed. A single
-  write path misses the rate once stores merge into buffered rows (a cycle model, and 837 cycles for 400 alternating
-  stores in the bench with a draft), so it was not taken. The region needs a placement or floorplan remedy, or a
-  leaner buffer, before `make signoff` of the current RTL can run.
+- The current RTL has no signed-off layout. Its global route did not converge with the data macros of region A next to
+  the inner corner: global placement put cache A's D stage and store buffer in the joint, and their read- and
+  write-data wires crossed data macro 0, over which M6 is the only horizontal layer (trial-15: 3,119 congested gcells;
+  the current RTL: 10 after 25 extra iterations, trial-16a). With region A turned (`flow/macros.tcl`), trial-16e's
+  global route converged after 4 extra iterations with setup +60.15 ps and hold +10.01 ps on the flow's estimate
+  (`runs/trial_16.rst`).
 - No layout passes sign-off. `signoff/pending` holds route-13's two misses (hold at FF -2.1 ps on one scan input hop,
   clock slew 114.6 ps on 15 ring-domain pins). The tree stage's far-register groups (10e8792) took the ring clock's
   worst pin from 154.3 to 32.8 ps on route-13's placement estimate (cts-t2, not routed).
