@@ -78,3 +78,25 @@ The global-route stage of 16e ran on six threads.
 * The stage's setup repair ended at +65.0 ps at SS (margin 70), its hold repair at +10.0 ps at FF. After the
   flow's own slew and hold pass (``flow/grt_post.tcl``) the estimate read setup +60.15 ps and hold +10.01 ps.
 * Design area 25,438 um2 after global route (trial-15 25,751 after the tree).
+
+Trial-16e to GDS
+================
+
+The detailed route ran on fifteen threads and the final stage on eight, in the same clone (``make do-5_2_route``
+and the steps after it, ``do-finish``).
+
+* Detailed route: 41,450 violations after the first pass, then 8,294, 6,676, 608, 164, 30, 23, 1 and 0, in 2 hours 4
+  minutes (peak memory 36.3 GB). Wire length 890,465 um (route-13: 758,831 um).
+* Final stage: design area 25,439 um2 (picture of the final database: ``runs/trial_16_final.png``). The flow's own extraction read worst setup +1.42 ps and hold -0.12 ps at FF on
+  the scan-input hop from ``scan_in[4]`` to ``u_cache_b.u_line_buf.g_rows[0].row_q[3][118]/SI``.
+
+Sign-off of the base variant (signoff-t16e)
+-------------------------------------------
+
+``signoff run signoff/l1c_pair.toml -D variant=base --only parasitics,slack,clocks,electrical,corners`` on the
+trial's final database (the other checks were not run):
+
+* parasitics, electrical and corners pass.
+* slack: setup met at every corner, worst +1.4 ps at SS (TT +187.6 ps, FF +237.6 ps on the function mode's worst
+  paths); hold at SS +13.6 ps, at TT +8.2 ps, and at FF -2.6 ps on one of 27,728 endpoints, the ``scan_in[4]`` hop
+  above, in both modes. The check reads it as open against the pending row of signoff-r13's hold miss.

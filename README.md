@@ -128,8 +128,11 @@ Open for the current RTL (`runs/trial_16.rst`, `runs/trial_14.rst`, `runs/route_
   the inner corner: global placement put cache A's D stage and store buffer in the joint, and their read- and
   write-data wires crossed data macro 0, over which M6 is the only horizontal layer (trial-15: 3,119 congested gcells;
   the current RTL: 10 after 25 extra iterations, trial-16a). With region A turned (`flow/macros.tcl`), trial-16e's
-  global route converged after 4 extra iterations with setup +60.15 ps and hold +10.01 ps on the flow's estimate
-  (`runs/trial_16.rst`).
+  global route converged after 4 extra iterations, and its detailed route ended with no violations after 2 hours 4
+  minutes on fifteen threads (`runs/trial_16.rst`). A partial sign-off of its base variant (signoff-t16e:
+  parasitics, slack, clocks, electrical, corners) read setup met at every corner (+1.4 ps at SS) and hold at FF
+  -2.6 ps on one scan-input hop (`scan_in[4]`), the same kind of miss as signoff-r13's. That trial is not `make
+  signoff`: its stages ran one by one on other thread counts, and the other checks did not run.
 - No layout passes sign-off. `signoff/pending` holds route-13's two misses (hold at FF -2.1 ps on one scan input hop,
   clock slew 114.6 ps on 15 ring-domain pins). The tree stage's far-register groups (10e8792) took the ring clock's
   worst pin from 154.3 to 32.8 ps on route-13's placement estimate (cts-t2, not routed).
