@@ -1150,9 +1150,10 @@ Figures of the released layout are those of route-10 (``make signoff`` from a cl
 run signoff-r10, Release 1.0 record).
 
 * The current RTL has no signed-off layout. With the three-row buffer, global route did not converge while region A's
-  data macros stood next to the inner corner (trial-14 record, trial-15, trial-16a); with region A turned as in
-  Floorplan, trial-16e's global route converged (trial-16 record). A single write path misses the store rate once
-  stores merge into buffered rows. The last layout, route-13, of the RTL before the snoop hold and the three-row buffer, routed clean, but the ECO
+  data macros stood next to the inner corner (trial-14 record, trial-15, trial-16a). With region A turned as in
+  Floorplan, trial-16e routed with no violations, and a partial sign-off of its base variant read hold at FF -2.6 ps on
+  one scan-input hop (trial-16 record). A single write path misses the store rate once stores merge into buffered
+  rows. The last layout, route-13, of the RTL before the snoop hold and the three-row buffer, routed clean, but the ECO
   stage's routed edits stalled at 231 detailed-routing violations, and its base layout misses hold at FF by 2.1 ps on
   one scan input hop and clock slew at TT on 15 ring-domain clock pins (route-13 record).
 

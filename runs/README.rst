@@ -969,14 +969,39 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
    * - trial-16e
      - f188b8b's synthesis with region A turned (tag and check macros at the inner corner, data macros at the far
        end); placement picture ``runs/trial_16.png``
-     - global route converged after 4 extra iterations with no overflow; setup +60.15 ps, hold +10.01 ps on the
-       flow's estimate after the global-route stage
-     - +60.15 (global route)
-     - -
-     - +10.01 (global route)
+     - global route converged after 4 extra iterations with no overflow (setup +60.15 ps, hold +10.01 ps on the
+       flow's estimate); detailed route with no violations after 9 passes, 2 hours 4 minutes on fifteen threads;
+       final database
+     - +1.42 (flow's extraction)
+     - 0.0
+     - -0.12 at FF (flow's extraction)
      - 0
+     - 0 router violations
+     - 25,439 (design area)
      - -
-     - 25,438 (design area after global route)
+   * - ci-dry-28
+     - ad2a616 in a clean clone beside the checkout, with an empty HOME (``.ci/run``), beside trial-16e's detailed
+       route on fifteen threads
+     - CI: **PASS** in 2,312 s (38.5 minutes, slowed by the route); function checks (bench 16 of 16, FIGURE 4 / 1 /
+       5 / 1,093; mutants 28 of 30, 19 of 20 in control logic, survivor 91 again), placement check, floorplan check
+       (57.6% reported, 54.0% at RTL freeze) and early sign-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 57.6% at placement
+   * - signoff-t16e
+     - trial-16e's final database, base variant, ``--only parasitics,slack,clocks,electrical,corners``
+     - parasitics, electrical and corners pass; slack open: setup met at every corner, hold at FF -2.6 ps on the
+       ``scan_in[4]`` hop (1 of 27,728 endpoints), against the pending hold row; other checks not run
+     - +1.4
+     - 0.0
+     - -2.6 at FF
+     - -
+     - -
+     - -
      - -
 
 Records

@@ -81,7 +81,7 @@ cycles, 1.0 hits per cycle, a mismatch latency of 5 cycles and a mode change of 
 | No control output unknown after reset (Icarus) | none | no unknown control output | `make xcheck` in route-10's `make signoff` at 24834e8 (RTL ffe513e) | met | no unknown control output, in both reset orders (`make xcheck` in route-13) |
 | Die area (bounding box of the L) | 59,164 um2 | 59,164 um2 (247.32 x 239.22 um) | outline at RTL freeze 7522606; signoff-r10 goals at 24834e8 | met | 59,164 um2 (outline unchanged) |
 | Cells as placed | about 52,000 (an estimate) | 69,992 standard cells without fill, decap and tap cells (10,497.1 um2), 2,176 of them hold buffers, and 24 macros; 63,145 cells at synthesis in sign-off's count | route-10 and signoff-r10 at 24834e8 | above the estimate, with `LINE_BUFFERS` at 2, the low end of its range (specification, Size) | 69,808 standard cells without fill, decap and tap cells (10,506.7 um2), 1,594 of them hold buffers; 64,450 at synthesis in sign-off's count (route-13) |
-| CI time | about 20 minutes | 10.0 minutes (600 s) on a clean clone with an empty HOME, idle machine; 11.2 minutes (669 s) in the landing CI run of 24834e8 | ci-dry-14 at f7f2ef7; ci-land-16 at 24834e8 | met | 26.4 minutes (1,584 s) on a clean clone with an empty HOME at 35b0f75, beside a layout trial's global route (ci-dry-27; the RTL of the current main, not route-13's) |
+| CI time | about 20 minutes | 10.0 minutes (600 s) on a clean clone with an empty HOME, idle machine; 11.2 minutes (669 s) in the landing CI run of 24834e8 | ci-dry-14 at f7f2ef7; ci-land-16 at 24834e8 | met | 26.4 minutes (1,584 s) on a clean clone with an empty HOME at 35b0f75, beside a layout trial's global route (ci-dry-27; the RTL of the current main, not route-13's); 38.5 minutes (2,312 s) at ad2a616, the current RTL and floorplan, beside a detailed route on fifteen threads (ci-dry-28) |
 
 ## Status
 
