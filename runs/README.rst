@@ -995,7 +995,8 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
    * - signoff-t16e
      - trial-16e's final database, base variant, ``--only parasitics,slack,clocks,electrical,corners``
      - parasitics, electrical and corners pass; slack open: setup met at every corner, hold at FF -2.6 ps on the
-       ``scan_in[4]`` hop (1 of 27,728 endpoints), against the pending hold row; other checks not run
+       ``scan_in[4]`` hop (1 of 27,728 endpoints), against the pending hold row; clocks 16 of 17, failing only on
+       the stale pending row for clock slew (removed); other checks not run
      - +1.4
      - 0.0
      - -2.6 at FF

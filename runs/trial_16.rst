@@ -100,3 +100,8 @@ trial's final database (the other checks were not run):
 * slack: setup met at every corner, worst +1.4 ps at SS (TT +187.6 ps, FF +237.6 ps on the function mode's worst
   paths); hold at SS +13.6 ps, at TT +8.2 ps, and at FF -2.6 ps on one of 27,728 endpoints, the ``scan_in[4]`` hop
   above, in both modes. The check reads it as open against the pending row of signoff-r13's hold miss.
+* clocks: 16 of 17 items pass. The one failure is signoff-r13's pending row for clock slew at TT, under which nothing
+  fails any more; the row is removed from ``signoff/pending`` (the tree stage's far-register groups, 10e8792, were
+  in this trial's tree).
+* The run reads SIGNOFF FAIL (3 passed, clocks failed, slack open); setup +1.422 ps and hold -2.623 ps are its
+  printed figures.
