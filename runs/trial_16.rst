@@ -105,3 +105,18 @@ trial's final database (the other checks were not run):
   in this trial's tree).
 * The run reads SIGNOFF FAIL (3 passed, clocks failed, slack open); setup +1.422 ps and hold -2.623 ps are its
   printed figures.
+
+ECO stage on trial-16e
+----------------------
+
+``make -f flow/flow.mk eco ECO_SOURCE=base FLOW_VARIANT=eco ROUTE_CORES=8`` in the same clone, from 15:03.
+
+* ``flow/eco.tcl`` on the routed extraction: setup +1.4 ps at SS and hold -2.1 ps at FF before it; four Vt swaps took
+  setup to +5.2 ps; a repeater for one net of 148 um (slew 306.0 ps at ``place14228/A``, over the 304 ps start); six
+  hold buffers, two of them in series on the ``scan_in[4]`` hop (-2.1 ps, then -0.4 ps) and four on hops between 4.1
+  and 4.4 ps; its estimate after the edits read setup +5.2 ps and hold +6.3 ps, with 13 nets to route again.
+* ``flow/eco_apply.tcl``: the detailed route stopped with DRT-1231 on the scan-enable pin of
+  ``u_cache_b.u_pipe.t_address[25]`` and then on that of ``u_cache_a.u_line_buf.wdata[69]``, flops away from the
+  new cells whose nets the edits did not touch (route-13's ECO route had stopped three times the same way). The
+  stage routed each net again and restarted; its third attempt was still in pin access when the run was left at
+  16:00, so the stage's result is not known.

@@ -140,7 +140,10 @@ Open for the current RTL (`runs/trial_16.rst`, `runs/trial_14.rst`, `runs/route_
 - The ECO stage's route still stalls. On route-13's inputs it ended at 231 violations, at 231 again after the nets
   that the markers named were routed again (eco-t1), and at 170 with only its 12 hold buffers (eco-t2), 124 of them on
   the long port net whose load took a hold buffer and which the stage then routed again through the port channel at
-  the bottom edge. Signal slew repeaters now start at 95% of the limit (592f852), which removes route-13's three.
+  the bottom edge. Signal slew repeaters now start at 95% of the limit (592f852), which removes route-13's three. On
+  trial-16e the stage chose four Vt swaps, a repeater and six hold buffers (hold -2.1 to +6.3 ps in its session), and
+  its route stopped twice on DRT-1231 at scan-enable pins of untouched flops; its third attempt had not finished when
+  the trial was left (`runs/trial_16.rst`).
 - The ring reset's crossing entry (b06b50b) passed the crossing check on route-13's netlist (`--only crossings`),
   not yet in a whole sign-off run.
 - The review of the snoop hold (design review, Snoop hold for a filled line) found L1: a correctable error in the tag
