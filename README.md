@@ -59,8 +59,9 @@ own checks, scan-shift and four-state simulations ran inside that `make signoff`
 clean clone of 498171b, stopped after its sign-off) repeated every release 1.0 figure of the table except mutants
 (29 of 30; `runs/route_r11.rst`). The last column is route-13's RTL (a9e9786), which is not signed off; its layout
 figures are route-13's, on the base variant that its `make signoff` judged after the ECO stage failed
-(`runs/route_r13.rst`). The current RTL has no layout; its bench in ci-dry-25 at 592f852 reads a hit latency of 4
-cycles, 1.0 hits per cycle, a mismatch latency of 5 cycles and a mode change of 1,093 cycles.
+(`runs/route_r13.rst`). The current RTL has no signed-off layout, only trial-16e (`runs/trial_16.rst`); its bench
+in ci-dry-28 at ad2a616 reads a hit latency of 4 cycles, 1.0 hits per cycle, a mismatch latency of 5 cycles and a
+mode change of 1,093 cycles.
 
 | Target | Limit | Measured, release 1.0 | Run | Status | Route-13's RTL: function checks fn4 at a9e9786; layout figures from route-13's base variant at 0ad1ab2 (signoff-r13, own checks in its `make signoff`); not signed off, misses in bold |
 |---|---|---|---|---|---|
