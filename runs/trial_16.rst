@@ -118,5 +118,5 @@ ECO stage on trial-16e
 * ``flow/eco_apply.tcl``: the detailed route stopped with DRT-1231 on the scan-enable pin of
   ``u_cache_b.u_pipe.t_address[25]`` and then on that of ``u_cache_a.u_line_buf.wdata[69]``, flops away from the
   new cells whose nets the edits did not touch (route-13's ECO route had stopped three times the same way). The
-  stage routed each net again and restarted; its third attempt was still in pin access when the run was left at
-  16:00, so the stage's result is not known.
+  stage routed each net again and restarted; its third attempt was in its first pass at 16:03, when this record was
+  written, so the stage's result is not known.
