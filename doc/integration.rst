@@ -13,9 +13,9 @@ fabric and the safety island are those of the current RTL, which checks write re
 from the released layout of release 1.0: route-10, one ``make signoff`` from a clean checkout of commit 24834e8
 (variant eco, the ECO stage's output), whose sign-off run signoff-r10 reads **SIGNOFF PASS**. The files in
 ``doc/handoff``, the clock-arrival table among them, come from the same database. Release 1.0's RTL takes every write
-response as a success. The current RTL has been laid out only in a trial that has not passed sign-off, with region
-A's tag and check macros next to the inner corner and its data macros at the far end, and no layout after release
-1.0 has passed sign-off, so none of their figures stand here.
+response as a success. No layout after release 1.0 has passed sign-off; the current RTL, with region A's tag and
+check macros next to the inner corner and its data macros at the far end, has been laid out only in a trial. None of
+their figures stand here.
 
 Outline and orientation
 =======================

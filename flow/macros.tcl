@@ -49,6 +49,7 @@ set data_a [macros_of a fakeram_256x128]
 set check_a [macros_of a fakeregfile_64x64]
 set tag_a [macros_of a fakeram7_64x28]
 set top [expr {$core_notch_y - $snap}]
+set row_width [expr {4 * $data_width + 2 * $data_channel + $gap}]
 set block_width [expr {2 * $tag_width + $small_channel}]
 set x [expr {$inner_x + $gap}]
 set check_x [expr {$x + ($block_width - 2 * $check_width - $small_channel) / 2}]
@@ -57,7 +58,6 @@ place_pairs [lrange $check_a 2 3] $check_x [expr {$top - 2 * $check_height - $ga
 set y [expr {$top - 2 * $check_height - 2 * $gap - $tag_height}]
 place_pairs [lrange $tag_a 0 1] $x $y $tag_width $small_channel
 place_pairs [lrange $tag_a 2 3] $x [expr {$y - $tag_height - $gap}] $tag_width $small_channel
-set row_width [expr {4 * $data_width + 2 * $data_channel + $gap}]
 place_pairs $data_a [expr {$core_right - $gap - $row_width}] [expr {$top - $data_height}] $data_width $data_channel
 
 # REGION B
@@ -68,7 +68,6 @@ place_pairs $data_a [expr {$core_right - $gap - $row_width}] [expr {$top - $data
 set data_b [macros_of b fakeram_256x128]
 set check_b [macros_of b fakeregfile_64x64]
 set tag_b [macros_of b fakeram7_64x28]
-set row_width [expr {4 * $data_width + 2 * $data_channel + $gap}]
 set data_x [expr {$core_notch_x - $row_width}]
 set data_y [expr {$core_top - $snap - $data_height}]
 place_pairs $data_b $data_x $data_y $data_width $data_channel
