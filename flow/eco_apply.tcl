@@ -77,6 +77,27 @@ if {$count} {
     }
   }
   puts "eco_apply: [llength $added] cells added, [dict size $::eco_touched_nets] nets to route again"
+  # Every DRT-1231 stop of this route so far (route-9, route-10, route-13, trial-16e) named the scan-enable pin of an
+  # SDFHx1 that the edits did not touch, and each stop cost a pin access and a first pass over the whole die. That pin
+  # has a 1 um M2 shape, and the flow's route joins it anywhere along it: on trial-16e's routed database 4,367 of the
+  # 12,616 scan-enable pins were joined more than 0.8 um from their preferred access point. The router stops where a
+  # box it routes holds such a joint but none of the pin's access points. So the nets that reach a scan-enable pin
+  # lose their wires here, before the first attempt, and are routed again on their guides.
+  set enable_nets [dict create]
+  foreach inst [$block getInsts] {
+    set iterm [$inst findITerm SE]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      dict set enable_nets [$net getName] $net
+    }
+  }
+  dict for {name net} $enable_nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco_apply: [dict size $enable_nets] scan-enable nets to route again"
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
   # The tree's root nets carry the tree stage's non-default rule (double spacing). Read back from the routed
   # database, their wires broke it in 348 places, mostly beside the supply rails on M1 and M2, where the flow's own

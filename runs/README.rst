@@ -1004,6 +1004,18 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
      - -
      - -
      - -
+   * - eco-t3
+     - trial-16e's ECO inputs (four swaps, seven edits), ``flow/eco_apply.tcl`` with the scan-enable nets routed
+       again (409 nets), seven threads; ``runs/trial_16.rst``
+     - ECO route only: no DRT-1231 stop; 8,151 violations after the first pass, 18 after the sixth; killed by the
+       out-of-memory handler in the seventh, beside route-14's detailed route
+     - -
+     - -
+     - -
+     - -
+     - 18 router violations (unfinished)
+     - -
+     - -
 
 Records
 =======

@@ -120,3 +120,23 @@ ECO stage on trial-16e
   new cells whose nets the edits did not touch (route-13's ECO route had stopped three times the same way). The
   stage routed each net again and restarted; its third attempt was in its first pass at 16:03, when this record was
   written, so the stage's result is not known.
+
+ECO route with the scan-enable nets routed again (eco-t3)
+---------------------------------------------------------
+
+The ECO stage's apply step alone (``flow/eco_apply.tcl`` of the commit that adds the scan-enable step, run through
+the flow's ``run`` target with ``FLOW_VARIANT=eco2`` and seven threads), on trial-16e's ECO inputs above (the same
+swaps and seven edits), from 17:13, beside route-14's placement and tree stages.
+
+* Cause of the stops, read in trial-16e's routed database (``scripts/access_joints.py``): the scan-enable pin of
+  SDFHx1 has a 1 um M2 shape, with M1 access at both ends, and the flow's route joins it anywhere along that shape.
+  Both pins that stopped the route were joined by an M2 wire at the end away from their preferred access point
+  (1,116 nm from it). Of 272,145 joined pins, 4,740 were joined more than 800 nm from their preferred access point,
+  4,367 of them scan-enable pins, on 760 nets. In the router's source (``FlexDRWorker::initNet_term``), DRT-1231 is
+  raised when a pin that a box's wires join has none of its access points inside the box.
+* The step took the wires off the 409 nets that reach a scan-enable pin (12,616 pins), besides the 13 nets of the
+  edits, before its first attempt.
+* No DRT-1231 stop. Violations after each pass: 8,151, 977, 503, 81, 18 and 18; the run was killed by the kernel's
+  out-of-memory handler (33.1 GB resident) in its seventh pass, the first on stubborn tiles, when route-14's
+  detailed route had started beside it. Whether it would have ended at zero is not known.
+* Wire length after the sixth pass 890,433 um, against 890,465 um before the ECO stage.

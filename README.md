@@ -144,7 +144,12 @@ Open for the current RTL (`runs/trial_16.rst`, `runs/trial_14.rst`, `runs/route_
   the bottom edge. Signal slew repeaters now start at 95% of the limit (592f852), which removes route-13's three. On
   trial-16e the stage chose four Vt swaps, a repeater and six hold buffers (hold -2.1 to +6.3 ps in its session), and
   its route stopped twice on DRT-1231 at scan-enable pins of untouched flops; its third attempt had not finished when
-  the trial was left (`runs/trial_16.rst`).
+  the trial was left (`runs/trial_16.rst`). The scan-enable pin of SDFHx1 has a 1 um M2 shape, which the flow's
+  route joins anywhere along it (4,367 of 12,616 such pins more than 0.8 um from their preferred access point,
+  `scripts/access_joints.py` on trial-16e), and the router stops where a box that it routes holds such a joint but
+  none of the pin's access points. The stage now takes the wires off the 409 scan-enable nets before its first
+  attempt. On trial-16e's edits that route (eco-t3) ran six passes without a stop, down to 18 violations, and was
+  then killed for memory beside route-14's detailed route, so its end is not known.
 - The ring reset's crossing entry (b06b50b) passed the crossing check on route-13's netlist (`--only crossings`),
   not yet in a whole sign-off run.
 - The review of the snoop hold (design review, Snoop hold for a filled line) found L1: a correctable error in the tag
@@ -187,9 +192,10 @@ Open at release 1.0 (the specification's Known gaps and `runs/eco_4.rst` give th
 - `bresp` is not checked, so a failed WriteBack goes unreported (checked in the current RTL).
 - Hold at FF passes by 1.2 ps and setup at SS by 5.3 ps, both set by the ECO stage's edits; a change to the layout may
   need them chosen again.
-- The ECO's detailed route stops on DRT-1231 on a pin of an untouched net (route-9 and route-10:
-  `fill_beat_data[23]/SE`), and starts again with that net's wires destroyed, which costs about seven minutes. The pins
-  cannot be found before routing: the router's pin access gave every signal pin an access point.
+- The ECO's detailed route stopped on DRT-1231 on a pin of an untouched net (route-9 and route-10:
+  `fill_beat_data[23]/SE`) and started again with that net's wires destroyed, about seven minutes each time. Every
+  such stop since has named a scan-enable pin too, and the ECO stage now routes all scan-enable nets again before its
+  first attempt (eco-t3, `runs/trial_16.rst`).
 - The ECO route takes the tree's non-default rule (double spacing) off the root nets, since the routed wires read back
   against it broke it in 348 places. Wires that the ECO reroutes on those nets keep the default rules only.
 - The analysis session cannot see what its new cells do to the wires they load (the D-stage clock copy cost 6.6 ps of
@@ -237,7 +243,7 @@ rumur. `.ci/run` checks for them and installs the Debian packages it needs.
 | `model/` | Python transaction model and the Murphi models |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | OpenROAD-flow-scripts configuration and hooks: outline, pins, macros, power grid, scan, clock tree |
-| `scripts/` | Own checks: floorplan and scan targets, clock table, cell shares, utilization, scan shift and four-state simulation |
+| `scripts/` | Own checks: floorplan and scan targets, clock table, cell shares, utilization, scan shift and four-state simulation; `access_joints.py`, a read-only count of pins that a routed wire joins far from their preferred access point |
 | `signoff/` | Sign-off configuration with the specification's limits, and the pending list |
 | `doc/` | Specification, interface, integration notes and design review |
 | `runs/` | Run table, run records, layout picture and report excerpts |
