@@ -41,8 +41,9 @@ but its ECO stage stopped with 231 detailed-routing violations left, so the run 
 exceed the clock slew limit at TT (114.6 ps against 60), and the crossing of the ring reset into the request's
 synchronizer had no entry. The configuration now lists that crossing (b06b50b), the tree stage now gives the ring
 reset synchronizer its own clock repeaters (10e8792). On trial-16e of the current RTL the clock slew is met, so its
-pending row is gone, and the hold miss stands in `signoff/pending` with that trial's figure until a sign-off passes.
-The hand-off files are still release 1.0's.
+pending row is gone. The hold row was taken out of `signoff/pending` ahead of route-14, the `make signoff` of the
+current RTL, whose ECO stage repairs such hops; a miss of route-14 goes back there with its figure. The hand-off files
+are still release 1.0's.
 
 The functional ECO that first carried the write-response records onto release 1.0's routed database (`eco/`,
 `flow/function_eco.mk`, `flow/eco_cones.py`, `flow/function_eco_lib.tcl`, `flow/function_eco_netlist.tcl` and
@@ -135,9 +136,11 @@ Open for the current RTL (`runs/trial_16.rst`, `runs/trial_14.rst`, `runs/route_
   parasitics, slack, clocks, electrical, corners) read setup met at every corner (+1.4 ps at SS) and hold at FF
   -2.6 ps on one scan-input hop (`scan_in[4]`), the same kind of miss as signoff-r13's. That trial is not `make
   signoff`: its stages ran one by one on other thread counts, and the other checks did not run.
-- No layout passes sign-off. `signoff/pending` holds one miss: hold at FF on a scan-input hop (signoff-t16e -2.6 ps
-  on `scan_in[4]`'s, signoff-r13 -2.1 ps on `scan_in[0]`'s). The clock-slew row of signoff-r13 was removed: with the
-  tree stage's far-register groups (10e8792), signoff-t16e's clocks check passed every item but the stale row.
+- No layout of the current RTL passes sign-off. The last two misses were hold at FF on a scan-input hop
+  (signoff-t16e -2.6 ps on `scan_in[4]`'s, signoff-r13 -2.1 ps on `scan_in[0]`'s); `signoff/pending` is empty
+  ahead of route-14, since a row under which nothing fails fails its check. The clock-slew row of signoff-r13 was
+  removed: with the tree stage's far-register groups (10e8792), signoff-t16e's clocks check passed every item but the
+  stale row.
 - The ECO stage's route still stalls. On route-13's inputs it ended at 231 violations, at 231 again after the nets
   that the markers named were routed again (eco-t1), and at 170 with only its 12 hold buffers (eco-t2), 124 of them on
   the long port net whose load took a hold buffer and which the stage then routed again through the port channel at
