@@ -1016,6 +1016,31 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
      - 18 router violations (unfinished)
      - -
      - -
+   * - route-14
+     - 3fe55bf for the base flow, then 0364694 (``flow/eco_apply.tcl`` with the scan-enable step) for ``make signoff``,
+       in a clean clone; routing and the ECO stage on fifteen threads; ``runs/route_r14.rst``, picture
+       ``runs/route_r14.png``
+     - ``make signoff`` to its end, 5 h 14 min in all; base variant byte for byte trial-16e's; the ECO stage's
+       detailed route 0 violations after 7 passes in 30.7 min; ``make signoff failed: signoff own-checks``
+     - +5.7
+     - 0
+     - +6.2 (FF)
+     - 0
+     - 0 router violations
+     - 11,344.0
+     - 60.1%
+   * - signoff-r14
+     - route-14's ECO variant, inside its ``make signoff`` (``-j 12 --record``, signoff 1.6d)
+     - **SIGNOFF FAIL**, 26 passed; failed rtl (7 of 986 outputs, 4,829 of 12,535 registers and 2,356 of 2,560
+       macro inputs unmatched; recoded state registers have no partner); own clock table at SS skew 84.2 ps against
+       80 (own check, not sign-off's)
+     - +5.7
+     - 0
+     - +6.2 (FF)
+     - -
+     - 0 beyond the stock classes
+     - 11,344.0
+     - -
 
 Records
 =======
@@ -1066,9 +1091,13 @@ Records
   stage times against route-10's, and ``make signoff-eco``.
 * ``route_r12.rst``: the write-response records and six RTL mends in one new layout instead of an ECO: each mend
   and its test, the function checks, trial-12 and route-12 to global route, and the run stopped in detailed routing.
-* ``route_r13.rst``: route-13, ``make signoff`` of the current RTL on fifteen routing threads, its ECO stage's route
-  that stalled at 231 violations, the sign-off of the base variant (signoff-r13) and the crossing entry that followed.
+* ``route_r13.rst``: route-13, ``make signoff`` of the RTL before the second defect list on fifteen routing threads,
+  its ECO stage's route that stalled at 231 violations, the sign-off of the base variant (signoff-r13) and the
+  crossing entry that followed.
+* ``route_r14.rst``: route-14, ``make signoff`` of the current RTL, its ECO stage routed to the end, its sign-off
+  (signoff-r14, rtl failed on recoded state registers), the own clock table's skew miss and the synthesis probe.
 * ``trial_14.rst``: the ECO stage's route tried again on route-13's inputs, the tree stage's far-register groups on
   route-13's placement, and trial-14 and trial-15, whose global routes did not converge beside cache A's data macros.
 * ``trial_16.rst``: why trial-15 did not route (its D stage in the joint, its data wires across data macro 0 on M6),
-  the placement trials of the current RTL, and region A turned (trial-16e), whose global route converged.
+  the placement trials of the current RTL, region A turned (trial-16e), whose global route converged, and the ECO
+  route with the scan-enable nets routed again (eco-t3).

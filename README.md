@@ -16,7 +16,7 @@ hand-off views, 3 hours 18 minutes in all). The release bars (`signoff run signo
 **SIGNOFF PASS** (29 passed, the record check among them). The release is recorded in `runs/release_1_0.rst`; the
 hand-off files are in [doc/handoff](doc/handoff) and the notes for chip integration in `doc/integration.rst`.
 
-**Current RTL: not laid out, not signed off.** The RTL on main differs from release 1.0's in three ways. It reports failed
+**Current RTL: laid out, not signed off.** The RTL on main differs from release 1.0's in three ways. It reports failed
 WriteBacks (`bresp` SLVERR or DECERR) in per-cache records read over the ring and on `mismatch` (interface document,
 Write responses), and it mends six defects that release 1.0's RTL has: a snoop that hung when its write-back entry was
 freed and taken again in the cycle of its lookup result, a livelock of more store misses to one set than it has ways
@@ -29,21 +29,19 @@ lines took each line from each other before the request that fetched it could us
 line now waits for the replays of the requests that fetched it), and stores alternating over two or three ways of one
 set streamed below one per cycle (the store buffer has three rows, written back oldest first over two write paths,
 with the check rows read beside the data rows). Each has a test in the bench that fails without it. The change is one
-new layout rather than an ECO, so `make signoff` builds, repairs and signs off the current RTL. With the three-row
-buffer, global route did not converge beside cache A's data macros while they stood next to the inner corner
-(trial-14 and trial-15, `runs/trial_14.rst`). Region A is now turned, with the tag and check macros next to the inner
-corner and the data macros at the far end, and global route of the current RTL converges (trial-16e,
-`runs/trial_16.rst`). No `make signoff` of the current RTL has run yet.
+new layout rather than an ECO, so `make signoff` builds, repairs and signs off the current RTL, with region A turned
+(tag and check macros next to the inner corner, data macros at the far end; `runs/trial_16.rst`).
 
-Route-13, one `make signoff` of the RTL before those two mends from a clean clone of 0ad1ab2, ran to its end in 5 hours 36 minutes (`runs/route_r13.rst`),
-but its ECO stage stopped with 231 detailed-routing violations left, so the run judged the base variant, which reads
-**SIGNOFF FAIL** (signoff-r13, 24 passed): hold at FF misses by 2.1 ps on one scan input hop, 15 ring-domain clock pins
-exceed the clock slew limit at TT (114.6 ps against 60), and the crossing of the ring reset into the request's
-synchronizer had no entry. The configuration now lists that crossing (b06b50b), the tree stage now gives the ring
-reset synchronizer its own clock repeaters (10e8792). On trial-16e of the current RTL the clock slew is met, so its
-pending row is gone. The hold row was taken out of `signoff/pending` ahead of route-14, the `make signoff` of the
-current RTL, whose ECO stage repairs such hops; a miss of route-14 goes back there with its figure. The hand-off files
-are still release 1.0's.
+Route-14 is that `make signoff`, from a clean clone (`runs/route_r14.rst`): the base flow at 3fe55bf, then the
+clone brought to 0364694, whose changes since 3fe55bf are outside the base flow, and `make signoff` there, 5 hours 14
+minutes in all. Its ECO stage routed to the end, and sign-off of the ECO variant reads **SIGNOFF FAIL** (signoff-r14,
+26 passed, rtl failed): slack, clocks, electrical, crossings, drc, lvs, power, ir and the function checks pass (setup
++5.7 ps at SS, hold +6.2 ps at FF), but the comparison of the final netlist with the RTL pairs neither the state
+registers that synthesis recoded (Yosys's FSM pass made a one-hot `step` of seven flops in each snoop unit, where the
+RTL's is three bits) nor thousands of registers fed by them. The own checks fail on the clock table's skew at SS,
+84.2 ps against 80, between line-buffer rows of cache A and of cache B. Both misses need a new layout: the first a
+synthesis that keeps the RTL's encoding, the second a tree or ECO step for early flops. `signoff/pending` lists the
+rtl miss. The hand-off files are still release 1.0's.
 
 The functional ECO that first carried the write-response records onto release 1.0's routed database (`eco/`,
 `flow/function_eco.mk`, `flow/eco_cones.py`, `flow/function_eco_lib.tcl`, `flow/function_eco_netlist.tcl` and
@@ -58,33 +56,30 @@ sign-off run signoff-r10 are recorded in `runs/release_1_0.rst`, the ECO stage w
 earlier runs in their own records. Route-10 is `make signoff` from a clean checkout of 24834e8 (RTL ffe513e); its
 own checks, scan-shift and four-state simulations ran inside that `make signoff`. Route-11 (`make signoff` from a
 clean clone of 498171b, stopped after its sign-off) repeated every release 1.0 figure of the table except mutants
-(29 of 30; `runs/route_r11.rst`). The last column is route-13's RTL (a9e9786), which is not signed off; its layout
-figures are route-13's, on the base variant that its `make signoff` judged after the ECO stage failed
-(`runs/route_r13.rst`). The current RTL has no signed-off layout, only trial-16e (`runs/trial_16.rst`); its bench
-in ci-dry-28 at ad2a616 reads a hit latency of 4 cycles, 1.0 hits per cycle, a mismatch latency of 5 cycles and a
-mode change of 1,093 cycles.
+(29 of 30; `runs/route_r11.rst`). The last column is the current RTL, from route-14's `make signoff` (ECO variant,
+signoff-r14, its own checks and simulations; `runs/route_r14.rst`), which is not signed off; misses are in bold.
 
-| Target | Limit | Measured, release 1.0 | Run | Status | Route-13's RTL: function checks fn4 at a9e9786; layout figures from route-13's base variant at 0ad1ab2 (signoff-r13, own checks in its `make signoff`); not signed off, misses in bold |
+| Target | Limit | Measured, release 1.0 | Run | Status | Current RTL: route-14 (`make signoff`, ECO variant, signoff-r14 and its own checks); not signed off, misses in bold |
 |---|---|---|---|---|---|
-| Load hit latency | 5 cycles | 4 | signoff-r10 at 24834e8 (bench on RTL ffe513e) | met | 4 (also signoff-r13) |
+| Load hit latency | 5 cycles | 4 | signoff-r10 at 24834e8 (bench on RTL ffe513e) | met | 4 (signoff-r14) |
 | Hits per cycle (workload) | 1.0 | 1.0 | same | met | 1.0 |
 | Mismatch latency | 6 cycles | 5 | same | met | 5 |
-| Mode change, idle fabric | 1,100 cycles | 1,092 with five store misses with dirty victims per cache outstanding (the run's bench, which marked the frame's end two cycles late, printed 1,090) | same | met in simulation of the RTL | 1,092; 1,043 with every walk WriteBack failed (`+test=wb_error`) |
-| Setup at SS, 5% OCV | 0 ps | +5.3 ps in `func` (+189.2 ps at TT, +245.2 ps at FF); `shift` +1,018.6 ps | signoff-r10 at 24834e8 | met | +6.8 ps in `func` (+193.0 ps at TT, +261.6 ps at FF); `shift` +991.7 ps |
-| Hold at SS, TT and FF | 0 ps | +21.8 ps at SS, +12.5 ps at TT, +1.2 ps at FF, both modes | signoff-r10 at 24834e8 | met | **missed at FF**: +3.5 ps at SS, +0.5 ps at TT, -2.1 ps at FF (one endpoint, `scan_in[0]` to `u_lockstep.stage1_rdata[52]`), both modes; the ECO stage that repairs it did not route |
-| Clock skew, flops and macro clock pins | 80 ps | 71.6 ps at SS, 60.7 ps at FF on sign-off's extraction (own clock table; the hand-off copy is [doc/handoff/clock_arrival.rst](doc/handoff/clock_arrival.rst)); sign-off's own clock_skew figure 61.0 ps | route-10 at 24834e8 (`make own-checks` in `make signoff`); signoff-r10 | met | 66.5 ps at SS, 55.6 ps at FF (own clock table); sign-off's own clock_skew figure 79.5 ps |
-| Insertion delay | 350 ps | 297.5 ps at SS, 213.8 ps at FF | route-10 at 24834e8 | met | 283.4 ps at SS, 198.7 ps at FF |
-| Hold buffers | 10% of cell area | 1.51% (2,176 buffers, 158.6 um2, the ECO stage's 17 among them) | route-10 at 24834e8 (`make own-checks`) | met | 1.11% (1,594 buffers, 116.2 um2) |
-| SLVT cells | 28% | 12.17% (8,517 cells) | route-10 at 24834e8 (`make own-checks`) | met | 12.22% (8,528 cells) |
-| Static IR drop per rail | 2.5% | 1.18% on VDD (8.3 mV), 1.31% on VSS (9.2 mV), with ideal supplies at the block's M9 pins | signoff-r10 at 24834e8 | met | 1.18% on VDD (8.28 mV), 1.31% on VSS (9.18 mV) |
-| Starting utilization over the L | 54% | 54.0% at floorplan (outline 247.32 x 239.22 um); 58.1% in the released layout | synthesis at RTL freeze 7522606; route-10 at 24834e8 (`make own-checks`, `scripts/utilization.py`) | met | 56.0% at floorplan in the outline of RTL freeze (CI's floorplan check); 58.1% in route-13's base layout |
-| Clock slew (sign-off clocks check) | 60 ps at TT | 38.6 ps, 0 of 12,205 clock pins over | signoff-r10 at 24834e8 | met | **missed**: 114.6 ps at `u_ring_reset.u_first/CLK`, 15 of 12,428 clock pins over |
-| Signal slew (sign-off electrical check) | 320 ps | 270.5 ps at SS, 257.2 ps at TT, 257.7 ps at FF, 0 pins over | signoff-r10 at 24834e8 | met | 289 ps at SS, 265.3 ps at TT, 253.3 ps at FF, 0 pins over |
-| Scan shift through every chain | all chains | 17 of 17 chains pass | `make scan-shift` in route-10's `make signoff` at 24834e8 | met | 17 of 17 chains pass (route-13) |
-| No control output unknown after reset (Icarus) | none | no unknown control output | `make xcheck` in route-10's `make signoff` at 24834e8 (RTL ffe513e) | met | no unknown control output, in both reset orders (`make xcheck` in route-13) |
+| Mode change, idle fabric | 1,100 cycles | 1,092 with five store misses with dirty victims per cache outstanding (the run's bench, which marked the frame's end two cycles late, printed 1,090) | same | met in simulation of the RTL | 1,093 |
+| Setup at SS, 5% OCV | 0 ps | +5.3 ps in `func` (+189.2 ps at TT, +245.2 ps at FF); `shift` +1,018.6 ps | signoff-r10 at 24834e8 | met | +5.7 ps in `func` (+187.1 ps at TT, +237.6 ps at FF); `shift` +971.8 ps |
+| Hold at SS, TT and FF | 0 ps | +21.8 ps at SS, +12.5 ps at TT, +1.2 ps at FF, both modes | signoff-r10 at 24834e8 | met | +13.5 ps at SS, +15.4 ps at TT, +6.2 ps at FF, both modes |
+| Clock skew, flops and macro clock pins | 80 ps | 71.6 ps at SS, 60.7 ps at FF on sign-off's extraction (own clock table; the hand-off copy is [doc/handoff/clock_arrival.rst](doc/handoff/clock_arrival.rst)); sign-off's own clock_skew figure 61.0 ps | route-10 at 24834e8 (`make own-checks` in `make signoff`); signoff-r10 | met | **missed at SS**: 84.2 ps at SS (cache A's line-buffer rows at 243.1 ps, cache B's at 327.4 ps), 65.7 ps at FF (own clock table); sign-off's own clock_skew figure 76.4 ps |
+| Insertion delay | 350 ps | 297.5 ps at SS, 213.8 ps at FF | route-10 at 24834e8 | met | 327.4 ps at SS, 236.8 ps at FF |
+| Hold buffers | 10% of cell area | 1.51% (2,176 buffers, 158.6 um2, the ECO stage's 17 among them) | route-10 at 24834e8 (`make own-checks`) | met | 1.45% (2,264 buffers, 165.0 um2, the ECO stage's 6 among them) |
+| SLVT cells | 28% | 12.17% (8,517 cells) | route-10 at 24834e8 (`make own-checks`) | met | 13.49% (10,288 cells) |
+| Static IR drop per rail | 2.5% | 1.18% on VDD (8.3 mV), 1.31% on VSS (9.2 mV), with ideal supplies at the block's M9 pins | signoff-r10 at 24834e8 | met | 1.24% on VDD (8.68 mV), 1.33% on VSS (9.29 mV) |
+| Starting utilization over the L | 54% | 54.0% at floorplan (outline 247.32 x 239.22 um); 58.1% in the released layout | synthesis at RTL freeze 7522606; route-10 at 24834e8 (`make own-checks`, `scripts/utilization.py`) | met | 57.6% at placement in the outline of RTL freeze (CI's floorplan check, ci-dry-28); 60.1% in route-14's layout |
+| Clock slew (sign-off clocks check) | 60 ps at TT | 38.6 ps, 0 of 12,205 clock pins over | signoff-r10 at 24834e8 | met | 42.7 ps, 0 of 12,588 clock pins over |
+| Signal slew (sign-off electrical check) | 320 ps | 270.5 ps at SS, 257.2 ps at TT, 257.7 ps at FF, 0 pins over | signoff-r10 at 24834e8 | met | 268 ps at SS, 235.2 ps at TT, 239.7 ps at FF, 0 pins over |
+| Scan shift through every chain | all chains | 17 of 17 chains pass | `make scan-shift` in route-10's `make signoff` at 24834e8 | met | 17 of 17 chains pass (route-14) |
+| No control output unknown after reset (Icarus) | none | no unknown control output | `make xcheck` in route-10's `make signoff` at 24834e8 (RTL ffe513e) | met | no unknown control output, in both reset orders (`make xcheck` in route-14) |
 | Die area (bounding box of the L) | 59,164 um2 | 59,164 um2 (247.32 x 239.22 um) | outline at RTL freeze 7522606; signoff-r10 goals at 24834e8 | met | 59,164 um2 (outline unchanged) |
-| Cells as placed | about 52,000 (an estimate) | 69,992 standard cells without fill, decap and tap cells (10,497.1 um2), 2,176 of them hold buffers, and 24 macros; 63,145 cells at synthesis in sign-off's count | route-10 and signoff-r10 at 24834e8 | above the estimate, with `LINE_BUFFERS` at 2, the low end of its range (specification, Size) | 69,808 standard cells without fill, decap and tap cells (10,506.7 um2), 1,594 of them hold buffers; 64,450 at synthesis in sign-off's count (route-13) |
-| CI time | about 20 minutes | 10.0 minutes (600 s) on a clean clone with an empty HOME, idle machine; 11.2 minutes (669 s) in the landing CI run of 24834e8 | ci-dry-14 at f7f2ef7; ci-land-16 at 24834e8 | met | 26.4 minutes (1,584 s) on a clean clone with an empty HOME at 35b0f75, beside a layout trial's global route (ci-dry-27; the RTL of the current main, not route-13's); 38.5 minutes (2,312 s) at ad2a616, the current RTL and floorplan, beside a detailed route on fifteen threads (ci-dry-28) |
+| Cells as placed | about 52,000 (an estimate) | 69,992 standard cells without fill, decap and tap cells (10,497.1 um2), 2,176 of them hold buffers, and 24 macros; 63,145 cells at synthesis in sign-off's count | route-10 and signoff-r10 at 24834e8 | above the estimate, with `LINE_BUFFERS` at 2, the low end of its range (specification, Size) | 76,279 standard cells without fill, decap and tap cells (11,344.0 um2), 2,264 of them hold buffers; 69,899 at synthesis in sign-off's count (route-14) |
+| CI time | about 20 minutes | 10.0 minutes (600 s) on a clean clone with an empty HOME, idle machine; 11.2 minutes (669 s) in the landing CI run of 24834e8 | ci-dry-14 at f7f2ef7; ci-land-16 at 24834e8 | met | 23.3 minutes (1,396 s) in the landing CI run of 3fe55bf, the base flow of route-14; 38.5 minutes (2,312 s) at ad2a616 on a clean clone with an empty HOME, beside a detailed route on fifteen threads (ci-dry-28) |
 
 ## Status
 
@@ -125,36 +120,30 @@ Done:
   database's checksum). The integration notes give the outline, orientations, pins, supply straps, the drop left to
   the chip's grid, the clock arrival and the port budgets from the same run.
 
-Open for the current RTL (`runs/trial_16.rst`, `runs/trial_14.rst`, `runs/route_r13.rst`, `runs/route_r12.rst`):
+Open for the current RTL (`runs/route_r14.rst`, `runs/trial_16.rst`, `runs/trial_14.rst`, `runs/route_r13.rst`,
+`runs/route_r12.rst`):
 
-- The current RTL has no signed-off layout. Its global route did not converge with the data macros of region A next to
-  the inner corner: global placement put cache A's D stage and store buffer in the joint, and their read- and
-  write-data wires crossed data macro 0, over which M6 is the only horizontal layer (trial-15: 3,119 congested gcells;
-  the current RTL: 10 after 25 extra iterations, trial-16a). With region A turned (`flow/macros.tcl`), trial-16e's
-  global route converged after 4 extra iterations, and its detailed route ended with no violations after 2 hours 4
-  minutes on fifteen threads (`runs/trial_16.rst`). A partial sign-off of its base variant (signoff-t16e:
-  parasitics, slack, clocks, electrical, corners) read setup met at every corner (+1.4 ps at SS) and hold at FF
-  -2.6 ps on one scan-input hop (`scan_in[4]`), the same kind of miss as signoff-r13's. That trial is not `make
-  signoff`: its stages ran one by one on other thread counts, and the other checks did not run.
-- No layout of the current RTL passes sign-off. The last two misses were hold at FF on a scan-input hop
-  (signoff-t16e -2.6 ps on `scan_in[4]`'s, signoff-r13 -2.1 ps on `scan_in[0]`'s); `signoff/pending` is empty
-  ahead of route-14, since a row under which nothing fails fails its check. The clock-slew row of signoff-r13 was
-  removed: with the tree stage's far-register groups (10e8792), signoff-t16e's clocks check passed every item but the
-  stale row.
-- The ECO stage's route still stalls. On route-13's inputs it ended at 231 violations, at 231 again after the nets
-  that the markers named were routed again (eco-t1), and at 170 with only its 12 hold buffers (eco-t2), 124 of them on
-  the long port net whose load took a hold buffer and which the stage then routed again through the port channel at
-  the bottom edge. Signal slew repeaters now start at 95% of the limit (592f852), which removes route-13's three. On
-  trial-16e the stage chose four Vt swaps, a repeater and six hold buffers (hold -2.1 to +6.3 ps in its session), and
-  its route stopped twice on DRT-1231 at scan-enable pins of untouched flops; its third attempt had not finished when
-  the trial was left (`runs/trial_16.rst`). The scan-enable pin of SDFHx1 has a 1 um M2 shape, which the flow's
-  route joins anywhere along it (4,367 of 12,616 such pins more than 0.8 um from their preferred access point,
-  `scripts/access_joints.py` on trial-16e), and the router stops where a box that it routes holds such a joint but
-  none of the pin's access points. The stage now takes the wires off the 409 scan-enable nets before its first
-  attempt. On trial-16e's edits that route (eco-t3) ran six passes without a stop, down to 18 violations, and was
-  then killed for memory beside route-14's detailed route, so its end is not known.
-- The ring reset's crossing entry (b06b50b) passed the crossing check on route-13's netlist (`--only crossings`),
-  not yet in a whole sign-off run.
+- The current RTL has no signed-off layout. Route-14's sign-off (signoff-r14) fails one check, rtl: 7 of 986
+  outputs (`ace_a_crresp` and `ace_b_crresp` bits), 4,829 of 12,535 registers' next states and 2,356 of 2,560 macro
+  inputs are not matched, and 100 registers of the RTL and 56 of the netlist have no partner, among them the seven
+  one-hot flops of each snoop unit's `step`, which the RTL encodes in three bits. The bench passes on the synthesised
+  and the final netlist (gatesim) and the final netlist equals the synthesised one (equiv); what is unmatched is the
+  comparison with the RTL. `signoff/pending` lists the miss with these figures.
+- The own clock table at SS reads 84.2 ps of skew against the limit of 80 ps (route-14): cache A's line-buffer rows
+  at 243.1 ps, cache B's at 327.4 ps; sign-off's own clock_skew figure is 76.4 ps, and FF reads 65.7 ps. The ECO
+  stage's skew step moves only SRAM clock pins. Not mended; it needs the tree stage or an ECO step for early flops.
+- Setup at SS is +5.7 ps after the ECO stage's Vt swaps (+1.4 ps on the base variant), on an SRAM read path of cache
+  A's D stage.
+- The ECO stage's route, which stopped on DRT-1231 at scan-enable pins of untouched flops on route-9, route-10,
+  route-13 and trial-16e, ran to the end on route-14: the stage now takes the wires off the 409 scan-enable nets
+  before its first attempt, and the route ended with no violations after seven passes in 30.7 minutes (peak 35.5 GB).
+  The cause: the scan-enable pin of SDFHx1 has a 1 um M2 shape, which the flow's route joins anywhere along it
+  (4,367 of 12,616 such pins more than 0.8 um from their preferred access point, `scripts/access_joints.py` on
+  trial-16e), and the router stops where a box that it routes holds such a joint but none of the pin's access points.
+  On route-13's inputs the stage's route had stalled at 231 and 170 violations (eco-t1, eco-t2), mostly on the long
+  port net whose load took a hold buffer; route-14's edits did not touch such a net, so that weakness stands.
+- Hold on scan-input hops loses about 12 ps from the global-route estimate to sign-off (signoff-r13 `scan_in[0]`
+  -2.1 ps, signoff-t16e `scan_in[4]` -2.6 ps on base variants); only the ECO stage mends it (route-14: two buffers).
 - The review of the snoop hold (design review, Snoop hold for a filled line) found L1: a correctable error in the tag
   that the fill wrote ends the hold at the fetching request's first replay, so a snoop can take the line before the
   second one. Not mended; the interface document names it. The review of the three-row buffer found B2 (a fill waits
@@ -198,7 +187,7 @@ Open at release 1.0 (the specification's Known gaps and `runs/eco_4.rst` give th
 - The ECO's detailed route stopped on DRT-1231 on a pin of an untouched net (route-9 and route-10:
   `fill_beat_data[23]/SE`) and started again with that net's wires destroyed, about seven minutes each time. Every
   such stop since has named a scan-enable pin too, and the ECO stage now routes all scan-enable nets again before its
-  first attempt (eco-t3, `runs/trial_16.rst`).
+  first attempt; route-14's ECO route then ran to the end (`runs/route_r14.rst`).
 - The ECO route takes the tree's non-default rule (double spacing) off the root nets, since the routed wires read back
   against it broke it in 348 places. Wires that the ECO reroutes on those nets keep the default rules only.
 - The analysis session cannot see what its new cells do to the wires they load (the D-stage clock copy cost 6.6 ps of
@@ -226,7 +215,7 @@ Open at release 1.0 (the specification's Known gaps and `runs/eco_4.rst` give th
 | `make bench-sizes` | The testbench's runs on copies of the RTL with `LINE_BUFFERS` at 4 and 6 (`BENCH_SIZES`, `BENCH_SIZES_RUNS`); outside CI, about 4 minutes on two cores |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | Flow stages, from `flow/flow.mk` (`FLOW_CORES`, `FLOW_VARIANT`) |
 | `make own-checks` | Clock-arrival table at SS and FF, cell shares and utilization on the final database |
-| `make signoff` | The flow to the final database, the ECO stage, the whole sign-off run, the own checks, the scan-shift and four-state simulations and the hand-off views (5 hours 36 minutes in route-13, with an ECO stage that failed; routing on fifteen threads) |
+| `make signoff` | The flow to the final database, the ECO stage, the whole sign-off run, the own checks, the scan-shift and four-state simulations and the hand-off views (5 hours 14 minutes in route-14, the base flow and `make signoff` together; routing and the ECO stage on fifteen threads) |
 | `make bench-sizes` | The bench on copies of the RTL with four and six line-buffer entries (`BENCH_SIZES`; outside CI) |
 | `signoff run signoff/l1c_pair.toml --release -D variant=eco --out build/signoff/release` | The release bars on the database that `make signoff` judged (nothing may be open) |
 | `make views` | Hand-off views from the final database of the variant that `make signoff` judged (or `FLOW_VARIANT`) into `build/views` |
