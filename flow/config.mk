@@ -31,9 +31,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export ASAP7_USE_VT = LVT RVT SLVT
 export SYNTH_HDL_FRONTEND = slang
 # The stock synthesis script runs unchanged, and our own then names the flops of widened register arrays after
-# the RTL's word and bit.
+# the RTL's word and bit. -nofsm keeps the RTL's state encoding: Yosys's FSM pass recoded each snoop unit's three-bit
+# step into seven one-hot flops, and sign-off's comparison with the RTL could not pair them (signoff-r14); without
+# it, that comparison passed on the synthesised netlist (rtl-p1).
 export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS = -noabc -nofsm
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 1250
 

@@ -1041,6 +1041,17 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
      - 0 beyond the stock classes
      - 11,344.0
      - -
+   * - rtl-p1
+     - 0364694 with ``SYNTH_ARGS="-noabc -nofsm"`` in a clean clone (synthesis only); ``runs/route_r14.rst``
+     - sign-off's rtl check alone on the synthesised netlist: **PASS**, 7 of 7 items (2,284 of 41,388 compare points
+       on random cycles); 69,692 cells, 22,789 um2 in the flow's count
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records
 =======

@@ -110,3 +110,20 @@ Own checks and simulations
 
 The picture of the ECO variant's layout is ``runs/route_r14.png`` (``scripts/layout_image.py`` on its final
 database; macros hatched, cells coloured by unit, fill left out).
+
+Synthesis without the FSM pass (rtl-p1)
+----------------------------------------
+
+In a clean clone of 0364694, ``make -f flow/flow.mk synth FLOW_VARIANT=nofsm FLOW_CORES=4 SYNTH_ARGS="-noabc -nofsm"``
+(4.5 min): 69,692 cells and 22,789 um2 against route-14's 69,923 and 22,810 um2 in the flow's count, and each
+snoop unit's ``step`` kept as three flops. Sign-off's rtl check alone, from a copy of ``signoff/l1c_pair.toml`` whose
+``synth`` and ``odb`` name that synthesis (``1_2_yosys.v`` and ``1_synth.odb``, so the synthesised netlist stands in
+for the final one; the copy was not committed):
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 899 s
+           note: not a full proof: 2284 of 41388 compare points rest on 20000 random cycles
+
+So the comparison pairs every register when synthesis keeps the RTL's encoding. ``flow/config.mk`` now gives the
+flow's synthesis ``-nofsm``; the layout of that synthesis, and the rtl check on its final netlist, have not run.

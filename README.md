@@ -128,7 +128,9 @@ Open for the current RTL (`runs/route_r14.rst`, `runs/trial_16.rst`, `runs/trial
   inputs are not matched, and 100 registers of the RTL and 56 of the netlist have no partner, among them the seven
   one-hot flops of each snoop unit's `step`, which the RTL encodes in three bits. The bench passes on the synthesised
   and the final netlist (gatesim) and the final netlist equals the synthesised one (equiv); what is unmatched is the
-  comparison with the RTL. `signoff/pending` lists the miss with these figures.
+  comparison with the RTL. A synthesis without Yosys's FSM pass keeps `step` in three flops, and the rtl check
+  passes on that synthesised netlist (rtl-p1, `runs/route_r14.rst`), so the flow's synthesis now runs with
+  `-nofsm`; no layout of it has run. `signoff/pending` lists the miss with route-14's figures.
 - The own clock table at SS reads 84.2 ps of skew against the limit of 80 ps (route-14): cache A's line-buffer rows
   at 243.1 ps, cache B's at 327.4 ps; sign-off's own clock_skew figure is 76.4 ps, and FF reads 65.7 ps. The ECO
   stage's skew step moves only SRAM clock pins. Not mended; it needs the tree stage or an ECO step for early flops.
