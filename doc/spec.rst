@@ -1151,11 +1151,12 @@ run signoff-r10, Release 1.0 record).
 
 * The current RTL has no signed-off layout. With the three-row buffer, global route did not converge while region A's
   data macros stood next to the inner corner (trial-14 record, trial-15, trial-16a). With region A turned as in
-  Floorplan, trial-16e routed with no violations, and a partial sign-off of its base variant read hold at FF -2.6 ps on
-  one scan-input hop (trial-16 record). A single write path misses the store rate once stores merge into buffered
-  rows. The last layout, route-13, of the RTL before the snoop hold and the three-row buffer, routed clean, but the ECO
-  stage's routed edits stalled at 231 detailed-routing violations, and its base layout misses hold at FF by 2.1 ps on
-  one scan input hop and clock slew at TT on 15 ring-domain clock pins (route-13 record).
+  Floorplan, route-14 (``make signoff``) routed clean and its ECO stage routed to the end; its sign-off passes slack,
+  clocks, electrical, crossings, drc and lvs, but fails the comparison with the RTL, because synthesis recoded each
+  snoop unit's ``step`` into one-hot flops that the comparison cannot pair (the flow now synthesises with
+  ``-nofsm``, whose netlist passes that comparison, not yet laid out), and its own clock table reads 84.2 ps of skew
+  at SS against 80 ps, 18 flops of cache A's line-buffer row 1 being early (route-14 record). A single write path
+  misses the store rate once stores merge into buffered rows.
 
 * The mode-change bound holds with about 8 cycles to spare at two line-buffer entries (1,092 cycles at the ports in
   the mode run), and would be missed by about three cycles with six entries and six store misses with dirty victims (see
@@ -1171,10 +1172,12 @@ run signoff-r10, Release 1.0 record).
 * Clock slew at TT, signal slew and hold at FF are met only after the ECO stage's routed edits: a copy of the leaf
   buffer beside three clock pins, a repeater on five signal nets, and 17 hold buffers. The flow before it has no
   repair for the long port wire (sizing the long port buffers after global route stopped that stage and was removed).
-* The ECO stage's detailed route stops on DRT-1231 on a pin of a net it did not touch (route-10: the scan-enable pin
-  of a line-buffer flop) and starts again with that net's wires destroyed; the pin cannot be found before routing.
-  It also takes the tree's non-default rule (double spacing) off the root nets for that route, so the wires it
-  reroutes on them keep only the default rules. Its analysis session cannot see what its new cells do to the wires
+* The ECO stage's detailed route stopped on DRT-1231 at scan-enable pins of nets it did not touch (route-10,
+  route-13, trial-16e): that pin of SDFHx1 has a 1 um M2 shape, which the flow's route joins anywhere along it. The
+  stage now takes the wires off every scan-enable net before its route, which then ran to the end on route-14 (route-14
+  record); it still starts again with a net's wires destroyed if the error comes back. It also takes the tree's
+  non-default rule (double spacing) off the root nets for that route, so the wires it reroutes on them keep only the
+  default rules. Its analysis session cannot see what its new cells do to the wires
   they load; the swaps after routing mend that only where a Vt is left (ECO-4 record).
 * The grid of Layers and power meets the drop limit in the released layout (1.18% on VDD and 1.31% on VSS in
   sign-off, with ideal supplies at the M9 pins) with no DRC class beyond a stock block's. It takes signal tracks on M3

@@ -98,8 +98,10 @@ Own checks and simulations
 
 * Clock table at SS: **skew 84.2 ps against the limit of 80 ps**, between ``u_cache_a.u_line_buf.g_rows[1].row_q[3][13]``
   (243.1 ps) and ``u_cache_b.u_line_buf.g_rows[1].row_q[2][2]`` (327.4 ps), insertion 327.4 ps (limit 350). At FF:
-  skew 65.7 ps, insertion 236.8 ps. The ECO stage's skew step moves only SRAM clock pins, and cache A's early
-  line-buffer rows are flops.
+  skew 65.7 ps, insertion 236.8 ps. Of the table's 12,552 sinks, 18 arrive more than 80 ps before the latest, all
+  of them flops of cache A's line-buffer row 1 (``u_cache_a.u_line_buf.g_rows[1]``, 243.1 to 247 ps); 153 arrive
+  more than 80 ps after the earliest, 100 of them cache B's line-buffer rows. The ECO stage's skew step moves only
+  SRAM clock pins, and these early sinks are flops.
 * Cell shares: 76,279 standard cells (11,344.0 um2, fill, decap and taps left out); 2,264 hold buffers, 165.0 um2,
   1.45% of the standard-cell area (limit 10%); 10,288 SLVT cells, 13.49% (limit 28%).
 * Utilization 60.1% over the L (cells 11,344.0 um2 and macros 13,810.7 um2 in 41,847.6 um2).
