@@ -40,7 +40,8 @@ minutes in all. Its ECO stage routed to the end, and sign-off of the ECO variant
 registers that synthesis recoded (Yosys's FSM pass made a one-hot `step` of seven flops in each snoop unit, where the
 RTL's is three bits) nor thousands of registers fed by them. The own checks fail on the clock table's skew at SS,
 84.2 ps against 80, between line-buffer rows of cache A and of cache B. Both misses need a new layout: the first a
-synthesis that keeps the RTL's encoding, the second a tree or ECO step for early flops. `signoff/pending` lists the
+synthesis that keeps the RTL's encoding (the flow now synthesises with `-nofsm`, and the rtl check passes on that
+synthesised netlist, rtl-p1), the second a tree or ECO step for the 18 early flops, which is not written yet. `signoff/pending` lists the
 rtl miss. The hand-off files are still release 1.0's.
 
 The functional ECO that first carried the write-response records onto release 1.0's routed database (`eco/`,
