@@ -1052,6 +1052,17 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
      - -
      - -
      - -
+   * - ci-dry-29
+     - d87827e (``-nofsm`` synthesis) in a clean clone with an empty HOME (``.ci/run``), on the idle machine
+     - CI: **PASS** in 1,138 s (19.0 minutes); function checks (bench 16 of 16, mutants 28 of 30, survivors 2, 27
+       and 91), placement check, floorplan check (57.5% reported, 54.0% at RTL freeze) and early sign-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 57.5% at placement
 
 Records
 =======

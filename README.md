@@ -80,7 +80,7 @@ signoff-r14, its own checks and simulations; `runs/route_r14.rst`), which is not
 | No control output unknown after reset (Icarus) | none | no unknown control output | `make xcheck` in route-10's `make signoff` at 24834e8 (RTL ffe513e) | met | no unknown control output, in both reset orders (`make xcheck` in route-14) |
 | Die area (bounding box of the L) | 59,164 um2 | 59,164 um2 (247.32 x 239.22 um) | outline at RTL freeze 7522606; signoff-r10 goals at 24834e8 | met | 59,164 um2 (outline unchanged) |
 | Cells as placed | about 52,000 (an estimate) | 69,992 standard cells without fill, decap and tap cells (10,497.1 um2), 2,176 of them hold buffers, and 24 macros; 63,145 cells at synthesis in sign-off's count | route-10 and signoff-r10 at 24834e8 | above the estimate, with `LINE_BUFFERS` at 2, the low end of its range (specification, Size) | 76,279 standard cells without fill, decap and tap cells (11,344.0 um2), 2,264 of them hold buffers; 69,899 at synthesis in sign-off's count (route-14) |
-| CI time | about 20 minutes | 10.0 minutes (600 s) on a clean clone with an empty HOME, idle machine; 11.2 minutes (669 s) in the landing CI run of 24834e8 | ci-dry-14 at f7f2ef7; ci-land-16 at 24834e8 | met | 23.3 minutes (1,396 s) in the landing CI run of 3fe55bf, the base flow of route-14; 38.5 minutes (2,312 s) at ad2a616 on a clean clone with an empty HOME, beside a detailed route on fifteen threads (ci-dry-28) |
+| CI time | about 20 minutes | 10.0 minutes (600 s) on a clean clone with an empty HOME, idle machine; 11.2 minutes (669 s) in the landing CI run of 24834e8 | ci-dry-14 at f7f2ef7; ci-land-16 at 24834e8 | met | 19.0 minutes (1,138 s) on a clean clone with an empty HOME at d87827e, the `-nofsm` synthesis, idle machine (ci-dry-29); 23.3 minutes (1,396 s) in the landing CI run of 3fe55bf, the base flow of route-14 |
 
 ## Status
 
