@@ -60,7 +60,7 @@ clean clone of 498171b, stopped after its sign-off) repeated every release 1.0 f
 (29 of 30; `runs/route_r11.rst`). The last column is the current RTL, from route-14's `make signoff` (ECO variant,
 signoff-r14, its own checks and simulations; `runs/route_r14.rst`), which is not signed off; misses are in bold.
 
-| Target | Limit | Measured, release 1.0 | Run | Status | Current RTL: route-14 (`make signoff`, ECO variant, signoff-r14 and its own checks); not signed off, misses in bold |
+| Target | Limit | Measured, release 1.0 | Run | Status | Current RTL: route-14 (base flow at 3fe55bf, `make signoff` at 0364694; ECO variant, signoff-r14 and its own checks); not signed off: open are the skew miss in bold and sign-off's rtl check (pending), the rest met |
 |---|---|---|---|---|---|
 | Load hit latency | 5 cycles | 4 | signoff-r10 at 24834e8 (bench on RTL ffe513e) | met | 4 (signoff-r14) |
 | Hits per cycle (workload) | 1.0 | 1.0 | same | met | 1.0 |
