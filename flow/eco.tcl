@@ -52,6 +52,13 @@ foreach inst $clock_cells {
 puts "eco: [llength $clock_cells] cells in the register tree of clk, $faster of them moved to SLVT"
 report_corners slvt
 
+# EARLY REGISTERS
+# Registers that arrive more than ECO_CLOCK_SKEW_TARGET before the latest sink slow their own leaf
+# (eco_early_registers in eco_lib.tcl).
+lassign [eco_early_registers $block $clock_cells $::env(ECO_CLOCK_SKEW_TARGET)] early_slowed early_unmended
+puts "eco: $early_slowed leaf steps to a slower Vt for early registers, $early_unmended not mended"
+report_corners early
+
 # MACRO CLOCK OFFSET
 # The SRAM clock pins that arrive more than the skew target before the latest register take the slower Vt on their
 # own clock buffer (12 ps at SS on route-6's BUFx12).

@@ -247,3 +247,171 @@ proc eco_clock_sibling {name sink x y} {
   }
   return $buffer
 }
+
+# EARLY REGISTERS (eco.tcl)
+# Registers whose clock pin arrives more than ECO_CLOCK_SKEW_TARGET before the latest sink of clk (register or SRAM
+# clock pin) slow their own leaf, the register-tree cell that drives their clock pins, one Vt step at a time (SLVT to
+# LVT to RVT), which keeps its footprint, pins and wires. The tree stage hangs a leaf buffer that lies more than
+# CTS_LEAF_REACH from its parent on the parent's input net (cts_post.tcl, FAR LEAF BUFFERS); the leaf then skips a
+# buffer stage, and its registers arrive early wherever the routed wire is faster than the stage it replaced. On
+# route-14 the own clock table read 84.2 ps of skew at SS only because 18 flops of cache A's line-buffer row 1, on such
+# leaves, arrived 80.4 to 84.2 ps before the latest sink; the step before this one had put the whole register tree in
+# SLVT. Every sink behind the leaf counts (registers, and SRAM clock pins behind a tap buffer on the leaf's net). A step
+# is kept only if the latest of those sinks stays at or before the latest sink of clk, none of their cells is left with
+# less than eco_setup_margin of setup slack at an output, and none with a new hold miss at an input, worse than it read
+# before; else it is undone and the leaf is named as not mended.
+proc eco_pin_slack {pin min_max} {
+  set slack [get_property $pin [expr {$min_max eq "max" ? "slack_max" : "slack_min"}]]
+  if {![string is double -strict $slack] || abs($slack) > 1e6} {
+    return 1e9
+  }
+  return $slack
+}
+# The tree builder's dummy loads (clkload*) drive nothing.
+proc eco_drives_nothing {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
+        && ([llength [[$iterm getNet] getITerms]] > 1 || [llength [[$iterm getNet] getBTerms]])} {
+      return 0
+    }
+  }
+  return 1
+}
+# The clock sinks behind tree cell `inst` (full pin names of `sink_names`), following the tree's buffers, inverters
+# and clock gates; a load that is neither, and drives something, is returned as foreign.
+proc eco_cone_sinks {inst sink_names} {
+  set sinks {}
+  set foreign {}
+  set queue [list $inst]
+  set seen [dict create]
+  while {[llength $queue]} {
+    set cell [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set net [eco_output_net $cell]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set name [$load getName]/[[$iterm getMTerm] getName]
+      if {[dict exists $sink_names $name]} {
+        lappend sinks [dict get $sink_names $name]
+      } elseif {[regexp {^(BUF|INV|ICG)} [[$load getMaster] getName]] && ![dict exists $seen [$load getName]]} {
+        dict set seen [$load getName] 1
+        lappend queue $load
+      } elseif {![dict exists $seen [$load getName]] && ![eco_drives_nothing $load]} {
+        lappend foreign $name
+      }
+    }
+  }
+  return [list $sinks $foreign]
+}
+proc eco_cone_state {sinks} {
+  set earliest 1e9
+  set latest -1e9
+  set setup 1e9
+  set hold 1e9
+  foreach pin $sinks {
+    set arrival [get_property $pin arrival_max_rise]
+    set earliest [expr {min($earliest, $arrival)}]
+    set latest [expr {max($latest, $arrival)}]
+    foreach other [get_pins -of_objects [get_cells -of_objects $pin]] {
+      set direction [get_property $other direction]
+      if {$direction eq "output"} {
+        set setup [expr {min($setup, [eco_pin_slack $other max])}]
+      } elseif {$direction eq "input" && [get_full_name $other] ne [get_full_name $pin]} {
+        set hold [expr {min($hold, [eco_pin_slack $other min])}]
+      }
+    }
+  }
+  return [list $earliest $latest $setup $hold]
+}
+# Returns the number of leaf steps made and of leaves not mended. `clock_cells` are the register tree's cells
+# (register_tree_cells in clock_tree.tcl).
+proc eco_early_registers {block clock_cells target} {
+  set clock_cell_set [dict create]
+  foreach inst $clock_cells {
+    dict set clock_cell_set [$inst getName] 1
+  }
+  set slowed 0
+  set refused [dict create]
+  for {set round 1} {$round <= 3} {incr round} {
+    # Every sink of clk by its database name, the latest, and each register's leaf.
+    set latest_sink -1e9
+    set sink_names [dict create]
+    set registers {}
+    foreach pin [all_registers -clock clk -clock_pins] {
+      set arrival [get_property $pin arrival_max_rise]
+      set latest_sink [expr {max($latest_sink, $arrival)}]
+      set iterm [sta::sta_to_db_pin $pin]
+      dict set sink_names [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $pin
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      set leaf ""
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set leaf [[$other getInst] getName]
+        }
+      }
+      lappend registers [list $pin $arrival $leaf]
+    }
+    set floor [expr {$latest_sink - $target}]
+    set leaves [dict create]
+    foreach entry $registers {
+      lassign $entry pin arrival leaf
+      if {$arrival >= $floor || [dict exists $refused $leaf]} {
+        continue
+      }
+      if {![dict exists $clock_cell_set $leaf]} {
+        puts [format "eco: not mended: early clock pin %s at %.1f ps, not driven by the register tree" \
+                [get_full_name $pin] $arrival]
+        dict set refused $leaf 1
+        continue
+      }
+      dict set leaves $leaf 1
+    }
+    puts [format "eco: early round %d, latest sink %.1f ps, floor %.1f ps, %d leaves with earlier registers" \
+            $round $latest_sink $floor [dict size $leaves]]
+    set changed 0
+    foreach leaf [dict keys $leaves] {
+      set inst [$block findInst $leaf]
+      lassign [eco_cone_sinks $inst $sink_names] sinks foreign
+      if {[llength $foreign]} {
+        puts "eco: not mended: leaf $leaf also drives [llength $foreign] pins outside the tree: [lrange $foreign 0 3]"
+        dict set refused $leaf 1
+        continue
+      }
+      lassign [eco_cone_state $sinks] earliest latest setup hold
+      set master [[$inst getMaster] getName]
+      if {![regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} slower]
+          && ![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} slower]} {
+        puts [format "eco: not mended: leaf %s (%s), %d sinks at %.1f to %.1f ps, no slower Vt" $leaf $master \
+                [llength $sinks] $earliest $latest]
+        dict set refused $leaf 1
+        continue
+      }
+      replace_cell $leaf $slower
+      lassign [eco_cone_state $sinks] new_earliest new_latest new_setup new_hold
+      if {$new_latest > $latest_sink || ($new_setup < $::eco_setup_margin && $new_setup < $setup)
+          || ($new_hold < 0 && $new_hold < $hold)} {
+        replace_cell $leaf $master
+        puts [format "eco: not mended: leaf %s as %s would read %d sinks at %.1f to %.1f ps, setup %.1f ps, hold %.1f ps" \
+                $leaf $slower [llength $sinks] $new_earliest $new_latest $new_setup $new_hold]
+        dict set refused $leaf 1
+        continue
+      }
+      puts [format "eco: leaf %s takes %s: %d sinks at %.1f to %.1f ps (were %.1f to %.1f), setup %.1f ps, hold %.1f ps" \
+              $leaf $slower [llength $sinks] $new_earliest $new_latest $earliest $latest $new_setup $new_hold]
+      incr slowed
+      incr changed
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  return [list $slowed [dict size $refused]]
+}
