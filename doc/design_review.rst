@@ -509,8 +509,9 @@ of ``l1c_pipe`` alone.
      - The select chain from the D stage through ``row_usable``, the first pick, the second pick and the way compare
        to the write enables and addresses is longer, by about 70 to 170 ps in an estimate of ``l1c_pipe`` alone.
      - minor (timing risk)
-     - Open: judged on the layout. The specification no longer says that only the enables wait for T.
-     - Not covered
+     - Judged on the layout: route-15 meets setup on every path at SS, the worst by 13.3 ps on another path
+       (signoff-r15). The specification no longer says that only the enables wait for T.
+     - signoff-r15 slack
    * - T3
      - The claim that the lowest row first would miss the rate was not reproduced: a model of every reachable state
        and an RTL variant with lowest-first picks met the rate in every stream tried.

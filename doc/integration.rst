@@ -8,14 +8,12 @@ of the lower arm and core B the top edge of the left arm. The AXI and ACE ports 
 bottom edge, and the ring, ``mismatch`` and scan pins are on the left edge.
 
 These notes give what the chip must provide around the block. The ports and registers are specified in the
-Madikeri-L1C interface document, and the budgets are derived in the Madikeri-L1C specification. The rules for the
-fabric and the safety island are those of the current RTL, which checks write responses. Figures from a layout come
-from the released layout of release 1.0: route-10, one ``make signoff`` from a clean checkout of commit 24834e8
-(variant eco, the ECO stage's output), whose sign-off run signoff-r10 reads **SIGNOFF PASS**. The files in
-``doc/handoff``, the clock-arrival table among them, come from the same database. Release 1.0's RTL takes every write
-response as a success. No layout after release 1.0 has passed sign-off; the current RTL, with region A's tag and
-check macros next to the inner corner and its data macros at the far end, has been laid out only in a trial. None of
-their figures stand here.
+Madikeri-L1C interface document, and the budgets are derived in the Madikeri-L1C specification. Figures from a layout
+come from the released layout of release 1.2: route-15, one ``make signoff`` of the current
+RTL from a clean clone, with the base flow built at commit c267008 and ``make signoff`` run at commit d384175 (variant
+eco, the ECO stage's output). Its sign-off run signoff-r15 reads **SIGNOFF PASS**. The rules for the fabric and the
+safety island are those of the same RTL, which checks write responses. The files in ``doc/handoff``, the
+clock-arrival table among them, come from the same database.
 
 Outline and orientation
 =======================
@@ -49,8 +47,9 @@ R180        lower left      top               left edge of the upper arm   botto
 Pins
 ====
 
-The table gives the pins in R0, as the released abstract (route-10) has them. The pins of each span alternate between its two layers
-and are spread evenly over it. ``clk`` and ``rst_n`` sit on the bottom edge just left and right of the inner corner's x.
+The table gives the pins in R0, as the released abstract (route-15) has them. The pins of each span alternate between
+its two layers and are spread evenly over it. ``clk`` and ``rst_n`` sit on the bottom edge just left and right of the
+inner corner's x.
 
 =================================== ======= ====================== ===========
 Span                                Pins    Position (um)          Layers
@@ -90,8 +89,8 @@ y = 117.88 um, 1.7 um below the notch, also stops at 108.48 um.
 
 The macros' power is what their Liberty models and the specification's per-macro figures give (3.0 mW per data
 macro, 1.0 mW per check macro and 0.5 mW per tag macro), so it is an estimate. On the workload run at TT, sign-off
-(signoff-r10) read 125.4 mW for the whole block, 108.1 mW of it in the macros, about 179 mA per rail at 0.7 V, so the
-four instances draw about 0.72 A.
+(signoff-r15) read 125.0 mW for the whole block, 108.1 mW of it in the macros, about 179 mA per rail at 0.7 V, so the
+four instances draw about 0.71 A.
 
 The static drop limit of 2.5% per rail covers the whole path from the chip's supply to the cells, and the drops of the
 chip's grid and of the block add. Sign-off judges the block alone, fed at its own M9 pins as ideal supplies, against
@@ -99,51 +98,55 @@ chip's grid and of the block add. Sign-off judges the block alone, fed at its ow
 from its supply to the block's pins.
 
 =========== ==================================== ======================================
-Rail        Block's drop d (signoff-r10)         Left to the chip's grid
+Rail        Block's drop d (signoff-r15)         Left to the chip's grid
 =========== ==================================== ======================================
-VDD         1.18% (8.27 mV), at A's way-1 tag      1.32% (about 9.2 mV at 0.7 V)
-VSS         1.31% (9.17 mV), at A's way-1 tag      1.19% (about 8.3 mV at 0.7 V)
+VDD         1.24% (8.68 mV), at A's way-1 tag      1.26% (about 8.8 mV at 0.7 V)
+VSS         1.33% (9.29 mV), at A's way-0 tag      1.17% (about 8.2 mV at 0.7 V)
 =========== ==================================== ======================================
 
-The chip's grid must bring each rail to the block's M9 pins with no more than that drop, at the four instances' 0.72 A.
+The chip's grid must bring each rail to the block's M9 pins with no more than that drop, at the four instances' 0.71 A.
 
 Clock
 =====
 
 ``clk`` runs at 800 MHz (1.25 ns) in functional mode and at 10 ns in shift mode. ``ring_clk`` runs at 200 MHz, is
 asynchronous to ``clk``, and also runs at 10 ns in shift mode. The block builds its own core tree from the ``clk`` pin
-to 12,137 flops and the 32 macro clock pins (each check macro has ``rclk`` and ``wclk``).
+to 12,510 flops and the 32 macro clock pins (each check macro has ``rclk`` and ``wclk``).
 
 The specification's limits are 350 ps of insertion delay from the ``clk`` pin to every sink and 80 ps of skew over the
 core-domain flops and the macro clock pins. The released layout meets both at SS and FF on sign-off's extraction
-(route-10, own clock table in ``make signoff``):
+(route-15, own clock table in ``make signoff``):
 
 ====== ================= ================== ================= ============= ==============
 Corner Flops (ps)        Macro pins (ps)    Mean of flops     Skew (ps)     Insertion (ps)
 ====== ================= ================== ================= ============= ==============
-SS     239.4 to 297.5    225.9 to 290.3     265.3             71.6          297.5
-FF     162.6 to 213.8    153.1 to 202.1     184.9             60.7          213.8
+SS     277.8 to 342.8    302.8 to 347.5     310.5             69.8          347.5
+FF     188.1 to 254.7    199.4 to 243.5     213.7             66.6          254.7
 ====== ================= ================== ================= ============= ==============
 
 These are late arrivals with the constraints' derates, from the clock-arrival table of the hand-off
 (``doc/handoff/clock_arrival.rst``), which lists every macro clock pin and the flops that exchange data with it at both
 corners; the flop range and mean are taken from the same run's full table of sinks. The SRAM models are typical only,
-so the figures at the macro pins are estimates. The latest flops (297.5 ps at SS) are two slot-match flops of cache
-A's D stage; the earliest sink is the ``wclk`` pin of cache A's check macro of way 2.
+so the figures at the macro pins are estimates. At SS the latest sink is the ``clk`` pin of cache B's data macro of
+way 0, and the earliest and the latest flops (277.8 and 342.8 ps) are both in cache A's line-buffer row 1. At FF the
+latest sink is that same line-buffer flop, and the earliest are three flops of cache A's line-buffer walk rows.
 
-The chip must treat the ``clk`` pin as a sink whose own insertion is the block's mean arrival, 265.3 ps at SS and
-184.9 ps at FF over the flops. It delivers ``clk`` to the pin that much earlier than to its own registers that exchange
-data with the block (the core pair, the fabric port and the safety island). The Liberty view carries the block's range
-as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` (209.2 and 276.4 ps at SS, 140.6 and 200.1 ps at FF,
-rising edge). The Liberty view is written without a driving cell on the ports (see Views), so its range does not
-equal the table's, which counts the constraints' ``BUFx2_ASAP7_75t_L`` driver. The chip's tree adds its own skew to
-the pin on top of the block's.
+The chip must treat the ``clk`` pin as a sink whose own insertion is the block's mean arrival, 310.5 ps at SS and 213.7
+ps at FF over the flops. It delivers ``clk`` to the pin that much earlier than to its own registers that exchange data
+with the block (the core pair, the fabric port and the safety island). Sign-off's own clock-arrival figure, the mean
+from which the constraints pick the reference register of the port budgets, is taken over another set of sinks and reads
+288.5 ps at SS and 198.9 ps at FF (signoff-r15). These notes have not reconciled the two means. The Liberty view carries
+the block's range as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` (244.9 and 324.0 ps at SS, 168.4 and
+239.0 ps at FF, rising edge). The Liberty view is written without a driving cell on the ports (see Views), so its range
+does not equal the table's, which counts the constraints' ``BUFx2_ASAP7_75t_L`` driver. The chip's tree adds its own
+skew to the pin on top of the block's.
 
 The macros were planned to be clocked about 30 ps earlier than the flops around them, so that the flop-to-macro paths
-meet the macros' 55 ps input hold without buffers. Counted against the mean arrival of the flops that exchange data
-with it, a macro clock pin is on average 19.2 ps earlier at SS (from 22.8 ps later to 44.3 ps earlier over the 32
-pins) and 17.6 ps earlier at FF (from 19.2 ps later to 35.4 ps earlier); sign-off's hold check passes at every corner,
-by 1.2 ps at FF (signoff-r10). This offset is internal and needs nothing from the chip.
+meet the macros' 55 ps input hold without buffers. Route-15 does not have that offset. Counted against the mean
+arrival of the flops that exchange data with it, a macro clock pin is on average 10.7 ps later at SS (from 40.3 ps
+later to 6.5 ps earlier over the 32 pins) and 0.4 ps earlier at FF (from 33.7 ps later to 21.0 ps earlier). Cache
+B's data macros lag their flops the most. Sign-off's hold check passes at every corner all the same, by 5.9 ps at FF
+(signoff-r15). The offset is internal and needs nothing from the chip.
 
 Port budgets
 ============
@@ -291,8 +294,8 @@ Scan
 ====
 
 The block has 16 core-domain chains (``scan_in[15:0]`` to ``scan_out[15:0]``) and one ring-domain chain
-(``scan_ring_in`` to ``scan_ring_out``), all on the left edge. In the released layout (route-10) eleven core chains
-hold 758 flops and five hold 759 (12,133 in all), and the ring chain holds 64. The chain report of the build gives
+(``scan_ring_in`` to ``scan_ring_out``), all on the left edge. In the released layout (route-15) ten core chains
+hold 782 flops and six hold 781 (12,506 in all), and the ring chain holds 62. The chain report of the build gives
 each chain's length, first and last flop.
 
 * Every flop is an SDFH flop that shifts through its inverting output, so a chain of odd length delivers its input
@@ -308,8 +311,8 @@ Views
 ``make views`` writes every view from the final database of the variant that ``make signoff`` judged, into
 ``build/views``, with a manifest naming the run, the database and its checksum, and the commit of the scripts. ``make
 handoff`` copies the small text views into ``doc/handoff``, where they are committed. Those in ``doc/handoff`` come from
-the released run, route-10 (``make signoff`` from a clean checkout of 24834e8, variant eco, signoff-r10); its
-manifest gives the database's checksum and a short checksum of every view.
+the released run, route-15 (``make signoff`` from a clean clone, base flow at c267008 and ``make signoff`` at
+d384175, variant eco, signoff-r15); its manifest gives the database's checksum and a short checksum of every view.
 
 =============================== ======================================= ============================================
 View                            File                                    Notes

@@ -672,17 +672,16 @@ Following the plan's sizing rule, the block is built with the setting nearest th
 cache, the low end of the accepted range, so no accepted setting comes nearer. At RTL freeze (7522606) synthesis gave
 58,978 cells, 13% above the estimate. The block's planned size is therefore about 59,000 cells at synthesis, not 52,000.
 
-At the released commit synthesis gives 63,145 standard cells (sign-off's count in signoff-r10; the flow's report
-gives 63,169 with the 24 macros), after the RTL changes that followed the freeze; the growth from 58,978 was not
-broken down by cause. The layout adds buffers to that: the released layout (route-10) holds 69,992 standard cells as
-placed, 10,497.1 um2, of which 2,176 are hold buffers (the ECO stage's 17 among them). The count is that of
-``scripts/cell_shares.py``, every instance of a core cell with fill, decap, tap and end cells left out, and without the
-24 macros.
+In the released layout (release 1.2, route-15) synthesis gives 69,668 standard cells (sign-off's count in
+signoff-r15), after the RTL changes that followed the freeze, the store buffer of three rows and its two write paths
+the largest of them. The layout adds buffers to that: route-15 holds 75,992 standard cells as placed, 11,295.6 um2, of
+which 1,986 are hold buffers (the ECO stage's one among them). The count is that of ``scripts/cell_shares.py``, every
+instance of a core cell with fill, decap, tap and end cells left out, and without the 24 macros.
 
 The plan's flop count of about 11,000 at four entries left out the replay slots, which hold the address, data and
 strobes of every core id (about 1,000 flops per cache), because an accepted request never stalls and a miss parks.
-With four entries synthesis gave 13,357 flops, with two about 11,000. The released layout has 12,205 registers in
-sign-off's count, 12,137 of them flops on the core clock's tree.
+With four entries synthesis gave 13,357 flops, with two about 11,000. The released layout has 12,576 registers in
+sign-off's count, 12,510 of them flops on the core clock's tree.
 
 Outline
 -------
@@ -1146,42 +1145,33 @@ has a bad input in ``tests/cases`` on which it must fail.
 Known gaps
 ----------
 
-Figures of the released layout are those of route-10 (``make signoff`` from a clean checkout of 24834e8, sign-off
-run signoff-r10, Release 1.0 record).
+Figures of the released layout are those of route-15 (``make signoff`` from a clean clone, sign-off run signoff-r15,
+route-15 record).
 
-* The current RTL has no signed-off layout. With the three-row buffer, global route did not converge while region A's
-  data macros stood next to the inner corner (trial-14 record, trial-15, trial-16a). With region A turned as in
-  Floorplan, route-14 (``make signoff``) routed clean and its ECO stage routed to the end; its sign-off passes slack,
-  clocks, electrical, crossings, drc and lvs, but fails the comparison with the RTL, because synthesis recoded each
-  snoop unit's ``step`` into one-hot flops that the comparison cannot pair (the flow now synthesises with
-  ``-nofsm``, whose netlist passes that comparison, not yet laid out), and its own clock table reads 84.2 ps of skew
-  at SS against 80 ps, 18 flops of cache A's line-buffer row 1 being early (route-14 record). A single write path
-  misses the store rate once stores merge into buffered rows.
-
-* The mode-change bound holds with about 8 cycles to spare at two line-buffer entries (1,092 cycles at the ports in
-  the mode run), and would be missed by about three cycles with six entries and six store misses with dirty victims (see
+* The mode-change bound holds with 7 cycles to spare at two line-buffer entries (1,093 cycles at the ports in the mode
+  run), and would be missed by about three cycles with six entries and six store misses with dirty victims (see
   Mode-change bound).
-* The released layout meets setup and hold in both modes at SS, TT and FF with thin margins: +5.3 ps of setup at SS
-  (from the read data of cache A's data macro of way 2 to a row data flop of cache A's pipeline) and +1.2 ps of hold
-  at FF (a T-stage to D-stage write-data hop). The ECO stage's Vt swaps and hold buffers set both (ECO-4 record); a change to the
-  layout may need them chosen again.
-* The flow's estimate reads long wires short. Route-9 and route-10 read +30.0 ps of setup at global route and
-  -43.2 ps on sign-off's extraction before the ECO stage, on an SRAM output wire of 48 fF; the ECO stage's swaps on
-  the routed extraction take it to +5.3 ps. The tree stage likewise plans the SRAM clock chains on an M5 wire estimate,
-  while most routed clock wire lies on M2 to M4 (route-7 record).
-* Clock slew at TT, signal slew and hold at FF are met only after the ECO stage's routed edits: a copy of the leaf
-  buffer beside three clock pins, a repeater on five signal nets, and 17 hold buffers. The flow before it has no
-  repair for the long port wire (sizing the long port buffers after global route stopped that stage and was removed).
-* The ECO stage's detailed route stopped on DRT-1231 at scan-enable pins of nets it did not touch (route-10,
-  route-13, trial-16e): that pin of SDFHx1 has a 1 um M2 shape, which the flow's route joins anywhere along it. The
-  stage now takes the wires off every scan-enable net before its route, which then ran to the end on route-14 (route-14
-  record); it still starts again with a net's wires destroyed if the error comes back. It also takes the tree's
+* The released layout meets setup and hold in both modes at SS, TT and FF with thin margins: +13.3 ps of setup at SS
+  (from the D stage's registered slice select to a row data register of cache A's pipeline) and +5.9 ps of hold at FF
+  (a lockstep delay-line hop). Its insertion delay at SS is 347.5 ps against 350 ps, set by the SRAM clock chain of
+  cache B's data macro of way 0, which the tree stage plans on its placement estimate.
+* The flow's estimate reads long wires short: the tree stage plans the SRAM clock chains on an M5 wire estimate, while
+  most routed clock wire lies on M2 to M4 (route-7 record), and global route's setup estimate differs from the routed
+  extraction by tens of ps on SRAM output wires (timing correlation record).
+* The tree stage hangs a leaf buffer that lies more than 60 um from its parent on the parent's input net. Once routed,
+  its flops arrive early, because the wire is faster than the stage it skips; the ECO stage moves such leaves to a
+  slower Vt on the routed extraction (three leaves of cache A's line-buffer rows in route-15).
+* Hold on scan-input hops and the last hold misses at FF are met only after the ECO stage's routed edits (one hold
+  buffer in route-15). The flow before it has no repair for the long port wire.
+* The ECO stage's detailed route takes the wires off every scan-enable net first, because the scan-enable pin of SDFHx1
+  has a 1 um M2 shape that the flow's route joins far from the pin's access points and the router then stops on
+  DRT-1231; it still starts again with a net's wires destroyed if the error comes back. It also takes the tree's
   non-default rule (double spacing) off the root nets for that route, so the wires it reroutes on them keep only the
-  default rules. Its analysis session cannot see what its new cells do to the wires
-  they load; the swaps after routing mend that only where a Vt is left (ECO-4 record).
-* The grid of Layers and power meets the drop limit in the released layout (1.18% on VDD and 1.31% on VSS in
+  default rules. Its analysis session cannot see what its new cells do to the wires they load; the swaps after routing
+  mend that only where a Vt is left (ECO-4 record).
+* The grid of Layers and power meets the drop limit in the released layout (1.24% on VDD and 1.33% on VSS in
   sign-off, with ideal supplies at the M9 pins) with no DRC class beyond a stock block's. It takes signal tracks on M3
-  and M5 to M7, and the detailed route's first pass leaves 42,144 violations, which the router clears.
+  and M5 to M7, and the detailed route's first pass leaves 43,331 violations, which the router clears.
 * The SRAM models are typical only, with no internal clock path, and their power is what Liberty and the
   per-macro figures give, so clock arrivals at the macro pins, the macro paths' timing, power and drop are estimates.
 * The cell count exceeds the requirements' estimate at every setting of ``LINE_BUFFERS`` (see Size).

@@ -1064,6 +1064,43 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
      - -
      - 57.5% at placement
 
+   * - route-15
+     - c267008 for the base flow (first layout of the ``-nofsm`` synthesis), then d384175 (the ECO stage's
+       early-register step) for ``make signoff``, in a clean clone; routing and the ECO stage on fifteen threads;
+       ``runs/route_r15.rst``, picture ``runs/route_r15.png``
+     - ``make signoff`` to its end, 6 h 13 min in all; global route setup +38.56 ps, hold +10.00 ps, no overflow;
+       detailed route 0 violations after 8 passes in 2 h 15.8 min; the ECO stage's route 0 after 7 passes;
+       ``make signoff passed``
+     - +13.3
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0 router violations
+     - 11,295.6
+     - 60.0%
+   * - signoff-r15
+     - route-15's ECO variant, inside its ``make signoff`` (``-j 12 --record``, signoff 1.6d)
+     - **SIGNOFF PASS**, 27 passed; own clock table 69.8 / 66.6 ps skew and 347.5 / 254.7 ps insertion at SS / FF;
+       scan shift 17 of 17; four-state simulation in both reset orders
+     - +13.3
+     - 0
+     - +5.9 (FF)
+     - -
+     - 0 beyond the stock classes
+     - 11,295.6
+     - -
+   * - release-r15
+     - route-15's ECO variant, ``signoff run --release -D variant=eco -j 10`` in the clone at d384175 with the
+       pending list emptied as in 2da23f6
+     - «RELBARS»
+     - +13.3
+     - 0
+     - +5.9 (FF)
+     - -
+     - 0 beyond the stock classes
+     - 11,295.6
+     - -
+
 Records
 =======
 
@@ -1120,6 +1157,9 @@ Records
   (signoff-r14, rtl failed on recoded state registers), the own clock table's skew miss and the synthesis probe.
 * ``trial_14.rst``: the ECO stage's route tried again on route-13's inputs, the tree stage's far-register groups on
   route-13's placement, and trial-14 and trial-15, whose global routes did not converge beside cache A's data macros.
+* ``route_r15.rst``: route-15, release 1.2: ``make signoff`` of the current RTL with the ``-nofsm`` synthesis and the
+  ECO stage's early-register step, the cause of the early flops (the tree stage's far leaves), its sign-off
+  (signoff-r15, SIGNOFF PASS), the own checks and the release bars.
 * ``trial_16.rst``: why trial-15 did not route (its D stage in the joint, its data wires across data macro 0 on M6),
   the placement trials of the current RTL, region A turned (trial-16e), whose global route converged, and the ECO
   route with the scan-enable nets routed again (eco-t3).

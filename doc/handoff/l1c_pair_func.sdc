@@ -15,7 +15,7 @@ create_clock -name ring_clk -period 5000.0000 [get_ports {ring_clk}]
 set_clock_uncertainty -setup 35.0000 ring_clk
 set_clock_uncertainty -hold 8.0000 ring_clk
 set_propagated_clock [get_clocks {ring_clk}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_cache_b.u_state.way_state[2][70]$_DFFE_PP_/CLK}] [get_ports {\
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_cache_b.u_line_buf.walk_pointer[5]$_SDFF_PP0_/CLK}] [get_ports {\
     ace_a_acaddr[0] ace_a_acaddr[10] ace_a_acaddr[11] ace_a_acaddr[12] ace_a_acaddr[13] ace_a_acaddr[14] \
     ace_a_acaddr[15] ace_a_acaddr[16] ace_a_acaddr[17] ace_a_acaddr[18] ace_a_acaddr[19] ace_a_acaddr[1] \
     ace_a_acaddr[20] ace_a_acaddr[21] ace_a_acaddr[22] ace_a_acaddr[23] ace_a_acaddr[24] ace_a_acaddr[25] \
@@ -117,7 +117,7 @@ set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin 
     core_b_req_wdata[62] core_b_req_wdata[63] core_b_req_wdata[6] core_b_req_wdata[7] core_b_req_wdata[8] \
     core_b_req_wdata[9] core_b_req_write scan_in[0] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] \
     scan_in[15] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
-set_input_delay 625.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_cache_b.u_state.way_state[2][70]$_DFFE_PP_/CLK}] [get_ports {\
+set_input_delay 625.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_cache_b.u_line_buf.walk_pointer[5]$_SDFF_PP0_/CLK}] [get_ports {\
     ace_a_acaddr[0] ace_a_acaddr[10] ace_a_acaddr[11] ace_a_acaddr[12] ace_a_acaddr[13] ace_a_acaddr[14] \
     ace_a_acaddr[15] ace_a_acaddr[16] ace_a_acaddr[17] ace_a_acaddr[18] ace_a_acaddr[19] ace_a_acaddr[1] \
     ace_a_acaddr[20] ace_a_acaddr[21] ace_a_acaddr[22] ace_a_acaddr[23] ace_a_acaddr[24] ace_a_acaddr[25] \
@@ -175,7 +175,7 @@ set_input_delay 625.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pi
     axi_b_rdata[94] axi_b_rdata[95] axi_b_rdata[96] axi_b_rdata[97] axi_b_rdata[98] axi_b_rdata[99] axi_b_rdata[9] \
     axi_b_rid[0] axi_b_rid[1] axi_b_rid[2] axi_b_rid[3] axi_b_rlast axi_b_rresp[0] axi_b_rresp[1] axi_b_rresp[2] \
     axi_b_rresp[3] axi_b_rvalid axi_b_wready}]
-set_input_delay 440.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_cache_b.u_state.way_state[2][70]$_DFFE_PP_/CLK}] [get_ports {\
+set_input_delay 440.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_cache_b.u_line_buf.walk_pointer[5]$_SDFF_PP0_/CLK}] [get_ports {\
     core_a_req_addr[0] core_a_req_addr[10] core_a_req_addr[11] core_a_req_addr[12] core_a_req_addr[13] \
     core_a_req_addr[14] core_a_req_addr[15] core_a_req_addr[16] core_a_req_addr[17] core_a_req_addr[18] \
     core_a_req_addr[19] core_a_req_addr[1] core_a_req_addr[20] core_a_req_addr[21] core_a_req_addr[22] \
@@ -219,17 +219,17 @@ set_input_delay 440.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pi
     core_b_req_wdata[56] core_b_req_wdata[57] core_b_req_wdata[58] core_b_req_wdata[59] core_b_req_wdata[5] \
     core_b_req_wdata[60] core_b_req_wdata[61] core_b_req_wdata[62] core_b_req_wdata[63] core_b_req_wdata[6] \
     core_b_req_wdata[7] core_b_req_wdata[8] core_b_req_wdata[9] core_b_req_write}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.command_address[5]$_DFFE_PP_/CLK}] [get_ports {\
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.command_data[20]$_DFFE_PP_/CLK}] [get_ports {\
     ring_in_data[0] ring_in_data[1] ring_in_data[2] ring_in_data[3] ring_in_data[4] ring_in_data[5] ring_in_data[6] \
     ring_in_data[7] ring_in_valid scan_ring_in}]
-set_input_delay 2000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.command_address[5]$_DFFE_PP_/CLK}] [get_ports {\
+set_input_delay 2000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.command_data[20]$_DFFE_PP_/CLK}] [get_ports {\
     ring_in_data[0] ring_in_data[1] ring_in_data[2] ring_in_data[3] ring_in_data[4] ring_in_data[5] ring_in_data[6] \
     ring_in_data[7] ring_in_valid}]
-set_input_delay 375.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_cache_b.u_state.way_state[2][70]$_DFFE_PP_/CLK}] [get_ports {\
+set_input_delay 375.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_cache_b.u_line_buf.walk_pointer[5]$_SDFF_PP0_/CLK}] [get_ports {\
     scan_in[0] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[1] scan_in[2] \
     scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
-set_input_delay 1500.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.command_address[5]$_DFFE_PP_/CLK}] [get_ports {scan_ring_in}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_cache_b.u_state.way_state[2][70]$_DFFE_PP_/CLK}] [get_ports {\
+set_input_delay 1500.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.command_data[20]$_DFFE_PP_/CLK}] [get_ports {scan_ring_in}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_cache_b.u_line_buf.walk_pointer[5]$_SDFF_PP0_/CLK}] [get_ports {\
     ace_a_acready ace_a_cddata[0] ace_a_cddata[100] ace_a_cddata[101] ace_a_cddata[102] ace_a_cddata[103] \
     ace_a_cddata[104] ace_a_cddata[105] ace_a_cddata[106] ace_a_cddata[107] ace_a_cddata[108] ace_a_cddata[109] \
     ace_a_cddata[10] ace_a_cddata[110] ace_a_cddata[111] ace_a_cddata[112] ace_a_cddata[113] ace_a_cddata[114] \
@@ -390,7 +390,7 @@ set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin
     core_b_rsp_rdata[6] core_b_rsp_rdata[7] core_b_rsp_rdata[8] core_b_rsp_rdata[9] core_b_rsp_valid mismatch \
     scan_out[0] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[1] \
     scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
-set_output_delay 625.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_cache_b.u_state.way_state[2][70]$_DFFE_PP_/CLK}] [get_ports {\
+set_output_delay 625.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_cache_b.u_line_buf.walk_pointer[5]$_SDFF_PP0_/CLK}] [get_ports {\
     ace_a_acready ace_a_cddata[0] ace_a_cddata[100] ace_a_cddata[101] ace_a_cddata[102] ace_a_cddata[103] \
     ace_a_cddata[104] ace_a_cddata[105] ace_a_cddata[106] ace_a_cddata[107] ace_a_cddata[108] ace_a_cddata[109] \
     ace_a_cddata[10] ace_a_cddata[110] ace_a_cddata[111] ace_a_cddata[112] ace_a_cddata[113] ace_a_cddata[114] \
@@ -522,7 +522,7 @@ set_output_delay 625.0000 -clock [get_clocks {clk}] -max -add_delay -reference_p
     axi_b_wstrb[0] axi_b_wstrb[10] axi_b_wstrb[11] axi_b_wstrb[12] axi_b_wstrb[13] axi_b_wstrb[14] axi_b_wstrb[15] \
     axi_b_wstrb[1] axi_b_wstrb[2] axi_b_wstrb[3] axi_b_wstrb[4] axi_b_wstrb[5] axi_b_wstrb[6] axi_b_wstrb[7] \
     axi_b_wstrb[8] axi_b_wstrb[9] axi_b_wvalid}]
-set_output_delay 440.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_cache_b.u_state.way_state[2][70]$_DFFE_PP_/CLK}] [get_ports {\
+set_output_delay 440.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_cache_b.u_line_buf.walk_pointer[5]$_SDFF_PP0_/CLK}] [get_ports {\
     core_a_req_ready core_a_rsp_error core_a_rsp_id[0] core_a_rsp_id[1] core_a_rsp_id[2] core_a_rsp_rdata[0] \
     core_a_rsp_rdata[10] core_a_rsp_rdata[11] core_a_rsp_rdata[12] core_a_rsp_rdata[13] core_a_rsp_rdata[14] \
     core_a_rsp_rdata[15] core_a_rsp_rdata[16] core_a_rsp_rdata[17] core_a_rsp_rdata[18] core_a_rsp_rdata[19] \
@@ -551,17 +551,17 @@ set_output_delay 440.0000 -clock [get_clocks {clk}] -max -add_delay -reference_p
     core_b_rsp_rdata[58] core_b_rsp_rdata[59] core_b_rsp_rdata[5] core_b_rsp_rdata[60] core_b_rsp_rdata[61] \
     core_b_rsp_rdata[62] core_b_rsp_rdata[63] core_b_rsp_rdata[6] core_b_rsp_rdata[7] core_b_rsp_rdata[8] \
     core_b_rsp_rdata[9] core_b_rsp_valid}]
-set_output_delay 680.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_cache_b.u_state.way_state[2][70]$_DFFE_PP_/CLK}] [get_ports {mismatch}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.command_address[5]$_DFFE_PP_/CLK}] [get_ports {\
+set_output_delay 680.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_cache_b.u_line_buf.walk_pointer[5]$_SDFF_PP0_/CLK}] [get_ports {mismatch}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.command_data[20]$_DFFE_PP_/CLK}] [get_ports {\
     ring_out_data[0] ring_out_data[1] ring_out_data[2] ring_out_data[3] ring_out_data[4] ring_out_data[5] \
     ring_out_data[6] ring_out_data[7] ring_out_valid scan_ring_out}]
-set_output_delay 2000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.command_address[5]$_DFFE_PP_/CLK}] [get_ports {\
+set_output_delay 2000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.command_data[20]$_DFFE_PP_/CLK}] [get_ports {\
     ring_out_data[0] ring_out_data[1] ring_out_data[2] ring_out_data[3] ring_out_data[4] ring_out_data[5] \
     ring_out_data[6] ring_out_data[7] ring_out_valid}]
-set_output_delay 375.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_cache_b.u_state.way_state[2][70]$_DFFE_PP_/CLK}] [get_ports {\
+set_output_delay 375.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_cache_b.u_line_buf.walk_pointer[5]$_SDFF_PP0_/CLK}] [get_ports {\
     scan_out[0] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[1] \
     scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
-set_output_delay 1500.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.command_address[5]$_DFFE_PP_/CLK}] [get_ports {scan_ring_out}]
+set_output_delay 1500.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.command_data[20]$_DFFE_PP_/CLK}] [get_ports {scan_ring_out}]
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {clk}]\
     -to [get_clocks {ring_clk}] 1250.0000
@@ -855,18 +855,18 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin {Y} -input_transition_rise 0.0
 set_case_analysis 0 [get_ports {scan_en}]
 set_timing_derate -early 0.9500
 set_timing_derate -late 1.0500
-set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram7_64x28/fakeram7_64x28}]
-set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram7_64x28/fakeram7_64x28}]
 set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram_256x128/fakeram_256x128}]
 set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram_256x128/fakeram_256x128}]
 set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeregfile_64x64/fakeregfile_64x64}]
 set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeregfile_64x64/fakeregfile_64x64}]
 set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram7_64x28/fakeram7_64x28}]
 set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram7_64x28/fakeram7_64x28}]
-set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeregfile_64x64/fakeregfile_64x64}]
-set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeregfile_64x64/fakeregfile_64x64}]
 set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram_256x128/fakeram_256x128}]
 set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram_256x128/fakeram_256x128}]
+set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram7_64x28/fakeram7_64x28}]
+set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram7_64x28/fakeram7_64x28}]
+set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeregfile_64x64/fakeregfile_64x64}]
+set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeregfile_64x64/fakeregfile_64x64}]
 ###############################################################################
 # Design Rules
 ###############################################################################

@@ -15,7 +15,7 @@ create_clock -name ring_clk -period 10000.0000 [get_ports {ring_clk}]
 set_clock_uncertainty -setup 35.0000 ring_clk
 set_clock_uncertainty -hold 8.0000 ring_clk
 set_propagated_clock [get_clocks {ring_clk}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_cache_b.u_pipe.slot_strb[6][5]$_DFFE_PP_/CLK}] [get_ports {\
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_cache_a.u_state.way_state[1][48]$_DFFE_PP_/CLK}] [get_ports {\
     ace_a_acaddr[0] ace_a_acaddr[10] ace_a_acaddr[11] ace_a_acaddr[12] ace_a_acaddr[13] ace_a_acaddr[14] \
     ace_a_acaddr[15] ace_a_acaddr[16] ace_a_acaddr[17] ace_a_acaddr[18] ace_a_acaddr[19] ace_a_acaddr[1] \
     ace_a_acaddr[20] ace_a_acaddr[21] ace_a_acaddr[22] ace_a_acaddr[23] ace_a_acaddr[24] ace_a_acaddr[25] \
@@ -117,7 +117,7 @@ set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin 
     core_b_req_wdata[62] core_b_req_wdata[63] core_b_req_wdata[6] core_b_req_wdata[7] core_b_req_wdata[8] \
     core_b_req_wdata[9] core_b_req_write scan_in[0] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] \
     scan_in[15] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_cache_b.u_pipe.slot_strb[6][5]$_DFFE_PP_/CLK}] [get_ports {\
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_cache_a.u_state.way_state[1][48]$_DFFE_PP_/CLK}] [get_ports {\
     ace_a_acaddr[0] ace_a_acaddr[10] ace_a_acaddr[11] ace_a_acaddr[12] ace_a_acaddr[13] ace_a_acaddr[14] \
     ace_a_acaddr[15] ace_a_acaddr[16] ace_a_acaddr[17] ace_a_acaddr[18] ace_a_acaddr[19] ace_a_acaddr[1] \
     ace_a_acaddr[20] ace_a_acaddr[21] ace_a_acaddr[22] ace_a_acaddr[23] ace_a_acaddr[24] ace_a_acaddr[25] \
@@ -219,13 +219,13 @@ set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_p
     core_b_req_wdata[62] core_b_req_wdata[63] core_b_req_wdata[6] core_b_req_wdata[7] core_b_req_wdata[8] \
     core_b_req_wdata[9] core_b_req_write scan_in[0] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] \
     scan_in[15] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.command_address[5]$_DFFE_PP_/CLK}] [get_ports {\
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.command_data[20]$_DFFE_PP_/CLK}] [get_ports {\
     ring_in_data[0] ring_in_data[1] ring_in_data[2] ring_in_data[3] ring_in_data[4] ring_in_data[5] ring_in_data[6] \
     ring_in_data[7] ring_in_valid scan_ring_in}]
-set_input_delay 3000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.command_address[5]$_DFFE_PP_/CLK}] [get_ports {\
+set_input_delay 3000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.command_data[20]$_DFFE_PP_/CLK}] [get_ports {\
     ring_in_data[0] ring_in_data[1] ring_in_data[2] ring_in_data[3] ring_in_data[4] ring_in_data[5] ring_in_data[6] \
     ring_in_data[7] ring_in_valid scan_ring_in}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_cache_b.u_pipe.slot_strb[6][5]$_DFFE_PP_/CLK}] [get_ports {\
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_cache_a.u_state.way_state[1][48]$_DFFE_PP_/CLK}] [get_ports {\
     ace_a_acready ace_a_cddata[0] ace_a_cddata[100] ace_a_cddata[101] ace_a_cddata[102] ace_a_cddata[103] \
     ace_a_cddata[104] ace_a_cddata[105] ace_a_cddata[106] ace_a_cddata[107] ace_a_cddata[108] ace_a_cddata[109] \
     ace_a_cddata[10] ace_a_cddata[110] ace_a_cddata[111] ace_a_cddata[112] ace_a_cddata[113] ace_a_cddata[114] \
@@ -386,7 +386,7 @@ set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin
     core_b_rsp_rdata[6] core_b_rsp_rdata[7] core_b_rsp_rdata[8] core_b_rsp_rdata[9] core_b_rsp_valid mismatch \
     scan_out[0] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[1] \
     scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_cache_b.u_pipe.slot_strb[6][5]$_DFFE_PP_/CLK}] [get_ports {\
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_cache_a.u_state.way_state[1][48]$_DFFE_PP_/CLK}] [get_ports {\
     ace_a_acready ace_a_cddata[0] ace_a_cddata[100] ace_a_cddata[101] ace_a_cddata[102] ace_a_cddata[103] \
     ace_a_cddata[104] ace_a_cddata[105] ace_a_cddata[106] ace_a_cddata[107] ace_a_cddata[108] ace_a_cddata[109] \
     ace_a_cddata[10] ace_a_cddata[110] ace_a_cddata[111] ace_a_cddata[112] ace_a_cddata[113] ace_a_cddata[114] \
@@ -547,10 +547,10 @@ set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_
     core_b_rsp_rdata[6] core_b_rsp_rdata[7] core_b_rsp_rdata[8] core_b_rsp_rdata[9] core_b_rsp_valid mismatch \
     scan_out[0] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[1] \
     scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.command_address[5]$_DFFE_PP_/CLK}] [get_ports {\
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.command_data[20]$_DFFE_PP_/CLK}] [get_ports {\
     ring_out_data[0] ring_out_data[1] ring_out_data[2] ring_out_data[3] ring_out_data[4] ring_out_data[5] \
     ring_out_data[6] ring_out_data[7] ring_out_valid scan_ring_out}]
-set_output_delay 3000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.command_address[5]$_DFFE_PP_/CLK}] [get_ports {\
+set_output_delay 3000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.command_data[20]$_DFFE_PP_/CLK}] [get_ports {\
     ring_out_data[0] ring_out_data[1] ring_out_data[2] ring_out_data[3] ring_out_data[4] ring_out_data[5] \
     ring_out_data[6] ring_out_data[7] ring_out_valid scan_ring_out}]
 set_max_delay -ignore_clock_latency\
@@ -846,18 +846,18 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin {Y} -input_transition_rise 0.0
 set_case_analysis 1 [get_ports {scan_en}]
 set_timing_derate -early 0.9500
 set_timing_derate -late 1.0500
-set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram7_64x28/fakeram7_64x28}]
-set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram7_64x28/fakeram7_64x28}]
 set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram_256x128/fakeram_256x128}]
 set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram_256x128/fakeram_256x128}]
 set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeregfile_64x64/fakeregfile_64x64}]
 set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeregfile_64x64/fakeregfile_64x64}]
 set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram7_64x28/fakeram7_64x28}]
 set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram7_64x28/fakeram7_64x28}]
-set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeregfile_64x64/fakeregfile_64x64}]
-set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeregfile_64x64/fakeregfile_64x64}]
 set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram_256x128/fakeram_256x128}]
 set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram_256x128/fakeram_256x128}]
+set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram7_64x28/fakeram7_64x28}]
+set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram7_64x28/fakeram7_64x28}]
+set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeregfile_64x64/fakeregfile_64x64}]
+set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeregfile_64x64/fakeregfile_64x64}]
 ###############################################################################
 # Design Rules
 ###############################################################################
