@@ -1092,7 +1092,9 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
    * - release-r15
      - route-15's ECO variant, ``signoff run --release -D variant=eco -j 10`` in the clone at d384175 with the
        pending list emptied as in 2da23f6
-     - «RELBARS»
+     - **SIGNOFF PASS**, 28 passed (the record check among them, 19 of 19 figures equal to signoff-r15's);
+       not applicable: lock (no lock beside the clone; ``signoff lock`` in the main checkout reads LOCK PASS), frozen,
+       antenna, rebuilt, levels, faults
      - +13.3
      - 0
      - +5.9 (FF)

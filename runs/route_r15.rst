@@ -154,7 +154,21 @@ sign-off's extraction per corner, and ``make handoff`` afterwards copied the abs
 and the clock-arrival table into ``doc/handoff``. The abstract is byte for byte release 1.0's, since the outline, pins
 and grid did not change.
 
-«RELEASE»
+Release bars (release-r15)
+--------------------------
+
+In the clone at d384175, with ``signoff/pending`` emptied as it is in 2da23f6 (the own clock table had passed):
+``signoff run signoff/l1c_pair.toml --release -D variant=eco -j 10 --out build/signoff/release``, 47 min, beside the
+own checks and views of ``make signoff`` for its first 15 minutes:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 2749 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS l1c_pair: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Lock is not applicable beside the clone, which has no lock folder; ``signoff lock`` in the main checkout reads LOCK
+PASS. Route-15 is released as release 1.2.
 
 The picture of the ECO variant's layout is ``runs/route_r15.png`` (``scripts/layout_image.py`` on its final database;
 macros hatched, cells coloured by unit, fill left out).

@@ -13,7 +13,7 @@ eviction beats on `mismatch`. A mode change writes back every dirty line and is 
 a clean clone (route-15): the base flow at c267008, then the clone brought to d384175, whose changes are outside the
 base flow (the ECO stage's early-register step and the pending list), and `make signoff` there, 6 hours 13 minutes in all. The
 own checks, the scan-shift and four-state simulations and the hand-off views passed in the same `make signoff`, and
-the release bars (`signoff run signoff/l1c_pair.toml --release`) read «RELBARS». The release is recorded in
+the release bars (`signoff run signoff/l1c_pair.toml --release`) read **SIGNOFF PASS** (28 passed, the record check among them; release-r15). The release is recorded in
 `runs/route_r15.rst`, the hand-off files are in [doc/handoff](doc/handoff) and the notes for chip integration in
 `doc/integration.rst`. The release before it is release 1.0 (commit 01a284c, route-10 at 24834e8); release 1.1, the
 functional ECO of the write-response records on release 1.0's layout, was not signed off.
@@ -71,7 +71,8 @@ Done:
 - The RTL is complete at full size, with `LINE_BUFFERS` = 2 set by the sizing rule of the specification. The outline
   was derived at RTL freeze (commit 7522606, 58,978 cells at 54% over the L) and is fixed since then (247.32 x 239.22
   um, notch 136.03 x 119.61 um).
-- The testbench passes its 16 runs on the current RTL, with the coverage and mutant figures of the table. The two Murphi
+- The testbench passes the 16 items of sign-off's bench check on the current RTL (signoff-r15), with 99.46% of lines
+  and 99.34% of branches covered and 28 of 30 mutants caught (19 of 20 in control logic). The two Murphi
   models pass (`make model`, about 5 minutes).
 - `make signoff` builds the layout from a clean checkout: synthesis without ABC's and Yosys's FSM passes (`-noabc
   -nofsm`, so the state registers keep the RTL's encoding), placement, the tree stage, global and detailed routing, and
