@@ -9,7 +9,7 @@ bottom edge, and the ring, ``mismatch`` and scan pins are on the left edge.
 
 These notes give what the chip must provide around the block. The ports and registers are specified in the
 Madikeri-L1C interface document, and the budgets are derived in the Madikeri-L1C specification. Figures from a layout
-come from the released layout of release 1.2: route-15, one ``make signoff`` of the current
+come from the released layout of release 1.2 (commit 64e65ff): route-15, one ``make signoff`` of the current
 RTL from a clean clone, with the base flow built at commit c267008 and ``make signoff`` run at commit d384175 (variant
 eco, the ECO stage's output). Its sign-off run signoff-r15 reads **SIGNOFF PASS**. The rules for the fabric and the
 safety island are those of the same RTL, which checks write responses. The files in ``doc/handoff``, the

@@ -168,7 +168,8 @@ own checks and views of ``make signoff`` for its first 15 minutes:
    SIGNOFF PASS l1c_pair: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 Lock is not applicable beside the clone, which has no lock folder; ``signoff lock`` in the main checkout reads LOCK
-PASS. Route-15 is released as release 1.2.
+PASS. Route-15 is released as release 1.2, commit 64e65ff on main; its design state is that of d384175, and the commits
+after it add records, documents, the pending list's emptying and the hand-off files.
 
 The picture of the ECO variant's layout is ``runs/route_r15.png`` (``scripts/layout_image.py`` on its final database;
 macros hatched, cells coloured by unit, fill left out).

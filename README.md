@@ -9,7 +9,7 @@ eviction beats on `mismatch`. A mode change writes back every dirty line and is 
 
 ![Layout of l1c_pair, route-15 with the ECO stage; macros hatched, cells coloured by unit, fill left out](runs/route_r15.png)
 
-**Release 1.2, commit «REL»: SIGNOFF PASS** (signoff-r15, 27 checks passed, none open), from one `make signoff` in
+**Release 1.2, commit 64e65ff: SIGNOFF PASS** (signoff-r15, 27 checks passed, none open), from one `make signoff` in
 a clean clone (route-15): the base flow at c267008, then the clone brought to d384175, whose changes are outside the
 base flow (the ECO stage's early-register step and the pending list), and `make signoff` there, 6 hours 13 minutes in all. The
 own checks, the scan-shift and four-state simulations and the hand-off views passed in the same `make signoff`, and
