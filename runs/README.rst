@@ -1103,6 +1103,18 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
      - 11,295.6
      - -
 
+   * - ci-dry-30
+     - 07a9fbd (release 1.2's records) in a clean clone with an empty HOME (``.ci/run``), on the idle machine
+     - CI: **PASS** in 1,255 s (20.9 minutes); function checks (bench 16 of 16, mutants 28 of 30, survivors 2, 27
+       and 91), placement check, floorplan check (57.5% reported, 54.0% at RTL freeze) and early sign-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 57.5% at placement
+
 Records
 =======
 

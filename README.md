@@ -61,7 +61,7 @@ clone, with its ECO variant judged by sign-off run signoff-r15 and by the own ch
 | No control output unknown after reset (Icarus) | none | no unknown control output, in both reset orders | `make xcheck` in route-15's `make signoff` | met |
 | Die area (bounding box of the L) | 59,164 um2 | 59,164 um2 (247.32 x 239.22 um) | outline at RTL freeze; signoff-r15 goals | met |
 | Cells as placed | about 52,000 (an estimate) | 75,992 standard cells without fill, decap and tap cells (11,295.6 um2), 1,986 of them hold buffers, and 24 macros; 69,668 at synthesis in sign-off's count | route-15, signoff-r15 | above the estimate, with `LINE_BUFFERS` at 2, the low end of its range (specification, Size) |
-| CI time | about 20 minutes | 19.0 minutes (1,138 s) on a clean clone with an empty HOME, idle machine; 17.0 minutes (1,021 s) in the landing CI run of c267008 | ci-dry-29 at d87827e; landing of c267008 | met |
+| CI time | about 20 minutes | 20.9 minutes (1,255 s) on a clean clone with an empty HOME, idle machine; 17.0 minutes (1,021 s) in the landing CI run of c267008 | ci-dry-30 at 07a9fbd; landing of c267008 | met |
 
 ## Status
 
