@@ -36,10 +36,11 @@ f0f6298, whose RTL is release 1.0's (`make eco-function` there; `runs/eco_5.rst`
 
 ## Targets and results
 
-Figures are route-15's, the layout of the current RTL, unless the row names another run: `make signoff` from a clean
-clone, with its ECO variant judged by sign-off run signoff-r15 and by the own checks and simulations inside the same
+Figures are route-15's, the layout of the current RTL (base flow at c267008, `make signoff` at d384175, released as
+commit 64e65ff), unless the row names another run: `make signoff` from a clean clone, with its ECO variant judged by sign-off run signoff-r15 and by the own checks and simulations inside the same
 `make signoff` (`runs/route_r15.rst`). Runs are listed in `runs/README.rst`. Release 1.0's figures are in
-`runs/release_1_0.rst`.
+`runs/release_1_0.rst`. Every target below is closed (met); what stays open is listed under Status, the thin
+margins of setup, hold and insertion first.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
