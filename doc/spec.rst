@@ -888,7 +888,8 @@ mode               mode changes both ways with every line dirty on an idle fabri
                    store misses in the first sets, which the walk meets while their fills land, and a read
                    let go in the fabric during the change, whose snoop of cache B meets B's walk
 ecc                single and double errors through INJECT_ARRAY, counters, ``rsp_error``, poison, correction,
-                   and a second lookup of the set swept across the scrub of each kind of tag error
+                   a second lookup of the set swept across the scrub of each kind of tag error, and every
+                   single and adjacent double tag error that INJECT_ARRAY can make, in both caches
 reset_core         core reset alone in mid-traffic, then an access in the first cycle after it ends, and core
                    resets in a mode change, one while the walk runs beside slow store misses
 reset_ring         ring reset alone in mid-traffic, then a frame in the first cycle after it ends; power-up with
@@ -1192,5 +1193,15 @@ route-15 record).
   WriteBack's response (ReadUnique, CleanInvalid, CleanShared or MakeInvalid) is then answered as if memory held the
   line, and a core access that waited for it refetches the line from memory without ``rsp_error``. Telling those
   requesters would need changes in the snoop unit and the replay slots, which the design leaves out.
+* INJECT_ARRAY makes a double tag error only in two adjacent bits of one tag word, and the ecc run tries all 27 such
+  pairs in each cache. The two reserved tag bits are always written as zero, so a change in the tag code's column for
+  either of them alters only the decoding of errors, and shows at the ports only where an adjacent pair's syndrome
+  meets it. A tag word is written only by a fill, as a new code word, or by a scrub, as the corrected word, so
+  errors never build up in one word, and a change that alters only the decoding of other bit pairs can't be shown by
+  any functional stimulus.
+* The bench makes double data errors at a few bit pairs only. A change in the data code's column table that keeps
+  every column distinct from the others and from the check bits' columns alters only the check bytes, which no port
+  shows, and the decoding of some double errors, so the bench sees it only where one of its pairs meets such a
+  syndrome.
 * A failed walk WriteBack is recorded without its line, so software cannot tell which dirty line of the mode change
   was lost.

@@ -65,3 +65,60 @@
                      errors_seen[core] - errors));
     ring_write(register, 32'd0);
   endtask
+
+  // TAG CODE SWEEP
+  // Every single error and every double error that INJECT_ARRAY can make in a tag word, in both caches. The two
+  // reserved bits are always written as zero, so their columns take part only in decoding, and only the double error
+  // in bits 20 and 21 shows a change of column 21 at the ports.
+  task automatic tag_code_sweep();
+    /*verilator no_inline_task*/
+    logic [7:0] register;
+    int         corrected;
+    int         uncorrectable;
+    for (int core = 0; core < 2; core++) begin
+      register = core == CORE_A ? REG_ECC_A : REG_ECC_B;
+      ring_write(register, 32'd0);
+      corrected = 0;
+      uncorrectable = 0;
+      for (int bit_index = 0; bit_index < 28; bit_index++) begin
+        tag_error_at(core, bit_index, 1'b0, make_address(core + 2, 14, bit_index, 0));
+        corrected++;
+        ring_expect(register, {8'(uncorrectable), 8'(corrected), 16'd0}, 32'hFFFFFFFF,
+                    $sformatf("%s after a single tag error in bit %0d", core ? "ECC_B" : "ECC_A", bit_index));
+        if (bit_index < 27) begin
+          tag_error_at(core, bit_index, 1'b1, make_address(core + 2, 15, bit_index, 0));
+          uncorrectable++;
+          ring_expect(register, {8'(uncorrectable), 8'(corrected), 16'd0}, 32'hFFFFFFFF,
+                      $sformatf("%s after a double tag error in bits %0d and %0d", core ? "ECC_B" : "ECC_A",
+                                bit_index, bit_index + 1));
+        end
+      end
+      ring_write(register, 32'd0);
+    end
+  endtask
+
+  // A load misses and its fill writes the tag with the error. A second load of the line must hit after a scrub, and
+  // must read the line again after an uncorrectable tag.
+  task automatic tag_error_at(int core, int bit_index, bit double, logic [31:0] address);
+    int     errors;
+    longint reads;
+    errors = errors_seen[core];
+    reads = fabric_reads_done[core];
+    ring_write(REG_INJECT_ARRAY, {21'd0, 1'(core), 1'b1, 1'b1, 1'b0, double, 1'b0, 5'(bit_index)});
+    forced_rresp[core].push_back(0);
+    allow_any_error[core] = double;
+    core_load(core, address);
+    wait_quiet(2000);
+    allow_any_error[core] = 1'b0;
+    if (errors_seen[core] != errors + int'(double))
+      fail($sformatf("core %s: %0d error responses for a load over a %s tag error in bit %0d", core ? "B" : "A",
+                     errors_seen[core] - errors, double ? "double" : "single", bit_index));
+    if (double)
+      forced_rresp[core].push_back(0);
+    core_load(core, address + 8);
+    wait_quiet(2000);
+    if (fabric_reads_done[core] != reads + 1 + longint'(double))
+      fail($sformatf("core %s: %0d line reads for two loads over a %s tag error in bit %0d, expected %0d",
+                     core ? "B" : "A", fabric_reads_done[core] - reads, double ? "double" : "single", bit_index,
+                     1 + int'(double)));
+  endtask

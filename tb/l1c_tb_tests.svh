@@ -1164,6 +1164,7 @@
     golden_acked[(address + 8) >> 3] = 0;
     golden_poison[(address + 8) >> 3] = 1'b0;
     scrub_meets_lookups();
+    tag_code_sweep();
     read_back(8);
   endtask
 
