@@ -1115,6 +1115,19 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
      - -
      - 57.5% at placement
 
+   * - tag-sweep
+     - afa6421 (the ecc run's tag code sweep), ``make ci-function FUNCTION_JOBS=6``, beside the flow's placement
+     - function checks: bench 16 of 16, coverage 99.46% / 99.34%, mutants 28 of 30 and 19 of 20 (survivors 2, 27
+       and 91), 4 min 29 s; the bench fails its ecc run on the tag code with column 21 changed to ``6'h2e``, which
+       the bench of d68339e passes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
 Records
 =======
 
@@ -1177,3 +1190,5 @@ Records
 * ``trial_16.rst``: why trial-15 did not route (its D stage in the joint, its data wires across data macro 0 on M6),
   the placement trials of the current RTL, region A turned (trial-16e), whose global route converged, and the ECO
   route with the scan-enable nets routed again (eco-t3).
+* ``tag_code_sweep.rst``: a change of the tag code's column for reserved bit 21 that passed every test, why, and the
+  ecc run's sweep of every single and adjacent double tag error that catches it.

@@ -113,6 +113,9 @@ Open:
 - Mutants: 2, 27 and 91 survive. Mutant 91 (the second write path's way compare stuck at 0) has no test, since no store
   stream found so far slows when it hits one way only. The reset synchronizers carry no mutants, because the mutant
   check's instrumented simulation misses an asynchronous reset asserted between clock edges.
+- The bench makes double data errors at a few bit pairs only, so a change in the data code's column table that keeps
+  its columns distinct is seen only where one of those pairs meets it. Tag errors are swept over every single bit and
+  every adjacent pair, which is all that INJECT_ARRAY can make (specification, Known gaps).
 - `make bench-sizes` fails one case at four and six line-buffer entries, a walk that meets an uncorrectable tag, whose
   stimulus needs both entries of a two-entry cache busy. The livelock mend at six entries is tested only there.
 - A snoop or a core access that waited for a failed WriteBack's response is answered as if memory held the line, and
