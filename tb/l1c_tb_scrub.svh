@@ -67,9 +67,8 @@
   endtask
 
   // TAG CODE SWEEP
-  // Every single error and every double error that INJECT_ARRAY can make in a tag word, in both caches. The two
-  // reserved bits are always written as zero, so their columns take part only in decoding, and only the double error
-  // in bits 20 and 21 shows a change of column 21 at the ports.
+  // Every single error and every adjacent double error that INJECT_ARRAY can make in a tag word, in both caches. The
+  // reserved bits 20 and 21 are written as zero, so a wrong column of theirs shows only in how an error decodes.
   task automatic tag_code_sweep();
     /*verilator no_inline_task*/
     logic [7:0] register;
