@@ -1128,6 +1128,18 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
      - -
      - -
 
+   * - ci-dry-31
+     - e57c1d4 (the tag code sweep) in a clean clone with an empty HOME (``.ci/run``), beside route-16's flow
+     - CI: **PASS** in 905 s (15.1 minutes); function checks (bench 16 of 16, mutants 28 of 30, survivors 2, 27
+       and 91), placement check, floorplan check (57.5% reported, 54.0% at RTL freeze) and early sign-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 57.5% at placement
+
 Records
 =======
 
