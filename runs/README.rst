@@ -1128,6 +1128,34 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
      - -
      - -
 
+   * - route-16
+     - d68339e in a clean clone, ``make final`` and ``make eco`` (``FLOW_CORES=8 ROUTE_CORES=15``), on a faster
+       machine than route-15's; the same flow inputs as route-15
+     - ECO variant to its end, 3 h 13 min in all (base flow 2 h 30 min, detailed route 1 h 31 min, ECO stage
+       43 min); global route +38.56 / +10.00 ps, no overflow; detailed route 43,331 / 8,715 / 7,265 / 601 / 82 / 29
+       / 23 / 0 violations and the ECO route 8,500 / 1,152 / 581 / 45 / 9 / 9 / 0, as in route-15; eco_check setup
+       +13.3 ps SS, hold +5.9 ps FF
+     - +13.3
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0 router violations
+     - 11,295.6
+     - 60.0%
+   * - signoff-r16
+     - route-16's ECO variant, ``signoff run -D variant=eco -j 12`` from the main checkout at ae0f59e (the tag code
+       sweep), with its flow results linked in; signoff 1.6d, 29 min
+     - **SIGNOFF PASS**, 29 passed (the record check 19 of 19, every figure equal to signoff-r15's; gatesim 24 of 24
+       with the sweep; rtl 7 of 7; mutants 28 of 30, 19 of 20); own checks, scan shift and the four-state
+       simulation not run again, since they read neither the bench nor anything that changed
+     - +13.3
+     - 0
+     - +5.9 (FF)
+     - -
+     - 0 beyond the stock classes
+     - 11,295.6
+     - -
+
    * - ci-dry-31
      - e57c1d4 (the tag code sweep) in a clean clone with an empty HOME (``.ci/run``), beside route-16's flow
      - CI: **PASS** in 905 s (15.1 minutes); function checks (bench 16 of 16, mutants 28 of 30, survivors 2, 27

@@ -67,5 +67,9 @@ coverage, lines / branches          99.46% / 99.34%    99.46% / 99.34%
 mutants, all / control              28 of 30, 19 of 20 28 of 30, 19 of 20
 =================================== ================== ==================
 
+On the netlists, sign-off run signoff-r16 (at ae0f59e, on route-16's ECO variant, which repeats route-15's layout)
+ran the bench with the sweep on the synthesized and the final netlist: gatesim 24 of 24, the ecc run passing on both
+from three random starts and from all ones.
+
 What stays open: double data errors are still tried at a few bit pairs only, so a change of the data code's table
 that keeps its columns distinct shows only where one of those pairs meets it (specification, Known gaps).

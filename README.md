@@ -15,7 +15,11 @@ base flow (the ECO stage's early-register step and the pending list), and `make 
 own checks, the scan-shift and four-state simulations and the hand-off views passed in the same `make signoff`, and
 the release bars (`signoff run signoff/l1c_pair.toml --release`) read **SIGNOFF PASS** (28 passed, the record check among them; release-r15). The release is recorded in
 `runs/route_r15.rst`, the hand-off files are in [doc/handoff](doc/handoff) and the notes for chip integration in
-`doc/integration.rst`. The release before it is release 1.0 (commit 01a284c, route-10 at 24834e8); release 1.1, the
+`doc/integration.rst`. Since the release the bench's ecc run sweeps every single and adjacent double tag error
+(`runs/tag_code_sweep.rst`); the RTL and flow are unchanged. Route-16 rebuilt the layout from a clean clone of the
+same flow inputs (d68339e) with the same router counts and figures as route-15, and sign-off run signoff-r16 from
+the checkout at ae0f59e on its ECO variant reads **SIGNOFF PASS** (29 passed, every recorded figure equal to
+signoff-r15's, the bench on both netlists included). The release before it is release 1.0 (commit 01a284c, route-10 at 24834e8); release 1.1, the
 functional ECO of the write-response records on release 1.0's layout, was not signed off.
 
 Against release 1.0, the current RTL reports failed WriteBacks (`bresp` SLVERR
@@ -72,8 +76,8 @@ Done:
 - The RTL is complete at full size, with `LINE_BUFFERS` = 2 set by the sizing rule of the specification. The outline
   was derived at RTL freeze (commit 7522606, 58,978 cells at 54% over the L) and is fixed since then (247.32 x 239.22
   um, notch 136.03 x 119.61 um).
-- The testbench passes the 16 items of sign-off's bench check on the current RTL (signoff-r15), with 99.46% of lines
-  and 99.34% of branches covered and 28 of 30 mutants caught (19 of 20 in control logic). The two Murphi
+- The testbench passes the 16 items of sign-off's bench check on the current RTL (signoff-r16, with the tag code
+  sweep), with 99.46% of lines and 99.34% of branches covered and 28 of 30 mutants caught (19 of 20 in control logic). The two Murphi
   models pass (`make model`, about 5 minutes).
 - `make signoff` builds the layout from a clean checkout: synthesis without ABC's and Yosys's FSM passes (`-noabc
   -nofsm`, so the state registers keep the RTL's encoding), placement, the tree stage, global and detailed routing, and
