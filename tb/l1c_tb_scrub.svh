@@ -72,6 +72,7 @@
   task automatic tag_code_sweep();
     /*verilator no_inline_task*/
     logic [7:0] register;
+    bit         double;
     int         corrected;
     int         uncorrectable;
     for (int core = 0; core < 2; core++) begin
@@ -79,19 +80,18 @@
       ring_write(register, 32'd0);
       corrected = 0;
       uncorrectable = 0;
-      for (int bit_index = 0; bit_index < 28; bit_index++) begin
-        tag_error_at(core, bit_index, 1'b0, make_address(core + 2, 14, bit_index, 0));
-        corrected++;
-        ring_expect(register, {8'(uncorrectable), 8'(corrected), 16'd0}, 32'hFFFFFFFF,
-                    $sformatf("%s after a single tag error in bit %0d", core ? "ECC_B" : "ECC_A", bit_index));
-        if (bit_index < 27) begin
-          tag_error_at(core, bit_index, 1'b1, make_address(core + 2, 15, bit_index, 0));
-          uncorrectable++;
+      for (int bit_index = 0; bit_index < 28; bit_index++)
+        for (int width = 1; width <= 2 && bit_index + width <= 28; width++) begin
+          double = width == 2;
+          tag_error_at(core, bit_index, double, make_address(core + 2, 13 + width, bit_index, 0));
+          if (double)
+            uncorrectable++;
+          else
+            corrected++;
           ring_expect(register, {8'(uncorrectable), 8'(corrected), 16'd0}, 32'hFFFFFFFF,
-                      $sformatf("%s after a double tag error in bits %0d and %0d", core ? "ECC_B" : "ECC_A",
-                                bit_index, bit_index + 1));
+                      $sformatf("%s after a %s tag error from bit %0d", core ? "ECC_B" : "ECC_A",
+                                double ? "double" : "single", bit_index));
         end
-      end
       ring_write(register, 32'd0);
     end
   endtask
