@@ -1119,7 +1119,7 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
      - afa6421 (the ecc run's tag code sweep), ``make ci-function FUNCTION_JOBS=6``, beside the flow's placement
      - function checks: bench 16 of 16, coverage 99.46% / 99.34%, mutants 28 of 30 and 19 of 20 (survivors 2, 27
        and 91), 4 min 29 s; the bench fails its ecc run on the tag code with column 21 changed to ``6'h2e``, which
-       the bench of d68339e passes
+       the bench of d68339e passes; again at e508a20 with the same figures
      - -
      - -
      - -
@@ -1147,7 +1147,8 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
        sweep), with its flow results linked in; signoff 1.6d, 29 min
      - **SIGNOFF PASS**, 29 passed (the record check 19 of 19, every figure equal to signoff-r15's; gatesim 24 of 24
        with the sweep; rtl 7 of 7; mutants 28 of 30, 19 of 20); own checks, scan shift and the four-state
-       simulation not run again, since they read neither the bench nor anything that changed
+       simulation not run again, since they read neither the bench nor anything that changed; layout picture
+       ``runs/route_r15.png``, the same layout
      - +13.3
      - 0
      - +5.9 (FF)
@@ -1156,10 +1157,34 @@ until a clock tree exists. Hold is ``-`` before the tree. Records of the runs th
      - 11,295.6
      - -
 
+   * - gs-r16b
+     - route-16's ECO variant, ``signoff run -D variant=eco --only gatesim -j 9`` from the main checkout at e508a20
+       (the sweep in one loop)
+     - gatesim 24 of 24, the ecc run with the sweep on the synthesized and final netlists
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - ci-dry-31
      - e57c1d4 (the tag code sweep) in a clean clone with an empty HOME (``.ci/run``), beside route-16's flow
      - CI: **PASS** in 905 s (15.1 minutes); function checks (bench 16 of 16, mutants 28 of 30, survivors 2, 27
        and 91), placement check, floorplan check (57.5% reported, 54.0% at RTL freeze) and early sign-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 57.5% at placement
+
+   * - ci-dry-32
+     - 75d9b74 (route-16 and signoff-r16 records) in a clean clone with an empty HOME (``.ci/run``), on the idle
+       machine
+     - CI: **PASS** in 877 s (14.6 minutes); function checks (bench 16 of 16, mutants 28 of 30), placement check,
+       floorplan check and early sign-off
      - -
      - -
      - -

@@ -71,5 +71,20 @@ On the netlists, sign-off run signoff-r16 (at ae0f59e, on route-16's ECO variant
 ran the bench with the sweep on the synthesized and the final netlist: gatesim 24 of 24, the ecc run passing on both
 from three random starts and from all ones.
 
+At e508a20 the sweep takes both error widths in one loop with one counter check. The stimulus is unchanged (the ecc
+run still takes 41,258 cycles and fails at cycle 27,364 on the changed table), ``make ci-function`` gives the same
+figures, and ``signoff run -D variant=eco --only gatesim`` on route-16 passed 24 of 24 (gs-r16b).
+
+.. code-block:: text
+
+   signoff-r16 (ae0f59e, route-16's ECO variant):
+   PASS  gatesim      24 of 24 items passed, 787 s
+   PASS  rtl          7 of 7 items passed, 1749 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS l1c_pair: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   gs-r16b (e508a20, route-16's ECO variant):
+   PASS  gatesim      24 of 24 items passed, 235 s
+
 What stays open: double data errors are still tried at a few bit pairs only, so a change of the data code's table
 that keeps its columns distinct shows only where one of those pairs meets it (specification, Known gaps).

@@ -19,7 +19,8 @@ the release bars (`signoff run signoff/l1c_pair.toml --release`) read **SIGNOFF 
 (`runs/tag_code_sweep.rst`); the RTL and flow are unchanged. Route-16 rebuilt the layout from a clean clone of the
 same flow inputs (d68339e) with the same router counts and figures as route-15, and sign-off run signoff-r16 from
 the checkout at ae0f59e on its ECO variant reads **SIGNOFF PASS** (29 passed, every recorded figure equal to
-signoff-r15's, the bench on both netlists included). The release before it is release 1.0 (commit 01a284c, route-10 at 24834e8); release 1.1, the
+signoff-r15's, the bench on both netlists included). The sweep was then folded into one loop with the same
+stimulus (e508a20), and gatesim on route-16 passed 24 of 24 again with it. The release before it is release 1.0 (commit 01a284c, route-10 at 24834e8); release 1.1, the
 functional ECO of the write-response records on release 1.0's layout, was not signed off.
 
 Against release 1.0, the current RTL reports failed WriteBacks (`bresp` SLVERR
@@ -42,7 +43,8 @@ f0f6298, whose RTL is release 1.0's (`make eco-function` there; `runs/eco_5.rst`
 
 Figures are route-15's, the layout of the current RTL (base flow at c267008, `make signoff` at d384175, released as
 commit 64e65ff), unless the row names another run: `make signoff` from a clean clone, with its ECO variant judged by sign-off run signoff-r15 and by the own checks and simulations inside the same
-`make signoff` (`runs/route_r15.rst`). Runs are listed in `runs/README.rst`. Release 1.0's figures are in
+`make signoff` (`runs/route_r15.rst`). Route-16 rebuilt the same layout from d68339e, and signoff-r16 (at ae0f59e,
+with the bench's tag code sweep) read every recorded figure of signoff-r15 again. Runs are listed in `runs/README.rst`. Release 1.0's figures are in
 `runs/release_1_0.rst`. Every target below is closed (met); what stays open is listed under Status, the thin
 margins of setup, hold and insertion first.
 
@@ -66,7 +68,7 @@ margins of setup, hold and insertion first.
 | No control output unknown after reset (Icarus) | none | no unknown control output, in both reset orders | `make xcheck` in route-15's `make signoff` | met |
 | Die area (bounding box of the L) | 59,164 um2 | 59,164 um2 (247.32 x 239.22 um) | outline at RTL freeze; signoff-r15 goals | met |
 | Cells as placed | about 52,000 (an estimate) | 75,992 standard cells without fill, decap and tap cells (11,295.6 um2), 1,986 of them hold buffers, and 24 macros; 69,668 at synthesis in sign-off's count | route-15, signoff-r15 | above the estimate, with `LINE_BUFFERS` at 2, the low end of its range (specification, Size) |
-| CI time | about 20 minutes | 20.9 minutes (1,255 s) on a clean clone with an empty HOME, idle machine; 17.0 minutes (1,021 s) in the landing CI run of c267008 | ci-dry-30 at 07a9fbd; landing of c267008 | met |
+| CI time | about 20 minutes | 14.6 minutes (877 s) on a clean clone with an empty HOME, idle machine (this machine is faster than ci-dry-30's, which took 1,255 s); 15.1 minutes (905 s) beside route-16's flow | ci-dry-32 at 75d9b74; ci-dry-31 at e57c1d4 | met |
 
 ## Status
 
